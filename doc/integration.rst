@@ -1,0 +1,198 @@
+================================
+Ibisbill-ACT integration notes
+================================
+
+Ibisbill-ACT is delivered as one hard block, closed flat in ASAP7, and the chip
+places one instance in each of its two encoder cores. The two instances are
+identical (the same GDS, LEF, Liberty views and netlist) and share no signal.
+Each has its own clocks, resets, APB slave, scan pins and power feeds. The
+block decodes 12 bits of APB address, so each instance needs a 4 KB window in
+the chip's APB map.
+
+The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and the
+SDC of each mode) are built by the Makefile. The ports and registers are
+specified in Ibisbill-ACT interface, and the block's function, floorplan and
+budgets in Ibisbill-ACT specification.
+
+
+Outline and routing
+===================
+
+The planned core is 294 x 184 um (1.6:1) at 56% utilization, and the outline is
+refit to the measured cell area at RTL freeze.
+
+=======================  ===========================
+Item                     Value
+=======================  ===========================
+planned core             294 x 184 um
+refit core and die       measured: see runs/
+signal layers            M1 to M7
+power layers             M8 and M9
+supply pins              M9
+=======================  ===========================
+
+The block uses every layer up to M9, so the chip routes no signal over it.
+
+
+Power
+=====
+
+The block's static drop is held to 2% per rail only when each supply net is fed
+on M9 at the stated points, so the chip grid must provide them:
+
+- a 5 x 3 array of feed points for each net (VDD and VSS) on the block's M9
+  supply pins, at a pitch of 60 um or less, centred on the core,
+- a connection at every one of these points, with no point left open.
+
+The 2% is judged from these points. In a hierarchy the drops add, so the drop
+of the chip grid up to the feed points is the chip's own share and must be
+budgeted there, on top of the block's. The reasoning is in Ibisbill-ACT design
+review, R6.
+
+The power estimate is about 175 mW for each instance: 88 mW of SRAMs (3 mW for
+each 256x64 and 2 mW for each other macro, themselves estimates) and about
+85 mW of logic. The measured figure on the workload run is in runs/.
+
+
+Clocks and resets
+=================
+
+=======  ==============================  ==================  =================
+Clock    func mode                       shift mode          Uncertainty
+=======  ==============================  ==================  =================
+clk      1.5 GHz (666.7 ps)              100 MHz             20 ps setup,
+                                                             8 ps hold
+pclk     100 MHz, asynchronous to clk    100 MHz             the same
+=======  ==============================  ==================  =================
+
+The block crosses between clk and pclk itself, so the chip needs no relation
+between them. The block's clock insertion delay is in its Liberty views.
+
+rst_n (core) and presetn (APB) are active low and may be asserted and released
+asynchronously, since each is synchronized inside on its own clock. Each must
+stay low for at least its minimum length in Ibisbill-ACT interface, Resets,
+with both clocks running. A core reset returns every setting to its reset
+value, so software reloads and commits its settings after one. An APB reset
+alone leaves the core coding.
+
+
+Ports
+=====
+
+Every port is assumed to be driven by BUFx4_ASAP7_75t_L and to load 10 fF. The
+budget below is the share of the cycle that the chip may use outside the block,
+counted from the mean clock arrival at the block's port flops.
+
+=============================  =====  ==============================
+Interface                      Side   Budget outside the block
+=============================  =====  ==============================
+residual in (res\_)            west   300 ps, in and out
+levels out (lvl\_)             east   267 ps, in and out
+intra port (rec\_)             north  433 ps, in and out
+APB (apb\_)                    south  4 ns on pclk
+clk, pclk, rst_n, presetn      south
+scan (scan\_)                  south  4 ns in shift mode
+=============================  =====  ==============================
+
+The intra port leaves only 234 ps inside the block, because the predictor adds
+and selects neighbors in the same cycle. Every output comes from a flop at its
+pin, and lvl_ready and rec_ready go straight into flops.
+
+The rate of one 32x32 unit every 1,536 cycles assumes that the prediction stage
+sends a row's next unit within 128 cycles after the last reconstructed beat of
+that row's previous unit has been accepted (Ibisbill-ACT specification,
+Throughput and the decision loop).
+
+
+Scan
+====
+
+The block has full scan in 16 chains, stitched by the layout flow, each within
+one clock domain. The chains run from scan_in[i] to scan_out[i].
+
+===========  =====================================================
+Pin          Use
+===========  =====================================================
+scan_en      shift enable, and test enable of every clock gate
+scan_mode    1 in test, so that rst_n and presetn drive the
+             internal resets directly
+scan_in      chain inputs
+scan_out     chain outputs
+===========  =====================================================
+
+In functional mode the chip ties scan_en and scan_mode to 0. Shift runs at
+100 MHz on both clocks. ASAP7's scan flops have only an inverting output, so a
+chain may invert. The length, clock domain and polarity of each chain are in
+runs/.
+
+
+Programming
+===========
+
+Settings are written into staging registers and applied by a commit, which the
+block executes when the table bank that it would overwrite is free. The block
+has no interrupt, so software polls STATUS.
+
+1. Read STATUS until COMMIT_PENDING (bit 0) is 0.
+2. Write the settings that change: LAMBDA, QPOFF_RGB, QPOFF_YCGCO, RATE0_0 to
+   RATE0_3 and RATE1_0 to RATE1_3, in any order.
+3. Write 1 to CTRL.
+4. Read STATUS until COMMIT_PENDING is 0. ACTIVE_BANK (bit 2) has then
+   flipped, and every unit whose first beat is accepted from then on uses the
+   new settings.
+
+For example, to set λ to 80 and leave everything else:
+
+====  =====  =======  ==========  ==================================
+Step  Kind   Address  Data        Note
+====  =====  =======  ==========  ==================================
+1     read   0x008    0x00000000  no commit pending, bank 0 active
+2     write  0x00C    0x00000050  λ = 80, staged
+3     write  0x004    0x00000001  commit
+4     read   0x008    0x00000004  executed, bank 1 active
+====  =====  =======  ==========  ==================================
+
+A commit waits while units that entered before the previous commit are still
+summing their rates. With both output links ready this is at most about one
+unit's loop (about 2,600 clk cycles, 1.7 us, for 32x32 units), and longer while
+a link is stalled. While it waits, writes to the staged settings and to CTRL
+end with PSLVERR and change nothing, and they must be repeated afterwards.
+Software can't choose the unit at which a commit applies while the residual
+stream runs. To apply settings from a given unit on, the prediction stage holds
+that unit's first beat until the commit has executed.
+
+
+Sign-off state
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - State
+   * - base revision, last full sign-off run
+     - not yet run
+   * - ECO revision, last full sign-off run
+     - not yet run
+   * - open items
+     - signoff/pending
+
+The sign-off command checks the testbench on the RTL and the netlists, coverage
+and mutants, equivalence, clock-domain crossings, setup and hold in both modes
+at SS and FF with extracted parasitics and 5% OCV, port budgets, slew,
+capacitance and fanout, placement, routing, antennas, the power grid, static
+drop, DRC and LVS. The project's own scripts add a scan shift through every
+chain, a four-state simulation after reset, and the floorplan and scan
+targets.
+
+These are not signed off:
+
+- The SRAMs are abstract views with a typical Liberty only. Their timing at SS
+  and FF rests on a 10% derate of that view and is an estimate, and their
+  power is the estimate above.
+- The static drop is judged from the feed points above. It holds on the chip
+  only when the chip grid meets the feed requirement, and the chip grid's own
+  drop is not part of it.
+- The 128-cycle turnaround of the prediction stage is an assumption of the
+  rate, not a check.
