@@ -257,6 +257,16 @@ clip would give -511 and 512. The 11-bit clip after lifting is exact for the
 predictor, because the prediction lies in 0 to 1,023 and the predictor clips
 its sum again.
 
+Note that the dequantizer's 16-bit clip limits what YCgCo-R can return for a
+unit whose mean Cg or Co is large. The YCgCo-R forward coefficient of a
+constant block of value x is 16·x, and the dequantizer gives back the
+standard's scale, 32·x, which leaves 16 bits once the mean passes about
+±1,023. A flat 4x4 block at Co = 2,046 therefore comes back near 1,023. This
+is the standard decoder's behaviour and the model follows it, so tests of the
+12-bit clip use detailed content, such as one extreme pixel in a block of
+small values, rather than flat blocks. In RGB, a 32x32 unit at QP 0 wraps its
+levels once its DC passes about 640, as the wrapping rule above states.
+
 Distortion, rate and cost
 -------------------------
 
