@@ -1,0 +1,972 @@
+// Two-dimensional integer transform engine of one color space
+// A block runs a first pass over vectors taken from the input and a second pass over vectors read
+// back across the first through four transpose macros. Four lanes compute four outputs of one
+// vector per cycle from a register copy of that vector, so each pass moves four values a cycle.
+// The second pass takes its first vector right after the first pass's last one: the last two
+// first-pass vectors stay in registers instead of the macros, and the reads of the other values
+// run ahead of the compute by a fixed lead, so a 32-point first pass switches without a lost cycle.
+module act_engine #(
+  parameter int LANES = 4,
+  parameter bit INVERSE = 1'b0,
+  parameter bit EXTRA_SHIFT = 1'b0
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          cmd_valid,
+  output logic                          cmd_ready,
+  input  logic [1:0]                    cmd_first_log,
+  input  logic [1:0]                    cmd_second_log,
+  input  logic                          cmd_first_dst,
+  input  logic                          cmd_second_dst,
+  input  logic                          in_valid,
+  output logic                          in_ready,
+  input  logic signed [LANES-1:0][15:0] in_data,
+  output logic                          out_valid,
+  input  logic                          out_ready,
+  output logic signed [LANES-1:0][15:0] out_data,
+  output logic                          out_last,
+  output logic                          busy
+);
+
+  import act_engine_pkg::*;
+
+  localparam int ODD_WIDTH = INVERSE ? 16 : 17;
+  localparam int EVEN_WIDTH = INVERSE ? 16 : 18;
+
+  if (LANES != 4) begin : g_lanes_check
+    $error("act_engine is built for four lanes");
+  end
+
+  typedef struct packed {
+    logic [1:0] first_log;
+    logic [1:0] second_log;
+    logic       first_dst;
+    logic       second_dst;
+  } block_command_t;
+
+  // One beat of the lanes; index is the vector within its pass
+  typedef struct packed {
+    logic       second_pass;
+    logic [4:0] index;
+    logic [2:0] beat;
+    logic [1:0] size_log;
+    logic [1:0] other_log;
+    logic       dst;
+    logic       half;
+  } beat_tag_t;
+
+  logic advance;
+
+  // Command queue
+
+  block_command_t command_queue [4];
+  logic [2:0]     write_pointer;
+  logic [2:0]     load_pointer;
+  logic [2:0]     second_pointer;
+  logic           command_accept;
+
+  assign cmd_ready = (write_pointer - second_pointer) != 3'd4;
+  assign command_accept = cmd_valid & cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+    end else if (command_accept) begin
+      write_pointer <= write_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_accept) begin
+      command_queue[write_pointer[1:0]] <= '{cmd_first_log, cmd_second_log, cmd_first_dst, cmd_second_dst};
+    end
+  end
+
+  // First-pass loader
+
+  block_command_t load_command;
+  logic           load_active;
+  logic [2:0]     load_beat;
+  logic [4:0]     load_vector;
+  logic           load_last_beat;
+  logic           load_accept;
+  logic           first_full;
+  logic [4:0]     first_index;
+  // The second-pass DST flag of a first-pass vector is not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  block_command_t first_command;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic           first_half;
+  logic           take_first;
+  logic           take_second;
+  logic signed [15:0] first_vector [32];
+  logic [7:0]     first_group_clk;
+
+  assign load_command = command_queue[load_pointer[1:0]];
+  assign load_active = load_pointer != write_pointer;
+  assign load_last_beat = load_beat == 3'((4'd1 << load_command.first_log) - 4'd1);
+  assign in_ready = load_active & (~first_full | take_first);
+  assign load_accept = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_pointer <= '0;
+      load_beat <= '0;
+      load_vector <= '0;
+      first_full <= 1'b0;
+    end else begin
+      if (load_accept) begin
+        load_beat <= load_last_beat ? 3'd0 : load_beat + 3'd1;
+      end
+      if (load_accept && load_last_beat) begin
+        if (load_vector == 5'((6'd4 << load_command.second_log) - 6'd1)) begin
+          load_vector <= '0;
+          load_pointer <= load_pointer + 3'd1;
+        end else begin
+          load_vector <= load_vector + 5'd1;
+        end
+      end
+      if (load_accept && load_last_beat) begin
+        first_full <= 1'b1;
+      end else if (take_first) begin
+        first_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_accept && load_last_beat) begin
+      first_index <= load_vector;
+      first_command <= load_command;
+      first_half <= load_pointer[0];
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_first_group
+    act_clock_gate u_gate (
+      .clk    (clk),
+      .en     (load_accept && load_beat == 3'(g)),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (first_group_clk[g])
+    );
+
+    logic signed [15:0] stored [4];
+
+    always_ff @(posedge first_group_clk[g]) begin
+      for (int i = 0; i < 4; i++) begin
+        stored[i] <= $signed(in_data[i]);
+      end
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : g_value
+      assign first_vector[4 * g + i] = stored[i];
+    end
+  end
+
+  // Compute register and its schedule
+
+  logic                        compute_valid;
+  logic                        compute_valid_next;
+  beat_tag_t                   compute_tag;
+  beat_tag_t                   compute_tag_next;
+  logic                        compute_last_beat;
+  logic                        compute_free;
+  logic                        next_from_second;
+  logic signed [9:0]           schedule_count;
+  logic signed [ODD_WIDTH-1:0]  compute_odd [16];
+  logic signed [EVEN_WIDTH-1:0] compute_even_odd [8];
+  logic signed [EVEN_WIDTH-1:0] compute_even_even [8];
+  logic signed [ODD_WIDTH-1:0]  prepared_odd [16];
+  logic signed [EVEN_WIDTH-1:0] prepared_even_odd [8];
+  logic signed [EVEN_WIDTH-1:0] prepared_even_even [8];
+  logic signed [15:0]          second_vector [32];
+  logic signed [15:0]          source_vector [32];
+  logic [1:0]                  source_size_log;
+  logic                        source_dst;
+  // The first-pass DST flag is not used by the second-pass loader
+  /* verilator lint_off UNUSEDSIGNAL */
+  block_command_t              second_command;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                        second_complete;
+  logic [4:0]                  second_owned;
+  logic [4:0]                  second_vectors_last;
+  logic [4:0]                  first_vectors_last;
+  logic                        compute_clk;
+
+  assign second_command = command_queue[second_pointer[1:0]];
+  assign first_vectors_last = 5'((6'd4 << first_command.second_log) - 6'd1);
+  assign second_vectors_last = 5'((6'd4 << second_command.first_log) - 6'd1);
+
+  assign compute_free = ~compute_valid | compute_last_beat;
+  assign take_first = advance & compute_free & ~next_from_second & first_full;
+  assign take_second = advance & compute_free & next_from_second & second_complete;
+
+  always_comb begin
+    source_vector = next_from_second ? second_vector : first_vector;
+    source_size_log = next_from_second ? second_command.second_log : first_command.first_log;
+    source_dst = next_from_second ? second_command.second_dst : first_command.first_dst;
+  end
+
+  act_engine_butterfly #(
+    .INVERSE(INVERSE)
+  ) u_butterfly (
+    .vector        (source_vector),
+    .size_log      (source_size_log),
+    .dst           (source_dst),
+    .odd_part      (prepared_odd),
+    .even_odd_part (prepared_even_odd),
+    .even_even_part(prepared_even_even)
+  );
+
+  act_clock_gate u_compute_gate (
+    .clk    (clk),
+    .en     (take_first | take_second),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (compute_clk)
+  );
+
+  always_ff @(posedge compute_clk) begin
+    compute_odd <= prepared_odd;
+    compute_even_odd <= prepared_even_odd;
+    compute_even_even <= prepared_even_even;
+  end
+
+  // Next state of the compute register, also the index of the coefficient
+  // tables, whose outputs are registered a beat ahead
+  always_comb begin
+    compute_valid_next = compute_valid;
+    compute_tag_next = compute_tag;
+    if (take_first) begin
+      compute_valid_next = 1'b1;
+      compute_tag_next = '{1'b0, first_index, 3'd0, first_command.first_log, first_command.second_log,
+                           first_command.first_dst, first_half};
+    end else if (take_second) begin
+      compute_valid_next = 1'b1;
+      compute_tag_next = '{1'b1, second_owned, 3'd0, second_command.second_log, second_command.first_log,
+                           second_command.second_dst, second_pointer[0]};
+    end else if (advance && compute_valid) begin
+      compute_valid_next = ~compute_last_beat;
+      compute_tag_next.beat = compute_tag.beat + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compute_valid <= 1'b0;
+      compute_tag <= '0;
+      compute_last_beat <= 1'b0;
+      next_from_second <= 1'b0;
+      schedule_count <= '0;
+    end else begin
+      compute_valid <= compute_valid_next;
+      compute_tag <= compute_tag_next;
+      compute_last_beat <= compute_tag_next.beat == 3'((4'd1 << compute_tag_next.size_log) - 4'd1);
+
+      if (take_first && first_index == first_vectors_last) begin
+        next_from_second <= 1'b1;
+      end else if (take_second && second_owned == second_vectors_last) begin
+        next_from_second <= 1'b0;
+      end
+
+      // Beats counted from the start of the block's second pass, which pace
+      // the second-pass reads
+      if (take_first && first_index == 5'd0) begin
+        schedule_count <= -$signed(10'd4 << (3'(first_command.first_log) + 3'(first_command.second_log)));
+      end else if (advance && compute_valid) begin
+        schedule_count <= schedule_count + 10'sd1;
+      end
+    end
+  end
+
+  // Lanes
+
+  logic                        stage1_valid;
+  logic                        stage2_valid;
+  logic                        stage3_valid;
+  logic                        stage4_valid;
+  beat_tag_t                   stage1_tag;
+  beat_tag_t                   stage2_tag;
+  beat_tag_t                   stage3_tag;
+  // The DST flag is not used after the output butterfly
+  /* verilator lint_off UNUSEDSIGNAL */
+  beat_tag_t                   stage4_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                        stage1_clk;
+  logic                        stage2_clk;
+  logic                        stage3_clk;
+  logic                        stage4_clk;
+  logic signed [SUM_WIDTH-1:0] lane_sum [4];
+  logic signed [7:0]           coefficient_0 [8];
+  logic signed [7:0]           coefficient_1 [16];
+  logic signed [7:0]           coefficient_2 [8];
+  logic signed [7:0]           coefficient_3 [16];
+
+  logic coefficient_clk;
+
+  act_clock_gate u_coefficient_gate (
+    .clk    (clk),
+    .en     (take_first | take_second | (advance & compute_valid)),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (coefficient_clk)
+  );
+
+  act_clock_gate u_stage1_gate (
+    .clk    (clk),
+    .en     (advance & compute_valid),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (stage1_clk)
+  );
+
+  act_clock_gate u_stage2_gate (
+    .clk    (clk),
+    .en     (advance & stage1_valid),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (stage2_clk)
+  );
+
+  act_clock_gate u_stage3_gate (
+    .clk    (clk),
+    .en     (advance & stage2_valid),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (stage3_clk)
+  );
+
+  act_clock_gate u_stage4_gate (
+    .clk    (clk),
+    .en     (advance & stage3_valid),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (stage4_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+    end else if (advance) begin
+      stage1_valid <= compute_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_tag <= compute_tag;
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_tag <= stage1_tag;
+  end
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_tag <= stage2_tag;
+  end
+
+  always_ff @(posedge stage4_clk) begin
+    stage4_tag <= stage3_tag;
+  end
+
+  act_engine_coefficients #(
+    .INVERSE (INVERSE),
+    .LANE    (0),
+    .PRODUCTS(8)
+  ) u_coefficients_0 (
+    .clk        (coefficient_clk),
+    .size_log   (compute_tag_next.size_log),
+    .dst        (compute_tag_next.dst),
+    .beat       (compute_tag_next.beat),
+    .coefficient(coefficient_0)
+  );
+
+  act_engine_coefficients #(
+    .INVERSE (INVERSE),
+    .LANE    (1),
+    .PRODUCTS(16)
+  ) u_coefficients_1 (
+    .clk        (coefficient_clk),
+    .size_log   (compute_tag_next.size_log),
+    .dst        (compute_tag_next.dst),
+    .beat       (compute_tag_next.beat),
+    .coefficient(coefficient_1)
+  );
+
+  act_engine_coefficients #(
+    .INVERSE (INVERSE),
+    .LANE    (2),
+    .PRODUCTS(8)
+  ) u_coefficients_2 (
+    .clk        (coefficient_clk),
+    .size_log   (compute_tag_next.size_log),
+    .dst        (compute_tag_next.dst),
+    .beat       (compute_tag_next.beat),
+    .coefficient(coefficient_2)
+  );
+
+  act_engine_coefficients #(
+    .INVERSE (INVERSE),
+    .LANE    (3),
+    .PRODUCTS(16)
+  ) u_coefficients_3 (
+    .clk        (coefficient_clk),
+    .size_log   (compute_tag_next.size_log),
+    .dst        (compute_tag_next.dst),
+    .beat       (compute_tag_next.beat),
+    .coefficient(coefficient_3)
+  );
+
+  act_engine_lane #(
+    .PRODUCTS  (8),
+    .DATA_WIDTH(EVEN_WIDTH),
+    .SUM_WIDTH (SUM_WIDTH)
+  ) u_lane_0 (
+    .group_clk  (stage1_clk),
+    .total_clk  (stage2_clk),
+    .data       (compute_even_even),
+    .coefficient(coefficient_0),
+    .sum        (lane_sum[0])
+  );
+
+  act_engine_lane #(
+    .PRODUCTS  (16),
+    .DATA_WIDTH(ODD_WIDTH),
+    .SUM_WIDTH (SUM_WIDTH)
+  ) u_lane_1 (
+    .group_clk  (stage1_clk),
+    .total_clk  (stage2_clk),
+    .data       (compute_odd),
+    .coefficient(coefficient_1),
+    .sum        (lane_sum[1])
+  );
+
+  act_engine_lane #(
+    .PRODUCTS  (8),
+    .DATA_WIDTH(EVEN_WIDTH),
+    .SUM_WIDTH (SUM_WIDTH)
+  ) u_lane_2 (
+    .group_clk  (stage1_clk),
+    .total_clk  (stage2_clk),
+    .data       (compute_even_odd),
+    .coefficient(coefficient_2),
+    .sum        (lane_sum[2])
+  );
+
+  act_engine_lane #(
+    .PRODUCTS  (16),
+    .DATA_WIDTH(ODD_WIDTH),
+    .SUM_WIDTH (SUM_WIDTH)
+  ) u_lane_3 (
+    .group_clk  (stage1_clk),
+    .total_clk  (stage2_clk),
+    .data       (compute_odd),
+    .coefficient(coefficient_3),
+    .sum        (lane_sum[3])
+  );
+
+  // Output butterfly, rounding and shift
+
+  logic [3:0]                  stage2_shift;
+  logic [3:0]                  stage3_shift;
+  logic signed [SUM_WIDTH-1:0] rounding;
+  logic signed [SUM_WIDTH-1:0] combined [4];
+  logic signed [SUM_WIDTH-1:0] stage3_value [4];
+  logic signed [SUM_WIDTH-1:0] shifted [4];
+  logic signed [15:0]          stage4_value [4];
+  logic signed [15:0]          finished [4];
+
+  function automatic logic [3:0] pass_shift(input logic second_pass, input logic [1:0] size_log);
+    if (INVERSE) begin
+      return second_pass ? 4'd10 : 4'd7;
+    end
+    if (second_pass) begin
+      return 4'(size_log) + 4'd8;
+    end
+    return 4'(size_log) + 4'd3 + 4'(EXTRA_SHIFT);
+  endfunction
+
+  assign stage2_shift = pass_shift(stage2_tag.second_pass, stage2_tag.size_log);
+  assign stage3_shift = pass_shift(stage3_tag.second_pass, stage3_tag.size_log);
+  assign rounding = SUM_WIDTH'(1) << (stage2_shift - 4'd1);
+
+  // The inverse lanes give EE(n), O(n), EO(n) and O(N/2-1-n); the outputs are
+  // x[n], x[N/2-1-n], x[N/2+n] and x[N-1-n].
+  always_comb begin
+    if (INVERSE && !stage2_tag.dst) begin
+      combined[0] = lane_sum[0] + lane_sum[2] + lane_sum[1] + rounding;
+      combined[1] = lane_sum[0] - lane_sum[2] + lane_sum[3] + rounding;
+      combined[2] = lane_sum[0] - lane_sum[2] - lane_sum[3] + rounding;
+      combined[3] = lane_sum[0] + lane_sum[2] - lane_sum[1] + rounding;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        combined[i] = lane_sum[i] + rounding;
+      end
+    end
+  end
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_value <= combined;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      shifted[i] = stage3_value[i] >>> stage3_shift;
+      if (INVERSE) begin
+        if (shifted[i] > SUM_WIDTH'(32767)) begin
+          finished[i] = 16'sd32767;
+        end else if (shifted[i] < -SUM_WIDTH'(32768)) begin
+          finished[i] = -16'sd32768;
+        end else begin
+          finished[i] = 16'(shifted[i]);
+        end
+      end else begin
+        finished[i] = 16'(shifted[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge stage4_clk) begin
+    stage4_value <= finished;
+  end
+
+  // First-pass results: pair buffer, last vector, transpose writes
+  //
+  // A transpose word holds the values of two consecutive first-pass vectors
+  // at one output index b, pair p: {V[2p+1][b], V[2p][b]}. Word (b, p) lives
+  // in macro (position(b) + p) mod 4 at {half, b, p[3:2]}, so the four words
+  // of one beat go to four macros and the two words of one second-pass read
+  // to two. Even vectors wait in the pair buffer for their odd partner. The
+  // last pair never goes to the macros: the second pass takes it from the pair
+  // buffer and the last-vector buffer.
+
+  logic                 stage4_move;
+  logic                 stage4_first_pass;
+  logic                 stage4_beat_last;
+  logic                 stage4_vector_last;
+  logic                 pair_write;
+  logic                 last_write;
+  logic                 burst_write;
+  logic [3:0]           pairs_written;
+  logic [7:0]           last_valid;
+  logic signed [15:0]   pair_buffer [32];
+  logic signed [15:0]   last_buffer [32];
+  logic [7:0]           pair_group_clk;
+  logic [7:0]           last_group_clk;
+  logic [3:0]           macro_ce;
+  logic [3:0]           macro_we;
+  logic [3:0][7:0]      macro_addr;
+  logic [3:0][31:0]     macro_wdata;
+  logic [3:0][31:0]     macro_rdata;
+  logic [3:0][7:0]      burst_addr;
+  logic [3:0][31:0]     burst_wdata;
+  logic                 second_done;
+
+  assign stage4_move = advance & stage4_valid;
+  assign stage4_first_pass = stage4_move & ~stage4_tag.second_pass;
+  assign stage4_beat_last = stage4_tag.beat == 3'((4'd1 << stage4_tag.size_log) - 4'd1);
+  assign stage4_vector_last = stage4_tag.index == 5'((6'd4 << stage4_tag.other_log) - 6'd1);
+  assign pair_write = stage4_first_pass & ~stage4_tag.index[0];
+  assign last_write = stage4_first_pass & stage4_vector_last;
+  assign burst_write = stage4_first_pass & stage4_tag.index[0] & ~stage4_vector_last;
+
+  for (genvar g = 0; g < 8; g++) begin : g_result_group
+    act_clock_gate u_pair_gate (
+      .clk    (clk),
+      .en     (pair_write && stage4_tag.beat == 3'(g)),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (pair_group_clk[g])
+    );
+
+    act_clock_gate u_last_gate (
+      .clk    (clk),
+      .en     (last_write && stage4_tag.beat == 3'(g)),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (last_group_clk[g])
+    );
+
+    logic signed [15:0] pair_stored [4];
+    logic signed [15:0] last_stored [4];
+
+    always_ff @(posedge pair_group_clk[g]) begin
+      pair_stored <= stage4_value;
+    end
+
+    always_ff @(posedge last_group_clk[g]) begin
+      last_stored <= stage4_value;
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : g_value
+      assign pair_buffer[4 * g + i] = pair_stored[i];
+      assign last_buffer[4 * g + i] = last_stored[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pairs_written <= '0;
+      last_valid <= '0;
+    end else if (second_done) begin
+      pairs_written <= '0;
+      last_valid <= '0;
+    end else begin
+      if (burst_write && stage4_beat_last) begin
+        pairs_written <= pairs_written + 4'd1;
+      end
+      if (last_write) begin
+        last_valid[stage4_tag.beat] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic [1:0] position;
+      logic [4:0] pair_slot;
+      position = 2'(m) - stage4_tag.index[2:1];
+      pair_slot = {stage4_tag.beat, position};
+      burst_addr[m] = {stage4_tag.half,
+                       output_index(INVERSE, stage4_tag.size_log, stage4_tag.beat, position),
+                       stage4_tag.index[4:3]};
+      burst_wdata[m] = {stage4_value[position], pair_buffer[pair_slot]};
+    end
+  end
+
+  // Second-pass loader
+  //
+  // Reads run ahead of the compute register by a lead of one vector plus three
+  // beats, so that the last word of a vector lands just as the compute register
+  // becomes free. A word that lands too early, after a stall, or before its
+  // part of the last vector is written is dropped and read again.
+
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] vector;
+    logic [2:0] group;
+    logic [1:0] macro;
+  } flight_t;
+
+  flight_t          flight [2];
+  logic [5:0]       issue_vector;
+  logic [2:0]       issue_group;
+  logic [3:0]       second_groups;
+  logic [3:0]       group_count;
+  logic [2:0]       group_last;
+  logic             issue_done;
+  logic             issue_lead;
+  logic             issue_last_group;
+  logic [4:0]       issue_slot;
+  logic             issue_last_ready;
+  logic             issue_pairs_ready;
+  logic             issue;
+  logic [1:0]       issue_macro;
+  logic [7:0]       issue_addr;
+  logic             land_owned;
+  logic             land_last_group;
+  logic [4:0]       land_slot;
+  logic             land_accept;
+  logic             land_reject;
+  logic [31:0]      land_low;
+  logic [31:0]      land_high;
+  logic [7:0]       second_group_clk;
+  logic signed [10:0] issue_sequence;
+
+  assign group_count = 4'd1 << second_command.second_log;
+  assign group_last = 3'(group_count - 4'd1);
+  assign issue_done = issue_vector == 6'((7'd4 << second_command.first_log));
+  assign issue_sequence = $signed(11'({issue_vector, 3'd0} >> (2'd3 - second_command.second_log)))
+                        + $signed(11'(issue_group));
+  assign issue_lead = issue_sequence <= 11'(schedule_count) + $signed(11'(group_count)) + 11'sd3;
+  assign issue_last_group = issue_group == group_last;
+  assign issue_slot = output_slot(INVERSE, second_command.first_log, issue_vector[4:0]);
+
+  // The last group needs the last vector's value of this index, which is
+  // written within two cycles when its beat is in stage 3 or 4.
+  always_comb begin
+    issue_last_ready = last_valid[issue_slot[4:2]];
+    if (stage4_valid && !stage4_tag.second_pass && stage4_vector_last
+        && stage4_tag.beat == issue_slot[4:2]) begin
+      issue_last_ready = 1'b1;
+    end
+    if (stage3_valid && !stage3_tag.second_pass
+        && stage3_tag.index == 5'((6'd4 << stage3_tag.other_log) - 6'd1)
+        && stage3_tag.beat == issue_slot[4:2]) begin
+      issue_last_ready = 1'b1;
+    end
+  end
+
+  // A group reads pairs 2g and 2g+1, which must be in the macros; the last
+  // group reads pair 2g only. Reads of vector 0 may land while the first
+  // pass still runs, so only its last group waits for the lead.
+  assign issue_pairs_ready = pairs_written >= 4'({issue_group, 1'b0} + (issue_last_group ? 4'd1 : 4'd2));
+  assign issue = (second_pointer != write_pointer) & issue_pairs_ready & ~issue_done
+               & (issue_lead | (issue_vector == 6'd0 & ~issue_last_group))
+               & (~issue_last_group | issue_last_ready) & ~burst_write & ~land_reject;
+  assign issue_macro = issue_slot[1:0] + {issue_group[0], 1'b0};
+  assign issue_addr = {second_pointer[0], issue_vector[4:0], issue_group[2:1]};
+
+  // Landing
+  assign land_owned = (flight[1].vector == second_owned && !take_second)
+                    || (flight[1].vector == second_owned + 5'd1 && take_second);
+  assign land_last_group = flight[1].group == group_last;
+  assign land_slot = output_slot(INVERSE, second_command.first_log, flight[1].vector);
+  assign land_accept = flight[1].valid & land_owned & (~land_last_group | last_valid[land_slot[4:2]]);
+  assign land_reject = flight[1].valid & ~land_accept;
+  assign land_low = macro_rdata[flight[1].macro];
+  assign land_high = land_last_group ? {last_buffer[land_slot], pair_buffer[land_slot]}
+                                     : macro_rdata[flight[1].macro + 2'd1];
+  assign second_complete = second_groups == group_count;
+  assign second_done = take_second & (second_owned == second_vectors_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight[0] <= '0;
+      flight[1] <= '0;
+      issue_vector <= '0;
+      issue_group <= '0;
+      second_owned <= '0;
+      second_groups <= '0;
+      second_pointer <= '0;
+    end else begin
+      flight[0] <= '{issue, issue_vector[4:0], issue_group, issue_macro};
+      flight[1] <= flight[0];
+      if (land_reject) begin
+        flight[1].valid <= 1'b0;
+      end
+
+      if (second_done) begin
+        issue_vector <= '0;
+        issue_group <= '0;
+      end else if (land_reject) begin
+        issue_vector <= {1'b0, flight[1].vector};
+        issue_group <= flight[1].group;
+      end else if (issue) begin
+        issue_group <= issue_last_group ? 3'd0 : issue_group + 3'd1;
+        if (issue_last_group) begin
+          issue_vector <= issue_vector + 6'd1;
+        end
+      end
+
+      if (second_done) begin
+        second_owned <= '0;
+        second_groups <= '0;
+        second_pointer <= second_pointer + 3'd1;
+      end else if (take_second) begin
+        second_owned <= second_owned + 5'd1;
+        second_groups <= land_accept ? 4'd1 : 4'd0;
+      end else if (land_accept) begin
+        second_groups <= second_groups + 4'd1;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_second_group
+    act_clock_gate u_gate (
+      .clk    (clk),
+      .en     (land_accept && flight[1].group == 3'(g)),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (second_group_clk[g])
+    );
+
+    logic signed [15:0] stored [4];
+
+    always_ff @(posedge second_group_clk[g]) begin
+      stored[0] <= $signed(land_low[15:0]);
+      stored[1] <= $signed(land_low[31:16]);
+      stored[2] <= $signed(land_high[15:0]);
+      stored[3] <= $signed(land_high[31:16]);
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : g_value
+      assign second_vector[4 * g + i] = stored[i];
+    end
+  end
+
+  // Transpose macros
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic read_low;
+      logic read_high;
+      read_low = issue && issue_macro == 2'(m);
+      read_high = issue && !issue_last_group && issue_macro + 2'd1 == 2'(m);
+      macro_ce[m] = burst_write | read_low | read_high;
+      macro_we[m] = burst_write;
+      macro_addr[m] = burst_write ? burst_addr[m] : issue_addr;
+      macro_wdata[m] = burst_wdata[m];
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_transpose
+    act_sram_256x32 u_bank (
+      .clk  (clk),
+      .ce   (macro_ce[m]),
+      .we   (macro_we[m]),
+      .addr (macro_addr[m]),
+      .wdata(macro_wdata[m]),
+      .rdata(macro_rdata[m])
+    );
+  end
+
+  // Second-pass results
+
+  logic               result_push;
+  logic signed [15:0] result_data [4];
+  logic               result_last;
+
+  if (INVERSE) begin : g_reorder
+
+    // The inverse lanes give each row in quads; rows are gathered in two
+    // alternating buffers and leave in raster order.
+    logic signed [15:0] row_buffer [2][32];
+    logic [63:0]        row_clk;
+    logic               emit_valid;
+    logic               emit_parity;
+    logic [2:0]         emit_beat;
+    logic [1:0]         emit_size_log;
+    logic               emit_block_last;
+    logic               emit_beat_last;
+    logic               row_end;
+
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      for (genvar x = 0; x < 32; x++) begin : g_slot
+        logic [4:0] slot;
+        logic       enable;
+
+        assign slot = output_slot(1'b1, stage4_tag.size_log, 5'(x));
+        assign enable = stage4_move && stage4_tag.second_pass && stage4_tag.index[0] == 1'(r)
+                      && stage4_tag.beat == slot[4:2] && 6'(x) < (6'd4 << stage4_tag.size_log);
+
+        act_clock_gate u_gate (
+          .clk    (clk),
+          .en     (enable),
+          .rst    (rst),
+          .scan_en(scan_en),
+          .gclk   (row_clk[32 * r + x])
+        );
+
+        logic signed [15:0] stored;
+
+        always_ff @(posedge row_clk[32 * r + x]) begin
+          stored <= stage4_value[slot[1:0]];
+        end
+
+        assign row_buffer[r][x] = stored;
+      end
+    end
+
+    assign row_end = stage4_move & stage4_tag.second_pass & stage4_beat_last;
+    assign emit_beat_last = emit_beat == 3'((4'd1 << emit_size_log) - 4'd1);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        emit_valid <= 1'b0;
+        emit_parity <= 1'b0;
+        emit_beat <= '0;
+        emit_size_log <= '0;
+        emit_block_last <= 1'b0;
+      end else if (row_end) begin
+        emit_valid <= 1'b1;
+        emit_parity <= stage4_tag.index[0];
+        emit_beat <= '0;
+        emit_size_log <= stage4_tag.size_log;
+        emit_block_last <= stage4_vector_last;
+      end else if (advance && emit_valid) begin
+        emit_valid <= ~emit_beat_last;
+        emit_beat <= emit_beat + 3'd1;
+      end
+    end
+
+    assign result_push = advance & emit_valid;
+    assign result_last = emit_block_last & emit_beat_last;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        result_data[i] = row_buffer[emit_parity][{emit_beat, 2'(i)}];
+      end
+    end
+
+  end else begin : g_direct
+
+    assign result_push = stage4_move & stage4_tag.second_pass;
+    assign result_last = stage4_vector_last & stage4_beat_last;
+    assign result_data = stage4_value;
+
+  end
+
+  // Output buffer
+  //
+  // Two entries, so that out_ready reaches only the count and the whole
+  // engine advances on a registered condition.
+
+  logic [1:0]         output_count;
+  logic               output_write;
+  logic               output_read;
+  logic [1:0]         output_entry_clk;
+  logic [64:0]        output_entry [2];
+  logic               output_pop;
+  logic [2:0]         finished_blocks;
+
+  assign advance = output_count != 2'd2;
+  assign output_pop = out_valid & out_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_count <= '0;
+      output_write <= 1'b0;
+      output_read <= 1'b0;
+      finished_blocks <= '0;
+    end else begin
+      output_count <= output_count + 2'(result_push) - 2'(output_pop);
+      if (result_push) begin
+        output_write <= ~output_write;
+      end
+      if (output_pop) begin
+        output_read <= ~output_read;
+      end
+      if (output_pop && out_last) begin
+        finished_blocks <= finished_blocks + 3'd1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_output_entry
+    act_clock_gate u_gate (
+      .clk    (clk),
+      .en     (result_push && output_write == 1'(e)),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (output_entry_clk[e])
+    );
+
+    logic [64:0] stored;
+
+    always_ff @(posedge output_entry_clk[e]) begin
+      stored <= {result_last, result_data[3], result_data[2], result_data[1], result_data[0]};
+    end
+
+    assign output_entry[e] = stored;
+  end
+
+  assign out_valid = output_count != 2'd0;
+  assign {out_last, out_data} = output_entry[output_read];
+  assign busy = write_pointer != finished_blocks;
+
+`ifndef SYNTHESIS
+  output_overflow: assert property (@(posedge clk) disable iff (rst)
+    output_count == 2'd2 |-> !result_push);
+  read_while_writing: assert property (@(posedge clk) disable iff (rst)
+    !(burst_write && issue));
+`endif
+
+endmodule

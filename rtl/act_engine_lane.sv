@@ -1,0 +1,49 @@
+// One lane: the products of one output and their sum, over two register stages
+module act_engine_lane #(
+  parameter int PRODUCTS = 16,
+  parameter int DATA_WIDTH = 17,
+  parameter int SUM_WIDTH = 28
+) (
+  input  logic                         group_clk,
+  input  logic                         total_clk,
+  input  logic signed [DATA_WIDTH-1:0] data [PRODUCTS],
+  input  logic signed [7:0]            coefficient [PRODUCTS],
+  output logic signed [SUM_WIDTH-1:0]  sum
+);
+
+  localparam int GROUP_SIZE = 2;
+  localparam int GROUPS = PRODUCTS / GROUP_SIZE;
+  localparam int PRODUCT_WIDTH = DATA_WIDTH + 8;
+
+  logic signed [SUM_WIDTH-1:0] group_sum [GROUPS];
+  logic signed [SUM_WIDTH-1:0] group_next [GROUPS];
+  logic signed [PRODUCT_WIDTH-1:0] product [PRODUCTS];
+
+  // Products, summed by pairs
+  always_comb begin
+    for (int p = 0; p < PRODUCTS; p++) begin
+      product[p] = data[p] * coefficient[p];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_next[g] = '0;
+      for (int p = 0; p < GROUP_SIZE; p++) begin
+        group_next[g] = group_next[g] + SUM_WIDTH'(product[GROUP_SIZE * g + p]);
+      end
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    group_sum <= group_next;
+  end
+
+  // Lane total
+  always_ff @(posedge total_clk) begin
+    logic signed [SUM_WIDTH-1:0] total;
+    total = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      total = total + group_sum[g];
+    end
+    sum <= total;
+  end
+
+endmodule
