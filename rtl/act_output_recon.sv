@@ -1,0 +1,83 @@
+// Reconstruction output buffer and the rec_ flops
+module act_output_recon (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         push,
+  input  logic [131:0] push_data,
+  input  logic         push_first,
+  input  logic         push_last,
+  input  logic [7:0]   push_tag,
+  output logic [2:0]   buffered,
+
+  output logic         rec_valid,
+  input  logic         rec_ready,
+  output logic [131:0] rec_data,
+  output logic         rec_first,
+  output logic         rec_last,
+  output logic [7:0]   rec_tag,
+  output logic         unit_sent
+);
+
+  localparam int DEPTH = 6;
+  localparam int ENTRY = 132 + 10;
+
+  logic             load;
+  logic             pop;
+  logic             bypass;
+  logic             empty;
+  logic [ENTRY-1:0] head;
+
+  // rec_ready loads the output flops directly; a beat waits in the buffer only while
+  // the flops hold one that has not been taken.
+  assign load = ~rec_valid | rec_ready;
+  assign pop = load & ~empty;
+  assign bypass = load & empty & push;
+
+  act_fifo #(
+    .WIDTH(ENTRY),
+    .DEPTH(DEPTH)
+  ) u_buffer (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .write    (push),
+    .push     (push & ~bypass),
+    .push_data({push_tag, push_last, push_first, push_data}),
+    .pop      (pop),
+    .head     (head),
+    .empty    (empty),
+    .count    (buffered)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid <= 1'b0;
+    end else if (load) begin
+      rec_valid <= ~empty | push;
+    end
+  end
+
+  // Flags are reset so that no control pin is unknown before the first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {rec_last, rec_first} <= 2'b00;
+    end else if (pop) begin
+      {rec_last, rec_first} <= head[133:132];
+    end else if (bypass) begin
+      {rec_last, rec_first} <= {push_last, push_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      {rec_tag, rec_data} <= {head[141:134], head[131:0]};
+    end else if (bypass) begin
+      {rec_tag, rec_data} <= {push_tag, push_data};
+    end
+  end
+
+  assign unit_sent = rec_valid & rec_ready & rec_last;
+
+endmodule

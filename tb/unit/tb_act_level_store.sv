@@ -1,0 +1,72 @@
+// Unit test of act_level_store: random write and read streams on the ring
+module tb_act_level_store;
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic write = 1'b0;
+  logic [9:0] write_addr = '0;
+  logic [63:0] write_data = '0;
+  logic read = 1'b0;
+  logic read_enable = 1'b0;
+  logic [9:0] read_addr = '0;
+  logic [63:0] rdata;
+
+  always #1 clk = ~clk;
+
+  act_level_store dut (.*);
+
+  logic [63:0] expected [1024];
+  int written = 0;
+  int issued = 0;
+  int checked = 0;
+  int errors = 0;
+  bit broken = 1'b0;
+  bit pending [2];
+  logic [63:0] pending_data [2];
+
+  initial begin
+    broken = $test$plusargs("break");
+    repeat (4) @(posedge clk);
+    rst = 1'b0;
+    // Writes run ahead of reads within the ring; both streams stall at random.
+    for (int cycle = 0; cycle < 40000; cycle++) begin
+      @(negedge clk);
+      write = written - issued < 1024 && $urandom_range(0, 3) != 0;
+      write_data = {$urandom, $urandom};
+      write_addr = 10'(written);
+      read = issued < written - 2 && $urandom_range(0, 4) != 0;
+      read_enable = read && $urandom_range(0, 7) != 0;
+      read_addr = 10'(issued);
+      @(posedge clk);
+      if (write) begin
+        expected[written % 1024] = write_data;
+        written++;
+      end
+      if (read) begin
+        issued++;
+      end
+    end
+    @(negedge clk);
+    write = 1'b0;
+    read = 1'b0;
+    repeat (4) @(posedge clk);
+    $display("checked %0d reads of %0d words written", checked, written);
+    if (errors == 0 && checked > 20000) $display("PASS tb_act_level_store");
+    else $display("FAIL tb_act_level_store: %0d errors", errors);
+    $finish;
+  end
+
+  // Read data arrives two cycles after the address
+  always @(posedge clk) begin
+    if (pending[1]) begin
+      checked++;
+      if (rdata !== (broken ? ~pending_data[1] : pending_data[1])) begin
+        errors++;
+        if (errors < 10) $display("ERROR read %0d: got %h want %h", checked, rdata, pending_data[1]);
+      end
+    end
+    pending[1] <= pending[0];
+    pending_data[1] <= pending_data[0];
+    pending[0] <= read & read_enable;
+    pending_data[0] <= expected[read_addr];
+  end
+endmodule
