@@ -1,0 +1,526 @@
+// Runs of the Ibisbill-ACT testbench, included in module ibisbill_act_tb
+
+  // Each random draw is its own statement, so every simulator makes the same stimulus
+  function automatic unit_request_t natural_unit(int wlog, int hlog, int row, bit loop);
+    bit dst;
+    int qp;
+    int kind;
+    int amplitude;
+    dst = random_range(rng_main, 0, 1) == 1;
+    qp = random_qp(18, 40);
+    kind = random_range(rng_main, 0, 2) == 0 ? P_INDEPENDENT : P_NATURAL;
+    amplitude = random_range(rng_main, 20, 600);
+    return make_request(wlog, hlog, dst, qp, row, loop, kind, amplitude);
+  endfunction
+
+  function automatic unit_request_t random_unit(int largest_log, int row, bit loop);
+    int wlog;
+    int hlog;
+    wlog = random_range(rng_main, 0, largest_log);
+    hlog = random_range(rng_main, 0, largest_log);
+    return natural_unit(wlog, hlog, row, loop);
+  endfunction
+
+  function automatic unit_request_t random_small_unit(bit loop, int row);
+    return random_unit(2, row, loop);
+  endfunction
+
+  function automatic unit_request_t const_unit(int wlog, int hlog, int qp, int g, int b, int r);
+    unit_request_t request;
+    request = make_request(wlog, hlog, 1'b0, qp, 0, 1'b0, P_CONST, 0);
+    request.g = g;
+    request.b = b;
+    request.r = r;
+    return request;
+  endfunction
+
+  function automatic string size_name(int wlog, int hlog);
+    return $sformatf("%0dx%0d", 4 << wlog, 4 << hlog);
+  endfunction
+
+  // Workload: 32x32 units of two alternating rows in the decision loop
+
+  task automatic test_workload();
+    int count;
+    int first_id;
+    longint span;
+    int intervals;
+    int unit_cycles;
+    count = 10;
+    max_cycles = 60000;
+    first_id = unit_count;
+    for (int i = 0; i < count; i++) send(natural_unit(3, 3, i % 2, 1'b1));
+    drain();
+    for (int i = 0; i < count; i++) begin
+      string space;
+      space = record_ycgco[first_id + i] ? "YCgCo-R" : "RGB";
+      $display("unit %0d row %0d: first beat at %0d, last reconstructed beat %0d cycles later, %s", i, i % 2,
+               record_first[first_id + i], record_recon_done[first_id + i] - record_first[first_id + i], space);
+    end
+    span = record_done[first_id + count - 1] - record_done[first_id + 1];
+    intervals = count - 2;
+    unit_cycles = int'((span + longint'(intervals) - 1) / longint'(intervals));
+    $display("FIGURE unit_cycles %0d", unit_cycles);
+    $display("FIGURE lanes %0d", LANES);
+  endtask
+
+  // Sizes: every size pair, DST on and off, then a mixed order
+
+  task automatic test_sizes();
+    int block_first[16];
+    int index;
+    int wlog;
+    int hlog;
+    int first_id;
+    longint span;
+    max_cycles = 120000;
+    first_id = unit_count;
+    index = 0;
+    for (int s = 0; s < 16; s++) begin
+      wlog = s / 4;
+      hlog = s % 4;
+      block_first[s] = first_id + index;
+      for (int k = 0; k < 5; k++) begin
+        unit_request_t request;
+        request = natural_unit(wlog, hlog, index % 2, 1'b1);
+        request.dst = k % 2 == 1;
+        send(request);
+        index++;
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      send(random_unit(3, index % 2, 1'b1));
+      index++;
+    end
+    drain(100000);
+    for (int s = 0; s < 16; s++) begin
+      span = record_done[block_first[s] + 4] - record_done[block_first[s] + 1];
+      $display("RATE %s %0d cycles per unit in the two-row loop", size_name(s / 4, s % 4), int'((span + 2) / 3));
+    end
+  endtask
+
+  // Extremes: full-scale residuals, QP 0 and 63, wrapped levels, design review R3 and R4
+
+  task automatic test_extremes();
+    unit_request_t request;
+    int wlog;
+    int hlog;
+    max_cycles = 150000;
+    send(const_unit(3, 3, 0, 1023, 1023, 1023));
+    send(const_unit(3, 3, 0, -1024, -1024, -1024));
+    send(const_unit(3, 3, 63, 1023, -1024, 1023));
+    send(make_request(3, 3, 1'b0, 0, 0, 1'b0, P_EXTREME, 0));
+    send(make_request(3, 3, 1'b0, 63, 0, 1'b0, P_CHECKER, 0));
+    send(make_request(3, 3, 1'b0, 0, 0, 1'b0, P_CHECKER, 0));
+    send(make_request(0, 0, 1'b1, 0, 0, 1'b0, P_EXTREME, 0));
+    send(make_request(0, 3, 1'b1, 63, 0, 1'b0, P_EXTREME, 0));
+    send(make_request(2, 0, 1'b0, 0, 0, 1'b0, P_RANDOM, 0));
+    send(const_unit(0, 0, 0, 1023, 1023, 1023));
+    send(const_unit(1, 2, 63, -1024, -1024, -1024));
+
+    // Mostly zero residuals, so most levels take rate table entry 0
+    send(make_request(3, 3, 1'b0, 4, 0, 1'b0, P_SPARSE, 1023));
+    send(make_request(0, 1, 1'b1, 30, 0, 1'b0, P_SPARSE, 300));
+
+    // R3: R and B at opposite extremes, so Co reaches 2046 and the reconstruction needs 12 bits
+    send(const_unit(2, 2, 0, 0, -1023, 1023));
+    request = const_unit(1, 1, 1, 0, -1023, 1023);
+    request.kind = P_NOISY;
+    request.amplitude = 3;
+    send(request);
+    for (int s = 0; s < 6; s++) begin
+      wlog = s % 4;
+      hlog = (s * 3) % 4;
+      send(r3_unit(wlog, hlog, s % 3, s % 2 == 1));
+    end
+
+    // R4: rows and columns of Cg and Co at +-2047 at every size
+    for (int s = 0; s < 16; s++) begin
+      wlog = s / 4;
+      hlog = s % 4;
+      request = make_request(wlog, hlog, s % 2 == 1, random_qp(0, 40), 0, 1'b0, P_R4_ROWS, s % 4);
+      send(request);
+      request = make_request(wlog, hlog, s % 2 == 0, random_qp(0, 40), 0, 1'b0, P_R4_COLS, (s + 1) % 4);
+      send(request);
+      request = make_request(wlog, hlog, 1'b0, random_qp(0, 40), 0, 1'b0, P_R4_ROWS, 0);
+      request.kind = P_CONST;
+      r4_pixel(s, request.g, request.b, request.r);
+      send(request);
+    end
+    drain(120000);
+    $display("units with a level past 16 bits %0d, YCgCo-R units with Y, Cg or Co beyond 11 bits %0d", wrapped_units, r3_units);
+    if (wrapped_units == 0) fail("no checked unit had a level past 16 bits");
+    if (r3_units == 0) fail("no checked YCgCo-R unit reconstructed Y, Cg or Co beyond 11 bits");
+  endtask
+
+  function automatic unit_request_t r3_unit(int wlog, int hlog, int qp, bit dst);
+    unit_request_t request;
+    request = make_request(wlog, hlog, dst, qp, 0, 1'b0, P_R3, 8);
+    return request;
+  endfunction
+
+  // Backpressure: holds at chosen beats, random readiness, both links stalled, lvl_ready low for long
+
+  task automatic test_backpressure();
+    int base_levels;
+    int base_recon;
+    int recon_beats[8];
+    int recon_lengths[8];
+    max_cycles = 120000;
+
+    // R11: rec_ready low for long and short stretches at many points of each unit's output
+    recon_beats = '{0, 255, 1, 128, 200, 64, 254, 37};
+    recon_lengths = '{700, 2, 1200, 5, 300, 40, 900, 1};
+    base_levels = links_done[LINK_LEVELS];
+    base_recon = links_done[LINK_RECON];
+    ready_percent[LINK_LEVELS] = 60;
+    ready_percent[LINK_RECON] = 100;
+    for (int i = 0; i < 8; i++) begin
+      add_hold(LINK_RECON, base_recon + i, recon_beats[i], recon_lengths[i]);
+      add_hold(LINK_RECON, base_recon + i, (recon_beats[i] + 97) % 256, recon_lengths[(i + 3) % 8]);
+      add_hold(LINK_RECON, base_recon + i, (recon_beats[i] + 171) % 256, 3 + 11 * i);
+      add_hold(LINK_LEVELS, base_levels + i, i % 2 == 0 ? 0 : 767, 50 + 20 * i);
+    end
+    for (int i = 0; i < 8; i++) send(natural_unit(3, 3, i % 2, 1'b1));
+    drain(80000);
+
+    // Random readiness on both links with mixed sizes back to back
+    base_levels = links_done[LINK_LEVELS];
+    base_recon = links_done[LINK_RECON];
+    for (int i = 0; i < 12; i++) begin
+      unit_request_t request;
+      request = random_unit(3, 0, 1'b0);
+      request.gap_percent = i % 3 == 0 ? 30 : 0;
+      send(request);
+      add_hold(LINK_LEVELS, base_levels + i, 0, 1 + i);
+      add_hold(LINK_RECON, base_recon + i, 0, 2 + i);
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      ready_percent[LINK_LEVELS] = random_range(rng_main, 20, 90);
+      ready_percent[LINK_RECON] = random_range(rng_main, 20, 90);
+      wait_cycles(400);
+      if (phase == 3) begin
+        force_low_until[LINK_LEVELS] = cycle + 500;
+        force_low_until[LINK_RECON] = cycle + 500;
+        wait_cycles(500);
+      end
+    end
+    ready_percent[LINK_LEVELS] = 70;
+    ready_percent[LINK_RECON] = 70;
+    drain(60000);
+
+    // lvl_ready held low while small units follow a large one
+    ready_percent[LINK_LEVELS] = 100;
+    ready_percent[LINK_RECON] = 100;
+    force_low_until[LINK_LEVELS] = cycle + 6000;
+    send(natural_unit(3, 3, 0, 1'b0));
+    for (int i = 0; i < 6; i++) send(natural_unit(i % 2, (i / 2) % 2, 0, 1'b0));
+    drain(60000);
+    $display("long reconstruction holds with a unit behind %0d, units that entered with levels stalled %0d",
+             long_holds_with_follower[LINK_RECON], entered_levels_stalled);
+    if (long_holds_with_follower[LINK_RECON] == 0) fail("no long reconstruction hold had a unit behind it");
+    if (entered_levels_stalled == 0) fail("no unit entered while the levels link was stalled");
+  endtask
+
+  // Mixed: a 32x32 unit followed by smaller units of the other row (design review R2, R10)
+
+  task automatic mixed_pass(bit loop, bit hold_levels);
+    if (hold_levels) force_low_until[LINK_LEVELS] = cycle + 3000;
+    send(natural_unit(3, 3, 0, loop));
+    send(natural_unit(2, 2, 1, loop));
+    send(natural_unit(1, 1, 1, loop));
+    send(natural_unit(0, 0, 1, loop));
+    send(natural_unit(1, 1, 1, loop));
+    send(natural_unit(3, 3, 0, loop));
+    send(natural_unit(0, 0, 1, loop));
+    drain(40000);
+  endtask
+
+  task automatic test_mixed();
+    max_cycles = 100000;
+    mixed_pass(1'b1, 1'b0);
+    mixed_pass(1'b0, 1'b0);
+    mixed_pass(1'b0, 1'b1);
+    mixed_pass(1'b1, 1'b1);
+    $display("smaller units that entered while a 32x32 unit was still being sent: %0d", small_behind_large);
+    if (small_behind_large == 0) fail("no smaller unit entered behind a 32x32 unit");
+  endtask
+
+  // Settings: registers, commits within the stream, a commit while pending, other offsets
+
+  task automatic test_settings();
+    logic [11:0] unmapped[8];
+    int count;
+    int first_id;
+    longint target;
+    int offset;
+    max_cycles = 150000;
+
+    // Reset values, unmapped offsets, field masks and byte strobes
+    read_all_registers();
+    unmapped = '{12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h7FC, 12'hFFC, 12'h80C};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i]);
+      reg_write(unmapped[i], next_random(rng_main));
+    end
+    reg_write(REG_LAMBDA, 32'hFFFF_FFFF);
+    reg_read(REG_LAMBDA);
+    reg_write(REG_QPOFF_RGB, 32'hFFFF_FFFF);
+    reg_read(REG_QPOFF_RGB);
+    reg_write(REG_LAMBDA, 32'h1234_5678, 4'b0010);
+    reg_read(REG_LAMBDA);
+    reg_write(REG_QPOFF_YCGCO, 32'h2A2A_2A2A, 4'b0100);
+    reg_read(REG_QPOFF_YCGCO);
+    reg_write(REG_RATE1 + 12'h8, 32'hA5A5_5A5A, 4'b1001);
+    reg_read(REG_RATE1 + 12'h8);
+    reg_write(REG_ID, 32'h0);
+    reg_read(REG_ID);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_read(REG_STATUS);
+    reg_write(REG_CTRL, 32'h1, 4'b1110);
+    reg_read(REG_STATUS);
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_read(REG_STATUS);
+    reg_read(REG_CTRL);
+
+    // Back-to-back accesses
+    reg_write(REG_LAMBDA, 32'h0000_0123, 4'hF, 1'b1);
+    reg_read(REG_LAMBDA, 1'b1);
+    reg_write(REG_QPOFF_RGB, 32'h0001_3F02, 4'hF, 1'b1);
+    reg_read(REG_QPOFF_RGB, 1'b1);
+    reg_read(REG_ID, 1'b1);
+    reg_read(12'h050, 1'b1);
+    reg_write(REG_RATE0, 32'h0403_0201, 4'hF, 1'b1);
+    reg_write(REG_CTRL, 32'h1, 4'hF, 1'b1);
+    reg_read(REG_STATUS, 1'b1);
+    reg_read(REG_RATE0);
+    wait_commit_done();
+    read_all_registers();
+
+    // R1: commits at offsets spread over the unit period of the workload stream
+    count = 12;
+    first_id = unit_count;
+    for (int i = 0; i < count; i++) send(natural_unit(3, 3, i % 2, 1'b1));
+    for (int i = 0; i < count; i++) begin
+      wait (unit_count > first_id + i);
+      offset = (i * 1536) / count + random_range(rng_main, 0, 60);
+      target = record_first[first_id + i] + longint'(offset);
+      if (i == 5) pending_sequence(first_id + i);
+      else begin
+        while (cycle < target) @(posedge clk);
+
+        // Staged values wait a while before the commit, and units that enter meanwhile keep the committed ones
+        random_settings(i);
+        wait_cycles(random_range(rng_main, 0, 600));
+        reg_write(REG_CTRL, 32'h1);
+        while (pending_state() != PEND_NO) begin
+          reg_write(REG_LAMBDA, next_random(rng_main));
+          reg_read(REG_STATUS);
+          repeat (random_range(rng_main, 0, 3)) @(posedge pclk);
+        end
+      end
+    end
+    drain(80000);
+
+    // R12: other QP offsets loaded over APB
+    reg_write(REG_QPOFF_YCGCO, {8'h00, 2'b00, 6'h3D, 2'b00, 6'h3B, 2'b00, 6'h3B});
+    reg_write(REG_QPOFF_RGB, {8'h00, 2'b00, 6'h06, 2'b00, 6'h3D, 2'b00, 6'h02});
+    reg_write(REG_CTRL, 32'h1);
+    wait_commit_done();
+    for (int i = 0; i < 6; i++) send(make_request(i % 4, (i + 1) % 4, i % 2 == 1, 3 + 11 * i % 61, 0, 1'b0, P_NATURAL, 300));
+    drain(40000);
+    reg_write(REG_QPOFF_YCGCO, {8'h00, 2'b00, 6'h00, 2'b00, 6'h20, 2'b00, 6'h1F});
+    reg_write(REG_QPOFF_RGB, {8'h00, 2'b00, 6'h20, 2'b00, 6'h1F, 2'b00, 6'h20});
+    reg_write(REG_LAMBDA, 32'h0000_0007);
+    reg_write(REG_CTRL, 32'h1);
+    wait_commit_done();
+    for (int i = 0; i < 4; i++) send(make_request(i, 3 - i, 1'b1, 1 + 20 * i, 0, 1'b0, P_NATURAL, 200));
+    drain(40000);
+    read_all_registers();
+    if (pending_confirmed == 0) fail("no commit was seen pending");
+  endtask
+
+  // A commit made pending on purpose: the unit that uses the inactive bank stops in its input
+  task automatic pending_sequence(int id);
+    wait_commit_done();
+    wait (unit_count > id + 1 || (drive_active && drive_beat < 200 && unit_count == id + 1));
+    pause_at_beat = 200;
+    wait (input_paused);
+    random_settings(3);
+    reg_write(REG_CTRL, 32'h1);
+    wait_commit_done();
+    reg_write(REG_LAMBDA, 32'h0000_0055);
+    reg_write(REG_CTRL, 32'h1);
+    if (pending_state() != PEND_YES) fail("bench: the commit that the paused unit blocks is not seen as pending");
+    reg_read(REG_STATUS);
+    reg_write(REG_LAMBDA, 32'h0000_0999);
+    reg_write(REG_QPOFF_RGB, 32'h0001_0101);
+    reg_write(REG_RATE1 + 12'h4, 32'hFFFF_FFFF);
+    reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_LAMBDA);
+    reg_read(REG_STATUS);
+    pause_at_beat = -1;
+    wait_commit_done();
+    read_all_registers();
+  endtask
+
+  // Resets: each alone and together, at the minimum length, in mid-traffic and at each pclk
+  // cycle of an APB transfer, with an access on both sides in the first cycle after
+
+  bit feeder_on = 1'b0;
+  int first_cycle_accesses = 0;
+
+  task automatic feeder();
+    forever begin
+      @(posedge clk);
+      if (feeder_on && send_queue.size() < 2) send(random_small_unit(1'b0, 0));
+    end
+  endtask
+
+  task automatic first_access_after(int kind);
+    if (kind == 0) apb_call(1'b1, REG_LAMBDA, next_random(rng_main), 4'hF, 1'b0, 1'b1);
+    else begin
+      apb_call(1'b0, REG_LAMBDA, 32'h0, 4'h0, 1'b0, 1'b1);
+      if (kind == 1 && response_slverr) fail("first access after the APB reset ended with PSLVERR");
+    end
+  endtask
+
+  // kind: 0 core reset, 1 APB reset, 2 both
+  task automatic reset_pulse(int kind);
+    realtime length;
+    length = kind == 1 ? 4 * pclk_period : core_reset_length();
+    if (kind != 1) core_reset_begin();
+    if (kind != 0) apb_reset_begin();
+    if (kind != 1) send(random_small_unit(1'b0, 0));
+
+    // An access that starts while the core is in reset
+    #(1.2 * pclk_period);
+    if (kind != 1 && !request_valid && !server_busy)
+      fork
+        apb_call(1'b0, REG_LAMBDA, 32'h0, 4'h0, 1'b0, 1'b0);
+      join_none
+    #(length - 1.2 * pclk_period);
+    if (kind != 0) apb_reset_end();
+    if (kind != 1) begin
+      core_reset_end();
+
+      // The residual driver presents its first beat at once, so it is seen at the first edge after the reset
+      residual_kicked = 1'b1;
+      -> kick_residual;
+    end
+  endtask
+
+  task automatic reset_during_access(int kind, int offset, int access);
+    bit access_done;
+    wait_commit_done();
+    access_done = 1'b0;
+    fork
+      begin
+        case (access)
+          0: apb_call(1'b1, REG_LAMBDA, next_random(rng_main), 4'hF, 1'b0, 1'b0);
+          1: apb_call(1'b1, REG_CTRL, 32'h1, 4'hF, 1'b0, 1'b0);
+          default: apb_call(1'b0, REG_STATUS, 32'h0, 4'h0, 1'b0, 1'b0);
+        endcase
+        access_done = 1'b1;
+      end
+      begin
+        @(negedge pclk);
+        #(offset * pclk_period + pclk_period * (0.15 + 0.7 * random_range(rng_main, 0, 99) / 100.0));
+        reset_pulse(kind);
+        if (access_done && !request_valid && !server_busy) first_cycle_accesses++;
+        first_access_after(kind);
+      end
+    join
+    if (kind != 0) begin
+      reg_read(REG_LAMBDA);
+      reg_read(REG_STATUS);
+    end
+    wait_cycles(random_range(rng_main, 50, 300));
+  endtask
+
+  task automatic test_resets();
+    longint start;
+    int length;
+    int kind;
+    max_cycles = 150000;
+    fork
+      feeder();
+    join_none
+
+    // Length of one APB access in pclk cycles
+    start = pcycle;
+    reg_read(REG_ID);
+    length = int'(pcycle - start);
+    $display("one APB access takes %0d pclk cycles", length);
+
+    // Core reset alone in mid-traffic, with valid held on the residual link through it
+    ready_percent[LINK_LEVELS] = 70;
+    ready_percent[LINK_RECON] = 70;
+    feeder_on = 1'b1;
+    wait_cycles(random_range(rng_main, 400, 1500));
+    probe_in_reset = 1'b1;
+    reset_pulse(0);
+    first_access_after(0);
+    probe_in_reset = 1'b0;
+    read_all_registers();
+    wait_cycles(500);
+
+    // Core reset during an output stall (design review R5)
+    feeder_on = 1'b0;
+    drain(40000);
+    force_low_until[LINK_LEVELS] = cycle + 100000;
+    force_low_until[LINK_RECON] = cycle + 100000;
+    send(natural_unit(3, 3, 0, 1'b0));
+    send(natural_unit(1, 1, 0, 1'b0));
+    wait (lvl_valid === 1'b1 && rec_valid === 1'b1);
+    wait_cycles(300);
+    reset_pulse(0);
+    force_low_until[LINK_LEVELS] = 0;
+    force_low_until[LINK_RECON] = 0;
+    drain(40000);
+    read_all_registers();
+
+    // Settings that differ from the reset values, so that the APB reset shows the core keeps them
+    random_settings(5);
+    reg_write(REG_CTRL, 32'h1);
+    wait_commit_done();
+    feeder_on = 1'b1;
+
+    // Each reset at each pclk cycle of an APB transfer
+    for (kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= length + 1; offset++)
+        reset_during_access(kind, offset, (offset + kind) % 3);
+
+    // Resets of random kind at random times in traffic
+    for (int i = 0; i < 6; i++) begin
+      ready_percent[LINK_LEVELS] = random_range(rng_main, 30, 100);
+      ready_percent[LINK_RECON] = random_range(rng_main, 30, 100);
+      wait_cycles(random_range(rng_main, 100, 2000));
+      kind = random_range(rng_main, 0, 2);
+      reset_pulse(kind);
+      first_access_after(kind);
+    end
+    feeder_on = 1'b0;
+    ready_percent[LINK_LEVELS] = 100;
+    ready_percent[LINK_RECON] = 100;
+    drain(40000);
+    read_all_registers();
+    $display("APB accesses in the first cycle after a reset %0d, during a core reset %0d, cut by one %0d, just after one %0d",
+             first_cycle_accesses, access_classes[ACCESS_ERROR], access_classes[ACCESS_CUT], access_classes[ACCESS_AFTER]);
+    if (first_cycle_accesses == 0 || access_classes[ACCESS_ERROR] == 0 || access_classes[ACCESS_CUT] == 0
+        || access_classes[ACCESS_AFTER] == 0)
+      fail("an APB access case around the resets was not reached");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "sizes": test_sizes();
+      "extremes": test_extremes();
+      "backpressure": test_backpressure();
+      "mixed": test_mixed();
+      "settings": test_settings();
+      "resets": test_resets();
+      default: fail({"unknown test ", test_name});
+    endcase
+  endtask
