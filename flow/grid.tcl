@@ -1,0 +1,51 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps over logic and macros, M8 and M9 top straps with the block pins
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(STAGE_INPUT)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The top straps alternate VDD and VSS every half pitch, so a 1.6 um strap keeps the 1.0 um wide-metal
+# spacing of M8 and M9. Each pair of M6 straps lies in the middle of a gap between M8 straps, because an
+# M6 strap under or near an M8 strap blocks the stacked vias from M5 there.
+set top_width $::env(PDN_STRAP_WIDTH)
+set top_pitch $::env(PDN_STRAP_PITCH)
+set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
+set top_offset 2.0
+set m6_pair [expr {0.288 + 0.096 + 0.288}]
+set m6_offset [expr {$top_offset + $top_width / 2.0 + $top_pitch / 4.0 - $m6_pair / 2.0}]
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_TOP_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# M5 straps at half the platform's pitch take the floorplan's static drop from 1.6 to 1.0%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $top_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
+
+# Vias
+# M5 reaches M8 through stacked vias, because M7 carries signals only. The cut pitches keep the
+# V6, V7 and V8 arrays at the spacing of the ASAP7 rules, which pdngen's default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macros
+# Their supplies are M4 straps along the macro, reached from the core's M5 straps that cross them.
+define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen -failed_via_report $::env(REPORTS_DIR)/grid_failed_vias.rpt
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/grid_$net.rpt
+}
+
+write_db $::env(RESULTS_DIR)/2_grid.odb
+write_def $::env(RESULTS_DIR)/2_grid.def
