@@ -1,10 +1,10 @@
 // Datapath core of the clk domain
 //
 // Both color spaces run in lock-step: one feed drives both forward engines, and the two
-// quantizer and dequantizer chains advance together into both inverse engines. The chain
-// stalls as a whole when the inverse engines can't take a beat or the levels ring is full.
-// The reconstruction control feeds both distortion sums in the last inverse row pass; the
-// decision then queues the color space for each output path.
+// quantizer and dequantizer chains advance together into both inverse engines through a
+// two-entry buffer. The chain stalls as a whole when that buffer or the levels ring is full.
+// The reconstruction control feeds both distortion sums in the last inverse row pass, and
+// the decision then queues the color space for each output path.
 module act_core
   import act_core_pkg::*;
 (
@@ -315,7 +315,7 @@ module act_core
   logic                   quant_valid_ycgco;
   logic                   quant_last_rgb;
   logic                   quant_last_ycgco;
-  // The full-width levels are the register boundary that ECO-2 saturates; the base
+  // The full-width levels are the register boundary that ECO-2 saturates. The base
   // revision sends the wrapped levels and reads these nowhere.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][18:0]       level_full_rgb;
@@ -378,6 +378,7 @@ module act_core
   logic [10:0] level_count;
   logic [10:0] level_read_count;
   logic        ring_full;
+  logic [10:0] ring_used;
   logic        deq_valid_rgb;
   logic        deq_valid_ycgco;
   logic        deq_last_rgb;
@@ -387,9 +388,24 @@ module act_core
   logic        inv_in_ready_rgb;
   logic        inv_in_ready_ycgco;
 
-  assign ring_full = level_count - level_read_count == 11'd1024;
-  assign chain_en = !(deq_valid_rgb && !(inv_in_ready_rgb && inv_in_ready_ycgco)) &&
-                    !(quant_valid_rgb && ring_full);
+  // The chain stalls on registered state only: the buffer in front of the inverse
+  // engines keeps their ready out of the quantizers' enables.
+  logic [1:0]   skid_count;
+  logic         skid_empty;
+  logic [127:0] skid_head;
+  logic         skid_push;
+
+  // The ring counts as full one word early, so that its flag can come from a register.
+  assign ring_used = level_count - level_read_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_full <= 1'b0;
+    end else begin
+      ring_full <= ring_used >= 11'd1023;
+    end
+  end
+  assign chain_en = skid_count != 2'd2 && !(quant_valid_rgb && ring_full);
   assign level_fire = quant_valid_rgb & chain_en;
   assign level_last = quant_last_rgb;
 
@@ -535,7 +551,25 @@ module act_core
   logic             inv_busy_ycgco;
 
   assign inv_cmd_ready = inv_cmd_ready_rgb & inv_cmd_ready_ycgco;
-  assign inv_in_valid = deq_valid_rgb & chain_en;
+  assign skid_push = deq_valid_rgb & chain_en;
+
+  act_fifo #(
+    .WIDTH(128),
+    .DEPTH(2)
+  ) u_inverse_skid (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .write    (skid_push),
+    .push     (skid_push),
+    .push_data({deq_coef_ycgco, deq_coef_rgb}),
+    .pop      (inv_in_valid),
+    .head     (skid_head),
+    .empty    (skid_empty),
+    .count    (skid_count)
+  );
+
+  assign inv_in_valid = ~skid_empty & inv_in_ready_rgb & inv_in_ready_ycgco;
 
   act_engine #(
     .LANES      (LANES),
@@ -553,7 +587,7 @@ module act_core
     .cmd_second_dst(inv_second_dst),
     .in_valid      (inv_in_valid),
     .in_ready      (inv_in_ready_rgb),
-    .in_data       (deq_coef_rgb),
+    .in_data       (skid_head[63:0]),
     .out_valid     (inv_valid_rgb),
     .out_ready     (inv_ready),
     .out_data      (inv_data_rgb),
@@ -577,7 +611,7 @@ module act_core
     .cmd_second_dst(inv_second_dst),
     .in_valid      (inv_in_valid),
     .in_ready      (inv_in_ready_ycgco),
-    .in_data       (deq_coef_ycgco),
+    .in_data       (skid_head[127:64]),
     .out_valid     (inv_valid_ycgco),
     .out_ready     (inv_ready),
     .out_data      (inv_data_ycgco),
@@ -849,6 +883,7 @@ module act_core
     quant_valid_rgb == quant_valid_ycgco && deq_valid_rgb == deq_valid_ycgco);
   inverse_lock_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     inv_in_ready_rgb == inv_in_ready_ycgco);
+  ring_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) level_fire |-> ring_used < 11'd1024);
   distortion_lock_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     dist_valid_rgb == dist_valid_ycgco && rate_valid_rgb == rate_valid_ycgco);
   engine_lock_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)

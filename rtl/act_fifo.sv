@@ -22,13 +22,16 @@ module act_fifo #(
   logic [WIDTH-1:0] entry [DEPTH];
   logic             gated_clk;
 
-  // Pointers and count
+  // Pointers and count. The empty flag is a register of its own because it
+  // selects the data of the stage behind the buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      empty <= 1'b1;
     end else begin
+      empty <= count + push - pop == '0;
       if (push) begin
         write_pointer <= write_pointer == PW'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
@@ -57,12 +60,11 @@ module act_fifo #(
   end
 
   assign head = entry[read_pointer];
-  assign empty = count == '0;
 
 `ifndef SYNTHESIS
   push_written: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> write);
   overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (count != ($clog2(DEPTH+1))'(DEPTH) || pop));
-  underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> count != '0);
+  underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> !empty);
 `endif
 
 endmodule

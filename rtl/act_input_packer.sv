@@ -3,7 +3,7 @@
 // The packer accepts G, B and R beats of four pixels, captures the unit header and the
 // settings that the unit takes with its first beat, and writes four pixel words into the
 // unit's original bank with the R beat. A unit enters only when its descriptor slot and
-// its original bank are free; res_ready is a flop, computed one cycle ahead.
+// its original bank are free, and res_ready is a flop computed one cycle ahead.
 module act_input_packer
   import act_core_pkg::*;
 (
@@ -56,15 +56,8 @@ module act_input_packer
 
   assign accept = res_valid & res_ready;
   assign first_beat = accept & ~in_unit;
-  assign last_beat = accept && component == 2'd2 && group == group_last_now();
-
-  // Last group of the unit; the header counts on the first beat itself
-  function automatic logic [7:0] group_last_now();
-    if (!in_unit) begin
-      return block_last(res_header[1:0], res_header[3:2]);
-    end
-    return group_last;
-  endfunction
+  // A unit has at least four groups, so its first beat is never its last.
+  assign last_beat = accept && in_unit && component == 2'd2 && group == group_last;
 
   // Beat position
   always_ff @(posedge clk) begin

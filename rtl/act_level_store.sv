@@ -7,7 +7,7 @@ module act_level_store (
   input  logic [9:0]  write_addr,
   input  logic [63:0] write_data,
 
-  // Every read of the output blocks its macro in both stores; only the chosen store reads.
+  // Every read of the output blocks its macro in both stores, but only the chosen one reads.
   input  logic        read,
   input  logic        read_enable,
   input  logic [9:0]  read_addr,

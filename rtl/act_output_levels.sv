@@ -57,7 +57,11 @@ module act_output_levels
   logic             load;
   logic [ENTRY-1:0] head;
 
-  assign word_last = 10'((11'd12 << (3'(slots[slot].wlog) + 3'(slots[slot].hlog))) - 11'd1);
+  // Registered: a unit has at least 12 words, so its first reads never meet the
+  // previous unit's value.
+  always_ff @(posedge clk) begin
+    word_last <= 10'((11'd12 << (3'(slots[slot].wlog) + 3'(slots[slot].hlog))) - 11'd1);
+  end
 
   // Read issue
   assign issue = select_valid && 4'(in_flight) + 4'(buffered) < 4'(DEPTH);

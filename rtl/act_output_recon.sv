@@ -29,7 +29,7 @@ module act_output_recon (
   logic             empty;
   logic [ENTRY-1:0] head;
 
-  // rec_ready loads the output flops directly; a beat waits in the buffer only while
+  // rec_ready loads the output flops directly. A beat waits in the buffer only while
   // the flops hold one that has not been taken.
   assign load = ~rec_valid | rec_ready;
   assign pop = load & ~empty;

@@ -1,14 +1,14 @@
 // Reconstruction store control, distortion feed and reconstruction read path
 //
-// Both stores hold a ring of 1,024 words. Each unit takes three regions of whole groups
-// (12 samples, four words in macros 0 to 3), one per component, and a 32x32 unit keeps the
-// last beat of each component in registers. The inverse engines' row passes of components
-// 0 and 1 are written a group at a time in one cycle, never past a word that the previous
-// unit's output has not read yet (Ibisbill-ACT design review, R11). In the last row pass,
-// and when the output reads a unit, every macro is busy in every beat: components 0 and 1
-// (and 2 for the output) are read in a fixed rotation one and two beats ahead, and the
-// words of component 2 are written in the free slots. The last pass feeds both distortion
-// sums in RGB; its first beat is kept so that the output can start right after the select.
+// Both stores hold a ring of 1,024 words, where a unit takes one region of whole groups
+// (12 samples, four words in macros 0 to 3) for each component and a 32x32 unit keeps the
+// last beat of each component in registers. Components 0 and 1 are written a group at a
+// time, never past a word that the previous unit's output has not read yet (Ibisbill-ACT
+// design review, R11). In the last row pass and in the output every macro is busy in every
+// beat, on a fixed rotation that reads components 1 and 2 one and two beats ahead and
+// writes component 2 of the last pass in the free slots. The first beat of the last pass,
+// which feeds both distortion sums in RGB, is kept so that the output starts right after
+// the select.
 module act_recon_control
   import act_core_pkg::*;
 (
@@ -123,8 +123,7 @@ module act_recon_control
   logic [11:0] w_comp_base;
   logic [11:0] w_addr;
   logic [11:0] w_addr_next;
-  logic [1:0]  w_wlog;
-  logic [1:0]  w_hlog;
+  logic [7:0]  w_last;
   logic [8:0]  w_region;
   logic        w_full;
   logic        w_beat_last;
@@ -134,11 +133,32 @@ module act_recon_control
   beat_t       in_rgb;
   beat_t       in_ycgco;
 
-  assign w_wlog = slots[w_slot].wlog;
-  assign w_hlog = slots[w_slot].hlog;
-  assign w_region = region_words(w_wlog, w_hlog);
-  assign w_full = full_size(w_wlog, w_hlog);
-  assign w_beat_last = w_beat == block_last(w_wlog, w_hlog);
+  // Sizes of the writer's unit, registered. A unit's beats start at least two cycles
+  // after the slot moves on, so they never see the previous unit's sizes.
+  always_ff @(posedge clk) begin
+    w_last <= block_last(slots[w_slot].wlog, slots[w_slot].hlog);
+    w_region <= region_words(slots[w_slot].wlog, slots[w_slot].hlog);
+    w_full <= full_size(slots[w_slot].wlog, slots[w_slot].hlog);
+  end
+
+  // The last-beat flag is a register, computed from the next beat, because the
+  // writer's ready and the memory ports all hang on it.
+  logic [7:0] w_beat_next;
+
+  always_comb begin
+    w_beat_next = w_beat;
+    if (w_accept) begin
+      w_beat_next = w_beat_last ? 8'd0 : w_beat + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_beat_last <= 1'b0;
+    end else begin
+      w_beat_last <= w_beat_next == w_last;
+    end
+  end
   assign w_full_last = w_beat_last & w_full;
   assign w_valid = inv_valid_rgb & inv_valid_ycgco;
   assign w_accept = w_valid & inv_ready;
@@ -234,14 +254,24 @@ module act_recon_control
   logic [1:0]  o_k;
   logic [7:0]  o_beat;
   logic [2:0]  o_in_flight;
-  logic [1:0]  o_wlog;
-  logic [1:0]  o_hlog;
+  logic [7:0]  o_last;
+  logic [10:0] o_span;
+  logic [7:0]  o_region_rows;
+  logic        o_full;
+  logic        o_settled;
   logic        o_beat_last;
   logic        o_drained;
 
-  assign o_wlog = slots[o_slot].wlog;
-  assign o_hlog = slots[o_slot].hlog;
-  assign o_beat_last = o_beat == block_last(o_wlog, o_hlog);
+  // Sizes of the output's unit, registered. A unit's output starts only after the
+  // sequencer has been idle for a cycle, when they are settled.
+  always_ff @(posedge clk) begin
+    o_last <= block_last(slots[o_slot].wlog, slots[o_slot].hlog);
+    o_span <= span_words(slots[o_slot].wlog, slots[o_slot].hlog);
+    o_region_rows <= 8'(region_words(slots[o_slot].wlog, slots[o_slot].hlog) >> 2);
+    o_full <= full_size(slots[o_slot].wlog, slots[o_slot].hlog);
+  end
+
+  assign o_beat_last = o_beat == o_last;
   assign o_drained = o_in_flight == 3'd0;
 
   // A group write may reach at most one ring length past the first unread word.
@@ -253,12 +283,30 @@ module act_recon_control
 
   assign write_end = w_addr + 12'd4;
 
+  // The three possible next groups are compared apart and chosen last, so that
+  // the writer's accept is not in front of the subtraction.
+  logic clear_same;
+  logic clear_step;
+  logic clear_component;
+
+  assign clear_same = w_addr + 12'd4 - o_free <= 12'd1024;
+  assign clear_step = w_addr + 12'd8 - o_free <= 12'd1024;
+  assign clear_component = w_comp_base + 12'(w_region) + 12'd4 - o_free <= 12'd1024;
+
+  always_ff @(posedge clk) begin
+    if (w_accept && w_beat_last) begin
+      write_clear <= clear_component;
+    end else if (w_accept && w_k == 2'd2) begin
+      write_clear <= clear_step;
+    end else begin
+      write_clear <= clear_same;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_clear <= 1'b0;
       leftover_clear <= 1'b0;
     end else begin
-      write_clear <= w_addr_next + 12'd4 - o_free <= 12'd1024;
       leftover_clear <= o_free == w_base && o_drained;
     end
   end
@@ -294,7 +342,17 @@ module act_recon_control
 
   // The pass starts when the previous unit's reads are issued and lifted and both select
   // queues have an entry for this unit (Ibisbill-ACT design review, S2 and S3).
-  assign l_start = l_state == LAST_IDLE && !plain && leftover_clear && can_reserve;
+  logic l_settled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l_settled <= 1'b0;
+    end else begin
+      l_settled <= !plain;
+    end
+  end
+
+  assign l_start = l_state == LAST_IDLE && !plain && l_settled && leftover_clear && can_reserve;
   assign l_beat = l_state == LAST_RUN && w_valid;
   assign l_end = l_beat && w_beat_last;
 
@@ -358,14 +416,22 @@ module act_recon_control
   logic o_push_first;
   logic o_ycgco;
 
-  // The writer takes the memory for one cycle in three; the output waits that cycle.
+  // The writer takes the memory for one cycle in three, and the output waits then.
   assign o_emit = o_state == OUT_RUN && o_beat != 8'd0;
   assign o_issue = (o_state == OUT_PROLOGUE || o_state == OUT_RUN) && !plain_write &&
                    (!o_emit || 4'(o_in_flight) + 4'(out_buffered) < 4'(OUT_DEPTH));
   assign o_end = o_issue && o_state == OUT_RUN && o_beat_last;
-  assign o_push_first = o_state == OUT_IDLE && select_valid && 4'(out_buffered) < 4'(OUT_DEPTH);
+  assign o_push_first = o_state == OUT_IDLE && o_settled && select_valid && 4'(out_buffered) < 4'(OUT_DEPTH);
   assign o_group_end = o_issue && o_k == 2'd2;
   assign select_pop = o_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      o_settled <= 1'b0;
+    end else begin
+      o_settled <= o_state == OUT_IDLE;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -404,8 +470,8 @@ module act_recon_control
             if (o_beat_last) begin
               o_state <= OUT_IDLE;
               o_slot <= o_slot + 3'd1;
-              o_base <= o_base + 12'(span_words(o_wlog, o_hlog));
-              o_free <= o_base + 12'(span_words(o_wlog, o_hlog));
+              o_base <= o_base + 12'(o_span);
+              o_free <= o_base + 12'(o_span);
             end
           end
         end
@@ -417,23 +483,31 @@ module act_recon_control
   // Row registers of the three regions, shared by the last pass and the output
   //--------------------------------------------------------------------------
   logic [2:0][7:0] rows;
-  logic [7:0]      o_region_rows;
   logic [7:0]      w_region_rows;
 
   // Regions are whole groups, so their starts fall on rows
-  assign o_region_rows = 8'(region_words(o_wlog, o_hlog) >> 2);
   assign w_region_rows = 8'(w_region[8:2]);
 
-  // Both start one group before the first, for the prologue reads
+  // Starting rows, one group before the first for the prologue reads, prepared a
+  // cycle ahead: the last pass starts a cycle after its component comes up at
+  // the writer, and the output a cycle after it was last idle.
+  logic [2:0][7:0] last_pass_rows;
+  logic [2:0][7:0] output_rows;
+
+  always_ff @(posedge clk) begin
+    last_pass_rows[0] <= w_base[9:2] - 8'd1;
+    last_pass_rows[1] <= w_base[9:2] + w_region_rows - 8'd1;
+    last_pass_rows[2] <= w_comp_base[9:2] - 8'd1;
+    output_rows[0] <= o_base[9:2] - 8'd1;
+    output_rows[1] <= o_base[9:2] + o_region_rows - 8'd1;
+    output_rows[2] <= o_base[9:2] + {o_region_rows[6:0], 1'b0} - 8'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (l_start) begin
-      rows[0] <= w_base[9:2] - 8'd1;
-      rows[1] <= w_base[9:2] + w_region_rows - 8'd1;
-      rows[2] <= w_comp_base[9:2] - 8'd1;
+      rows <= last_pass_rows;
     end else if (o_push_first) begin
-      rows[0] <= o_base[9:2] - 8'd1;
-      rows[1] <= o_base[9:2] + o_region_rows - 8'd1;
-      rows[2] <= o_base[9:2] + {o_region_rows[6:0], 1'b0} - 8'd1;
+      rows <= output_rows;
     end else if (l_state == LAST_PROLOGUE || (l_beat && w_k == 2'd2) || o_group_end) begin
       for (int c = 0; c < 3; c++) begin
         rows[c] <= rows[c] + 8'd1;
@@ -556,7 +630,7 @@ module act_recon_control
     end
   end
 
-  // The last pass reads both stores; the output reads the chosen one
+  // Store reads
   assign store_read_rgb = last_pass | (o_issue & ~o_ycgco);
   assign store_read_ycgco = last_pass | (o_issue & o_ycgco);
 
@@ -591,7 +665,7 @@ module act_recon_control
     issued.k = rotation_k;
     issued.first = l_first;
     issued.last = l_beat ? w_beat_last : o_beat_last;
-    issued.leftover = l_beat ? w_full_last : (o_beat_last & full_size(o_wlog, o_hlog));
+    issued.leftover = l_beat ? w_full_last : (o_beat_last & o_full);
     issued.bank = w_slot[0];
     issued.ycgco = o_ycgco;
     issued.tag = slots[o_slot].tag;

@@ -57,10 +57,8 @@ module act_recon_store #(
       end
 
       always_ff @(posedge clk) begin
-        if (ce[m] && we[m]) begin
-          write_row <= row[m];
-          write_bits <= {wdata[m][35], wdata[m][23]};
-        end
+        write_row <= row[m];
+        write_bits <= {wdata[m][35], wdata[m][23]};
         read_done <= ce[m] & ~we[m];
         read_row <= row[m];
       end

@@ -3,7 +3,7 @@
 // Units pass every stage in order, so each stage keeps its own position (descriptor slot
 // and component) and advances it as blocks leave it. The scheduler issues one command per
 // component block to the forward engines once the unit's input is complete, and the same
-// block to the inverse engines after it; the inverse engine then takes the block's stream
+// block to the inverse engines after it. An inverse engine takes the block's stream
 // whenever it is free, and the forward engine's column pass waits for it until then
 // (Ibisbill-ACT design review, R10). It also keeps the slot and bank occupancy.
 module act_scheduler
@@ -212,7 +212,11 @@ module act_scheduler
   assign feed_valid = feed_block != fwd_block;
   assign feed_bank = feed_block[2];
   assign feed_component = feed_block[1:0];
-  assign feed_last = block_last(slots[feed_block[4:2]].wlog, slots[feed_block[4:2]].hlog);
+  // Registered: a block ends no sooner than its fourth read, so the feed never
+  // meets the previous block's value.
+  always_ff @(posedge clk) begin
+    feed_last <= block_last(slots[feed_block[4:2]].wlog, slots[feed_block[4:2]].hlog);
+  end
 
   // Quantizer settings of the block leaving the forward engines
   assign size_sum = 4'(out_wlog) + 4'(out_hlog) + 4'd4;

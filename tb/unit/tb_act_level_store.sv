@@ -19,6 +19,7 @@ module tb_act_level_store;
   int issued = 0;
   int checked = 0;
   int errors = 0;
+  int blocked = 0;
   bit broken = 1'b0;
   bit pending [2];
   logic [63:0] pending_data [2];
@@ -49,10 +50,15 @@ module tb_act_level_store;
     write = 1'b0;
     read = 1'b0;
     repeat (4) @(posedge clk);
-    $display("checked %0d reads of %0d words written", checked, written);
-    if (errors == 0 && checked > 20000) $display("PASS tb_act_level_store");
+    $display("checked %0d reads of %0d words written, %0d writes held back by a read", checked, written, blocked);
+    if (errors == 0 && checked > 20000 && blocked > 1000) $display("PASS tb_act_level_store");
     else $display("FAIL tb_act_level_store: %0d errors", errors);
     $finish;
+  end
+
+  // Writes that wait a cycle for their macro
+  always @(posedge clk) begin
+    if (!rst && read && dut.slot_valid[read_addr[1:0]]) blocked++;
   end
 
   // Read data arrives two cycles after the address
