@@ -1,7 +1,9 @@
 // Two-dimensional integer transform engine of one color space
 // A block runs a first pass over vectors taken from the input and a second pass over vectors read
 // back across the first through four transpose macros. Four lanes compute four outputs of one
-// vector per cycle from a register copy of that vector, so each pass moves four values a cycle.
+// vector per beat from a register copy of that vector. A beat takes one cycle with LANES = 4, two
+// with LANES = 2 and four with LANES = 1, where fewer lanes take the four outputs in turn, so each
+// pass moves LANES values a cycle.
 // The second pass takes its first vector right after the first pass's last one: the last two
 // first-pass vectors stay in registers instead of the macros, and the reads of the other values
 // run ahead of the compute by a fixed lead, so a 32-point first pass switches without a lost cycle.
@@ -33,9 +35,14 @@ module act_engine #(
 
   localparam int ODD_WIDTH = INVERSE ? 16 : 17;
   localparam int EVEN_WIDTH = INVERSE ? 16 : 18;
+  // Cycles per beat of the four logical lanes
+  localparam int PHASES = 4 / LANES;
+  localparam int LOAD_BEAT_WIDTH = $clog2(32 / LANES);
+  localparam int ISSUE_LEAD = PHASES == 1 ? 3 : (PHASES == 2 ? 2 : 1);
+  localparam int PHASE_WIDTH = PHASES == 4 ? 2 : 1;
 
-  if (LANES != 4) begin : g_lanes_check
-    $error("act_engine is built for four lanes");
+  if (LANES != 4 && LANES != 2 && LANES != 1) begin : g_lanes_check
+    $error("act_engine is built for one, two or four lanes");
   end
 
   typedef struct packed {
@@ -56,7 +63,62 @@ module act_engine #(
     logic       half;
   } beat_tag_t;
 
+  // Element held in a vector register slot: folded in the forward engine,
+  // in natural order in the inverse one
+  function automatic logic [5:0] slot_element(input logic [1:0] size_log, input logic [4:0] slot);
+    if (INVERSE) begin
+      return {1'b1, slot};
+    end
+    return folded_element(size_log, slot);
+  endfunction
+
   logic advance;
+  logic tick;
+  logic step;
+  // The phase selects lane inputs with one or two lanes only
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PHASE_WIDTH-1:0] phase;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Beat phases
+  //
+  // With two lanes every beat of the four logical lanes takes two cycles, and
+  // with one lane four. The lanes and their coefficients run in every cycle
+  // that the engine advances, and the rest of the engine moves on the last
+  // cycle of a beat (step) only.
+
+  if (PHASES == 1) begin : g_single_phase
+    assign phase = 1'b0;
+    assign tick = 1'b1;
+  end else if (PHASES == 4) begin : g_four_phases
+    logic [1:0] beat_phase;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        beat_phase <= '0;
+      end else if (advance) begin
+        beat_phase <= beat_phase + 2'd1;
+      end
+    end
+
+    assign phase = beat_phase;
+    assign tick = beat_phase == 2'd3;
+  end else begin : g_two_phases
+    logic second_phase;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        second_phase <= 1'b0;
+      end else if (advance) begin
+        second_phase <= ~second_phase;
+      end
+    end
+
+    assign phase = second_phase;
+    assign tick = second_phase;
+  end
+
+  assign step = advance & tick;
 
   // Command queue
 
@@ -87,7 +149,7 @@ module act_engine #(
 
   block_command_t load_command;
   logic           load_active;
-  logic [2:0]     load_beat;
+  logic [LOAD_BEAT_WIDTH-1:0] load_beat;
   logic [4:0]     load_vector;
   logic           load_last_beat;
   logic           load_accept;
@@ -101,11 +163,11 @@ module act_engine #(
   logic           take_first;
   logic           take_second;
   logic signed [15:0] first_vector [32];
-  logic [7:0]     first_group_clk;
+  logic [8*PHASES-1:0] first_group_clk;
 
   assign load_command = command_queue[load_pointer[1:0]];
   assign load_active = load_pointer != write_pointer;
-  assign load_last_beat = load_beat == 3'((4'd1 << load_command.first_log) - 4'd1);
+  assign load_last_beat = load_beat == LOAD_BEAT_WIDTH'((6'd4 << load_command.first_log) / 6'(LANES) - 6'd1);
   assign in_ready = load_active & (~first_full | take_first);
   assign load_accept = in_valid & in_ready;
 
@@ -117,7 +179,7 @@ module act_engine #(
       first_full <= 1'b0;
     end else begin
       if (load_accept) begin
-        load_beat <= load_last_beat ? 3'd0 : load_beat + 3'd1;
+        load_beat <= load_last_beat ? '0 : load_beat + 1'b1;
       end
       if (load_accept && load_last_beat) begin
         if (load_vector == 5'((6'd4 << load_command.second_log) - 6'd1)) begin
@@ -143,25 +205,41 @@ module act_engine #(
     end
   end
 
-  for (genvar g = 0; g < 8; g++) begin : g_first_group
+  // A group of LANES slots loads on the beat that carries its elements. A
+  // forward vector is folded (slot_element), so with 4 or 8 points a beat
+  // fills parts of several groups; the rest of those groups is never used.
+  for (genvar g = 0; g < 8 * PHASES; g++) begin : g_first_group
+    logic group_write;
+    logic [5:0] element [LANES];
+
+    always_comb begin
+      group_write = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        element[i] = slot_element(load_command.first_log, 5'(LANES * g + i));
+        if (element[i][5] && LOAD_BEAT_WIDTH'(element[i][4:0] / 5'(LANES)) == load_beat) begin
+          group_write = 1'b1;
+        end
+      end
+    end
+
     act_clock_gate u_gate (
       .clk    (clk),
-      .en     (load_accept && load_beat == 3'(g)),
+      .en     (load_accept && group_write),
       .rst    (rst),
       .scan_en(scan_en),
       .gclk   (first_group_clk[g])
     );
 
-    logic signed [15:0] stored [4];
+    logic signed [15:0] stored [LANES];
 
     always_ff @(posedge first_group_clk[g]) begin
-      for (int i = 0; i < 4; i++) begin
-        stored[i] <= $signed(in_data[i]);
+      for (int i = 0; i < LANES; i++) begin
+        stored[i] <= $signed(in_data[element[i][4:0] % 5'(LANES)]);
       end
     end
 
-    for (genvar i = 0; i < 4; i++) begin : g_value
-      assign first_vector[4 * g + i] = stored[i];
+    for (genvar i = 0; i < LANES; i++) begin : g_value
+      assign first_vector[LANES * g + i] = stored[i];
     end
   end
 
@@ -200,8 +278,8 @@ module act_engine #(
   assign second_vectors_last = 5'((6'd4 << second_command.first_log) - 6'd1);
 
   assign compute_free = ~compute_valid | compute_last_beat;
-  assign take_first = advance & compute_free & ~next_from_second & first_full;
-  assign take_second = advance & compute_free & next_from_second & second_complete;
+  assign take_first = step & compute_free & ~next_from_second & first_full;
+  assign take_second = step & compute_free & next_from_second & second_complete;
 
   always_comb begin
     source_vector = next_from_second ? second_vector : first_vector;
@@ -247,7 +325,7 @@ module act_engine #(
       compute_valid_next = 1'b1;
       compute_tag_next = '{1'b1, second_owned, 3'd0, second_command.second_log, second_command.first_log,
                            second_command.second_dst, second_pointer[0]};
-    end else if (advance && compute_valid) begin
+    end else if (step && compute_valid) begin
       compute_valid_next = ~compute_last_beat;
       compute_tag_next.beat = compute_tag.beat + 3'd1;
     end
@@ -275,34 +353,38 @@ module act_engine #(
       // the second-pass reads
       if (take_first && first_index == 5'd0) begin
         schedule_count <= -$signed(10'd4 << (3'(first_command.first_log) + 3'(first_command.second_log)));
-      end else if (advance && compute_valid) begin
+      end else if (step && compute_valid) begin
         schedule_count <= schedule_count + 10'sd1;
       end
     end
   end
 
   // Lanes
+  //
+  // The lane sums are one register stage behind the group sums. With one
+  // phase both stages move with the beat (stage 1 and stage 2). With two or
+  // four phases they load in every advancing cycle, each phase's sum one
+  // cycle after its products, so the four sums of a beat are complete one
+  // step after it leaves the compute register and stage 3 takes them from
+  // there.
 
   logic                        stage1_valid;
-  logic                        stage2_valid;
   logic                        stage3_valid;
   logic                        stage4_valid;
   beat_tag_t                   stage1_tag;
-  beat_tag_t                   stage2_tag;
   beat_tag_t                   stage3_tag;
   // The DST flag is not used after the output butterfly
   /* verilator lint_off UNUSEDSIGNAL */
   beat_tag_t                   stage4_tag;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic                        lane_valid;
+  beat_tag_t                   lane_tag;
   logic                        stage1_clk;
-  logic                        stage2_clk;
+  logic                        group_clk;
   logic                        stage3_clk;
   logic                        stage4_clk;
+  logic                        total_clk [PHASES];
   logic signed [SUM_WIDTH-1:0] lane_sum [4];
-  logic signed [7:0]           coefficient_0 [8];
-  logic signed [7:0]           coefficient_1 [16];
-  logic signed [7:0]           coefficient_2 [8];
-  logic signed [7:0]           coefficient_3 [16];
 
   logic coefficient_clk;
 
@@ -316,23 +398,15 @@ module act_engine #(
 
   act_clock_gate u_stage1_gate (
     .clk    (clk),
-    .en     (advance & compute_valid),
+    .en     (step & compute_valid),
     .rst    (rst),
     .scan_en(scan_en),
     .gclk   (stage1_clk)
   );
 
-  act_clock_gate u_stage2_gate (
-    .clk    (clk),
-    .en     (advance & stage1_valid),
-    .rst    (rst),
-    .scan_en(scan_en),
-    .gclk   (stage2_clk)
-  );
-
   act_clock_gate u_stage3_gate (
     .clk    (clk),
-    .en     (advance & stage2_valid),
+    .en     (step & lane_valid),
     .rst    (rst),
     .scan_en(scan_en),
     .gclk   (stage3_clk)
@@ -340,7 +414,7 @@ module act_engine #(
 
   act_clock_gate u_stage4_gate (
     .clk    (clk),
-    .en     (advance & stage3_valid),
+    .en     (step & stage3_valid),
     .rst    (rst),
     .scan_en(scan_en),
     .gclk   (stage4_clk)
@@ -349,13 +423,11 @@ module act_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (step) begin
       stage1_valid <= compute_valid;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
+      stage3_valid <= lane_valid;
       stage4_valid <= stage3_valid;
     end
   end
@@ -364,117 +436,363 @@ module act_engine #(
     stage1_tag <= compute_tag;
   end
 
-  always_ff @(posedge stage2_clk) begin
-    stage2_tag <= stage1_tag;
-  end
-
   always_ff @(posedge stage3_clk) begin
-    stage3_tag <= stage2_tag;
+    stage3_tag <= lane_tag;
   end
 
   always_ff @(posedge stage4_clk) begin
     stage4_tag <= stage3_tag;
   end
 
-  act_engine_coefficients #(
-    .INVERSE (INVERSE),
-    .LANE    (0),
-    .PRODUCTS(8)
-  ) u_coefficients_0 (
-    .clk        (coefficient_clk),
-    .size_log   (compute_tag_next.size_log),
-    .dst        (compute_tag_next.dst),
-    .beat       (compute_tag_next.beat),
-    .coefficient(coefficient_0)
-  );
+  if (PHASES == 1) begin : g_one_phase_lanes
 
-  act_engine_coefficients #(
-    .INVERSE (INVERSE),
-    .LANE    (1),
-    .PRODUCTS(16)
-  ) u_coefficients_1 (
-    .clk        (coefficient_clk),
-    .size_log   (compute_tag_next.size_log),
-    .dst        (compute_tag_next.dst),
-    .beat       (compute_tag_next.beat),
-    .coefficient(coefficient_1)
-  );
+    logic      stage2_valid;
+    beat_tag_t stage2_tag;
+    logic      stage2_clk;
+    logic signed [7:0] coefficient_0 [8];
+    logic signed [7:0] coefficient_1 [16];
+    logic signed [7:0] coefficient_2 [8];
+    logic signed [7:0] coefficient_3 [16];
+    logic signed [SUM_WIDTH-1:0] sum_0 [1];
+    logic signed [SUM_WIDTH-1:0] sum_1 [1];
+    logic signed [SUM_WIDTH-1:0] sum_2 [1];
+    logic signed [SUM_WIDTH-1:0] sum_3 [1];
 
-  act_engine_coefficients #(
-    .INVERSE (INVERSE),
-    .LANE    (2),
-    .PRODUCTS(8)
-  ) u_coefficients_2 (
-    .clk        (coefficient_clk),
-    .size_log   (compute_tag_next.size_log),
-    .dst        (compute_tag_next.dst),
-    .beat       (compute_tag_next.beat),
-    .coefficient(coefficient_2)
-  );
+    act_clock_gate u_stage2_gate (
+      .clk    (clk),
+      .en     (advance & stage1_valid),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (stage2_clk)
+    );
 
-  act_engine_coefficients #(
-    .INVERSE (INVERSE),
-    .LANE    (3),
-    .PRODUCTS(16)
-  ) u_coefficients_3 (
-    .clk        (coefficient_clk),
-    .size_log   (compute_tag_next.size_log),
-    .dst        (compute_tag_next.dst),
-    .beat       (compute_tag_next.beat),
-    .coefficient(coefficient_3)
-  );
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage2_valid <= 1'b0;
+      end else if (advance) begin
+        stage2_valid <= stage1_valid;
+      end
+    end
 
-  act_engine_lane #(
-    .PRODUCTS  (8),
-    .DATA_WIDTH(EVEN_WIDTH),
-    .SUM_WIDTH (SUM_WIDTH)
-  ) u_lane_0 (
-    .group_clk  (stage1_clk),
-    .total_clk  (stage2_clk),
-    .data       (compute_even_even),
-    .coefficient(coefficient_0),
-    .sum        (lane_sum[0])
-  );
+    always_ff @(posedge stage2_clk) begin
+      stage2_tag <= stage1_tag;
+    end
 
-  act_engine_lane #(
-    .PRODUCTS  (16),
-    .DATA_WIDTH(ODD_WIDTH),
-    .SUM_WIDTH (SUM_WIDTH)
-  ) u_lane_1 (
-    .group_clk  (stage1_clk),
-    .total_clk  (stage2_clk),
-    .data       (compute_odd),
-    .coefficient(coefficient_1),
-    .sum        (lane_sum[1])
-  );
+    assign group_clk = stage1_clk;
+    assign total_clk[0] = stage2_clk;
+    assign lane_valid = stage2_valid;
+    assign lane_tag = stage2_tag;
 
-  act_engine_lane #(
-    .PRODUCTS  (8),
-    .DATA_WIDTH(EVEN_WIDTH),
-    .SUM_WIDTH (SUM_WIDTH)
-  ) u_lane_2 (
-    .group_clk  (stage1_clk),
-    .total_clk  (stage2_clk),
-    .data       (compute_even_odd),
-    .coefficient(coefficient_2),
-    .sum        (lane_sum[2])
-  );
+    act_engine_coefficients #(
+      .INVERSE (INVERSE),
+      .LANE    (0),
+      .PRODUCTS(8)
+    ) u_coefficients_0 (
+      .clk        (coefficient_clk),
+      .phase      (1'b0),
+      .size_log   (compute_tag_next.size_log),
+      .dst        (compute_tag_next.dst),
+      .beat       (compute_tag_next.beat),
+      .coefficient(coefficient_0)
+    );
 
-  act_engine_lane #(
-    .PRODUCTS  (16),
-    .DATA_WIDTH(ODD_WIDTH),
-    .SUM_WIDTH (SUM_WIDTH)
-  ) u_lane_3 (
-    .group_clk  (stage1_clk),
-    .total_clk  (stage2_clk),
-    .data       (compute_odd),
-    .coefficient(coefficient_3),
-    .sum        (lane_sum[3])
-  );
+    act_engine_coefficients #(
+      .INVERSE (INVERSE),
+      .LANE    (1),
+      .PRODUCTS(16)
+    ) u_coefficients_1 (
+      .clk        (coefficient_clk),
+      .phase      (1'b0),
+      .size_log   (compute_tag_next.size_log),
+      .dst        (compute_tag_next.dst),
+      .beat       (compute_tag_next.beat),
+      .coefficient(coefficient_1)
+    );
+
+    act_engine_coefficients #(
+      .INVERSE (INVERSE),
+      .LANE    (2),
+      .PRODUCTS(8)
+    ) u_coefficients_2 (
+      .clk        (coefficient_clk),
+      .phase      (1'b0),
+      .size_log   (compute_tag_next.size_log),
+      .dst        (compute_tag_next.dst),
+      .beat       (compute_tag_next.beat),
+      .coefficient(coefficient_2)
+    );
+
+    act_engine_coefficients #(
+      .INVERSE (INVERSE),
+      .LANE    (3),
+      .PRODUCTS(16)
+    ) u_coefficients_3 (
+      .clk        (coefficient_clk),
+      .phase      (1'b0),
+      .size_log   (compute_tag_next.size_log),
+      .dst        (compute_tag_next.dst),
+      .beat       (compute_tag_next.beat),
+      .coefficient(coefficient_3)
+    );
+
+    act_engine_lane #(
+      .PRODUCTS  (8),
+      .DATA_WIDTH(EVEN_WIDTH),
+      .SUM_WIDTH (SUM_WIDTH)
+    ) u_lane_0 (
+      .group_clk  (group_clk),
+      .total_clk  (total_clk),
+      .data       (compute_even_even),
+      .coefficient(coefficient_0),
+      .sum        (sum_0)
+    );
+
+    act_engine_lane #(
+      .PRODUCTS  (16),
+      .DATA_WIDTH(ODD_WIDTH),
+      .SUM_WIDTH (SUM_WIDTH)
+    ) u_lane_1 (
+      .group_clk  (group_clk),
+      .total_clk  (total_clk),
+      .data       (compute_odd),
+      .coefficient(coefficient_1),
+      .sum        (sum_1)
+    );
+
+    act_engine_lane #(
+      .PRODUCTS  (8),
+      .DATA_WIDTH(EVEN_WIDTH),
+      .SUM_WIDTH (SUM_WIDTH)
+    ) u_lane_2 (
+      .group_clk  (group_clk),
+      .total_clk  (total_clk),
+      .data       (compute_even_odd),
+      .coefficient(coefficient_2),
+      .sum        (sum_2)
+    );
+
+    act_engine_lane #(
+      .PRODUCTS  (16),
+      .DATA_WIDTH(ODD_WIDTH),
+      .SUM_WIDTH (SUM_WIDTH)
+    ) u_lane_3 (
+      .group_clk  (group_clk),
+      .total_clk  (total_clk),
+      .data       (compute_odd),
+      .coefficient(coefficient_3),
+      .sum        (sum_3)
+    );
+
+    assign lane_sum[0] = sum_0[0];
+    assign lane_sum[1] = sum_1[0];
+    assign lane_sum[2] = sum_2[0];
+    assign lane_sum[3] = sum_3[0];
+
+  end else if (PHASES == 4) begin : g_four_phase_lanes
+
+    // One lane gives the outputs of classes 0, 1, 2 and 3 mod 4 in turn. The
+    // sums of phases 0 and 1 would be overwritten before the step that takes
+    // them on, so they are held from the step that ends their beat.
+    logic group_valid;
+    logic signed [7:0] coefficient_0 [16];
+    logic signed [EVEN_WIDTH-1:0] lane_data [16];
+    logic signed [SUM_WIDTH-1:0] sum_0 [4];
+    logic signed [SUM_WIDTH-1:0] held_sum [2];
+    logic held_clk;
+
+    act_clock_gate u_group_gate (
+      .clk    (clk),
+      .en     (advance & compute_valid),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (group_clk)
+    );
+
+    act_clock_gate u_held_gate (
+      .clk    (clk),
+      .en     (step & compute_valid),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (held_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_valid <= 1'b0;
+      end else if (advance) begin
+        group_valid <= compute_valid;
+      end
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_total
+      act_clock_gate u_gate (
+        .clk    (clk),
+        .en     (advance && group_valid && phase == 2'(q + 1)),
+        .rst    (rst),
+        .scan_en(scan_en),
+        .gclk   (total_clk[q])
+      );
+    end
+
+    always_comb begin
+      for (int p = 0; p < 16; p++) begin
+        case (phase)
+          2'd0: lane_data[p] = p < 8 ? compute_even_even[p % 8] : '0;
+          2'd2: lane_data[p] = p < 8 ? compute_even_odd[p % 8] : '0;
+          default: lane_data[p] = EVEN_WIDTH'(compute_odd[p]);
+        endcase
+      end
+    end
+
+    always_ff @(posedge held_clk) begin
+      held_sum[0] <= sum_0[0];
+      held_sum[1] <= sum_0[1];
+    end
+
+    assign lane_valid = stage1_valid;
+    assign lane_tag = stage1_tag;
+
+    act_engine_coefficients #(
+      .INVERSE  (INVERSE),
+      .LANE     (0),
+      .LANE_STEP(1),
+      .PHASES   (4),
+      .PRODUCTS (16)
+    ) u_coefficients_0 (
+      .clk        (coefficient_clk),
+      .phase      (phase + 2'd1),
+      .size_log   (compute_tag_next.size_log),
+      .dst        (compute_tag_next.dst),
+      .beat       (compute_tag_next.beat),
+      .coefficient(coefficient_0)
+    );
+
+    act_engine_lane #(
+      .PRODUCTS  (16),
+      .DATA_WIDTH(EVEN_WIDTH),
+      .SUM_WIDTH (SUM_WIDTH),
+      .PHASES    (4)
+    ) u_lane_0 (
+      .group_clk  (group_clk),
+      .total_clk  (total_clk),
+      .data       (lane_data),
+      .coefficient(coefficient_0),
+      .sum        (sum_0)
+    );
+
+    assign lane_sum[0] = held_sum[0];
+    assign lane_sum[1] = held_sum[1];
+    assign lane_sum[2] = sum_0[2];
+    assign lane_sum[3] = sum_0[3];
+
+  end else begin : g_two_phase_lanes
+
+    // Lane 0 gives the outputs of classes 0 and 2 mod 4, lane 1 those of
+    // classes 1 and 3. The group registers hold the products of the other
+    // phase, so a phase's sum loads in the cycle after its products.
+    logic group_valid;
+    logic signed [7:0] coefficient_0 [8];
+    logic signed [7:0] coefficient_1 [16];
+    logic signed [EVEN_WIDTH-1:0] even_data [8];
+    logic signed [SUM_WIDTH-1:0] sum_0 [2];
+    logic signed [SUM_WIDTH-1:0] sum_1 [2];
+
+    act_clock_gate u_group_gate (
+      .clk    (clk),
+      .en     (advance & compute_valid),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .gclk   (group_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_valid <= 1'b0;
+      end else if (advance) begin
+        group_valid <= compute_valid;
+      end
+    end
+
+    for (genvar q = 0; q < 2; q++) begin : g_total
+      act_clock_gate u_gate (
+        .clk    (clk),
+        .en     (advance && group_valid && phase != 1'(q)),
+        .rst    (rst),
+        .scan_en(scan_en),
+        .gclk   (total_clk[q])
+      );
+    end
+
+    assign lane_valid = stage1_valid;
+    assign lane_tag = stage1_tag;
+    assign even_data = phase ? compute_even_odd : compute_even_even;
+
+    act_engine_coefficients #(
+      .INVERSE  (INVERSE),
+      .LANE     (0),
+      .LANE_STEP(2),
+      .PHASES   (2),
+      .PRODUCTS (8)
+    ) u_coefficients_0 (
+      .clk        (coefficient_clk),
+      .phase      (~phase),
+      .size_log   (compute_tag_next.size_log),
+      .dst        (compute_tag_next.dst),
+      .beat       (compute_tag_next.beat),
+      .coefficient(coefficient_0)
+    );
+
+    act_engine_coefficients #(
+      .INVERSE  (INVERSE),
+      .LANE     (1),
+      .LANE_STEP(2),
+      .PHASES   (2),
+      .PRODUCTS (16)
+    ) u_coefficients_1 (
+      .clk        (coefficient_clk),
+      .phase      (~phase),
+      .size_log   (compute_tag_next.size_log),
+      .dst        (compute_tag_next.dst),
+      .beat       (compute_tag_next.beat),
+      .coefficient(coefficient_1)
+    );
+
+    act_engine_lane #(
+      .PRODUCTS  (8),
+      .DATA_WIDTH(EVEN_WIDTH),
+      .SUM_WIDTH (SUM_WIDTH),
+      .PHASES    (2)
+    ) u_lane_0 (
+      .group_clk  (group_clk),
+      .total_clk  (total_clk),
+      .data       (even_data),
+      .coefficient(coefficient_0),
+      .sum        (sum_0)
+    );
+
+    act_engine_lane #(
+      .PRODUCTS  (16),
+      .DATA_WIDTH(ODD_WIDTH),
+      .SUM_WIDTH (SUM_WIDTH),
+      .PHASES    (2)
+    ) u_lane_1 (
+      .group_clk  (group_clk),
+      .total_clk  (total_clk),
+      .data       (compute_odd),
+      .coefficient(coefficient_1),
+      .sum        (sum_1)
+    );
+
+    assign lane_sum[0] = sum_0[0];
+    assign lane_sum[1] = sum_1[0];
+    assign lane_sum[2] = sum_0[1];
+    assign lane_sum[3] = sum_1[1];
+
+  end
 
   // Output butterfly, rounding and shift
 
-  logic [3:0]                  stage2_shift;
+  logic [3:0]                  lane_shift;
   logic [3:0]                  stage3_shift;
   logic signed [SUM_WIDTH-1:0] rounding;
   logic signed [SUM_WIDTH-1:0] combined [4];
@@ -493,14 +811,14 @@ module act_engine #(
     return 4'(size_log) + 4'd3 + 4'(EXTRA_SHIFT);
   endfunction
 
-  assign stage2_shift = pass_shift(stage2_tag.second_pass, stage2_tag.size_log);
+  assign lane_shift = pass_shift(lane_tag.second_pass, lane_tag.size_log);
   assign stage3_shift = pass_shift(stage3_tag.second_pass, stage3_tag.size_log);
-  assign rounding = SUM_WIDTH'(1) << (stage2_shift - 4'd1);
+  assign rounding = SUM_WIDTH'(1) << (lane_shift - 4'd1);
 
   // The inverse lanes give EE(n), O(n), EO(n) and O(N/2-1-n); the outputs are
   // x[n], x[N/2-1-n], x[N/2+n] and x[N-1-n].
   always_comb begin
-    if (INVERSE && !stage2_tag.dst) begin
+    if (INVERSE && !lane_tag.dst) begin
       combined[0] = lane_sum[0] + lane_sum[2] + lane_sum[1] + rounding;
       combined[1] = lane_sum[0] - lane_sum[2] + lane_sum[3] + rounding;
       combined[2] = lane_sum[0] - lane_sum[2] - lane_sum[3] + rounding;
@@ -569,7 +887,7 @@ module act_engine #(
   logic [3:0][31:0]     burst_wdata;
   logic                 second_done;
 
-  assign stage4_move = advance & stage4_valid;
+  assign stage4_move = step & stage4_valid;
   assign stage4_first_pass = stage4_move & ~stage4_tag.second_pass;
   assign stage4_beat_last = stage4_tag.beat == 3'((4'd1 << stage4_tag.size_log) - 4'd1);
   assign stage4_vector_last = stage4_tag.index == 5'((6'd4 << stage4_tag.other_log) - 6'd1);
@@ -628,16 +946,20 @@ module act_engine #(
     end
   end
 
+  // The partner values of a beat sit in the pair-buffer group of the same beat
+  logic signed [15:0] pair_partner [4];
+
   always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pair_partner[i] = pair_buffer[{stage4_tag.beat, 2'(i)}];
+    end
     for (int m = 0; m < 4; m++) begin
       logic [1:0] position;
-      logic [4:0] pair_slot;
       position = 2'(m) - stage4_tag.index[2:1];
-      pair_slot = {stage4_tag.beat, position};
       burst_addr[m] = {stage4_tag.half,
                        output_index(INVERSE, stage4_tag.size_log, stage4_tag.beat, position),
                        stage4_tag.index[4:3]};
-      burst_wdata[m] = {stage4_value[position], pair_buffer[pair_slot]};
+      burst_wdata[m] = {stage4_value[position], pair_partner[position]};
     end
   end
 
@@ -645,8 +967,10 @@ module act_engine #(
   //
   // Reads run ahead of the compute register by a lead of one vector plus three
   // beats, so that the last word of a vector lands just as the compute register
-  // becomes free. A word that lands too early, after a stall, or before its
-  // part of the last vector is written is dropped and read again.
+  // becomes free. With two or four phases the reads go out on step cycles only
+  // and land within the next beat, so the lead is one or two beats shorter. A
+  // word that lands too early, after a stall, or before its part of the last
+  // vector is written is dropped and read again.
 
   typedef struct packed {
     logic       valid;
@@ -685,19 +1009,20 @@ module act_engine #(
   assign issue_done = issue_vector == 6'((7'd4 << second_command.first_log));
   assign issue_sequence = $signed(11'({issue_vector, 3'd0} >> (2'd3 - second_command.second_log)))
                         + $signed(11'(issue_group));
-  assign issue_lead = issue_sequence <= 11'(schedule_count) + $signed(11'(group_count)) + 11'sd3;
+  assign issue_lead = issue_sequence <= 11'(schedule_count) + $signed(11'(group_count)) + 11'(ISSUE_LEAD);
   assign issue_last_group = issue_group == group_last;
   assign issue_slot = output_slot(INVERSE, second_command.first_log, issue_vector[4:0]);
 
   // The last group needs the last vector's value of this index, which is
-  // written within two cycles when its beat is in stage 3 or 4.
+  // written before the read lands when its beat is in stage 4, or with one
+  // phase in stage 3.
   always_comb begin
     issue_last_ready = last_valid[issue_slot[4:2]];
     if (stage4_valid && !stage4_tag.second_pass && stage4_vector_last
         && stage4_tag.beat == issue_slot[4:2]) begin
       issue_last_ready = 1'b1;
     end
-    if (stage3_valid && !stage3_tag.second_pass
+    if (PHASES == 1 && stage3_valid && !stage3_tag.second_pass
         && stage3_tag.index == 5'((6'd4 << stage3_tag.other_log) - 6'd1)
         && stage3_tag.beat == issue_slot[4:2]) begin
       issue_last_ready = 1'b1;
@@ -708,7 +1033,7 @@ module act_engine #(
   // group reads pair 2g only. Reads of vector 0 may land while the first
   // pass still runs, so only its last group waits for the lead.
   assign issue_pairs_ready = pairs_written >= 4'({issue_group, 1'b0} + (issue_last_group ? 4'd1 : 4'd2));
-  assign issue = (second_pointer != write_pointer) & issue_pairs_ready & ~issue_done
+  assign issue = tick & (second_pointer != write_pointer) & issue_pairs_ready & ~issue_done
                & (issue_lead | (issue_vector == 6'd0 & ~issue_last_group))
                & (~issue_last_group | issue_last_ready) & ~burst_write & ~land_reject;
   assign issue_macro = issue_slot[1:0] + {issue_group[0], 1'b0};
@@ -769,10 +1094,30 @@ module act_engine #(
     end
   end
 
+  logic signed [15:0] land_values [4];
+
+  assign land_values[0] = $signed(land_low[15:0]);
+  assign land_values[1] = $signed(land_low[31:16]);
+  assign land_values[2] = $signed(land_high[15:0]);
+  assign land_values[3] = $signed(land_high[31:16]);
+
   for (genvar g = 0; g < 8; g++) begin : g_second_group
+    logic group_write;
+    logic [5:0] element [4];
+
+    always_comb begin
+      group_write = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        element[i] = slot_element(second_command.second_log, 5'(4 * g + i));
+        if (element[i][5] && element[i][4:2] == flight[1].group) begin
+          group_write = 1'b1;
+        end
+      end
+    end
+
     act_clock_gate u_gate (
       .clk    (clk),
-      .en     (land_accept && flight[1].group == 3'(g)),
+      .en     (land_accept && group_write),
       .rst    (rst),
       .scan_en(scan_en),
       .gclk   (second_group_clk[g])
@@ -781,10 +1126,9 @@ module act_engine #(
     logic signed [15:0] stored [4];
 
     always_ff @(posedge second_group_clk[g]) begin
-      stored[0] <= $signed(land_low[15:0]);
-      stored[1] <= $signed(land_low[31:16]);
-      stored[2] <= $signed(land_high[15:0]);
-      stored[3] <= $signed(land_high[31:16]);
+      for (int i = 0; i < 4; i++) begin
+        stored[i] <= land_values[element[i][1:0]];
+      end
     end
 
     for (genvar i = 0; i < 4; i++) begin : g_value
@@ -881,13 +1225,13 @@ module act_engine #(
         emit_beat <= '0;
         emit_size_log <= stage4_tag.size_log;
         emit_block_last <= stage4_vector_last;
-      end else if (advance && emit_valid) begin
+      end else if (step && emit_valid) begin
         emit_valid <= ~emit_beat_last;
         emit_beat <= emit_beat + 3'd1;
       end
     end
 
-    assign result_push = advance & emit_valid;
+    assign result_push = step & emit_valid;
     assign result_last = emit_block_last & emit_beat_last;
 
     always_comb begin
@@ -907,7 +1251,8 @@ module act_engine #(
   // Output buffer
   //
   // Two entries, so that out_ready reaches only the count and the whole
-  // engine advances on a registered condition.
+  // engine advances on a registered condition. With fewer than four lanes an
+  // entry leaves in two or four beats.
 
   logic [1:0]         output_count;
   logic               output_write;
@@ -915,6 +1260,9 @@ module act_engine #(
   logic [1:0]         output_entry_clk;
   logic [64:0]        output_entry [2];
   logic               output_pop;
+  logic               entry_pop;
+  logic [63:0]        head_values;
+  logic               head_last;
   logic [2:0]         finished_blocks;
 
   assign advance = output_count != 2'd2;
@@ -927,11 +1275,11 @@ module act_engine #(
       output_read <= 1'b0;
       finished_blocks <= '0;
     end else begin
-      output_count <= output_count + 2'(result_push) - 2'(output_pop);
+      output_count <= output_count + 2'(result_push) - 2'(entry_pop);
       if (result_push) begin
         output_write <= ~output_write;
       end
-      if (output_pop) begin
+      if (entry_pop) begin
         output_read <= ~output_read;
       end
       if (output_pop && out_last) begin
@@ -959,7 +1307,41 @@ module act_engine #(
   end
 
   assign out_valid = output_count != 2'd0;
-  assign {out_last, out_data} = output_entry[output_read];
+  assign {head_last, head_values} = output_entry[output_read];
+
+  if (PHASES == 1) begin : g_whole_entry
+    assign entry_pop = output_pop;
+    assign out_last = head_last;
+    assign out_data = head_values;
+  end else if (PHASES == 4) begin : g_quarter_entry
+    logic [1:0] quarter;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        quarter <= '0;
+      end else if (output_pop) begin
+        quarter <= quarter + 2'd1;
+      end
+    end
+
+    assign entry_pop = output_pop && quarter == 2'd3;
+    assign out_last = head_last && quarter == 2'd3;
+    assign out_data = head_values[16 * quarter +: 16];
+  end else begin : g_half_entry
+    logic second_half;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        second_half <= 1'b0;
+      end else if (output_pop) begin
+        second_half <= ~second_half;
+      end
+    end
+
+    assign entry_pop = output_pop & second_half;
+    assign out_last = head_last & second_half;
+    assign out_data = second_half ? head_values[63:32] : head_values[31:0];
+  end
   assign busy = write_pointer != finished_blocks;
 
 `ifndef SYNTHESIS

@@ -1,5 +1,5 @@
 // Splits a vector into the odd and even parts that the lanes multiply
-// The forward engine folds the vector with the butterfly adds of the DCT-II: O = x[n] - x[N-1-n],
+// The forward engine splits the vector with the butterfly adds of the DCT-II: O = x[n] - x[N-1-n],
 // and from E = x[n] + x[N-1-n] the parts EO and EE of the next level. The inverse engine only sorts
 // its inputs by frequency class (odd, 2 mod 4, 0 mod 4), because its butterfly follows the lanes.
 // Under DST-VII every part carries the four raw samples. Slots past the part length are zero, so
@@ -17,13 +17,15 @@ module act_engine_butterfly #(
   output logic signed [EVEN_WIDTH-1:0] even_even_part [8]
 );
 
-  logic [4:0] half_length;
   logic [3:0] quarter_length;
 
-  assign half_length = 5'd2 << size_log;
   assign quarter_length = 4'd1 << size_log;
 
   if (INVERSE) begin : g_sort
+
+    logic [4:0] half_length;
+
+    assign half_length = 5'd2 << size_log;
 
     always_comb begin
       for (int m = 0; m < 16; m++) begin
@@ -44,50 +46,42 @@ module act_engine_butterfly #(
 
   end else begin : g_fold
 
-    logic signed [15:0] mirror [16];
+    // The loaders fold the vector (act_engine_pkg::folded_element), so the
+    // butterfly pairs fixed slots at every length. Under DST the four samples
+    // sit in slots 0, 15, 16 and 31.
     logic signed [16:0] even_part [16];
     logic signed [16:0] odd_fold [16];
-    logic signed [16:0] even_mirror [8];
+    logic signed [15:0] samples [4];
 
-    // First level: x[n] against x[N-1-n]
+    assign samples[0] = vector[0];
+    assign samples[1] = vector[15];
+    assign samples[2] = vector[16];
+    assign samples[3] = vector[31];
+
+    // First level: slot s against slot 31-s
     always_comb begin
       for (int n = 0; n < 16; n++) begin
-        case (size_log)
-          2'd0: mirror[n] = vector[(3 - n) & 31];
-          2'd1: mirror[n] = vector[(7 - n) & 31];
-          2'd2: mirror[n] = vector[(15 - n) & 31];
-          default: mirror[n] = vector[31 - n];
-        endcase
-        odd_fold[n] = 17'(vector[n]) - 17'(mirror[n]);
-        even_part[n] = 17'(vector[n]) + 17'(mirror[n]);
+        odd_fold[n] = 17'(vector[n]) - 17'(vector[31 - n]);
+        even_part[n] = 17'(vector[n]) + 17'(vector[31 - n]);
       end
     end
 
-    // Second level: E[m] against E[N/2-1-m]
-    always_comb begin
-      for (int m = 0; m < 8; m++) begin
-        case (size_log)
-          2'd0: even_mirror[m] = even_part[(1 - m) & 15];
-          2'd1: even_mirror[m] = even_part[(3 - m) & 15];
-          2'd2: even_mirror[m] = even_part[(7 - m) & 15];
-          default: even_mirror[m] = even_part[15 - m];
-        endcase
-      end
-    end
-
+    // Second level: slot m against slot 15-m; unused slots are zero
     always_comb begin
       for (int m = 0; m < 16; m++) begin
-        odd_part[m] = (5'(m) < half_length) ? odd_fold[m] : '0;
+        logic used;
+        used = (5'(m) < 5'(quarter_length)) || (5'(m) >= 5'd16 - 5'(quarter_length));
+        odd_part[m] = used ? odd_fold[m] : '0;
       end
       for (int m = 0; m < 8; m++) begin
-        even_odd_part[m] = (4'(m) < quarter_length) ? 18'(even_part[m]) - 18'(even_mirror[m]) : '0;
-        even_even_part[m] = (4'(m) < quarter_length) ? 18'(even_part[m]) + 18'(even_mirror[m]) : '0;
+        even_odd_part[m] = (4'(m) < quarter_length) ? 18'(even_part[m]) - 18'(even_part[15 - m]) : '0;
+        even_even_part[m] = (4'(m) < quarter_length) ? 18'(even_part[m]) + 18'(even_part[15 - m]) : '0;
       end
       if (dst) begin
         for (int m = 0; m < 4; m++) begin
-          odd_part[m] = 17'(vector[m]);
-          even_odd_part[m] = 18'(vector[m]);
-          even_even_part[m] = 18'(vector[m]);
+          odd_part[m] = 17'(samples[m]);
+          even_odd_part[m] = 18'(samples[m]);
+          even_even_part[m] = 18'(samples[m]);
         end
       end
     end

@@ -47,9 +47,31 @@ package act_engine_pkg;
     return table_entries[4 * k + n];
   endfunction
 
+  // Element of a forward vector of length N = 4 << size_log held in register
+  // slot s, with the used flag on top. The loaders fold every vector so that
+  // elements n and N-1-n sit in slots s and 31-s, and elements m and N/2-1-m
+  // in slots s and 15-s, at every length. Slot s < 16 also gives the odd part
+  // that the butterfly forms there.
+  function automatic logic [5:0] folded_element(input logic [1:0] size_log, input logic [4:0] slot);
+    logic [5:0] quarter;
+    logic [5:0] wide;
+    quarter = 6'd1 << size_log;
+    wide = 6'(slot);
+    if (wide < quarter) begin
+      return {1'b1, slot};
+    end
+    if (wide >= 6'd16 - quarter && wide < 6'd16 + quarter) begin
+      return {1'b1, 5'(wide - 6'd16 + 6'd2 * quarter)};
+    end
+    if (wide >= 6'd32 - quarter) begin
+      return {1'b1, 5'(wide - 6'd32 + 6'd4 * quarter)};
+    end
+    return 6'd0;
+  endfunction
+
   // Coefficient of one product of one lane, for a beat of a vector.
   // Forward: lane i gives output k = 4 * beat + i from the part of its class
-  // (lane 0: EE, lane 2: EO, lanes 1 and 3: O).
+  // (lane 0: EE, lane 2: EO, lanes 1 and 3: O, the odd part in folded slots).
   // Inverse: the lanes give the partial sums EE(n), O(n), EO(n) and O(N/2-1-n)
   // of quad n = beat, over the inputs of the matching class.
   // Under DST every lane sees the four raw samples in its first four products.
@@ -69,9 +91,11 @@ package act_engine_pkg;
       return 0;
     end
     if (!inverse) begin
+      logic [5:0] element;
       k = 4 * beat + lane;
       if (lane % 2 == 1) begin
-        return product < size / 2 ? dct(size_log, k, product) : 0;
+        element = folded_element(2'(size_log), 5'(product));
+        return element[5] ? dct(size_log, k, int'(element[4:0])) : 0;
       end
       return product < size / 4 ? dct(size_log, k, product) : 0;
     end

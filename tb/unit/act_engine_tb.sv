@@ -33,6 +33,7 @@ class engine_block;
 endclass
 
 module act_engine_harness #(
+  parameter int    LANES = 4,
   parameter bit    INVERSE = 1'b0,
   parameter bit    EXTRA_SHIFT = 1'b0,
   parameter string NAME = "engine"
@@ -51,15 +52,15 @@ module act_engine_harness #(
   logic                cmd_second_dst;
   logic                in_valid;
   logic                in_ready;
-  logic [3:0][15:0]    in_data;
+  logic [LANES-1:0][15:0] in_data;
   logic                out_valid;
   logic                out_ready;
-  logic [3:0][15:0]    out_data;
+  logic [LANES-1:0][15:0] out_data;
   logic                out_last;
   logic                busy;
 
   act_engine #(
-    .LANES      (4),
+    .LANES      (LANES),
     .INVERSE    (INVERSE),
     .EXTRA_SHIFT(EXTRA_SHIFT)
   ) dut (
@@ -261,7 +262,7 @@ module act_engine_harness #(
     end
   end
 
-  // Input beats: first-pass vectors one after another, four samples a beat
+  // Input beats: first-pass vectors one after another, LANES samples a beat
   always @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
@@ -275,7 +276,7 @@ module act_engine_harness #(
       if (in_valid && in_ready) begin
         if (beat_index == 0) blocks[block_index].first_accept = cycle;
         beat_index++;
-        if (beat_index == blocks[block_index].first_length() * blocks[block_index].second_length() / 4) begin
+        if (beat_index == blocks[block_index].first_length() * blocks[block_index].second_length() / LANES) begin
           beat_index = 0;
           block_index++;
         end
@@ -285,10 +286,10 @@ module act_engine_harness #(
       if (block_index < blocks.size() && (!in_valid || in_ready || input_gap == 0)
           && int'($urandom_range(99)) >= input_gap) begin
         int per_vector;
-        per_vector = blocks[block_index].first_length() / 4;
+        per_vector = blocks[block_index].first_length() / LANES;
         in_valid <= 1'b1;
-        for (int i = 0; i < 4; i++) begin
-          in_data[i] <= 16'(blocks[block_index].data[beat_index / per_vector][4 * (beat_index % per_vector) + i]);
+        for (int i = 0; i < LANES; i++) begin
+          in_data[i] <= 16'(blocks[block_index].data[beat_index / per_vector][LANES * (beat_index % per_vector) + i]);
         end
       end else if (in_ready || block_index >= blocks.size()) begin
         in_valid <= 1'b0;
@@ -313,13 +314,13 @@ module act_engine_harness #(
           errors++;
         end else begin
           block = blocks[output_block];
-          per_vector = block.second_length() / 4;
+          per_vector = block.second_length() / LANES;
           beats = block.first_length() * per_vector;
           if (output_beat == 0) block.first_output = cycle;
-          for (int i = 0; i < 4; i++) begin
+          for (int i = 0; i < LANES; i++) begin
             int expected;
-            expected = block.expected[output_beat / per_vector][4 * (output_beat % per_vector) + i];
-            if ($signed(out_data[i]) != expected) begin
+            expected = block.expected[output_beat / per_vector][LANES * (output_beat % per_vector) + i];
+            if ($signed(out_data[i]) !== expected) begin
               if (errors < 20) begin
                 $display("%s: block %0d (%0dx%0d dst %0d/%0d) beat %0d lane %0d: got %0d expected %0d",
                          NAME, output_block, block.first_length(), block.second_length(),
@@ -329,7 +330,7 @@ module act_engine_harness #(
               errors++;
             end
           end
-          if (out_last != (output_beat == beats - 1)) begin
+          if (out_last !== (output_beat == beats - 1)) begin
             $display("%s: block %0d beat %0d: out_last %0d", NAME, output_block, output_beat, out_last);
             errors++;
           end
@@ -374,11 +375,18 @@ module act_engine_harness #(
     @(negedge rst);
     repeat (2) @(posedge clk);
 
+    $display("%s: lanes %0d", NAME, LANES);
+
+    // A 4x4 block first, so that most vector slots are still unknown from
+    // reset in a four-state simulation
+    add_block(0, 0, 0, 0, 0);
+    wait_all();
+
     // Latency of one block alone, and the command hand-over
     add_block(3, 3, 0, 0, 0);
     wait_all();
     $display("%s: latency 32x32 first input beat to first output beat %0d cycles",
-             NAME, blocks[0].first_output - blocks[0].first_accept);
+             NAME, blocks[1].first_output - blocks[1].first_accept);
 
     // Throughput of every size pair with no gaps: five blocks back to back,
     // the interval between the last beats of the fourth and fifth
@@ -398,7 +406,7 @@ module act_engine_harness #(
             add_block(first_log, second_log, first_dst, second_dst, k == 4 ? 0 : (k % 3 == 0 ? 0 : k + 2));
           end
           wait_all();
-          ideal = 2 * (4 << first_log) * (4 << second_log) / 4;
+          ideal = 2 * (4 << first_log) * (4 << second_log) / LANES;
           measured = blocks[start + 4].last_output - blocks[start + 3].last_output;
           $display("%s: first %0d%s second %0d%s cycles per block %0d, ideal %0d%s", NAME,
                    4 << first_log, first_dst ? " DST" : "", 4 << second_log,
@@ -455,7 +463,9 @@ module act_engine_harness #(
 
 endmodule
 
-module act_engine_tb;
+module act_engine_tb #(
+  parameter int LANES = 4
+);
 
   logic clk;
   logic rst;
@@ -473,13 +483,13 @@ module act_engine_tb;
     rst <= 1'b0;
   end
 
-  act_engine_harness #(.INVERSE(1'b0), .EXTRA_SHIFT(1'b0), .NAME("forward_rgb")) u_forward_rgb (
+  act_engine_harness #(.LANES(LANES), .INVERSE(1'b0), .EXTRA_SHIFT(1'b0), .NAME("forward_rgb")) u_forward_rgb (
     .clk(clk), .rst(rst), .done(done[0]), .errors(errors[0]));
 
-  act_engine_harness #(.INVERSE(1'b0), .EXTRA_SHIFT(1'b1), .NAME("forward_ycgco")) u_forward_ycgco (
+  act_engine_harness #(.LANES(LANES), .INVERSE(1'b0), .EXTRA_SHIFT(1'b1), .NAME("forward_ycgco")) u_forward_ycgco (
     .clk(clk), .rst(rst), .done(done[1]), .errors(errors[1]));
 
-  act_engine_harness #(.INVERSE(1'b1), .EXTRA_SHIFT(1'b0), .NAME("inverse")) u_inverse (
+  act_engine_harness #(.LANES(LANES), .INVERSE(1'b1), .EXTRA_SHIFT(1'b0), .NAME("inverse")) u_inverse (
     .clk(clk), .rst(rst), .done(done[2]), .errors(errors[2]));
 
   initial begin
