@@ -140,16 +140,32 @@ module act_input_packer
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      orig_wdata[i] = {1'b0, res_data[11*i +: 11], held_blue[11*i +: 11], held_green[11*i +: 11]};
+  // The pixel words are registered on their way to the macros, because the
+  // residual port leaves too little of the cycle for a wire across the block.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      orig_write <= 1'b0;
+      input_done <= 1'b0;
+    end else begin
+      orig_write <= accept && component == 2'd2;
+      input_done <= last_beat;
     end
   end
 
-  assign orig_write = accept && component == 2'd2;
-  assign orig_bank = slot[0];
-  assign orig_addr = group;
-  assign input_done = last_beat;
-  assign input_done_slot = slot;
+  always_ff @(posedge clk) begin
+    if (accept && component == 2'd2) begin
+      orig_bank <= slot[0];
+      orig_addr <= group;
+      for (int i = 0; i < 4; i++) begin
+        orig_wdata[i] <= {1'b0, res_data[11*i +: 11], held_blue[11*i +: 11], held_green[11*i +: 11]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_beat) begin
+      input_done_slot <= slot;
+    end
+  end
 
 endmodule

@@ -59,22 +59,27 @@ module act_output_recon (
     end
   end
 
+  // The next beat is chosen from the buffer or the bypass before rec_ready is
+  // known, so that rec_ready only drives the load enable (the intra port leaves
+  // 234 ps inside the block).
+  logic [ENTRY-1:0] next_entry;
+  logic             have_next;
+
+  assign next_entry = empty ? {push_tag, push_last, push_first, push_data} : head;
+  assign have_next = ~empty | push;
+
   // Flags are reset so that no control pin is unknown before the first beat
   always_ff @(posedge clk) begin
     if (rst) begin
       {rec_last, rec_first} <= 2'b00;
-    end else if (pop) begin
-      {rec_last, rec_first} <= head[133:132];
-    end else if (bypass) begin
-      {rec_last, rec_first} <= {push_last, push_first};
+    end else if (load & have_next) begin
+      {rec_last, rec_first} <= next_entry[133:132];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      {rec_tag, rec_data} <= {head[141:134], head[131:0]};
-    end else if (bypass) begin
-      {rec_tag, rec_data} <= {push_tag, push_data};
+    if (load & have_next) begin
+      {rec_tag, rec_data} <= {next_entry[141:134], next_entry[131:0]};
     end
   end
 
