@@ -114,21 +114,51 @@ module act_input_packer
     return sum[5:0];
   endfunction
 
-  always_comb begin
-    unit_descriptor.wlog = res_header[1:0];
-    unit_descriptor.hlog = res_header[3:2];
-    unit_descriptor.dst = res_header[4];
-    unit_descriptor.tag = res_header[18:11];
-    for (int c = 0; c < 3; c++) begin
-      unit_descriptor.qp_rgb[c] = qp_clamp(res_header[10:5], qpoff_rgb[c]);
-      unit_descriptor.qp_ycgco[c] = qp_clamp(res_header[10:5], qpoff_ycgco[c]);
+  // The header and the settings the unit takes are registered with its first
+  // beat, and the descriptor is written a cycle later, because the residual port
+  // leaves too little of the cycle for the QP clamp and the slot decode.
+  logic [18:0]      header_held;
+  logic [2:0][5:0]  offset_rgb_held;
+  logic [2:0][5:0]  offset_ycgco_held;
+  logic [15:0]      lambda_held;
+  logic             bank_held;
+  logic [2:0]       slot_held;
+  logic             enter_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enter_held <= 1'b0;
+    end else begin
+      enter_held <= first_beat;
     end
-    unit_descriptor.lambda = lambda;
-    unit_descriptor.bank = active_bank;
   end
 
-  assign unit_enter = first_beat;
-  assign unit_slot = slot;
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      header_held <= res_header;
+      offset_rgb_held <= qpoff_rgb;
+      offset_ycgco_held <= qpoff_ycgco;
+      lambda_held <= lambda;
+      bank_held <= active_bank;
+      slot_held <= slot;
+    end
+  end
+
+  always_comb begin
+    unit_descriptor.wlog = header_held[1:0];
+    unit_descriptor.hlog = header_held[3:2];
+    unit_descriptor.dst = header_held[4];
+    unit_descriptor.tag = header_held[18:11];
+    for (int c = 0; c < 3; c++) begin
+      unit_descriptor.qp_rgb[c] = qp_clamp(header_held[10:5], offset_rgb_held[c]);
+      unit_descriptor.qp_ycgco[c] = qp_clamp(header_held[10:5], offset_ycgco_held[c]);
+    end
+    unit_descriptor.lambda = lambda_held;
+    unit_descriptor.bank = bank_held;
+  end
+
+  assign unit_enter = enter_held;
+  assign unit_slot = slot_held;
 
   // Pixel words
   always_ff @(posedge clk) begin
