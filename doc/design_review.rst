@@ -12,8 +12,10 @@ function or a target, and minor otherwise.
 
 The plan was reviewed a second time later, and the cases of that review are
 listed after the first. Every fix below is part of Ibisbill-ACT
-specification. Tests are runs of the top-level testbench (``+test=NAME``), and
-their results are recorded in runs/.
+specification. Tests are runs of the top-level testbench (``+test=NAME``) in
+Verilator, and runs/ holds the records of synthesis and layout runs. The
+Covered by column names the test or run that covers each finding as built, and
+says where a further run is still to come.
 
 
 First review
@@ -52,7 +54,7 @@ First review
        be free for its first word within 8 cycles. Reconstruction writes never
        overtake the previous unit's reads.
      - test=mixed, with and without lvl_ready held low, and the RTL assertion
-       of the 8-cycle limit
+       decision_loop of the 8-cycle limit
    * - R3
      - With R = 1,023, G = 0 and B = -1,023 at low QP, Co = 2,046. Clipping Y,
        Cg and Co to 11 bits before inverse lifting gives B = -511 and R = 512,
@@ -63,7 +65,8 @@ First review
        The low 11 bits stay in the macros, bit 33 of a word holds one 12th bit,
        and a 2 x 1,024-bit flop array holds the other two (about 4,500 cells,
        carried in the size estimate).
-     - test=extremes, with R and B at opposite extremes at low QP
+     - test=extremes, with R and B at opposite extremes at low QP, and the
+       model's self-test
    * - R4
      - A 32-sample row of Co = 2,047 gives a first-pass DC of 65,504, which
        wraps to -32 in a 16-bit transpose word.
@@ -71,7 +74,7 @@ First review
      - The YCgCo-R forward engine shifts its first pass one bit more and its
        quantizer one bit less, so the worst case is 32,752.
      - test=extremes, with rows and columns of Cg and Co at ±2,047 at every
-       size, and the model's 16-bit range assertion
+       size, the model's 16-bit range assertion and the model's self-test
    * - R5
      - From a random start, or in a reset during a stall, a clock gate whose
        enable comes from a reset flop stays closed, so the flops behind it keep
@@ -79,35 +82,43 @@ First review
      - serious
      - The clock-gate wrapper opens its gate while its domain's reset is
        asserted, and the minimum reset length counts the gate's extra cycle.
-     - test=resets, with a core reset during an output stall, the four-state
-       simulation with every flop unknown, and the gate-level runs from random
-       start states
+     - test=resets, with a core reset during an output stall. The four-state
+       simulation with every flop unknown and the gate-level runs from random
+       start states are the next step and have not been run.
    * - R6
      - About 175 mW over 0.054 mm² is 3.2 W/mm². The M8 and M9 mesh alone
        drops 0.73% at a feed pitch of 50 um per net, 1.76% at 70 um and 4.3%
        at 100 um, and bumps at the usual 130 to 150 um give 8 to 12%, against
        a limit of 2%.
      - serious
-     - A 5 x 3 array of feeds for each net on M9, at a pitch of 60 um or less,
+     - An array of feeds for each net on M9, at a pitch of 60 um or less,
        declared as the sources of the drop analysis and written into
-       Ibisbill-ACT integration notes as a requirement on the chip grid.
-     - the grid analysis on the floorplan with the macros' power, then the
-       sign-off drop check on the first routed layout, both in runs/
+       Ibisbill-ACT integration notes as a requirement on the chip grid. The
+       array is at least 5 x 3 and grows with the outline, to 6 x 4 at the
+       refit core of 357.4 x 223.3 um.
+     - runs/grid-floorplan.rst, the grid on the floorplan with the macros'
+       power (0.99% on VDD, 0.98% on VSS). The sign-off drop check on the first
+       routed layout is the next step.
    * - R7
      - All three SRAM views have VDD and VSS straps on M4 along their top and
        bottom edges. Two abutted stacked macros leave 0.048 um between them
        against a rule of 0.072 um.
      - minor
-     - Stacked macros stand at least 0.12 um apart, on the row grid.
-     - the floorplan check, seen to fail on abutted macros, and the router's
-       DRC on the first routed layout
+     - Stacked macros stand at least 0.12 um apart, on the row grid. As built
+       they stand 1.2 um apart, where the row grid meets the M4 track grid, so
+       that their pins lie on tracks.
+     - the floorplan check (scripts/check_floorplan.tcl), seen to fail on
+       tests/cases/abutted_macros.def. The router's DRC on the first routed
+       layout is still to come.
    * - R8
      - An 8x8 unit needs about 352 cycles of loop against the 192 that LANES/6
        pixels a cycle would allow, and still about 204 with no turnaround.
      - minor
      - None in the design. The rate target applies to 32x32 units, and the
        specification gives the measured rate of the smaller sizes.
-     - test=sizes, which prints the cycles per unit of every size
+     - test=sizes, which prints the cycles per unit of every size (seed 1),
+       recorded in Ibisbill-ACT specification, Throughput and the decision
+       loop
    * - R9
      - Sign-off reads the locked cell count as the planned size and allows 1.5
        times it, so a ceiling of 160,000 lets 240,000 cells through.
@@ -116,7 +127,7 @@ First review
        80,000 is an estimate that synthesis settings alone move by half. The
        project's synthesis report compares the count with 80,000, and LANES is
        chosen from it.
-     - the trial synthesis report by unit, in runs/
+     - runs/synthesis_first_top.rst, with the cells by unit
    * - R10
      - A 16x16 unit behind a 32x32 one has 64-cycle passes, so its first
        inverse column pass (about 2,408 to 2,472 of the large unit) falls
@@ -127,18 +138,20 @@ First review
        pass starts only when the inverse engine will be free to take its
        stream, and the forward engine waits after its row pass otherwise. A
        32x32 stream never waits.
-     - test=mixed
+     - test=mixed, and the RTL assertion decision_loop
    * - R11
      - With rec_ready low for 300 cycles from cycle 2,610, the next unit's
        first component, written from 2,856, overtakes the output's reads at
        word 3 and corrupts what goes to the intra predictor.
      - serious
-     - Reconstruction writes never overtake the previous unit's reads. The
-       inverse engine stalls, as it does for a full levels ring, and the output
-       has priority at the memory.
+     - Reconstruction writes never overtake the previous unit's reads, and
+       the inverse engine stalls, as it does for a full levels ring. As built,
+       a write of components 0 and 1 takes a whole group in one cycle and wins
+       that cycle (one in three) over the output, still held back from the
+       words not yet read, because strict output priority would lose the rate
+       of one 32x32 unit every 1,536 cycles.
      - test=backpressure, with rec_ready held low for long and short stretches
-       at every point of a unit's output, and the RTL assertion that writes
-       never overtake reads
+       at every point of a unit's output, and the RTL assertion no_overtake
    * - R12
      - The planned reset offsets -5, -5, -3 belong to the earlier
        non-reversible YCgCo, whose Cg and Co are half the size. YCgCo-R uses
@@ -172,8 +185,8 @@ Second review
      - serious
      - Ready drives the output registers' load enables directly and is
        registered only on its way back into the read pipeline, with a small
-       skid buffer in front of the output register. The rec\_ flops and pins
-       are kept together.
+       skid buffer in front of the output register (six entries on rec\_,
+       four on lvl\_). The rec\_ flops and pins are kept together.
      - test=backpressure, with random ready, ready low at the first and last
        beats, and both links stalled at once
      - adopted in the specification
@@ -208,3 +221,32 @@ Second review
      - test=settings, with a commit and staged writes while a commit is
        pending
      - adopted in the specification
+
+
+Found at trial synthesis
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+     - State
+   * - T1
+     - The synthesis of the whole block at LANES = 4 gives 189,088 cells, about
+       2.4 times the planned 80,000, with the four engines at 112,972 cells
+       against 52,000 planned. The sign-off command fits about 110,000 cells
+       in one level on this machine.
+     - serious
+     - The specification's size is corrected to the measured figure rather
+       than padded or cut. LANES = 2 would give about 157,000 cells but halve
+       the rate, and the datapath around the engines is four samples wide, so
+       the block stays at LANES = 4 in this revision.
+     - ``make synth`` on the present RTL, the trial synthesis of one engine at
+       LANES = 4 and 2, and runs/synthesis_first_top.rst
+     - open. A build of the whole block at LANES = 2 and the fit to sign-off
+       are still to be done.

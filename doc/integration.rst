@@ -18,18 +18,21 @@ budgets in Ibisbill-ACT specification.
 Outline and routing
 ===================
 
-The planned core is 294 x 184 um (1.6:1) at 56% utilization, and the outline is
-refit to the measured cell area at RTL freeze.
+The core is sized from the netlist at 56% utilization on a 1.6:1 rectangle.
+The plan's 80,000 cells gave 294 x 184 um. The first netlist of the whole block
+gave the outline below, which the first placement used (runs/place-first.rst).
+The outline is refit to the netlist once more at RTL freeze, so the chip
+floorplan must take these figures as provisional.
 
-=======================  ===========================
+=======================  ====================================
 Item                     Value
-=======================  ===========================
-planned core             294 x 184 um
-refit core and die       measured: see runs/
+=======================  ====================================
+core                     357.4 x 223.3 um (1.6005:1)
+die                      361.7 x 227.6 um (2.16 um margin)
 signal layers            M1 to M7
 power layers             M8 and M9
 supply pins              M9
-=======================  ===========================
+=======================  ====================================
 
 The block uses every layer up to M9, so the chip routes no signal over it.
 
@@ -40,9 +43,16 @@ Power
 The block's static drop is held to 2% per rail only when each supply net is fed
 on M9 at the stated points, so the chip grid must provide them:
 
-- a 5 x 3 array of feed points for each net (VDD and VSS) on the block's M9
-  supply pins, at a pitch of 60 um or less, centred on the core,
+- an array of feeds for each net (VDD and VSS) on the block's M9 supply
+  straps, centred on the core at a pitch of 60 um or less, which is 6 x 4 for
+  each net at the core above (a pitch of 59.6 x 55.8 um),
+- each feed a bump of 16 x 16 um with its via array down to the block's M9
+  straps of its net,
 - a connection at every one of these points, with no point left open.
+
+The array is at least 5 x 3 and grows with the outline, so it will be restated
+if the outline changes at RTL freeze. The feed points are written by the layout
+flow for the drop analysis, and the chip grid must match them.
 
 The 2% is judged from these points. In a hierarchy the drops add, so the drop
 of the chip grid up to the feed points is the chip's own share and must be
@@ -51,7 +61,13 @@ review, R6.
 
 The power estimate is about 175 mW for each instance: 88 mW of SRAMs (3 mW for
 each 256x64 and 2 mW for each other macro, themselves estimates) and about
-85 mW of logic. The measured figure on the workload run is in runs/.
+85 mW of logic. The logic figure is the plan's estimate for 80,000 cells, and
+the netlist has about 2.4 times as many, so it is low. The power of the
+workload run has not been measured yet.
+
+With these estimates, the grid on the floorplan drops 0.99% on VDD and 0.98%
+on VSS from the 6 x 4 feeds (runs/grid-floorplan.rst). The drop of the routed
+layout has not been checked yet.
 
 
 Clocks and resets
@@ -122,8 +138,9 @@ scan_out     chain outputs
 
 In functional mode the chip ties scan_en and scan_mode to 0. Shift runs at
 100 MHz on both clocks. ASAP7's scan flops have only an inverting output, so a
-chain may invert. The length, clock domain and polarity of each chain are in
-runs/.
+chain may invert. In the first placement (runs/place-first.rst), 15 chains of
+2,108 or 2,121 flops are on clk and one of 90 flops is on pclk. The chains are
+stitched again in every layout run, so their lengths follow the netlist.
 
 
 Programming
@@ -154,8 +171,9 @@ Step  Kind   Address  Data        Note
 
 A commit waits while units that entered before the previous commit are still
 summing their rates. With both output links ready this is at most about one
-unit's loop (about 2,600 clk cycles, 1.7 us, for 32x32 units), and longer while
-a link is stalled. While it waits, writes to the staged settings and to CTRL
+unit's loop, and longer while a link is stalled. A 32x32 unit takes 2,886 clk
+cycles (1.9 us) from its first residual beat to its last reconstructed beat in
+the workload run of the testbench. While it waits, writes to the staged settings and to CTRL
 end with PSLVERR and change nothing, and they must be repeated afterwards.
 Software can't choose the unit at which a commit applies while the residual
 stream runs. To apply settings from a given unit on, the prediction stage holds
@@ -187,6 +205,11 @@ chain, a four-state simulation after reset, and the floorplan and scan
 targets.
 
 These are not signed off:
+
+- The block is about 190,000 cells after synthesis, 2.4 times the planned
+  80,000, and the sign-off command fits about 110,000 cells in one level on
+  this machine. No whole sign-off run has been made, and the fit is open
+  (Ibisbill-ACT design review, T1).
 
 - The SRAMs are abstract views with a typical Liberty only. Their timing at SS
   and FF rests on a 10% derate of that view and is an estimate, and their

@@ -238,7 +238,8 @@ The same rules hold for the levels link (lvl\_) and the reconstruction link
 On the residual link (res\_) the block is the receiver. It samples res_data and
 res_header only in a cycle in which a beat transfers, so the sender may change
 them, or drop res_valid, in any other cycle. res_ready can be 0 in any cycle,
-and it is 0 in particular while the core is in reset, while eight units are in
+and it is 0 in particular while the core is in reset (from the fourth rising
+edge of clk after rst_n falls, as Resets states), while eight units are in
 flight, and while the original-residual bank of the next unit still holds the
 unit two places earlier.
 

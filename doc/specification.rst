@@ -6,9 +6,10 @@ Ibisbill-ACT is the residual stage of one encoder core. It takes the prediction
 residual of a 4:4:4 coding unit, codes it once in RGB and once in YCgCo-R, and
 keeps the color space with the lower cost D + λR. The chosen levels go to the
 entropy coder and the chosen reconstructed residual goes back to the intra
-predictor. The block is closed flat in ASAP7 at 1.5 GHz, with about 80,000
-cells and 40 single-port SRAMs, and the chip places it twice, once in each
-encoder core.
+predictor. The block is closed flat in ASAP7 at 1.5 GHz with 40 single-port
+SRAMs, and the chip places it twice, once in each encoder core. The plan
+counted on about 80,000 cells, and the synthesis of the whole block gives about
+190,000 (see Size).
 
 What is seen at the pins, with the outcome wherever requests meet, is
 specified in Ibisbill-ACT interface.
@@ -321,18 +322,42 @@ cycle from a whole vector held in registers, the butterfly adds are shared by
 the lanes, and each lane multiplies by the coefficients of its own output
 index. An engine runs one pass at a time and alternates row and column passes,
 so it moves LANES samples a cycle in each pass. Every sample needs two passes,
-which gives LANES/2 samples or LANES/6 pixels a cycle in each color space. A
-switch between passes costs no cycle. The last vector of a pass computes its
-outputs in the order that the next pass needs them, and the next pass loads its
-first vector meanwhile. The four transpose macros of an engine hold two blocks
-as ping-pong halves.
+which gives LANES/2 samples or LANES/6 pixels a cycle in each color space.
+
+The four transpose macros of an engine hold two blocks as ping-pong halves. A
+transpose word holds two values at one output index b, from the consecutive
+first-pass vectors 2p and 2p + 1. Word (b, p) is placed in macro
+(position(b) + p) mod 4, where position(b) is the lane that produces index b,
+so the four words of a beat go to four macros and the two words of a
+second-pass read go to two. The last two first-pass vectors stay in flops, and
+the second pass takes its first vector from them.
+
+With a 32-point first pass, a block of N1 x N2 samples takes exactly
+2 · N1 · N2 / LANES cycles, so the switch between passes costs no cycle.
+Shorter first passes lose a few cycles a block at the switch.
+
+==========================  ======================
+First-pass length           Cycles lost a block
+==========================  ======================
+32                          0
+16                          3
+8                           5
+4                           6
+==========================  ======================
+
+From the first input beat of a 32x32 block to its first output beat, the
+forward engine takes 270 cycles and the inverse engine 278. The lost cycles and
+latencies are those printed by the engine's own testbench
+(tb/unit/act_engine_tb.sv) at LANES = 4. They are part of why small units run
+below LANES/6 pixels a cycle.
 
 At LANES = 4 a pass over a 32x32 block takes 256 cycles, which we call a phase.
 The forward engine runs R0 C0 R1 C1 R2 C2 (row and column passes of components
 0 to 2). The inverse engine runs its column pass of component c in the same
 phase as the forward column pass, streamed through the quantizer and
 dequantizer, and its row pass in the next phase. Both engines are busy in every
-phase. Cycles below count from a unit's first residual beat, in steady state.
+phase. The cycles below are the plan's schedule, counted from a unit's first
+residual beat in steady state, without the latency of the engines.
 
 ==================  ======================  ======================
 Cycles              Forward engine          Inverse engine
@@ -347,8 +372,10 @@ Cycles              Forward engine          Inverse engine
 2304 to 2600        R0 of next unit         IR2
 ==================  ======================  ======================
 
-The last inverse row pass ends about 40 cycles after its phase, by the lag of
-the quantizer, dequantizer and inverse engine.
+In the design as built, the latency of the engines, the quantizer and the
+dequantizer moves every inverse pass later than this table, and a 32x32 unit's
+last reconstructed beat leaves 2,886 cycles after its first residual beat
+(see Throughput and the decision loop).
 
 Units of different sizes have phases of different lengths, so the forward and
 inverse engines of a color space are scheduled as a pair. A forward column pass
@@ -396,7 +423,7 @@ takes two cycles.
    * - reconstruction
      - fakeram7_256x34
      - 4 per color space
-     - one unit, as a ring
+     - a ring of 1,024 words, one region a component for each unit
      - three 11-bit samples of one component, and one 12th bit
 
 A group of four macros can serve four accesses a cycle, one for each macro. The
@@ -436,29 +463,64 @@ table below gives the accesses that each macro of a group serves in a phase of
      - 64 reads
    * - reconstruction
      - IR0, IR1
-     - 85 or 86 writes
+     - 85 writes, one cycle in three
    * -
      - IR2
-     - 85 writes and 171 reads, every cycle
+     - 85 writes and 170 reads, every beat
    * -
      - reconstruction output (chosen space)
-     - 256 reads, every cycle
+     - 256 reads, in every cycle that a write does not win
 
 The original and reconstruction groups are full in some phases, so their
 word-to-macro maps must keep those cycles free of bank conflicts. Pixel (x, y)
 of a unit lies in original macro x mod 4. A unit's input is complete before its
 first row pass starts, because a bank can't take the input's writes and four
 reads at once, and the next unit's input goes to the other bank meanwhile. A
-unit's bank is free once its distortion is summed (cycle 2,600), long before
-the unit two places later needs it (cycle 3,072).
+unit's bank is free once its distortion is summed, which is before its last
+reconstructed beat (cycle 2,886 of the workload run), and the unit two places
+later needs it at cycle 3,072.
 
 The reconstruction is stored by component, because components leave the
-inverse engine one after the other and the macros have no write mask. A 32x32
-unit gives 341 full words and one sample over in each component, and the three
-samples over are held in registers. During the last inverse row pass,
-components 0 and 1 are read back (2.67 words a cycle) while component 2 is
-written (1.33), and both distortions are summed there. The original pixels are
-read again from the unit's original bank at the same time.
+inverse engine one after the other and the macros have no write mask. A unit
+takes one region of each store's ring for each component. A region is made of
+whole groups of 12 samples, and a group is four words, one in each of macros 0
+to 3.
+
+=====================  ========================  ==============
+Samples a component    Unit sizes                Region (words)
+=====================  ========================  ==============
+16                     4x4                       8
+32                     4x8, 8x4                  12
+64                     8x8, 4x16, 16x4           24
+128                    8x16, 16x8, 4x32, 32x4    44
+256                    16x16, 8x32, 32x8         88
+512                    16x32, 32x16              172
+1,024                  32x32                     340
+=====================  ========================  ==============
+
+A 32x32 unit keeps the last beat (4 samples) of each component in registers,
+which is how 1,024 samples fit in 340 words.
+
+Components 0 and 1 are written a whole group in one cycle, one cycle in three.
+Such a write wins its cycle over the previous unit's output reads, and it is
+still held back so that it never passes a word that the output has not read
+yet. With strict output priority the writes would fall behind, and the block
+would lose the rate of one 32x32 unit every 1,536 cycles. In the last inverse
+row pass and in the output, every macro is busy in every beat, on a fixed
+rotation by beat modulo 3.
+
+=============  ===============  ===========  ===========
+Beat mod 3     Macros 0 and 1   Macro 2      Macro 3
+=============  ===============  ===========  ===========
+0              component 0      component 1  component 2
+1              component 2      component 0  component 1
+2              component 1      component 2  component 0
+=============  ===============  ===========  ===========
+
+Components 1 and 2 are read one and two beats ahead of their use, and the last
+pass writes component 2 in the slots that the reads leave free. During the last
+pass, components 0 and 1 are read back for both distortion sums, and the
+original pixels are read again from the unit's original bank at the same time.
 
 YCgCo-R samples need 12 bits, which three to a 34-bit word can't hold. The low
 11 bits of each sample stay in the word, bit 33 holds the 12th bit of the
@@ -481,10 +543,22 @@ Then its first chosen word can reach the intra port within 8 cycles of its
 last reconstructed sample entering the distortion sums.
 
 A unit's reconstruction writes never overtake the previous unit's output reads.
-When they would, the inverse engine stalls and the output keeps the memory
-(Ibisbill-ACT design review, R11). The levels ring works the same way. A
-stalled entropy coder stalls the forward and inverse chain once the ring is
-full, and the input stops taking beats soon after.
+When they would, the inverse engine stalls (Ibisbill-ACT design review,
+R11). The levels ring works the same way, and it
+counts as full at 1,023 words. A stalled entropy coder stalls the forward and
+inverse chain once the ring is full, and the input stops taking beats soon
+after.
+
+Small buffers sit between the stages that can stall.
+
+====================================================  =======
+Buffer                                                Entries
+====================================================  =======
+forward feed, original store to forward engines       7
+in front of the inverse engines                       2
+levels output, in front of the lvl\_ flops            4
+reconstruction output, in front of the rec\_ flops    6
+====================================================  =======
 
 
 Throughput and the decision loop
@@ -501,9 +575,9 @@ last reconstructed word of that row's previous unit has been accepted at the
 intra port. The rate assumes that the prediction stage turns around in 128
 cycles, from that word's acceptance to the row's next first beat. A unit must
 therefore go from its first residual beat to its last reconstructed word within
-two unit periods less 128 cycles.
+two unit periods less 128 cycles, which is 2,944 cycles for 32x32 units.
 
-.. list-table:: Decision loop, 32x32 at LANES = 4
+.. list-table:: Decision loop, 32x32 at LANES = 4, the plan's schedule
    :header-rows: 1
    :widths: 70 30
 
@@ -515,23 +589,51 @@ two unit periods less 128 cycles.
      - 768
    * - R0, C0, R1, C1, R2, C2
      - 768 to 2,304
-   * - last inverse row pass, with the lag of about 40
+   * - last inverse row pass
      - 2,304 to 2,600
    * - first chosen word at the intra port (8-cycle limit)
      - 2,608
-   * - last of 256 reconstruction beats, a few cycles yielded to the next
-       unit's writes
+   * - last of 256 reconstruction beats
      - about 2,870
    * - prediction turnaround
      - 128
    * - next unit of the same row due
      - 3,072
 
-That leaves about 70 cycles of margin, which the engines' real latency uses up
-first. The 8-cycle limit runs from the cycle in which a unit's last
-reconstructed sample enters the distortion sums to the cycle in which its first
-beat is presented on the intra port (rec_valid with rec_first). An assertion in
-the RTL checks it.
+The plan's schedule left about 70 cycles of margin. The table below gives what
+the top-level testbench measures on the RTL in Verilator. A 32x32 unit alone
+leaves 58 of the 2,944 cycles, and in the two-row loop it takes exactly the
+2,944 cycles that the loop allows, so the rate holds with no cycle to spare.
+Any latency added to the loop will lower the rate.
+
+.. list-table:: Rate and loop, measured
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Result
+     - Run
+   * - cycles per 32x32 unit in steady state (``FIGURE unit_cycles``)
+     - 1,536
+     - test=workload, default seed
+   * - lanes (``FIGURE lanes``)
+     - 4
+     - test=workload, default seed
+   * - first residual beat to last reconstructed beat, uncontended
+     - 2,886
+     - test=workload, default seed
+   * - the same, in the two-row loop
+     - 2,944 (budget 2,944)
+     - test=workload, default seed
+   * - last reconstructed sample in the distortion sums to the first chosen
+       beat on the intra port
+     - 7 (limit 8)
+     - every unit of every run without a stall of the intra port
+
+The 8-cycle limit runs from the cycle in which a unit's last reconstructed
+sample enters the distortion sums to the cycle in which its first beat is
+presented on the intra port (rec_valid with rec_first). The assertion
+decision_loop in the RTL checks it.
 
 The levels leave four a cycle in 768 beats, while the next unit's levels are
 written into the freed part of the ring. The reconstruction leaves four pixels
@@ -539,19 +641,21 @@ a beat in 256 beats, a third of the levels' time, and that is why the intra
 port is 132 bits wide.
 
 Smaller units meet the same loop with a fixed pipeline latency that is a larger
-share of their period, so they can't reach LANES/6 pixels a cycle (Ibisbill-ACT
-design review, R8). The engine bound below is 6 · W · H / LANES. The sizes run
-of the testbench (test=sizes) prints the cycles per unit for each size.
+share of their period, and their shorter first passes lose cycles in the
+engines, so they can't reach LANES/6 pixels a cycle (Ibisbill-ACT design
+review, R8). Their engine bound is 6 · W · H / LANES, which is 24 cycles for a
+4x4 unit and 1,536 for a 32x32 unit at LANES = 4. The table gives the cycles
+per unit in the two-row loop from the testbench's sizes run (test=sizes,
+Verilator, seed 1). Only 32x32 units reach the bound.
 
-============  ============  ===============================
-Unit          Engine bound  Measured cycles per unit
-============  ============  ===============================
-4x4           24            measured: see runs/
-8x8           96            measured: see runs/
-16x16         384           measured: see runs/
-32x32         1,536         measured: see runs/
-other W x H   1.5 · W · H   measured: see runs/
-============  ============  ===============================
+=======  =======  =======  =======  =======
+Width W  H = 4    H = 8    H = 16   H = 32
+=======  =======  =======  =======  =======
+4        148      123      212      280
+8        118      213      277      469
+16       164      299      470      812
+32       257      473      815      1,536
+=======  =======  =======  =======  =======
 
 
 Settings and the commit
@@ -646,22 +750,24 @@ fakeram_256x64      16.72 x 42      8      702.24        5,617.9
 all macros                          40                   17,236.8
 ==================  ==============  =====  ============  ==========
 
-The logic is estimated at 80,000 cells, about 13,000 um² with scan flops, the
-clock tree and repair buffers (0.16 um² a cell on average). With 17,240 um² of
-macros that is 30,240 um², and at 56% utilization a core of 54,000 um². At
-1.6:1 (width to height) the core is 294 x 184 um. The outline is refit to the
-measured cell area at RTL freeze, with the same utilization and aspect ratio.
+The core is sized from the cell area of the netlist, with every flop counted
+at the size of its scan twin, and the macro area, at 56% utilization and an
+aspect ratio of 1.6:1 (width to height). The plan's estimate of 80,000 cells
+(about 13,000 um²) gave a core of 294 x 184 um. The outline below was sized
+from the first netlist of the whole block (170,419 cells, run A of
+runs/synthesis_first_top.rst) and used by the first placement
+(runs/place-first.rst). It is refit to the netlist again at RTL freeze, with
+the same utilization and aspect ratio.
 
-==========================  ===========================
-Item                        Value
-==========================  ===========================
-macro area                  17,240 um²
-logic area, estimate        13,000 um²
-core area at 56%            54,000 um²
-core outline at 1.6:1       294 x 184 um
-measured cell area          measured: see runs/
-refit outline               measured: see runs/
-==========================  ===========================
+=========================================  ===============================
+Item                                       Value
+=========================================  ===============================
+macro area                                 17,236.8 um²
+core                                       357.4 x 223.3 um (1.6005:1)
+utilization at sizing                      56.0%
+utilization after placement repair         57.9% (taps included)
+margin from die to core                    2.16 um (8 rows, 40 sites)
+=========================================  ===============================
 
 Placement
 ---------
@@ -687,20 +793,30 @@ its pins on the south edge.
      +------+-----------+---------+-----------+----------+
      west: res_      south: clocks, resets, apb_, scan_
 
-Each group of four macros stands as two columns of two, with its pin edge (all
-pins lie on one 42 um edge, on M4) facing the logic that owns it. Every macro
-has VDD and VSS straps on M4 along its top and bottom edges, so two abutted
-macros would leave 0.048 um between straps against a rule of 0.072 um
-(Ibisbill-ACT design review, R7). Stacked macros therefore stand on a pitch of
-156 rows (42.12 um), which leaves 0.12 um between them and keeps both on the
-row grid.
+The macros stand in five slots from west to east: original store, forward
+engines, levels stores, inverse engines and reconstruction stores. A slot is a
+pair of full-height columns with a channel of 18.36 um between them. Its
+YCgCo-R group stands in the north half and its RGB group in the south half, two
+macros high. All pins of a macro lie on one 42 um edge, on M4. The transpose
+banks of an engine face each other across the channel, where the engine's first
+and second passes meet. The readers of the stores lie east of them, so both
+columns of a store face east, and the channel holds the wrappers of the west
+column. The rows stop 2.0 um beside and 1.0 um above and below every macro,
+which keeps the pin edge clear, and the channel leaves rows of at least 14 um
+between the halos, so that they get taps.
 
-A stack of two is 84.12 um high, so the two halves take 168.24 um of the 184 um
-core height, and 15.8 um remain for the halos and the channel between the
-halves. Across a half, the groups are 17.86, 16.72, 33.44, 16.72 and 17.86 um
-wide, which takes 102.6 um of the 294 um width and leaves 191 um for the logic
-between and beside them. The macros block M1 to M4, so signals cross them on
-M5 to M7.
+Every macro has VDD and VSS straps on M4 along its top and bottom edges, so two
+abutted macros would leave 0.048 um between straps against a rule of 0.072 um
+(Ibisbill-ACT design review, R7), and stacked macros must stand at least
+0.12 um apart. Every macro also starts on the M4 track grid, so that its pins
+lie on tracks. On ASAP7 the row grid and the M4 track grid meet every eight
+rows, so stacked macros stand 1.2 um apart, on a pitch of 43.2 um (160 rows).
+
+A stack of two is 85.2 um high, so the two halves take 170.4 um of the
+223.3 um core height, and 52.9 um remain for the halos and the channel between
+the halves. Across the core the five slots take 194.4 um of the 357.4 um width,
+and the rest is shared out to the logic east of each slot. The macros block M1
+to M4, so signals cross them on M5 to M7.
 
 Pins
 ----
@@ -708,41 +824,60 @@ Pins
 ======  ========================================  =====  ============
 Side    Interface                                 Pins   Edge (um)
 ======  ========================================  =====  ============
-west    res\_                                     65     184
-east    lvl\_                                     77     184
-north   rec\_                                     144    294
-south   clk, pclk, rst_n, presetn, apb\_, scan\_  123    294
+west    res\_                                     65     223.3
+east    lvl\_                                     77     223.3
+north   rec\_                                     144    357.4
+south   clk, pclk, rst_n, presetn, apb\_, scan\_  123    357.4
 ======  ========================================  =====  ============
 
 The pins sit on M4 on the east and west edges and on M5 on the north and south
 edges, with a track pitch of 0.048 um, so pin room is no constraint. The rec\_
 pins are kept together as one group on the east part of the north edge, near
-the output sequencer, with their flops next to them, because rec_ready must reach the load enables of all 143
-rec\_ output flops within the intra-port budget below.
+the output sequencer, with their flops next to them, because rec_ready must
+reach the load enables of all 143 rec\_ output flops within the intra-port
+budget below.
 
 Power grid
 ----------
 
 Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps
-(over the macros too, to reach their M4 supply pins), and M8 and M9 straps of
-about 1.6 um on a 4 um alternating pitch, with the block's supply pins on M9.
+(over the macros too, to reach their M4 supply pins), and M8 and M9 straps,
+with the block's supply pins on M9. The M5 straps are at 2.7 um, half the
+platform's pitch. The M8 and M9 straps are 1.6 um wide on an 8 um pitch for
+each net, alternating every 4 um, and each pair of M6 straps stands in the
+middle of a gap between M8 straps, so that the stacked vias from M5 to M8 are
+not blocked.
 
 The macros take 88 mW by the estimates of 3 mW for each 256x64 and 2 mW for
-each other macro, and the logic about 85 mW. About 175 mW over 0.054 mm² is
-3.2 W/mm². With M8 and M9 at 0.01 ohm/um, the top mesh alone drops 0.73% at a
-feed pitch of 50 um per net, 1.76% at 70 um and 4.3% at 100 um (Ibisbill-ACT
-design review, R6). Feeding at the usual bump pitch of 130 to 150 um would give
-8 to 12%, far over the limit of 2% per rail. We therefore assume a 5 x 3 array
-of feeds for each net on M9, at a pitch of 60 um or less. That puts the top
-mesh between the review's figures for 50 and 70 um and leaves the rest of the
-2% for M1 to M6 and the vias. Centred
-on the core, a 5 x 3 array at 60 um spans 240 x 120 um and leaves 27 um to the
-east and west edges and 32 um to the north and south edges, about half a
-pitch. The same points are the sources of the drop analysis, and the
-integration notes carry them as a requirement on the chip grid. The grid is
-analysed on the floorplan with the macros' power before placement, and the
-static drop is judged from these feed points only, never from feeding every
-strap.
+each other macro, and the plan estimates the logic at about 85 mW. At the
+planned core of 0.054 mm² that was 3.2 W/mm², at which a feed pitch of 50 um
+per net gives a drop of 0.73% in the top mesh alone, 70 um gives 1.76% and
+100 um gives 4.3% (Ibisbill-ACT design review, R6). Feeding at the usual bump
+pitch of 130 to 150 um would give 8 to 12%, far over the limit of 2% per rail.
+
+Each net is therefore fed on its own M9 straps from an array of square feeds
+over the core, at a pitch of 60 um or less. The array is at least 5 x 3 and
+grows with the outline. At the core of 357.4 x 223.3 um it is 6 x 4 for each
+net, at a pitch of 59.6 x 55.8 um, centred on the core. Each feed is a 16 um
+square, which stands for the chip grid's via array under a bump, and reaches
+every strap of its net under it. The same points are the sources of the drop
+analysis and of sign-off, and the integration notes carry them as a
+requirement on the chip grid. The static drop is judged from these feed points
+only, never from feeding every strap.
+
+The grid was analysed on the floorplan, before placement, with the macros'
+power and the plan's 85 mW of logic at 0.63 V (runs/grid-floorplan.rst).
+
+==================  ===============  =================  ==========  ==========
+M5 strap pitch      Feeds per net    Feed pitch         VDD drop    VSS drop
+==================  ===============  =================  ==========  ==========
+5.4 um (platform)   5 x 3            71.5 x 74.4 um     2.21%       1.82%
+2.7 um (kept)       6 x 4            59.6 x 55.8 um     0.99%       0.98%
+==================  ===============  =================  ==========  ==========
+
+The logic figure is the plan's estimate for 80,000 cells, and the netlist has
+more than twice as many, so the drop must be judged again from the workload's
+power. The drop of the routed layout has not been checked yet.
 
 
 Timing budgets
@@ -793,15 +928,17 @@ remain inside the block. After the 20 ps of uncertainty, about 214 ps remain
 for a flop's clock-to-output and the wire to the pin, or for the wire from
 rec_ready to 143 load enables and their setup. The output flops take rec_ready
 directly on their load enables, and ready is registered only on its way back
-into the read pipeline, with a two-entry skid buffer in front of the output
+into the read pipeline, with a buffer of six entries in front of the output
 register (Ibisbill-ACT design review, S1). The levels link is built the same
-way.
+way, with a buffer of four entries.
 
 The select cycle holds two registered 40-bit costs, the sign of their 41-bit
-difference, and the fanout to the two select queues. It keeps at least 80 ps of
-setup slack in this revision, because ECO-1 adds a third operand (λ >> 4) in
-front of the compare, and its cells go into free space near the decision, with
-longer wires than the placed logic.
+difference, and the fanout to the two select queues. It must keep at least
+80 ps of setup slack in this revision, because ECO-1 adds a third operand
+(λ >> 4) in front of the compare, and its cells go into free space near the
+decision, with longer wires than the placed logic. That slack has not been
+measured on a layout yet, because the first placement still misses the clock
+inside the quantizers (runs/place-first.rst).
 
 
 ECO provisions
@@ -819,44 +956,54 @@ flop on an existing clock leaf and in an existing scan chain.
 Size
 ====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
+The plan estimated about 82,500 cells at LANES = 4, against the requirements'
+80,000. The synthesis of the whole block at LANES = 4 (``make synth`` on the
+present RTL) gives 189,088 cells, 32,516 of them registers, and meets the clock
+by 3 ps in the synthesis estimate of the layout. The block is therefore about
+2.4 times its planned size, and the planned size is corrected here to the
+measured one rather than padded or cut (Ibisbill-ACT design review, R9 and
+T1).
 
-   * - Unit
-     - Estimate (cells)
-     - Measured (cells)
-   * - 4 transform engines
-     - 52,000
-     - measured: see runs/
-   * - quantizers and dequantizers
-     - 6,000
-     - measured: see runs/
-   * - lifting, forward and inverse
-     - 1,500
-     - measured: see runs/
-   * - distortion and rate
-     - 5,500
-     - measured: see runs/
-   * - decision and output sequencers
-     - 4,000
-     - measured: see runs/
-   * - memory wrappers, bank control, input packer
-     - 5,000
-     - measured: see runs/
-   * - APB bridge, registers, two table banks, resets
-     - 4,000
-     - measured: see runs/
-   * - YCgCo-R 12th-bit flop array
-     - 4,500
-     - measured: see runs/
-   * - total
-     - about 82,500
-     - measured: see runs/
+The count by unit comes from the first synthesis of the whole block, with
+every module kept apart (run B of runs/synthesis_first_top.rst). That RTL
+predates the pipelining of the slow paths and the folded forward engine, so
+its total is above the present one.
 
-LANES is fixed from the first synthesis. If the count is then far from 80,000,
-the planned size is corrected here rather than padded or cut (Ibisbill-ACT
-design review, R9).
+=====================================================  ========  =======
+Unit group                                             Plan      Run B
+=====================================================  ========  =======
+4 transform engines                                    52,000    129,448
+quantizers and dequantizers                            6,000     14,486
+distortion and rate                                    5,500     8,643
+decision and output sequencers                         4,000     9,072
+lifting, memory wrappers, bank control, input packer   6,500     21,684
+YCgCo-R 12th-bit flop array                            4,500     10,009
+APB bridge, registers, two table banks, resets         4,000     3,864
+total                                                  82,500    197,206
+=====================================================  ========  =======
+
+The engines are the largest part. The trial synthesis of one engine alone,
+with the block's synthesis script and its four macros counted, gives the
+figures below for the engine as built.
+
+==================  ============  ============
+Engine              LANES = 4     LANES = 2
+==================  ============  ============
+forward             29,211        21,124
+inverse             27,275        19,440
+four engines        112,972       81,128
+==================  ============  ============
+
+The requirements accept LANES = 2 after trial synthesis. It would take the
+block to about 157,000 cells (189,088 less the 31,844 that the engine trials
+save), nearer to 80,000, and halve the rate to one 32x32 unit every 3,072
+cycles. The core's datapath around the engines (forward feed, stores and
+output sequencers) is four samples wide, so the block stays at LANES = 4 in
+this revision. A build of the whole block at LANES = 2 is open work.
+
+The fit to sign-off is open as well. The sign-off command fits about 110,000
+cells in one level on this machine, which is below the block at either LANES,
+and no whole sign-off run of the block has been made.
 
 
 Verification
@@ -883,5 +1030,7 @@ test=resets        each reset alone and both, at the minimum length, in
                    mid-traffic and across an APB transfer
 =================  ===========================================================
 
-The RTL asserts the 8-cycle limit and that reconstruction writes never overtake
-output reads. The results are recorded in runs/.
+The RTL asserts the 8-cycle limit (decision_loop), that reconstruction writes
+never overtake output reads (no_overtake) and that the levels ring never
+overflows (ring_room). The rate and loop figures that the workload and sizes
+runs measure are given in Throughput and the decision loop.
