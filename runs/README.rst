@@ -10,4 +10,5 @@ Run                  Stage reached              WNS (ps)      TNS (ns)    Hold (
 ===================  =========================  ============  ==========  =========  ==========  =====  ============  ===========================
 grid on floorplan    power grid, static drop    n/a           n/a         n/a        n/a         n/a    79,798        ``grid-floorplan.rst``
 first placement      detailed placement         -251.2        -698.3      -17.1      0%          n/a    46,173        ``place-first.rst``
+trial netlist        detailed placement         -20.0         -0.9        -1.5       0%          n/a    47,950        ``place-trial-netlist.rst``
 ===================  =========================  ============  ==========  =========  ==========  =====  ============  ===========================
