@@ -1,0 +1,77 @@
+# Ibisbill-ACT sign-off configuration
+
+include = "signoff/ibisbill_act.limits.toml"
+design = "design.json"
+
+# About 80,000 cells and 40 SRAMs in one level; tool time-outs scaled to match.
+patience = 4
+
+[files]
+synth = "build/synth/ibisbill_act.v"
+def = "build/layout/6_placed.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros of the kit
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+# The specification budgets the scan ports in shift only. In func they carry
+# no function and get a nominal 100 ps outside the block.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "in test scan_mode bypasses the reset synchronizers, and the tester drives both reset pins on the shift clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "reset pins, each into a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req$*"]
+reason = "APB request level into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.ack$*", "u_regfile.core_in_reset*"]
+reason = "core acknowledge and core-in-reset levels into the APB side's two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_*"]
+reason = "address, write data, strobes and write flag, held stable while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.resp_*"]
+reason = "read data and error, held stable by the core while the acknowledge is high"
