@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 SIGNOFF_CONFIG := signoff/ibisbill_act.toml
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_ARGS ?= -j 4
 
 # Sources
