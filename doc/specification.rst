@@ -756,8 +756,10 @@ aspect ratio of 1.6:1 (width to height). The plan's estimate of 80,000 cells
 (about 13,000 um²) gave a core of 294 x 184 um. The outline below was sized
 from the first netlist of the whole block (170,419 cells, run A of
 runs/synthesis_first_top.rst) and used by the first placement
-(runs/place-first.rst). It is refit to the netlist again at RTL freeze, with
-the same utilization and aspect ratio.
+(runs/place-first.rst). The same rule gave 365.4 x 228.4 um for the trial
+netlist of runs/place-trial-netlist.rst, because the outline follows each
+netlist's cell area until RTL freeze. It is then fixed, with the same
+utilization and aspect ratio.
 
 =========================================  ===============================
 Item                                       Value
