@@ -61,10 +61,10 @@ $(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/equiv.sha256
 
 # Equivalence of the placed netlist, with scan, with the synthesized one
 # Together with the proof above this shows the placed netlist equal to the
-# RTL; a direct proof against the RTL had not ended after 27 minutes. The
-# registers keep their names through the scan swap, so they are paired one
-# to one. scan_out is a tied port before the chains are stitched, so it is
-# taken off copies of both netlists.
+# RTL, and it ends in seconds where a direct proof against the RTL had not
+# ended after 27 minutes. The registers keep their names through the scan
+# swap, so they are paired one to one. scan_out is a tied port before the
+# chains are stitched, so it is taken off copies of both netlists.
 $(SYNTH_DIR)/equiv_placed.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 	@$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.sh tools/remove_output.py tools/synth.mk,$(SYNTH_TOOL_VERSIONS))
 

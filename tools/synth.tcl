@@ -35,7 +35,8 @@ flow_source $platform/setRC.tcl
 # Cells
 # Flops are mapped to DFFHQNx1-x3 only, because the scan swap after the
 # floorplan replaces each with the SDFH flop of the same drive (QN only).
-# DFFHQx4 and the flops with a set, clear or falling edge have no such twin.
+# DFFHQx4 and the flops with set or clear have no such twin, and the design
+# has no falling-edge flop.
 # The fractional-drive cells are barred as in the kit's own flow.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* SDF* DHL* DLL*}
 # SLVT cells are priced 15% above their LVT twins to keep the SLVT share
