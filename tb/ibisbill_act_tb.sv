@@ -3,10 +3,16 @@
 // Clock periods and reset lengths come from plusargs, so the delays are not constants
 // verilator lint_off ZERODLY
 module ibisbill_act_tb;
+`ifndef VERILATOR
+  // Verilator takes the time unit from its command line, where a unit here would leave the
+  // design's modules without one. Other simulators take it from here.
+  timeunit 1ns;
+  timeprecision 1ps;
+`endif
   import act_bench_pkg::*;
 
   localparam int RING = 16;
-  localparam int CANDIDATES = 3;
+  localparam int CANDIDATES = 4;
   localparam int VERSIONS = 256;
   localparam int MAX_UNITS = 1024;
   localparam int LANES = 4;
@@ -24,6 +30,7 @@ module ibisbill_act_tb;
   localparam int V_SURE = 0;
   localparam int V_MAYBE = 1;
   localparam int V_GONE = 2;
+  localparam int V_FLIGHT = 3;
   localparam int PEND_NO = 0;
   localparam int PEND_YES = 1;
   localparam int PEND_MAYBE = 2;
@@ -209,6 +216,7 @@ module ibisbill_act_tb;
   int entered_levels_stalled = 0;
   int small_behind_large = 0;
   int long_holds_with_follower[2] = '{0, 0};
+  bit qp_edge_seen[2][3];
 
   // Output link control
   int ready_percent[2] = '{100, 100};
@@ -257,6 +265,9 @@ module ibisbill_act_tb;
   int apb_accesses = 0;
   int apb_errors_seen = 0;
   int commits_made = 0;
+  bit flight_open = 1'b0;
+  int flight_version = 0;
+  int flight_epoch = 0;
   int pending_confirmed = 0;
 
   // Reporting
@@ -372,7 +383,7 @@ module ibisbill_act_tb;
 
   function automatic int newest_version();
     for (int k = version_count - 1; k > 0; k--)
-      if (version_state[k] != V_GONE) return k;
+      if (version_state[k] == V_SURE || version_state[k] == V_MAYBE) return k;
     return 0;
   endfunction
 
@@ -420,19 +431,19 @@ module ibisbill_act_tb;
     return PEND_MAYBE;
   endfunction
 
-  function automatic void add_version(longint setup_cycle, bit sure);
+  function automatic int new_version(int state, longint tmin);
     int k;
     int previous;
     previous = newest_version();
     k = version_count;
     if (k >= VERSIONS) begin
       fail("bench: too many commits in one run");
-      return;
+      return -1;
     end
     version_count++;
-    version_state[k] = sure ? V_SURE : V_MAYBE;
+    version_state[k] = state;
     version_bank[k] = 1 - version_bank[previous];
-    version_tmin[k] = setup_cycle - 1;
+    version_tmin[k] = tmin;
     version_tmax[k] = NEVER;
     version_lambda[k] = staged_lambda;
     version_qpoff_rgb[k] = staged_qpoff_rgb;
@@ -440,6 +451,38 @@ module ibisbill_act_tb;
     for (int i = 0; i < 4; i++) begin
       version_rate0[k][i] = staged_rate0[i];
       version_rate1[k][i] = staged_rate1[i];
+    end
+    return k;
+  endfunction
+
+  // A commit may execute at any time between the setup phase of its write and PREADY, so its
+  // settings are offered to the units that enter while the write is in flight. The entry is
+  // opened when the access starts and is confirmed or dropped when it ends.
+  function automatic void open_commit();
+    int k;
+    k = new_version(V_FLIGHT, cycle - 1);
+    if (k < 0) return;
+    flight_open = 1'b1;
+    flight_version = k;
+    flight_epoch = epoch;
+  endfunction
+
+  function automatic void close_commit();
+    if (flight_open && flight_epoch == epoch) version_state[flight_version] = V_GONE;
+    flight_open = 1'b0;
+  endfunction
+
+  function automatic void add_version(longint setup_cycle, bit sure);
+    int k;
+    if (flight_open && flight_epoch == epoch) begin
+      k = flight_version;
+      version_state[k] = sure ? V_SURE : V_MAYBE;
+      version_tmin[k] = setup_cycle - 1;
+      flight_open = 1'b0;
+    end else begin
+      flight_open = 1'b0;
+      k = new_version(sure ? V_SURE : V_MAYBE, setup_cycle - 1);
+      if (k < 0) return;
     end
     commits_made++;
     add_late_candidate(k);
@@ -661,6 +704,26 @@ module ibisbill_act_tb;
     order_recon.push_back(id);
   endfunction
 
+  // Components of the chosen color space coded at QP 62, just below the clamp, with a nonzero level
+  function automatic void note_qp_edge(int slot, int c);
+    int k;
+    int space;
+    int beats;
+    logic [31:0] offsets;
+    bit nonzero;
+    k = unit_version[slot][c];
+    space = expect_ycgco[slot][c] ? 1 : 0;
+    offsets = space == 1 ? version_qpoff_ycgco[k] : version_qpoff_rgb[k];
+    beats = (4 << unit_wlog[slot]) * (4 << unit_hlog[slot]) / 4;
+    for (int comp = 0; comp < 3; comp++)
+      if (unit_request[slot].qp + sign6(offsets[8 * comp +: 6]) == 62) begin
+        nonzero = 1'b0;
+        for (int beat = comp * beats; beat < (comp + 1) * beats; beat++)
+          if (expect_levels[slot][c][beat] != '0) nonzero = 1'b1;
+        if (nonzero) qp_edge_seen[space][comp] = 1'b1;
+      end
+  endfunction
+
   function automatic void finish_unit(int slot);
     logic [CANDIDATES-1:0] common;
     int id;
@@ -680,6 +743,7 @@ module ibisbill_act_tb;
     end
     if (chosen >= 0) begin
       version_floor = unit_version[slot][chosen];
+      note_qp_edge(slot, chosen);
       if (expect_level_max[slot][chosen] > 32767) wrapped_units++;
       if (expect_r3[slot][chosen]) r3_units++;
       if (expect_ycgco[slot][chosen]) ycgco_units++;
@@ -1254,7 +1318,7 @@ module ibisbill_act_tb;
     bank_new = version_bank[k];
     bank_old = bank_new;
     for (int j = k - 1; j >= 0; j--)
-      if (version_state[j] != V_GONE) begin
+      if (version_state[j] == V_SURE || version_state[j] == V_MAYBE) begin
         bank_old = version_bank[j];
         break;
       end
@@ -1325,6 +1389,7 @@ module ibisbill_act_tb;
       request_valid = 1'b0;
       server_busy = 1'b1;
       pending_before = pending_state();
+      if (request_write && request_addr == REG_CTRL && request_strobe[0] && request_data[0]) open_commit();
       apb_transfer(request_write, request_addr, request_data, request_strobe, request_chain, request_immediate, rdata,
                    slverr, aborted, setup_time, setup_cycle, done_cycle);
       pending_after = pending_state();
@@ -1334,6 +1399,7 @@ module ibisbill_act_tb;
       else
         finish_read(request_addr, rdata, slverr, aborted, setup_time, setup_cycle, done_cycle, pending_before,
                     pending_after);
+      close_commit();
       response_slverr = slverr;
       server_busy = 1'b0;
       responses_done++;

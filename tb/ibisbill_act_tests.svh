@@ -118,6 +118,11 @@
     send(const_unit(0, 0, 0, 1023, 1023, 1023));
     send(const_unit(1, 2, 63, -1024, -1024, -1024));
 
+    // QP 62 in RGB, and 62 for Cg and Co with the reset offsets of YCgCo-R (QP 61 and 59)
+    send(make_request(3, 3, 1'b0, 62, 0, 1'b0, P_RANDOM, 0));
+    send(make_request(2, 1, 1'b1, 61, 0, 1'b0, P_RANDOM, 0));
+    send(make_request(1, 3, 1'b0, 59, 0, 1'b0, P_EXTREME, 0));
+
     // Mostly zero residuals, so most levels take rate table entry 0
     send(make_request(3, 3, 1'b0, 4, 0, 1'b0, P_SPARSE, 1023));
     send(make_request(0, 1, 1'b1, 30, 0, 1'b0, P_SPARSE, 300));
@@ -336,6 +341,30 @@
     wait_commit_done();
     for (int i = 0; i < 4; i++) send(make_request(i, 3 - i, 1'b1, 1 + 20 * i, 0, 1'b0, P_NATURAL, 200));
     drain(40000);
+
+    // QP clamp: qp + offset at 61, 62 and 63 and past 63 in every component of one color space,
+    // while the other space sits near QP 28 and the largest lambda with the reset tables makes
+    // its rate lose
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_RATE0 + 12'(4 * i), default_rate_word(i));
+      reg_write(REG_RATE1 + 12'(4 * i), default_rate_word(i));
+    end
+    for (int space = 0; space < 2; space++) begin
+      reg_write(space == 1 ? REG_QPOFF_YCGCO : REG_QPOFF_RGB, {8'h00, 2'b00, 6'h03, 2'b00, 6'h01, 2'b00, 6'h02});
+      reg_write(space == 1 ? REG_QPOFF_RGB : REG_QPOFF_YCGCO, {8'h00, 2'b00, 6'h20, 2'b00, 6'h20, 2'b00, 6'h20});
+      reg_write(REG_LAMBDA, 32'h0000_FFFF);
+      reg_write(REG_CTRL, 32'h1);
+      wait_commit_done();
+      for (int i = 0; i < 6; i++)
+        send(make_request(i % 2 == 0 ? 3 : 2, i < 3 ? 3 : 2 - space, i % 2 == 0, 59 + i % 3, 0, 1'b0,
+                          i < 3 ? P_EXTREME : P_NATURAL, 1000));
+      send(make_request(2, 2, 1'b0, 62 + space, 0, 1'b0, P_RANDOM, 0));
+      drain(40000);
+    end
+    foreach (qp_edge_seen[space, comp])
+      if (!qp_edge_seen[space][comp])
+        fail($sformatf("no unit in color space %0d (1 is YCgCo-R) coded component %0d at QP 62 with a nonzero level",
+                       space, comp));
     read_all_registers();
     if (pending_confirmed == 0) fail("no commit was seen pending");
   endtask
