@@ -41,8 +41,9 @@ Open items, each with its record:
   110,000 cells on this machine, so a whole sign-off run is not expected to fit at this size. See
   the specification, Size.
 - **Timing.** The placed design misses by 20 ps before the clock tree.
-- **Mutants.** Sign-off's mutant check passes its bars with five survivors, which are being given
-  better tests.
+- **Mutants.** Sign-off's mutant check passes its bars (3 of 50 survived in the CI rehearsal).
+  One earlier survivor got a test that kills it; why the others show at no port is in
+  runs/mutants-first.rst.
 
 ## Building
 
