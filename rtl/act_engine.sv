@@ -1345,9 +1345,9 @@ module act_engine #(
   assign busy = write_pointer != finished_blocks;
 
 `ifndef SYNTHESIS
-  output_overflow: assert property (@(posedge clk) disable iff (rst)
+  output_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     output_count == 2'd2 |-> !result_push);
-  read_while_writing: assert property (@(posedge clk) disable iff (rst)
+  read_while_writing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(burst_write && issue));
 `endif
 
