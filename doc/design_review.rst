@@ -96,7 +96,7 @@ First review
        Ibisbill-ACT integration notes as a requirement on the chip grid. The
        array is at least 5 x 3 and grows with the outline, to 6 x 4 at the
        refit core of 357.4 x 223.3 um.
-     - runs/grid-floorplan.rst, the grid on the floorplan with the macros'
+     - the run record "Grid static drop on the floorplan", the grid on the floorplan with the macros'
        power (0.99% on VDD, 0.98% on VSS). The sign-off drop check on the first
        routed layout is the next step.
    * - R7
@@ -127,7 +127,7 @@ First review
        80,000 is an estimate that synthesis settings alone move by half. The
        project's synthesis report compares the count with 80,000, and LANES is
        chosen from it.
-     - runs/synthesis_first_top.rst, with the cells by unit
+     - the run record "First synthesis of the whole block", with the cells by unit
    * - R10
      - A 16x16 unit behind a 32x32 one has 64-cycle passes, so its first
        inverse column pass (about 2,408 to 2,472 of the large unit) falls
@@ -247,6 +247,6 @@ Found at trial synthesis
        the rate, and the datapath around the engines is four samples wide, so
        the block stays at LANES = 4 in this revision.
      - ``make synth`` on the present RTL, the trial synthesis of one engine at
-       LANES = 4 and 2, and runs/synthesis_first_top.rst
+       LANES = 4 and 2, and the run record "First synthesis of the whole block"
      - open. A build of the whole block at LANES = 2 and the fit to sign-off
        are still to be done.

@@ -20,7 +20,7 @@ Outline and routing
 
 The core is sized from the netlist at 56% utilization on a 1.6:1 rectangle.
 The plan's 80,000 cells gave 294 x 184 um. The first netlist of the whole block
-gave the outline below, which the first placement used (runs/place-first.rst).
+gave the outline below, which the first placement used (the run record "First placement of the full netlist").
 The outline is refit to the netlist once more at RTL freeze, so the chip
 floorplan must take these figures as provisional.
 
@@ -66,7 +66,7 @@ the netlist has about 2.4 times as many, so it is low. The power of the
 workload run has not been measured yet.
 
 With these estimates, the grid on the floorplan drops 0.99% on VDD and 0.98%
-on VSS from the 6 x 4 feeds (runs/grid-floorplan.rst). The drop of the routed
+on VSS from the 6 x 4 feeds (the run record "Grid static drop on the floorplan"). The drop of the routed
 layout has not been checked yet.
 
 
@@ -138,7 +138,7 @@ scan_out     chain outputs
 
 In functional mode the chip ties scan_en and scan_mode to 0. Shift runs at
 100 MHz on both clocks. ASAP7's scan flops have only an inverting output, so a
-chain may invert. In the first placement (runs/place-first.rst), 15 chains of
+chain may invert. In the first placement (the run record "First placement of the full netlist"), 15 chains of
 2,108 or 2,121 flops are on clk and one of 90 flops is on pclk. The chains are
 stitched again in every layout run, so their lengths follow the netlist.
 

@@ -755,9 +755,9 @@ at the size of its scan twin, and the macro area, at 56% utilization and an
 aspect ratio of 1.6:1 (width to height). The plan's estimate of 80,000 cells
 (about 13,000 um²) gave a core of 294 x 184 um. The outline below was sized
 from the first netlist of the whole block (170,419 cells, run A of
-runs/synthesis_first_top.rst) and used by the first placement
-(runs/place-first.rst). The same rule gave 365.4 x 228.4 um for the trial
-netlist of runs/place-trial-netlist.rst, because the outline follows each
+the run record "First synthesis of the whole block") and used by the first placement
+(the run record "First placement of the full netlist"). The same rule gave 365.4 x 228.4 um for the trial
+netlist of the run record "Trial netlist placed within 3% of the period", because the outline follows each
 netlist's cell area until RTL freeze. It is then fixed, with the same
 utilization and aspect ratio.
 
@@ -868,7 +868,7 @@ requirement on the chip grid. The static drop is judged from these feed points
 only, never from feeding every strap.
 
 The grid was analysed on the floorplan, before placement, with the macros'
-power and the plan's 85 mW of logic at 0.63 V (runs/grid-floorplan.rst).
+power and the plan's 85 mW of logic at 0.63 V (the run record "Grid static drop on the floorplan").
 
 ==================  ===============  =================  ==========  ==========
 M5 strap pitch      Feeds per net    Feed pitch         VDD drop    VSS drop
@@ -940,7 +940,7 @@ difference, and the fanout to the two select queues. It must keep at least
 (λ >> 4) in front of the compare, and its cells go into free space near the
 decision, with longer wires than the placed logic. That slack has not been
 measured on a layout yet, because the first placement still misses the clock
-inside the quantizers (runs/place-first.rst).
+inside the quantizers (the run record "First placement of the full netlist").
 
 
 ECO provisions
@@ -967,7 +967,7 @@ measured one rather than padded or cut (Ibisbill-ACT design review, R9 and
 T1).
 
 The count by unit comes from the first synthesis of the whole block, with
-every module kept apart (run B of runs/synthesis_first_top.rst). That RTL
+every module kept apart (run B of the run record "First synthesis of the whole block"). That RTL
 predates the pipelining of the slow paths and the folded forward engine, so
 its total is above the present one.
 

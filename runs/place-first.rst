@@ -58,4 +58,4 @@ placed design and the congestion map of a global route on the placed DEF.
 Not run
 -------
 
-Clock tree, routing and hold repair are later stages. The power grid's drop is in ``grid-floorplan.rst``.
+Clock tree, routing and hold repair are later stages. The power grid's drop is in the run record "Grid static drop on the floorplan".

@@ -8,7 +8,7 @@ folder. Synthesis and layout together took 5 min 46 s.
 Cause and fix
 -------------
 
-The first placement (``place-first.rst``) missed by 251.9 ps, and a second one on the netlist of
+The first placement (the run record "First placement of the full netlist") missed by 251.9 ps, and a second one on the netlist of
 22:58, after the core's first timing work, by 57.2 ps. Its worst paths were of three kinds::
 
   u_inverse_rgb ... u_coefficients_1.coefficient[81] -> u_lane_1.group_sum[2][26]    -57.2 ps

@@ -9,7 +9,7 @@ the chosen reconstructed residual back to the intra predictor. It is one flat AS
 
 <img src="doc/images/placed.png" width="480" alt="Placed trial netlist: 40 SRAMs in two rows, logic between them">
 
-The picture is the placed trial netlist (runs/place-trial-netlist.rst): the YCgCo-R path along the
+The picture is the placed trial netlist (the run record "Trial netlist placed within 3% of the period"): the YCgCo-R path along the
 north half, RGB along the south, data flowing west to east.
 
 ## State
@@ -23,13 +23,13 @@ figures below come from commit `dd883b7` and the runs named beside them.
 |---|---|---|
 | 32x32 unit every 6144/LANES cycles (1,536 at LANES = 4) | 1,536 cycles (FIGURE unit_cycles) | testbench test=workload, Verilator |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | placed WNS -20.0 ps, TNS -0.89 ns (ideal clocks) | runs/place-trial-netlist.rst |
+| core clock 1.5 GHz at SS with 5% OCV | placed WNS -20.0 ps, TNS -0.89 ns (ideal clocks) | the run record "Trial netlist placed within 3% of the period" |
 | hold at SS and FF | not measured yet (no clock tree) | |
-| about 80,000 cells | 188,314 cells after synthesis | runs/place-trial-netlist.rst, open |
-| SLVT at most 32% of cells | 25.4% after placement | runs/place-trial-netlist.rst |
-| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 57.3% after repair, 1.5995:1 | runs/place-trial-netlist.rst |
+| about 80,000 cells | 188,314 cells after synthesis | the run record "Trial netlist placed within 3% of the period", open |
+| SLVT at most 32% of cells | 25.4% after placement | the run record "Trial netlist placed within 3% of the period" |
+| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 57.3% after repair, 1.5995:1 | the run record "Trial netlist placed within 3% of the period" |
 | signal routing M1 to M7, power M8 and M9 | set in the flow; not routed yet | floorplan check |
-| static IR drop 2% per rail | 0.99% VDD, 0.98% VSS on the floorplan (estimate) | runs/grid-floorplan.rst |
+| static IR drop 2% per rail | 0.99% VDD, 0.98% VSS on the floorplan (estimate) | the run record "Grid static drop on the floorplan" |
 | full scan, 16 chains | 16 chains, 32,744 scan flops | floorplan check |
 | ECO-1 and ECO-2 | not started | |
 
@@ -43,7 +43,7 @@ Open items, each with its record:
 - **Timing.** The placed design misses by 20 ps before the clock tree.
 - **Mutants.** Sign-off's mutant check passes its bars (3 of 50 survived in the CI rehearsal).
   One earlier survivor got a test that kills it; why the others show at no port is in
-  runs/mutants-first.rst.
+  the run record "First mutant runs".
 
 ## Building
 
