@@ -49,6 +49,10 @@ module act_core
 
   descriptor_t slots [8];
 
+  if (LANES != 4 && LANES != 2) begin : gen_lanes_check
+    $error("act_core is built for two or four lanes");
+  end
+
   //--------------------------------------------------------------------------
   // Input
   //--------------------------------------------------------------------------
@@ -135,8 +139,8 @@ module act_core
   logic [1:0]  level_component;
   logic        level_first;
   logic        level_bank;
+  logic [15:0] level_lambda;
   logic        decision_start;
-  logic [15:0] decision_lambda;
 
   act_scheduler u_scheduler (
     .clk              (clk),
@@ -180,8 +184,7 @@ module act_core
     .level_component  (level_component),
     .level_first      (level_first),
     .level_bank       (level_bank),
-    .decision_start   (decision_start),
-    .decision_lambda  (decision_lambda)
+    .level_lambda     (level_lambda)
   );
 
   //--------------------------------------------------------------------------
@@ -214,10 +217,12 @@ module act_core
   logic             feed_engine_valid;
   logic             fwd_in_ready_rgb;
   logic             fwd_in_ready_ycgco;
-  logic [3:0][15:0] feed_data_rgb;
-  logic [3:0][15:0] feed_data_ycgco;
+  logic [LANES-1:0][15:0] feed_data_rgb;
+  logic [LANES-1:0][15:0] feed_data_ycgco;
 
-  act_forward_feed u_forward_feed (
+  act_forward_feed #(
+    .LANES(LANES)
+  ) u_forward_feed (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -247,8 +252,8 @@ module act_core
   logic             fwd_last_rgb;
   logic             fwd_last_ycgco;
   logic             fwd_ready;
-  logic [3:0][15:0] fwd_data_rgb;
-  logic [3:0][15:0] fwd_data_ycgco;
+  logic [LANES-1:0][15:0] fwd_data_rgb;
+  logic [LANES-1:0][15:0] fwd_data_ycgco;
   logic             fwd_busy_rgb;
   logic             fwd_busy_ycgco;
   logic             chain_en;
@@ -318,11 +323,11 @@ module act_core
   // The full-width levels are the register boundary that ECO-2 saturates. The base
   // revision sends the wrapped levels and reads these nowhere.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][18:0]       level_full_rgb;
-  logic [3:0][18:0]       level_full_ycgco;
+  logic [LANES-1:0][18:0] level_full_rgb;
+  logic [LANES-1:0][18:0] level_full_ycgco;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0][15:0]       level_rgb;
-  logic [3:0][15:0]       level_ycgco;
+  logic [LANES-1:0][15:0] level_rgb;
+  logic [LANES-1:0][15:0] level_ycgco;
   logic [5:0]             deq_qp_rgb;
   logic [5:0]             deq_qp_ycgco;
   logic                   deq_rect_rgb;
@@ -383,17 +388,19 @@ module act_core
   logic        deq_valid_ycgco;
   logic        deq_last_rgb;
   logic        deq_last_ycgco;
-  logic [3:0][15:0] deq_coef_rgb;
-  logic [3:0][15:0] deq_coef_ycgco;
+  logic [LANES-1:0][15:0] deq_coef_rgb;
+  logic [LANES-1:0][15:0] deq_coef_ycgco;
   logic        inv_in_ready_rgb;
   logic        inv_in_ready_ycgco;
 
   // The chain stalls on registered state only: the buffer in front of the inverse
   // engines keeps their ready out of the quantizers' enables.
-  logic [1:0]   skid_count;
-  logic         skid_empty;
-  logic [127:0] skid_head;
-  logic         skid_push;
+  localparam int SKID_WIDTH = 2 * LANES * 16;
+
+  logic [1:0]            skid_count;
+  logic                  skid_empty;
+  logic [SKID_WIDTH-1:0] skid_head;
+  logic                  skid_push;
 
   // The ring counts as full one word early, so that its flag can come from a register.
   assign ring_used = level_count - level_read_count;
@@ -409,10 +416,45 @@ module act_core
   assign level_fire = quant_valid_rgb & chain_en;
   assign level_last = quant_last_rgb;
 
+  // Words of four levels. With two lanes the first beat of a word waits in a register
+  // for the second.
+  logic        level_write;
+  logic [63:0] level_word_rgb;
+  logic [63:0] level_word_ycgco;
+
+  if (LANES == 4) begin : gen_level_whole
+    assign level_write = level_fire;
+    assign level_word_rgb = level_rgb;
+    assign level_word_ycgco = level_ycgco;
+  end else begin : gen_level_pairs
+    logic             level_upper;
+    logic [1:0][15:0] level_lower_rgb;
+    logic [1:0][15:0] level_lower_ycgco;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        level_upper <= 1'b0;
+      end else if (level_fire) begin
+        level_upper <= ~level_upper;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (level_fire && !level_upper) begin
+        level_lower_rgb <= level_rgb;
+        level_lower_ycgco <= level_ycgco;
+      end
+    end
+
+    assign level_write = level_fire & level_upper;
+    assign level_word_rgb = {level_rgb, level_lower_rgb};
+    assign level_word_ycgco = {level_ycgco, level_lower_ycgco};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       level_count <= 11'd0;
-    end else if (level_fire) begin
+    end else if (level_write) begin
       level_count <= level_count + 11'd1;
     end
   end
@@ -424,24 +466,28 @@ module act_core
   logic [63:0] level_rdata_rgb;
   logic [63:0] level_rdata_ycgco;
 
-  act_level_store u_level_store_rgb (
+  act_level_store #(
+    .LANES(LANES)
+  ) u_level_store_rgb (
     .clk        (clk),
     .rst        (rst),
-    .write      (level_fire),
+    .write      (level_write),
     .write_addr (level_count[9:0]),
-    .write_data (level_rgb),
+    .write_data (level_word_rgb),
     .read       (level_read),
     .read_enable(level_read_rgb),
     .read_addr  (level_read_addr),
     .rdata      (level_rdata_rgb)
   );
 
-  act_level_store u_level_store_ycgco (
+  act_level_store #(
+    .LANES(LANES)
+  ) u_level_store_ycgco (
     .clk        (clk),
     .rst        (rst),
-    .write      (level_fire),
+    .write      (level_write),
     .write_addr (level_count[9:0]),
-    .write_data (level_ycgco),
+    .write_data (level_word_ycgco),
     .read       (level_read),
     .read_enable(level_read_ycgco),
     .read_addr  (level_read_addr),
@@ -456,6 +502,7 @@ module act_core
   logic        rate_valid_rgb;
   logic        rate_valid_ycgco;
   logic        rate_bank;
+  logic [15:0] rate_lambda;
 
   assign rate_clear = level_fire & level_first;
   assign rate_last = level_fire && level_last && level_component == 2'd2;
@@ -491,9 +538,12 @@ module act_core
     .sum_valid    (rate_valid_ycgco)
   );
 
+  // The unit's bank and lambda are kept until the next unit's rate sums are complete,
+  // which is after this unit's decision.
   always_ff @(posedge clk) begin
     if (rate_last) begin
       rate_bank <= level_bank;
+      rate_lambda <= level_lambda;
     end
   end
 
@@ -543,8 +593,8 @@ module act_core
   logic             inv_valid_rgb;
   logic             inv_valid_ycgco;
   logic             inv_ready;
-  logic [3:0][15:0] inv_data_rgb;
-  logic [3:0][15:0] inv_data_ycgco;
+  logic [LANES-1:0][15:0] inv_data_rgb;
+  logic [LANES-1:0][15:0] inv_data_ycgco;
   logic             inv_last_rgb;
   logic             inv_last_ycgco;
   logic             inv_busy_rgb;
@@ -554,7 +604,7 @@ module act_core
   assign skid_push = deq_valid_rgb & chain_en;
 
   act_fifo #(
-    .WIDTH(128),
+    .WIDTH(SKID_WIDTH),
     .DEPTH(2)
   ) u_inverse_skid (
     .clk      (clk),
@@ -587,7 +637,7 @@ module act_core
     .cmd_second_dst(inv_second_dst),
     .in_valid      (inv_in_valid),
     .in_ready      (inv_in_ready_rgb),
-    .in_data       (skid_head[63:0]),
+    .in_data       (skid_head[SKID_WIDTH/2-1:0]),
     .out_valid     (inv_valid_rgb),
     .out_ready     (inv_ready),
     .out_data      (inv_data_rgb),
@@ -611,7 +661,7 @@ module act_core
     .cmd_second_dst(inv_second_dst),
     .in_valid      (inv_in_valid),
     .in_ready      (inv_in_ready_ycgco),
-    .in_data       (skid_head[127:64]),
+    .in_data       (skid_head[SKID_WIDTH-1:SKID_WIDTH/2]),
     .out_valid     (inv_valid_ycgco),
     .out_ready     (inv_ready),
     .out_data      (inv_data_ycgco),
@@ -622,6 +672,47 @@ module act_core
   //--------------------------------------------------------------------------
   // Reconstruction stores and their control
   //--------------------------------------------------------------------------
+  // The control takes beats of four samples. With two lanes the first beat of each
+  // four waits in a register, and the pair passes on with the second.
+  logic             recon_valid_rgb;
+  logic             recon_valid_ycgco;
+  logic             recon_ready;
+  logic [3:0][15:0] recon_data_rgb;
+  logic [3:0][15:0] recon_data_ycgco;
+
+  if (LANES == 4) begin : gen_inverse_whole
+    assign recon_valid_rgb = inv_valid_rgb;
+    assign recon_valid_ycgco = inv_valid_ycgco;
+    assign recon_data_rgb = inv_data_rgb;
+    assign recon_data_ycgco = inv_data_ycgco;
+    assign inv_ready = recon_ready;
+  end else begin : gen_inverse_pairs
+    logic             inverse_upper;
+    logic [1:0][15:0] inverse_lower_rgb;
+    logic [1:0][15:0] inverse_lower_ycgco;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        inverse_upper <= 1'b0;
+      end else if (inv_valid_rgb && inv_ready) begin
+        inverse_upper <= ~inverse_upper;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (inv_valid_rgb && !inverse_upper) begin
+        inverse_lower_rgb <= inv_data_rgb;
+        inverse_lower_ycgco <= inv_data_ycgco;
+      end
+    end
+
+    assign recon_valid_rgb = inv_valid_rgb & inverse_upper;
+    assign recon_valid_ycgco = inv_valid_ycgco & inverse_upper;
+    assign recon_data_rgb = {inv_data_rgb, inverse_lower_rgb};
+    assign recon_data_ycgco = {inv_data_ycgco, inverse_lower_ycgco};
+    assign inv_ready = ~inverse_upper | recon_ready;
+  end
+
   logic [3:0]       store_ce;
   logic [3:0]       store_we;
   logic [3:0][7:0]  store_row;
@@ -631,6 +722,9 @@ module act_core
   logic             store_read_ycgco;
   logic [3:0][35:0] store_rdata_rgb;
   logic [3:0][35:0] store_rdata_ycgco;
+  logic             upper_write;
+  logic [7:0]       upper_row;
+  logic [3:0][1:0]  upper_bits;
   logic             can_reserve_levels;
   logic             can_reserve_recon;
   logic             reserve;
@@ -661,38 +755,44 @@ module act_core
   act_recon_store #(
     .YCGCO(1'b0)
   ) u_recon_store_rgb (
-    .clk    (clk),
-    .rst    (rst),
-    .scan_en(scan_en),
-    .ce     (store_ce & (store_we | {4{store_read_rgb}})),
-    .we     (store_we),
-    .row    (store_row),
-    .wdata  (store_wdata_rgb),
-    .rdata  (store_rdata_rgb)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .ce         (store_ce & (store_we | {4{store_read_rgb}})),
+    .we         (store_we),
+    .row        (store_row),
+    .wdata      (store_wdata_rgb),
+    .rdata      (store_rdata_rgb),
+    .upper_write(upper_write),
+    .upper_row  (upper_row),
+    .upper_bits (upper_bits)
   );
 
   act_recon_store #(
     .YCGCO(1'b1)
   ) u_recon_store_ycgco (
-    .clk    (clk),
-    .rst    (rst),
-    .scan_en(scan_en),
-    .ce     (store_ce & (store_we | {4{store_read_ycgco}})),
-    .we     (store_we),
-    .row    (store_row),
-    .wdata  (store_wdata_ycgco),
-    .rdata  (store_rdata_ycgco)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .ce         (store_ce & (store_we | {4{store_read_ycgco}})),
+    .we         (store_we),
+    .row        (store_row),
+    .wdata      (store_wdata_ycgco),
+    .rdata      (store_rdata_ycgco),
+    .upper_write(upper_write),
+    .upper_row  (upper_row),
+    .upper_bits (upper_bits)
   );
 
   act_recon_control u_recon_control (
     .clk              (clk),
     .rst              (rst),
     .slots            (slots),
-    .inv_valid_rgb    (inv_valid_rgb),
-    .inv_valid_ycgco  (inv_valid_ycgco),
-    .inv_data_rgb     (inv_data_rgb),
-    .inv_data_ycgco   (inv_data_ycgco),
-    .inv_ready        (inv_ready),
+    .inv_valid_rgb    (recon_valid_rgb),
+    .inv_valid_ycgco  (recon_valid_ycgco),
+    .inv_data_rgb     (recon_data_rgb),
+    .inv_data_ycgco   (recon_data_ycgco),
+    .inv_ready        (recon_ready),
     .store_ce         (store_ce),
     .store_we         (store_we),
     .store_row        (store_row),
@@ -702,6 +802,9 @@ module act_core
     .store_read_ycgco (store_read_ycgco),
     .store_rdata_rgb  (store_rdata_rgb),
     .store_rdata_ycgco(store_rdata_ycgco),
+    .upper_write      (upper_write),
+    .upper_row        (upper_row),
+    .upper_bits       (upper_bits),
     .check_read       (check_read),
     .check_bank       (check_bank),
     .check_addr       (check_addr),
@@ -746,20 +849,87 @@ module act_core
   logic [39:0] cost_ycgco;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Distortion sums at LANES pixels a cycle. With two lanes a beat of the last pass
+  // comes at most every other cycle, so its upper pair follows a cycle later from a
+  // register.
+  logic                   pair_valid;
+  logic                   pair_clear;
+  logic                   pair_last;
+  logic [LANES-1:0][10:0] pair_orig_g;
+  logic [LANES-1:0][10:0] pair_orig_b;
+  logic [LANES-1:0][10:0] pair_orig_r;
+  logic [LANES-1:0][10:0] pair_rgb_g;
+  logic [LANES-1:0][10:0] pair_rgb_b;
+  logic [LANES-1:0][10:0] pair_rgb_r;
+  logic [LANES-1:0][10:0] pair_ycgco_g;
+  logic [LANES-1:0][10:0] pair_ycgco_b;
+  logic [LANES-1:0][10:0] pair_ycgco_r;
+
+  if (LANES == 4) begin : gen_distortion_whole
+    assign pair_valid = sse_valid;
+    assign pair_clear = sse_clear;
+    assign pair_last = sse_last;
+    assign pair_orig_g = orig_g;
+    assign pair_orig_b = orig_b;
+    assign pair_orig_r = orig_r;
+    assign pair_rgb_g = recon_rgb_g;
+    assign pair_rgb_b = recon_rgb_b;
+    assign pair_rgb_r = recon_rgb_r;
+    assign pair_ycgco_g = recon_ycgco_g;
+    assign pair_ycgco_b = recon_ycgco_b;
+    assign pair_ycgco_r = recon_ycgco_r;
+  end else begin : gen_distortion_pairs
+    logic                  upper_valid;
+    logic                  upper_last;
+    logic [8:0][1:0][10:0] upper;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        upper_valid <= 1'b0;
+      end else begin
+        upper_valid <= sse_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      upper_last <= sse_last;
+      if (sse_valid) begin
+        upper <= {orig_g[3:2], orig_b[3:2], orig_r[3:2],
+                  recon_rgb_g[3:2], recon_rgb_b[3:2], recon_rgb_r[3:2],
+                  recon_ycgco_g[3:2], recon_ycgco_b[3:2], recon_ycgco_r[3:2]};
+      end
+    end
+
+    assign pair_valid = sse_valid | upper_valid;
+    assign pair_clear = sse_clear;
+    assign pair_last = upper_valid & upper_last;
+    assign pair_orig_g = upper_valid ? upper[8] : orig_g[1:0];
+    assign pair_orig_b = upper_valid ? upper[7] : orig_b[1:0];
+    assign pair_orig_r = upper_valid ? upper[6] : orig_r[1:0];
+    assign pair_rgb_g = upper_valid ? upper[5] : recon_rgb_g[1:0];
+    assign pair_rgb_b = upper_valid ? upper[4] : recon_rgb_b[1:0];
+    assign pair_rgb_r = upper_valid ? upper[3] : recon_rgb_r[1:0];
+    assign pair_ycgco_g = upper_valid ? upper[2] : recon_ycgco_g[1:0];
+    assign pair_ycgco_b = upper_valid ? upper[1] : recon_ycgco_b[1:0];
+    assign pair_ycgco_r = upper_valid ? upper[0] : recon_ycgco_r[1:0];
+
+    spaced_beats: assert property (@(posedge clk) disable iff (rst !== 1'b0) upper_valid |-> !sse_valid);
+  end
+
   act_sse #(
     .LANES(LANES)
   ) u_sse_rgb (
     .clk      (clk),
     .rst      (rst),
-    .clear    (sse_clear),
-    .in_valid (sse_valid),
-    .in_last  (sse_last),
-    .orig_g   (orig_g),
-    .orig_b   (orig_b),
-    .orig_r   (orig_r),
-    .recon_g  (recon_rgb_g),
-    .recon_b  (recon_rgb_b),
-    .recon_r  (recon_rgb_r),
+    .clear    (pair_clear),
+    .in_valid (pair_valid),
+    .in_last  (pair_last),
+    .orig_g   (pair_orig_g),
+    .orig_b   (pair_orig_b),
+    .orig_r   (pair_orig_r),
+    .recon_g  (pair_rgb_g),
+    .recon_b  (pair_rgb_b),
+    .recon_r  (pair_rgb_r),
     .sum      (dist_rgb),
     .sum_valid(dist_valid_rgb)
   );
@@ -769,15 +939,15 @@ module act_core
   ) u_sse_ycgco (
     .clk      (clk),
     .rst      (rst),
-    .clear    (sse_clear),
-    .in_valid (sse_valid),
-    .in_last  (sse_last),
-    .orig_g   (orig_g),
-    .orig_b   (orig_b),
-    .orig_r   (orig_r),
-    .recon_g  (recon_ycgco_g),
-    .recon_b  (recon_ycgco_b),
-    .recon_r  (recon_ycgco_r),
+    .clear    (pair_clear),
+    .in_valid (pair_valid),
+    .in_last  (pair_last),
+    .orig_g   (pair_orig_g),
+    .orig_b   (pair_orig_b),
+    .orig_r   (pair_orig_r),
+    .recon_g  (pair_ycgco_g),
+    .recon_b  (pair_ycgco_b),
+    .recon_r  (pair_ycgco_r),
     .sum      (dist_ycgco),
     .sum_valid(dist_valid_ycgco)
   );
@@ -787,12 +957,13 @@ module act_core
   act_decision u_decision (
     .clk         (clk),
     .rst         (rst),
+    .rate_valid  (rate_valid_rgb),
+    .rate_rgb    (rate_rgb),
+    .rate_ycgco  (rate_ycgco),
+    .lambda      (rate_lambda),
     .start       (decision_start),
     .dist_rgb    (dist_rgb),
     .dist_ycgco  (dist_ycgco),
-    .rate_rgb    (rate_rgb),
-    .rate_ycgco  (rate_ycgco),
-    .lambda      (decision_lambda),
     .cost_rgb    (cost_rgb),
     .cost_ycgco  (cost_ycgco),
     .select_ycgco(select_ycgco),
@@ -855,7 +1026,9 @@ module act_core
     .unit_sent   (lvl_sent)
   );
 
-  act_output_recon u_output_recon (
+  act_output_recon #(
+    .DEPTH(RECON_BUFFER)
+  ) u_output_recon (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
@@ -883,7 +1056,7 @@ module act_core
     quant_valid_rgb == quant_valid_ycgco && deq_valid_rgb == deq_valid_ycgco);
   inverse_lock_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     inv_in_ready_rgb == inv_in_ready_ycgco);
-  ring_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) level_fire |-> ring_used < 11'd1024);
+  ring_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) level_write |-> ring_used < 11'd1024);
   distortion_lock_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     dist_valid_rgb == dist_valid_ycgco && rate_valid_rgb == rate_valid_ycgco);
   engine_lock_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -1,7 +1,11 @@
 // Types and size rules shared by the datapath units
 package act_core_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 2;
+
+  // Places in the buffer in front of the rec_ flops. With two lanes the output may
+  // take four cycles for three beats, which the unit period leaves room for.
+  localparam int RECON_BUFFER = LANES == 4 ? 6 : 3;
 
   // Unit descriptor, captured with the first residual beat of a unit
   typedef struct packed {

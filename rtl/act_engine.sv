@@ -4,9 +4,9 @@
 // vector per beat from a register copy of that vector. A beat takes one cycle with LANES = 4, two
 // with LANES = 2 and four with LANES = 1, where fewer lanes take the four outputs in turn, so each
 // pass moves LANES values a cycle.
-// The second pass takes its first vector right after the first pass's last one: the last two
-// first-pass vectors stay in registers instead of the macros, and the reads of the other values
-// run ahead of the compute by a fixed lead, so a 32-point first pass switches without a lost cycle.
+// The second pass takes its first vector right after the first pass's last one: the reads run
+// ahead of the compute by a fixed lead, and with four lanes the last two first-pass vectors stay in
+// registers instead of the macros, so a 32-point first pass switches without a lost cycle.
 module act_engine #(
   parameter int LANES = 4,
   parameter bit INVERSE = 1'b0,
@@ -34,12 +34,18 @@ module act_engine #(
   import act_engine_pkg::*;
 
   localparam int ODD_WIDTH = INVERSE ? 16 : 17;
+  // A forward input sample has at most 12 bits (Cg and Co of YCgCo-R), so the
+  // forward first-pass loader keeps 12 bits of each
+  localparam int INPUT_WIDTH = INVERSE ? 16 : 12;
   localparam int EVEN_WIDTH = INVERSE ? 16 : 18;
   // Cycles per beat of the four logical lanes
   localparam int PHASES = 4 / LANES;
   localparam int LOAD_BEAT_WIDTH = $clog2(32 / LANES);
   localparam int ISSUE_LEAD = PHASES == 1 ? 3 : (PHASES == 2 ? 2 : 1);
   localparam int PHASE_WIDTH = PHASES == 4 ? 2 : 1;
+  // With one phase the transpose writes and reads fill every cycle of a pass
+  // switch, so a word holds two values and the last pair stays in registers
+  localparam bit PAIRED_WORDS = PHASES == 1;
 
   if (LANES != 4 && LANES != 2 && LANES != 1) begin : g_lanes_check
     $error("act_engine is built for one, two or four lanes");
@@ -70,6 +76,17 @@ module act_engine #(
       return {1'b1, slot};
     end
     return folded_element(size_log, slot);
+  endfunction
+
+  // Right shift of a pass
+  function automatic logic [3:0] pass_shift(input logic second_pass, input logic [1:0] size_log);
+    if (INVERSE) begin
+      return second_pass ? 4'd10 : 4'd7;
+    end
+    if (second_pass) begin
+      return 4'(size_log) + 4'd8;
+    end
+    return 4'(size_log) + 4'd3 + 4'(EXTRA_SHIFT);
   endfunction
 
   logic advance;
@@ -230,16 +247,16 @@ module act_engine #(
       .gclk   (first_group_clk[g])
     );
 
-    logic signed [15:0] stored [LANES];
+    logic signed [INPUT_WIDTH-1:0] stored [LANES];
 
     always_ff @(posedge first_group_clk[g]) begin
       for (int i = 0; i < LANES; i++) begin
-        stored[i] <= $signed(in_data[element[i][4:0] % 5'(LANES)]);
+        stored[i] <= INPUT_WIDTH'(in_data[element[i][4:0] % 5'(LANES)]);
       end
     end
 
     for (genvar i = 0; i < LANES; i++) begin : g_value
-      assign first_vector[LANES * g + i] = stored[i];
+      assign first_vector[LANES * g + i] = 16'(stored[i]);
     end
   end
 
@@ -370,21 +387,42 @@ module act_engine #(
 
   logic                        stage1_valid;
   logic                        stage3_valid;
-  logic                        stage4_valid;
   beat_tag_t                   stage1_tag;
-  beat_tag_t                   stage3_tag;
   // The DST flag is not used after the output butterfly
   /* verilator lint_off UNUSEDSIGNAL */
-  beat_tag_t                   stage4_tag;
+  beat_tag_t                   stage3_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                        lane_valid;
   beat_tag_t                   lane_tag;
   logic                        stage1_clk;
   logic                        group_clk;
   logic                        stage3_clk;
-  logic                        stage4_clk;
   logic                        total_clk [PHASES];
   logic signed [SUM_WIDTH-1:0] lane_sum [4];
+  logic                        sum_second_pass;
+  logic [1:0]                  sum_size_log;
+  logic                        sum_dst;
+  logic                        round_every_lane;
+  logic signed [SUM_WIDTH-1:0] sum_rounding;
+
+  // Rounding
+  //
+  // The rounding term is added into the lane sums. It follows the beat whose
+  // sums load in this cycle: with one phase the beat in stage 1, with more
+  // phases the beat in the compute register except for its last phase, whose
+  // sum loads after the step. The inverse DCT outputs combine four lane sums,
+  // so there only the sum of class 0 mod 4 takes it.
+
+  if (PHASES == 1) begin : g_sum_tag_one
+    assign {sum_second_pass, sum_size_log, sum_dst} = {stage1_tag.second_pass, stage1_tag.size_log, stage1_tag.dst};
+  end else begin : g_sum_tag_phased
+    assign {sum_second_pass, sum_size_log, sum_dst} = phase == PHASE_WIDTH'(0)
+                                                    ? {stage1_tag.second_pass, stage1_tag.size_log, stage1_tag.dst}
+                                                    : {compute_tag.second_pass, compute_tag.size_log, compute_tag.dst};
+  end
+
+  assign round_every_lane = !INVERSE || sum_dst;
+  assign sum_rounding = SUM_WIDTH'(1) << (pass_shift(sum_second_pass, sum_size_log) - 4'd1);
 
   logic coefficient_clk;
 
@@ -412,23 +450,13 @@ module act_engine #(
     .gclk   (stage3_clk)
   );
 
-  act_clock_gate u_stage4_gate (
-    .clk    (clk),
-    .en     (step & stage3_valid),
-    .rst    (rst),
-    .scan_en(scan_en),
-    .gclk   (stage4_clk)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
       stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
     end else if (step) begin
       stage1_valid <= compute_valid;
       stage3_valid <= lane_valid;
-      stage4_valid <= stage3_valid;
     end
   end
 
@@ -438,10 +466,6 @@ module act_engine #(
 
   always_ff @(posedge stage3_clk) begin
     stage3_tag <= lane_tag;
-  end
-
-  always_ff @(posedge stage4_clk) begin
-    stage4_tag <= stage3_tag;
   end
 
   if (PHASES == 1) begin : g_one_phase_lanes
@@ -544,6 +568,7 @@ module act_engine #(
       .total_clk  (total_clk),
       .data       (compute_even_even),
       .coefficient(coefficient_0),
+      .rounding   (sum_rounding),
       .sum        (sum_0)
     );
 
@@ -556,6 +581,7 @@ module act_engine #(
       .total_clk  (total_clk),
       .data       (compute_odd),
       .coefficient(coefficient_1),
+      .rounding   (round_every_lane ? sum_rounding : '0),
       .sum        (sum_1)
     );
 
@@ -568,6 +594,7 @@ module act_engine #(
       .total_clk  (total_clk),
       .data       (compute_even_odd),
       .coefficient(coefficient_2),
+      .rounding   (round_every_lane ? sum_rounding : '0),
       .sum        (sum_2)
     );
 
@@ -580,6 +607,7 @@ module act_engine #(
       .total_clk  (total_clk),
       .data       (compute_odd),
       .coefficient(coefficient_3),
+      .rounding   (round_every_lane ? sum_rounding : '0),
       .sum        (sum_3)
     );
 
@@ -677,6 +705,7 @@ module act_engine #(
       .total_clk  (total_clk),
       .data       (lane_data),
       .coefficient(coefficient_0),
+      .rounding   (round_every_lane || phase == 2'd1 ? sum_rounding : '0),
       .sum        (sum_0)
     );
 
@@ -767,6 +796,7 @@ module act_engine #(
       .total_clk  (total_clk),
       .data       (even_data),
       .coefficient(coefficient_0),
+      .rounding   (round_every_lane || phase ? sum_rounding : '0),
       .sum        (sum_0)
     );
 
@@ -780,6 +810,7 @@ module act_engine #(
       .total_clk  (total_clk),
       .data       (compute_odd),
       .coefficient(coefficient_1),
+      .rounding   (round_every_lane ? sum_rounding : '0),
       .sum        (sum_1)
     );
 
@@ -790,53 +821,34 @@ module act_engine #(
 
   end
 
-  // Output butterfly, rounding and shift
+  // Output butterfly and shift
 
   logic [3:0]                  lane_shift;
-  logic [3:0]                  stage3_shift;
-  logic signed [SUM_WIDTH-1:0] rounding;
   logic signed [SUM_WIDTH-1:0] combined [4];
-  logic signed [SUM_WIDTH-1:0] stage3_value [4];
   logic signed [SUM_WIDTH-1:0] shifted [4];
-  logic signed [15:0]          stage4_value [4];
+  logic signed [15:0]          stage3_value [4];
   logic signed [15:0]          finished [4];
 
-  function automatic logic [3:0] pass_shift(input logic second_pass, input logic [1:0] size_log);
-    if (INVERSE) begin
-      return second_pass ? 4'd10 : 4'd7;
-    end
-    if (second_pass) begin
-      return 4'(size_log) + 4'd8;
-    end
-    return 4'(size_log) + 4'd3 + 4'(EXTRA_SHIFT);
-  endfunction
-
   assign lane_shift = pass_shift(lane_tag.second_pass, lane_tag.size_log);
-  assign stage3_shift = pass_shift(stage3_tag.second_pass, stage3_tag.size_log);
-  assign rounding = SUM_WIDTH'(1) << (lane_shift - 4'd1);
 
   // The inverse lanes give EE(n), O(n), EO(n) and O(N/2-1-n); the outputs are
   // x[n], x[N/2-1-n], x[N/2+n] and x[N-1-n].
   always_comb begin
     if (INVERSE && !lane_tag.dst) begin
-      combined[0] = lane_sum[0] + lane_sum[2] + lane_sum[1] + rounding;
-      combined[1] = lane_sum[0] - lane_sum[2] + lane_sum[3] + rounding;
-      combined[2] = lane_sum[0] - lane_sum[2] - lane_sum[3] + rounding;
-      combined[3] = lane_sum[0] + lane_sum[2] - lane_sum[1] + rounding;
+      combined[0] = lane_sum[0] + lane_sum[2] + lane_sum[1];
+      combined[1] = lane_sum[0] - lane_sum[2] + lane_sum[3];
+      combined[2] = lane_sum[0] - lane_sum[2] - lane_sum[3];
+      combined[3] = lane_sum[0] + lane_sum[2] - lane_sum[1];
     end else begin
       for (int i = 0; i < 4; i++) begin
-        combined[i] = lane_sum[i] + rounding;
+        combined[i] = lane_sum[i];
       end
     end
   end
 
-  always_ff @(posedge stage3_clk) begin
-    stage3_value <= combined;
-  end
-
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      shifted[i] = stage3_value[i] >>> stage3_shift;
+      shifted[i] = combined[i] >>> lane_shift;
       if (INVERSE) begin
         if (shifted[i] > SUM_WIDTH'(32767)) begin
           finished[i] = 16'sd32767;
@@ -851,33 +863,36 @@ module act_engine #(
     end
   end
 
-  always_ff @(posedge stage4_clk) begin
-    stage4_value <= finished;
+  always_ff @(posedge stage3_clk) begin
+    stage3_value <= finished;
   end
 
-  // First-pass results: pair buffer, last vector, transpose writes
+  // First-pass results and transpose writes
   //
-  // A transpose word holds the values of two consecutive first-pass vectors
-  // at one output index b, pair p: {V[2p+1][b], V[2p][b]}. Word (b, p) lives
-  // in macro (position(b) + p) mod 4 at {half, b, p[3:2]}, so the four words
-  // of one beat go to four macros and the two words of one second-pass read
-  // to two. Even vectors wait in the pair buffer for their odd partner. The
-  // last pair never goes to the macros: the second pass takes it from the pair
-  // buffer and the last-vector buffer.
+  // With one phase a transpose word holds the values of two consecutive
+  // first-pass vectors at one output index b, pair p: {V[2p+1][b], V[2p][b]}.
+  // Word (b, p) lives in macro (position(b) + p) mod 4 at {half, b, p[3:2]},
+  // so the four words of one beat go to four macros and the two words of one
+  // second-pass read to two. Even vectors wait in the pair buffer for their
+  // odd partner. The last pair never goes to the macros: the second pass
+  // takes it from the pair buffer and the last-vector buffer.
+  //
+  // With two or four phases a word holds one value, V[a][b] in the low half,
+  // in macro (position(b) + a) mod 4 at {a, beat(b)}. A beat's four values are
+  // written in the cycles before its step, and the four values of one
+  // second-pass read are read in step cycles, so writes and reads never meet.
+  // A block fills all four macros, which is safe because a block's first pass
+  // starts only after every read of the block before it has landed.
 
-  logic                 stage4_move;
-  logic                 stage4_first_pass;
-  logic                 stage4_beat_last;
-  logic                 stage4_vector_last;
-  logic                 pair_write;
+  logic                 stage3_move;
+  logic                 stage3_first_pass;
+  logic                 stage3_beat_last;
+  logic                 stage3_vector_last;
   logic                 last_write;
   logic                 burst_write;
-  logic [3:0]           pairs_written;
+  logic                 part_complete;
+  logic [5:0]           parts_written;
   logic [7:0]           last_valid;
-  logic signed [15:0]   pair_buffer [32];
-  logic signed [15:0]   last_buffer [32];
-  logic [7:0]           pair_group_clk;
-  logic [7:0]           last_group_clk;
   logic [3:0]           macro_ce;
   logic [3:0]           macro_we;
   logic [3:0][7:0]      macro_addr;
@@ -887,79 +902,121 @@ module act_engine #(
   logic [3:0][31:0]     burst_wdata;
   logic                 second_done;
 
-  assign stage4_move = step & stage4_valid;
-  assign stage4_first_pass = stage4_move & ~stage4_tag.second_pass;
-  assign stage4_beat_last = stage4_tag.beat == 3'((4'd1 << stage4_tag.size_log) - 4'd1);
-  assign stage4_vector_last = stage4_tag.index == 5'((6'd4 << stage4_tag.other_log) - 6'd1);
-  assign pair_write = stage4_first_pass & ~stage4_tag.index[0];
-  assign last_write = stage4_first_pass & stage4_vector_last;
-  assign burst_write = stage4_first_pass & stage4_tag.index[0] & ~stage4_vector_last;
+  assign stage3_move = step & stage3_valid;
+  assign stage3_first_pass = stage3_move & ~stage3_tag.second_pass;
+  assign stage3_beat_last = stage3_tag.beat == 3'((4'd1 << stage3_tag.size_log) - 4'd1);
+  assign stage3_vector_last = stage3_tag.index == 5'((6'd4 << stage3_tag.other_log) - 6'd1);
+  assign last_write = stage3_first_pass & stage3_vector_last;
 
-  for (genvar g = 0; g < 8; g++) begin : g_result_group
-    act_clock_gate u_pair_gate (
-      .clk    (clk),
-      .en     (pair_write && stage4_tag.beat == 3'(g)),
-      .rst    (rst),
-      .scan_en(scan_en),
-      .gclk   (pair_group_clk[g])
-    );
+  if (PAIRED_WORDS) begin : g_paired_writes
 
-    act_clock_gate u_last_gate (
-      .clk    (clk),
-      .en     (last_write && stage4_tag.beat == 3'(g)),
-      .rst    (rst),
-      .scan_en(scan_en),
-      .gclk   (last_group_clk[g])
-    );
+    logic               pair_write;
+    logic [7:0]         pair_group_clk;
+    logic [7:0]         last_group_clk;
+    logic signed [15:0] pair_buffer [32];
+    logic signed [15:0] last_buffer [32];
+    logic signed [15:0] pair_partner [4];
 
-    logic signed [15:0] pair_stored [4];
-    logic signed [15:0] last_stored [4];
+    assign pair_write = stage3_first_pass & ~stage3_tag.index[0];
+    assign burst_write = stage3_first_pass & stage3_tag.index[0] & ~stage3_vector_last;
+    assign part_complete = burst_write & stage3_beat_last;
 
-    always_ff @(posedge pair_group_clk[g]) begin
-      pair_stored <= stage4_value;
+    for (genvar g = 0; g < 8; g++) begin : g_result_group
+      act_clock_gate u_pair_gate (
+        .clk    (clk),
+        .en     (pair_write && stage3_tag.beat == 3'(g)),
+        .rst    (rst),
+        .scan_en(scan_en),
+        .gclk   (pair_group_clk[g])
+      );
+
+      act_clock_gate u_last_gate (
+        .clk    (clk),
+        .en     (last_write && stage3_tag.beat == 3'(g)),
+        .rst    (rst),
+        .scan_en(scan_en),
+        .gclk   (last_group_clk[g])
+      );
+
+      logic signed [15:0] pair_stored [4];
+      logic signed [15:0] last_stored [4];
+
+      always_ff @(posedge pair_group_clk[g]) begin
+        pair_stored <= stage3_value;
+      end
+
+      always_ff @(posedge last_group_clk[g]) begin
+        last_stored <= stage3_value;
+      end
+
+      for (genvar i = 0; i < 4; i++) begin : g_value
+        assign pair_buffer[4 * g + i] = pair_stored[i];
+        assign last_buffer[4 * g + i] = last_stored[i];
+      end
     end
 
-    always_ff @(posedge last_group_clk[g]) begin
-      last_stored <= stage4_value;
+    // The partner values of a beat sit in the pair-buffer group of the same beat
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        pair_partner[i] = pair_buffer[{stage3_tag.beat, 2'(i)}];
+      end
+      for (int m = 0; m < 4; m++) begin
+        logic [1:0] position;
+        position = 2'(m) - stage3_tag.index[2:1];
+        burst_addr[m] = {stage3_tag.half,
+                         output_index(INVERSE, stage3_tag.size_log, stage3_tag.beat, position),
+                         stage3_tag.index[4:3]};
+        burst_wdata[m] = {stage3_value[position], pair_partner[position]};
+      end
     end
 
-    for (genvar i = 0; i < 4; i++) begin : g_value
-      assign pair_buffer[4 * g + i] = pair_stored[i];
-      assign last_buffer[4 * g + i] = last_stored[i];
+  end else begin : g_single_writes
+
+    // The write enable is registered, because it selects the address of all
+    // four macros and would otherwise hang on the phase and advance.
+    logic next_tick;
+    logic next_valid;
+    logic next_second_pass;
+
+    assign next_tick = advance ? phase == PHASE_WIDTH'(PHASES - 2) : tick;
+    assign next_valid = step ? lane_valid : stage3_valid;
+    assign next_second_pass = step ? lane_tag.second_pass : stage3_tag.second_pass;
+    assign part_complete = stage3_first_pass & ~stage3_vector_last & stage3_beat_last;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        burst_write <= 1'b0;
+      end else begin
+        burst_write <= ~next_tick & next_valid & ~next_second_pass;
+      end
     end
+
+    always_comb begin
+      for (int m = 0; m < 4; m++) begin
+        logic [1:0] position;
+        position = 2'(m) - stage3_tag.index[1:0];
+        burst_addr[m] = {stage3_tag.index, stage3_tag.beat};
+        burst_wdata[m] = {16'd0, stage3_value[position]};
+      end
+    end
+
   end
 
+  // Completed pairs or vectors in the macros, and beats of the last vector
   always_ff @(posedge clk) begin
     if (rst) begin
-      pairs_written <= '0;
+      parts_written <= '0;
       last_valid <= '0;
     end else if (second_done) begin
-      pairs_written <= '0;
+      parts_written <= '0;
       last_valid <= '0;
     end else begin
-      if (burst_write && stage4_beat_last) begin
-        pairs_written <= pairs_written + 4'd1;
+      if (part_complete) begin
+        parts_written <= parts_written + 6'd1;
       end
       if (last_write) begin
-        last_valid[stage4_tag.beat] <= 1'b1;
+        last_valid[stage3_tag.beat] <= 1'b1;
       end
-    end
-  end
-
-  // The partner values of a beat sit in the pair-buffer group of the same beat
-  logic signed [15:0] pair_partner [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      pair_partner[i] = pair_buffer[{stage4_tag.beat, 2'(i)}];
-    end
-    for (int m = 0; m < 4; m++) begin
-      logic [1:0] position;
-      position = 2'(m) - stage4_tag.index[2:1];
-      burst_addr[m] = {stage4_tag.half,
-                       output_index(INVERSE, stage4_tag.size_log, stage4_tag.beat, position),
-                       stage4_tag.index[4:3]};
-      burst_wdata[m] = {stage4_value[position], pair_partner[position]};
     end
   end
 
@@ -970,7 +1027,8 @@ module act_engine #(
   // becomes free. With two or four phases the reads go out on step cycles only
   // and land within the next beat, so the lead is one or two beats shorter. A
   // word that lands too early, after a stall, or before its part of the last
-  // vector is written is dropped and read again.
+  // vector is written is dropped and read again. A read of group g covers
+  // first-pass vectors 4g to 4g+3.
 
   typedef struct packed {
     logic       valid;
@@ -990,17 +1048,13 @@ module act_engine #(
   logic             issue_last_group;
   logic [4:0]       issue_slot;
   logic             issue_last_ready;
-  logic             issue_pairs_ready;
+  logic             issue_parts_ready;
   logic             issue;
   logic [1:0]       issue_macro;
-  logic [7:0]       issue_addr;
   logic             land_owned;
-  logic             land_last_group;
-  logic [4:0]       land_slot;
   logic             land_accept;
   logic             land_reject;
-  logic [31:0]      land_low;
-  logic [31:0]      land_high;
+  logic signed [15:0] land_values [4];
   logic [7:0]       second_group_clk;
   logic signed [10:0] issue_sequence;
 
@@ -1014,43 +1068,93 @@ module act_engine #(
   assign issue_slot = output_slot(INVERSE, second_command.first_log, issue_vector[4:0]);
 
   // The last group needs the last vector's value of this index, which is
-  // written before the read lands when its beat is in stage 4, or with one
-  // phase in stage 3.
+  // written before the read lands when its beat is in stage 3, or with one
+  // phase in the lane stage.
   always_comb begin
     issue_last_ready = last_valid[issue_slot[4:2]];
-    if (stage4_valid && !stage4_tag.second_pass && stage4_vector_last
-        && stage4_tag.beat == issue_slot[4:2]) begin
+    if (stage3_valid && !stage3_tag.second_pass && stage3_vector_last
+        && stage3_tag.beat == issue_slot[4:2]) begin
       issue_last_ready = 1'b1;
     end
-    if (PHASES == 1 && stage3_valid && !stage3_tag.second_pass
-        && stage3_tag.index == 5'((6'd4 << stage3_tag.other_log) - 6'd1)
-        && stage3_tag.beat == issue_slot[4:2]) begin
+    if (PHASES == 1 && lane_valid && !lane_tag.second_pass
+        && lane_tag.index == 5'((6'd4 << lane_tag.other_log) - 6'd1)
+        && lane_tag.beat == issue_slot[4:2]) begin
       issue_last_ready = 1'b1;
     end
   end
 
-  // A group reads pairs 2g and 2g+1, which must be in the macros; the last
-  // group reads pair 2g only. Reads of vector 0 may land while the first
-  // pass still runs, so only its last group waits for the lead.
-  assign issue_pairs_ready = pairs_written >= 4'({issue_group, 1'b0} + (issue_last_group ? 4'd1 : 4'd2));
-  assign issue = tick & (second_pointer != write_pointer) & issue_pairs_ready & ~issue_done
+  // A group needs its pairs 2g and 2g+1, or its vectors 4g to 4g+3, complete
+  // in the macros; in the last group the last pair or vector is covered by
+  // issue_last_ready instead. Reads of vector 0 may land while the first pass
+  // still runs, so only its last group waits for the lead.
+  if (PAIRED_WORDS) begin : g_paired_parts
+    assign issue_parts_ready = parts_written >= 6'({issue_group, 1'b0}) + (issue_last_group ? 6'd1 : 6'd2);
+  end else begin : g_single_parts
+    assign issue_parts_ready = parts_written >= 6'({issue_group, 2'b0}) + (issue_last_group ? 6'd3 : 6'd4);
+  end
+
+  assign issue = tick & (second_pointer != write_pointer) & issue_parts_ready & ~issue_done
                & (issue_lead | (issue_vector == 6'd0 & ~issue_last_group))
                & (~issue_last_group | issue_last_ready) & ~burst_write & ~land_reject;
-  assign issue_macro = issue_slot[1:0] + {issue_group[0], 1'b0};
-  assign issue_addr = {second_pointer[0], issue_vector[4:0], issue_group[2:1]};
 
   // Landing
   assign land_owned = (flight[1].vector == second_owned && !take_second)
                     || (flight[1].vector == second_owned + 5'd1 && take_second);
-  assign land_last_group = flight[1].group == group_last;
-  assign land_slot = output_slot(INVERSE, second_command.first_log, flight[1].vector);
-  assign land_accept = flight[1].valid & land_owned & (~land_last_group | last_valid[land_slot[4:2]]);
-  assign land_reject = flight[1].valid & ~land_accept;
-  assign land_low = macro_rdata[flight[1].macro];
-  assign land_high = land_last_group ? {last_buffer[land_slot], pair_buffer[land_slot]}
-                                     : macro_rdata[flight[1].macro + 2'd1];
   assign second_complete = second_groups == group_count;
   assign second_done = take_second & (second_owned == second_vectors_last);
+
+  if (PAIRED_WORDS) begin : g_paired_reads
+
+    logic        land_last_group;
+    logic [4:0]  land_slot;
+    logic [31:0] land_low;
+    logic [31:0] land_high;
+
+    assign issue_macro = issue_slot[1:0] + {issue_group[0], 1'b0};
+    assign land_last_group = flight[1].group == group_last;
+    assign land_slot = output_slot(INVERSE, second_command.first_log, flight[1].vector);
+    assign land_accept = flight[1].valid & land_owned & (~land_last_group | last_valid[land_slot[4:2]]);
+    assign land_low = macro_rdata[flight[1].macro];
+    assign land_high = land_last_group
+                     ? {g_paired_writes.last_buffer[land_slot], g_paired_writes.pair_buffer[land_slot]}
+                     : macro_rdata[flight[1].macro + 2'd1];
+    assign land_values[0] = $signed(land_low[15:0]);
+    assign land_values[1] = $signed(land_low[31:16]);
+    assign land_values[2] = $signed(land_high[15:0]);
+    assign land_values[3] = $signed(land_high[31:16]);
+
+    always_comb begin
+      for (int m = 0; m < 4; m++) begin
+        logic read_low;
+        logic read_high;
+        read_low = issue && issue_macro == 2'(m);
+        read_high = issue && !issue_last_group && issue_macro + 2'd1 == 2'(m);
+        macro_ce[m] = burst_write | read_low | read_high;
+        macro_addr[m] = burst_write ? burst_addr[m] : {second_pointer[0], issue_vector[4:0], issue_group[2:1]};
+      end
+    end
+
+  end else begin : g_single_reads
+
+    // The macro field of a read is the position of its index in the beat
+    assign issue_macro = issue_slot[1:0];
+    assign land_accept = flight[1].valid & land_owned;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        land_values[i] = $signed(macro_rdata[2'(i) + flight[1].macro][15:0]);
+      end
+      for (int m = 0; m < 4; m++) begin
+        logic [1:0] vector_low;
+        vector_low = 2'(m) - issue_slot[1:0];
+        macro_ce[m] = burst_write | issue;
+        macro_addr[m] = burst_write ? burst_addr[m] : {issue_group, vector_low, issue_slot[4:2]};
+      end
+    end
+
+  end
+
+  assign land_reject = flight[1].valid & ~land_accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1094,13 +1198,6 @@ module act_engine #(
     end
   end
 
-  logic signed [15:0] land_values [4];
-
-  assign land_values[0] = $signed(land_low[15:0]);
-  assign land_values[1] = $signed(land_low[31:16]);
-  assign land_values[2] = $signed(land_high[15:0]);
-  assign land_values[3] = $signed(land_high[31:16]);
-
   for (genvar g = 0; g < 8; g++) begin : g_second_group
     logic group_write;
     logic [5:0] element [4];
@@ -1140,13 +1237,7 @@ module act_engine #(
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      logic read_low;
-      logic read_high;
-      read_low = issue && issue_macro == 2'(m);
-      read_high = issue && !issue_last_group && issue_macro + 2'd1 == 2'(m);
-      macro_ce[m] = burst_write | read_low | read_high;
       macro_we[m] = burst_write;
-      macro_addr[m] = burst_write ? burst_addr[m] : issue_addr;
       macro_wdata[m] = burst_wdata[m];
     end
   end
@@ -1164,7 +1255,7 @@ module act_engine #(
 
   // Second-pass results
 
-  logic               result_push;
+  logic               result_valid;
   logic signed [15:0] result_data [4];
   logic               result_last;
 
@@ -1187,9 +1278,9 @@ module act_engine #(
         logic [4:0] slot;
         logic       enable;
 
-        assign slot = output_slot(1'b1, stage4_tag.size_log, 5'(x));
-        assign enable = stage4_move && stage4_tag.second_pass && stage4_tag.index[0] == 1'(r)
-                      && stage4_tag.beat == slot[4:2] && 6'(x) < (6'd4 << stage4_tag.size_log);
+        assign slot = output_slot(1'b1, stage3_tag.size_log, 5'(x));
+        assign enable = stage3_move && stage3_tag.second_pass && stage3_tag.index[0] == 1'(r)
+                      && stage3_tag.beat == slot[4:2] && 6'(x) < (6'd4 << stage3_tag.size_log);
 
         act_clock_gate u_gate (
           .clk    (clk),
@@ -1202,14 +1293,14 @@ module act_engine #(
         logic signed [15:0] stored;
 
         always_ff @(posedge row_clk[32 * r + x]) begin
-          stored <= stage4_value[slot[1:0]];
+          stored <= stage3_value[slot[1:0]];
         end
 
         assign row_buffer[r][x] = stored;
       end
     end
 
-    assign row_end = stage4_move & stage4_tag.second_pass & stage4_beat_last;
+    assign row_end = stage3_move & stage3_tag.second_pass & stage3_beat_last;
     assign emit_beat_last = emit_beat == 3'((4'd1 << emit_size_log) - 4'd1);
 
     always_ff @(posedge clk) begin
@@ -1221,17 +1312,17 @@ module act_engine #(
         emit_block_last <= 1'b0;
       end else if (row_end) begin
         emit_valid <= 1'b1;
-        emit_parity <= stage4_tag.index[0];
+        emit_parity <= stage3_tag.index[0];
         emit_beat <= '0;
-        emit_size_log <= stage4_tag.size_log;
-        emit_block_last <= stage4_vector_last;
+        emit_size_log <= stage3_tag.size_log;
+        emit_block_last <= stage3_vector_last;
       end else if (step && emit_valid) begin
         emit_valid <= ~emit_beat_last;
         emit_beat <= emit_beat + 3'd1;
       end
     end
 
-    assign result_push = step & emit_valid;
+    assign result_valid = emit_valid;
     assign result_last = emit_block_last & emit_beat_last;
 
     always_comb begin
@@ -1242,31 +1333,46 @@ module act_engine #(
 
   end else begin : g_direct
 
-    assign result_push = stage4_move & stage4_tag.second_pass;
-    assign result_last = stage4_vector_last & stage4_beat_last;
-    assign result_data = stage4_value;
+    assign result_valid = stage3_valid & stage3_tag.second_pass;
+    assign result_last = stage3_vector_last & stage3_beat_last;
+    assign result_data = stage3_value;
 
   end
 
   // Output buffer
   //
-  // Two entries, so that out_ready reaches only the count and the whole
-  // engine advances on a registered condition. With fewer than four lanes an
-  // entry leaves in two or four beats.
+  // Two entries of LANES values, so that out_ready reaches only the count and
+  // the whole engine advances on a registered condition. With fewer than four
+  // lanes a beat's results go in over the cycles of the beat, LANES values in
+  // each.
 
-  logic [1:0]         output_count;
-  logic               output_write;
-  logic               output_read;
-  logic [1:0]         output_entry_clk;
-  logic [64:0]        output_entry [2];
-  logic               output_pop;
-  logic               entry_pop;
-  logic [63:0]        head_values;
-  logic               head_last;
-  logic [2:0]         finished_blocks;
+  localparam int ENTRY_WIDTH = 16 * LANES;
+
+  logic [1:0]             output_count;
+  logic                   output_write;
+  logic                   output_read;
+  logic [1:0]             output_entry_clk;
+  logic [ENTRY_WIDTH:0]   output_entry [2];
+  logic                   output_pop;
+  logic                   entry_push;
+  logic [ENTRY_WIDTH-1:0] push_values;
+  logic                   push_last;
+  logic [63:0]            result_values;
+  logic [2:0]             finished_blocks;
 
   assign advance = output_count != 2'd2;
   assign output_pop = out_valid & out_ready;
+  assign result_values = {result_data[3], result_data[2], result_data[1], result_data[0]};
+
+  if (PHASES == 1) begin : g_whole_push
+    assign entry_push = step & result_valid;
+    assign push_values = result_values;
+    assign push_last = result_last;
+  end else begin : g_part_push
+    assign entry_push = advance & result_valid;
+    assign push_values = result_values[ENTRY_WIDTH * phase +: ENTRY_WIDTH];
+    assign push_last = result_last & tick;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1275,11 +1381,11 @@ module act_engine #(
       output_read <= 1'b0;
       finished_blocks <= '0;
     end else begin
-      output_count <= output_count + 2'(result_push) - 2'(entry_pop);
-      if (result_push) begin
+      output_count <= output_count + 2'(entry_push) - 2'(output_pop);
+      if (entry_push) begin
         output_write <= ~output_write;
       end
-      if (entry_pop) begin
+      if (output_pop) begin
         output_read <= ~output_read;
       end
       if (output_pop && out_last) begin
@@ -1291,64 +1397,48 @@ module act_engine #(
   for (genvar e = 0; e < 2; e++) begin : g_output_entry
     act_clock_gate u_gate (
       .clk    (clk),
-      .en     (result_push && output_write == 1'(e)),
+      .en     (entry_push && output_write == 1'(e)),
       .rst    (rst),
       .scan_en(scan_en),
       .gclk   (output_entry_clk[e])
     );
 
-    logic [64:0] stored;
+    logic [ENTRY_WIDTH:0] stored;
 
     always_ff @(posedge output_entry_clk[e]) begin
-      stored <= {result_last, result_data[3], result_data[2], result_data[1], result_data[0]};
+      stored <= {push_last, push_values};
     end
 
     assign output_entry[e] = stored;
   end
 
   assign out_valid = output_count != 2'd0;
-  assign {head_last, head_values} = output_entry[output_read];
-
-  if (PHASES == 1) begin : g_whole_entry
-    assign entry_pop = output_pop;
-    assign out_last = head_last;
-    assign out_data = head_values;
-  end else if (PHASES == 4) begin : g_quarter_entry
-    logic [1:0] quarter;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        quarter <= '0;
-      end else if (output_pop) begin
-        quarter <= quarter + 2'd1;
-      end
-    end
-
-    assign entry_pop = output_pop && quarter == 2'd3;
-    assign out_last = head_last && quarter == 2'd3;
-    assign out_data = head_values[16 * quarter +: 16];
-  end else begin : g_half_entry
-    logic second_half;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        second_half <= 1'b0;
-      end else if (output_pop) begin
-        second_half <= ~second_half;
-      end
-    end
-
-    assign entry_pop = output_pop & second_half;
-    assign out_last = head_last & second_half;
-    assign out_data = second_half ? head_values[63:32] : head_values[31:0];
-  end
+  assign {out_last, out_data} = output_entry[output_read];
   assign busy = write_pointer != finished_blocks;
 
 `ifndef SYNTHESIS
   output_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    output_count == 2'd2 |-> !result_push);
+    output_count == 2'd2 |-> !entry_push);
   read_while_writing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(burst_write && issue));
+
+  // The forward loader keeps INPUT_WIDTH bits of each sample
+  function automatic bit inputs_fit(input logic signed [LANES-1:0][15:0] data);
+    for (int i = 0; i < LANES; i++) begin
+      if (data[i] != 16'($signed(INPUT_WIDTH'(data[i])))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  input_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    in_valid && in_ready |-> INVERSE || inputs_fit(in_data));
+
+  // With one value a word a block fills all four macros, so only the block
+  // whose second pass reads may write.
+  write_over_reads: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    PAIRED_WORDS || !burst_write || stage3_tag.half == second_pointer[0]);
 `endif
 
 endmodule

@@ -49,7 +49,6 @@ module act_engine_butterfly #(
     // The loaders fold the vector (act_engine_pkg::folded_element), so the
     // butterfly pairs fixed slots at every length. Under DST the four samples
     // sit in slots 0, 15, 16 and 31.
-    logic signed [16:0] even_part [16];
     logic signed [16:0] odd_fold [16];
     logic signed [15:0] samples [4];
 
@@ -58,15 +57,16 @@ module act_engine_butterfly #(
     assign samples[2] = vector[16];
     assign samples[3] = vector[31];
 
-    // First level: slot s against slot 31-s
+    // Odd part: slot s against slot 31-s
     always_comb begin
       for (int n = 0; n < 16; n++) begin
         odd_fold[n] = 17'(vector[n]) - 17'(vector[31 - n]);
-        even_part[n] = 17'(vector[n]) + 17'(vector[31 - n]);
       end
     end
 
-    // Second level: slot m against slot 15-m; unused slots are zero
+    // Even parts: slots m and 31-m against slots 15-m and 16+m, each formed
+    // as one sum of four, which synthesizes smaller than two levels of adds.
+    // Unused slots are zero.
     always_comb begin
       for (int m = 0; m < 16; m++) begin
         logic used;
@@ -74,8 +74,10 @@ module act_engine_butterfly #(
         odd_part[m] = used ? odd_fold[m] : '0;
       end
       for (int m = 0; m < 8; m++) begin
-        even_odd_part[m] = (4'(m) < quarter_length) ? 18'(even_part[m]) - 18'(even_part[15 - m]) : '0;
-        even_even_part[m] = (4'(m) < quarter_length) ? 18'(even_part[m]) + 18'(even_part[15 - m]) : '0;
+        even_odd_part[m] = (4'(m) < quarter_length)
+                         ? 18'(vector[m]) + 18'(vector[31 - m]) - 18'(vector[15 - m]) - 18'(vector[16 + m]) : '0;
+        even_even_part[m] = (4'(m) < quarter_length)
+                          ? 18'(vector[m]) + 18'(vector[31 - m]) + 18'(vector[15 - m]) + 18'(vector[16 + m]) : '0;
       end
       if (dst) begin
         for (int m = 0; m < 4; m++) begin

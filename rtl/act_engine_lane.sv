@@ -1,4 +1,4 @@
-// One lane: the products of one output and their sum, over two register stages
+// One lane: the products of one output and their rounded sum, over two register stages
 // With two phases the lane serves two outputs of a beat in turn, and the sum of
 // each phase's products lands in that phase's own sum register.
 module act_engine_lane #(
@@ -11,6 +11,7 @@ module act_engine_lane #(
   input  logic                         total_clk [PHASES],
   input  logic signed [DATA_WIDTH-1:0] data [PRODUCTS],
   input  logic signed [7:0]            coefficient [PRODUCTS],
+  input  logic signed [SUM_WIDTH-1:0]  rounding,
   output logic signed [SUM_WIDTH-1:0]  sum [PHASES]
 );
 
@@ -42,7 +43,7 @@ module act_engine_lane #(
 
   // Lane total
   always_comb begin
-    total = '0;
+    total = rounding;
     for (int g = 0; g < GROUPS; g++) begin
       total = total + group_sum[g];
     end

@@ -1,10 +1,13 @@
 // Row-pass feed of both forward engines
 //
-// For each component block the feed reads the unit's pixel words, four a cycle, from its
-// original bank, lifts them to YCgCo-R and hands the selected component of both color
-// spaces to the two forward engines in lock-step. Reads are issued against free places in
-// a small buffer, so the fixed read and lifting latency never meets a stalled engine.
-module act_forward_feed (
+// For each component block the feed reads the unit's pixel words, four at an address, from
+// its original bank, lifts them to YCgCo-R and hands the selected component of both color
+// spaces to the two forward engines in lock-step, LANES samples a beat. Reads are issued
+// against free places in a small buffer, so the fixed read and lifting latency never meets
+// a stalled engine. With two lanes each buffered group of four leaves in two beats.
+module act_forward_feed #(
+  parameter int LANES = 4
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -26,11 +29,12 @@ module act_forward_feed (
   output logic                  engine_valid,
   input  logic                  ready_rgb,
   input  logic                  ready_ycgco,
-  output logic [3:0][15:0]      data_rgb,
-  output logic [3:0][15:0]      data_ycgco
+  output logic [LANES-1:0][15:0] data_rgb,
+  output logic [LANES-1:0][15:0] data_ycgco
 );
 
-  localparam int DEPTH = 7;
+  // Places for the read and lifting latency; with two lanes a group lasts two beats.
+  localparam int DEPTH = LANES == 4 ? 7 : 4;
   localparam int ENTRY = 4 * 11 + 4 * 12;
 
   logic [7:0]       group;
@@ -45,9 +49,7 @@ module act_forward_feed (
   logic [3:0][10:0] lift_g;
   logic [3:0][10:0] lift_b;
   logic [3:0][10:0] lift_r;
-  logic [3:0][10:0] held_g;
-  logic [3:0][10:0] held_b;
-  logic [3:0][10:0] held_r;
+  logic [3:0][10:0] held_rgb;
   logic             lifted_valid;
   logic [3:0][11:0] lifted_y;
   logic [3:0][11:0] lifted_cg;
@@ -123,30 +125,26 @@ module act_forward_feed (
     end
   end
 
+  // The RGB component waits for the lifting, already selected
   always_ff @(posedge clk) begin
     lift_component <= read_component[2];
-    held_g <= lift_g;
-    held_b <= lift_b;
-    held_r <= lift_r;
+    case (read_component[2])
+      2'd0: held_rgb <= lift_g;
+      2'd1: held_rgb <= lift_b;
+      default: held_rgb <= lift_r;
+    endcase
   end
 
   lift_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0) lifted_valid == lift_valid);
 
   // Component select
+  assign select_rgb = held_rgb;
+
   always_comb begin
     case (lift_component)
-      2'd0: begin
-        select_rgb = held_g;
-        select_ycgco = lifted_y;
-      end
-      2'd1: begin
-        select_rgb = held_b;
-        select_ycgco = lifted_cg;
-      end
-      default: begin
-        select_rgb = held_r;
-        select_ycgco = lifted_co;
-      end
+      2'd0: select_ycgco = lifted_y;
+      2'd1: select_ycgco = lifted_cg;
+      default: select_ycgco = lifted_co;
     endcase
   end
 
@@ -169,14 +167,36 @@ module act_forward_feed (
   );
 
   // Both engines take a beat together
+  logic [3:0][15:0] group_rgb;
+  logic [3:0][15:0] group_ycgco;
+
   assign engine_valid = ~empty & ready_rgb & ready_ycgco;
-  assign pop = engine_valid;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      data_rgb[i] = 16'($signed(head[11*i +: 11]));
-      data_ycgco[i] = 16'($signed(head[44 + 12*i +: 12]));
+      group_rgb[i] = 16'($signed(head[11*i +: 11]));
+      group_ycgco[i] = 16'($signed(head[44 + 12*i +: 12]));
     end
+  end
+
+  if (LANES == 4) begin : gen_whole
+    assign pop = engine_valid;
+    assign data_rgb = group_rgb;
+    assign data_ycgco = group_ycgco;
+  end else begin : gen_halves
+    logic upper;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        upper <= 1'b0;
+      end else if (engine_valid) begin
+        upper <= ~upper;
+      end
+    end
+
+    assign pop = engine_valid & upper;
+    assign data_rgb = upper ? group_rgb[3:2] : group_rgb[1:0];
+    assign data_ycgco = upper ? group_ycgco[3:2] : group_ycgco[1:0];
   end
 
   lock_step: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~empty |-> ready_rgb == ready_ycgco);

@@ -47,6 +47,7 @@ module act_input_packer
   logic [7:0]  group_last;
   logic [43:0] held_green;
   logic [43:0] held_blue;
+  logic [43:0] held_red;
   logic        accept;
   logic        first_beat;
   logic        last_beat;
@@ -161,6 +162,9 @@ module act_input_packer
   assign unit_slot = slot_held;
 
   // Pixel words
+  // The words are written a cycle after the R beat, from the three beat registers,
+  // because the residual port leaves too little of the cycle for a wire across the
+  // block. The next G beat is taken no sooner than that cycle's edge.
   always_ff @(posedge clk) begin
     if (accept && component == 2'd0) begin
       held_green <= res_data;
@@ -168,10 +172,11 @@ module act_input_packer
     if (accept && component == 2'd1) begin
       held_blue <= res_data;
     end
+    if (accept && component == 2'd2) begin
+      held_red <= res_data;
+    end
   end
 
-  // The pixel words are registered on their way to the macros, because the
-  // residual port leaves too little of the cycle for a wire across the block.
   always_ff @(posedge clk) begin
     if (rst) begin
       orig_write <= 1'b0;
@@ -186,9 +191,12 @@ module act_input_packer
     if (accept && component == 2'd2) begin
       orig_bank <= slot[0];
       orig_addr <= group;
-      for (int i = 0; i < 4; i++) begin
-        orig_wdata[i] <= {1'b0, res_data[11*i +: 11], held_blue[11*i +: 11], held_green[11*i +: 11]};
-      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      orig_wdata[i] = {1'b0, held_red[11*i +: 11], held_blue[11*i +: 11], held_green[11*i +: 11]};
     end
   end
 

@@ -36,7 +36,8 @@ module act_output_levels
   output logic        unit_sent
 );
 
-  localparam int DEPTH = 4;
+  // Two reads in flight and one more place keep one word a cycle while lvl_ready is high
+  localparam int DEPTH = 3;
   localparam int ENTRY = 64 + 11;
 
   logic [2:0]       slot;
@@ -45,7 +46,7 @@ module act_output_levels
   logic             issue;
   logic             issue_last;
   logic [2:0]       in_flight;
-  logic [2:0]       buffered;
+  logic [1:0]       buffered;
   logic [1:0]       pipe_valid;
   logic [1:0][10:0] pipe_flags;
   logic [10:0]      issue_flags;

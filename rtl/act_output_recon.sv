@@ -1,5 +1,7 @@
 // Reconstruction output buffer and the rec_ flops
-module act_output_recon (
+module act_output_recon #(
+  parameter int DEPTH = 6
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -20,7 +22,6 @@ module act_output_recon (
   output logic         unit_sent
 );
 
-  localparam int DEPTH = 6;
   localparam int ENTRY = 132 + 10;
 
   logic             load;
@@ -28,6 +29,7 @@ module act_output_recon (
   logic             bypass;
   logic             empty;
   logic [ENTRY-1:0] head;
+  logic [$clog2(DEPTH+1)-1:0] count;
 
   // rec_ready loads the output flops directly. A beat waits in the buffer only while
   // the flops hold one that has not been taken.
@@ -48,8 +50,10 @@ module act_output_recon (
     .pop      (pop),
     .head     (head),
     .empty    (empty),
-    .count    (buffered)
+    .count    (count)
   );
+
+  assign buffered = 3'(count);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -101,19 +101,14 @@ module act_quantizer #(
     end
   end
 
-  // multiply, and the two biases of the block
+  // multiply
   logic signed [31:0] product_next [LANES];
-  logic        [27:0] bias_positive_next;
-  logic        [27:0] bias_negative_next;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       product_next[i] = 32'($signed(coef_1[i]) * $signed({1'b0, scale_1}));
     end
   end
-
-  assign bias_positive_next = 28'(171) << (5'(shift_1) + 5'd4);
-  assign bias_negative_next = (28'(341) << (5'(shift_1) + 5'd4)) - 28'd1;
 
   logic signed [31:0]       product_2 [LANES];
   logic        [LANES-1:0] negative_2;
@@ -130,14 +125,17 @@ module act_quantizer #(
         product_2[i] <= product_next[i];
         negative_2[i] <= coef_1[i][15];
       end
-      bias_positive_2 <= bias_positive_next;
-      bias_negative_2 <= bias_negative_next;
       shift_2 <= shift_1;
       qp_2 <= qp_1;
       rect_2 <= rect_1;
       half_sum_2 <= half_sum_1;
     end
   end
+
+  // The two biases of the block follow from its shift, which is a register, so the
+  // decode of the constants runs beside the product's first adder levels.
+  assign bias_positive_2 = 28'(171) << (5'(shift_2) + 5'd4);
+  assign bias_negative_2 = (28'(341) << (5'(shift_2) + 5'd4)) - 28'd1;
 
   // rounding add and shift; the bits below 2^13 are shifted out whatever qbits is
   logic signed [31:0] rounded [LANES];

@@ -34,6 +34,9 @@ module act_recon_control
   output logic                   store_read_ycgco,
   input  logic [3:0][35:0]       store_rdata_rgb,
   input  logic [3:0][35:0]       store_rdata_ycgco,
+  output logic                   upper_write,
+  output logic [7:0]             upper_row,
+  output logic [3:0][1:0]        upper_bits,
 
   // Original residual of the unit in its last pass
   output logic                   check_read,
@@ -73,7 +76,7 @@ module act_recon_control
   output logic [7:0]             out_tag
 );
 
-  localparam int OUT_DEPTH = 6;
+  localparam int OUT_DEPTH = RECON_BUFFER;
 
   typedef logic [3:0][11:0] beat_t;
   typedef logic [35:0]      word_t;
@@ -403,8 +406,24 @@ module act_recon_control
                              (!w_full_last || leftover_clear)
                            : l_state == LAST_RUN;
   assign plain_write = w_accept & plain & plain_memory;
-  assign bank_release = l_end;
-  assign bank_release_bank = w_slot[0];
+  // The original bank is released when its last delayed read has been issued
+  logic [1:0] release_delay;
+  logic [1:0] release_bank_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_delay <= 2'b00;
+    end else begin
+      release_delay <= {release_delay[0], l_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_bank_delay <= {release_bank_delay[0], w_slot[0]};
+  end
+
+  assign bank_release = release_delay[1];
+  assign bank_release_bank = release_bank_delay[1];
 
   //--------------------------------------------------------------------------
   // Output sequencer
@@ -630,13 +649,50 @@ module act_recon_control
     end
   end
 
+  // Twelfth bits of the YCgCo-R samples, a row of four words at a time. The row is
+  // written with the write of the group's last beat, or with the flush of a part
+  // group, whose missing words lie past the end of the region.
+  beat_t group_ycgco [3];
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      group_ycgco[j] = w_accept && w_k == 2'(j) ? in_ycgco : beat_ycgco[j];
+    end
+  end
+
+  assign upper_write = plain_write || (l_beat && w_k == 2'd2) || (l_state == LAST_FLUSH && l_flush_write);
+  assign upper_row = plain_write ? w_addr[9:2] : rows[2];
+  assign upper_bits[0] = {group_ycgco[0][2][11], group_ycgco[0][1][11]};
+  assign upper_bits[1] = {group_ycgco[1][1][11], group_ycgco[1][0][11]};
+  assign upper_bits[2] = {group_ycgco[2][0][11], group_ycgco[1][3][11]};
+  assign upper_bits[3] = {group_ycgco[2][3][11], group_ycgco[2][2][11]};
+
   // Store reads
   assign store_read_rgb = last_pass | (o_issue & ~o_ycgco);
   assign store_read_ycgco = last_pass | (o_issue & o_ycgco);
 
-  assign check_read = l_beat;
-  assign check_bank = w_slot[0];
-  assign check_addr = w_beat;
+  // The original pixels are read two cycles after the store, so that they arrive with
+  // the final stage of the beat and need no registers of their own on the way.
+  logic [1:0]      check_delay;
+  logic [1:0]      check_bank_delay;
+  logic [1:0][7:0] check_addr_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_delay <= 2'b00;
+    end else begin
+      check_delay <= {check_delay[0], l_beat};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_bank_delay <= {check_bank_delay[0], w_slot[0]};
+    check_addr_delay <= {check_addr_delay[0], w_beat};
+  end
+
+  assign check_read = check_delay[1];
+  assign check_bank = check_bank_delay[1];
+  assign check_addr = check_addr_delay[1];
 
   //--------------------------------------------------------------------------
   // Read latency: what each access becomes when its words arrive
@@ -789,7 +845,7 @@ module act_recon_control
   logic             emit_valid;
   beat_t            emit_rgb [3];
   beat_t            emit_ycgco [3];
-  logic [3:0][32:0] emit_orig;
+  logic             emit_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -807,9 +863,7 @@ module act_recon_control
     emit_tag <= landed.tag;
     emit_rgb <= arrive_rgb;
     emit_ycgco <= arrive_ycgco;
-    for (int i = 0; i < 4; i++) begin
-      emit_orig[i] <= orig_rdata[landed.bank][i][32:0];
-    end
+    emit_bank <= landed.bank;
   end
 
   logic             lifted_valid;
@@ -841,6 +895,7 @@ module act_recon_control
   logic [7:0]       final_tag;
   logic [3:0][32:0] final_rgb;
   logic [3:0][32:0] final_ycgco_pixels;
+  logic             final_bank;
   logic [3:0][32:0] final_orig;
 
   always_ff @(posedge clk) begin
@@ -857,7 +912,7 @@ module act_recon_control
     final_last <= emit_last;
     final_ycgco <= emit_chosen_ycgco;
     final_tag <= emit_tag;
-    final_orig <= emit_orig;
+    final_bank <= emit_bank;
     for (int i = 0; i < 4; i++) begin
       final_rgb[i] <= {emit_rgb[2][i][10:0], emit_rgb[1][i][10:0], emit_rgb[0][i][10:0]};
     end
@@ -875,6 +930,12 @@ module act_recon_control
   assign sse_valid = final_valid & final_last_pass;
   assign sse_clear = sse_valid & final_first;
   assign sse_last = sse_valid & final_last;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      final_orig[i] = orig_rdata[final_bank][i][32:0];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin

@@ -63,10 +63,7 @@ module act_scheduler
   output logic [1:0]  level_component,
   output logic        level_first,
   output logic        level_bank,
-
-  // Decision
-  input  logic        decision_start,
-  output logic [15:0] decision_lambda
+  output logic [15:0] level_lambda
 );
 
   logic [4:0] fwd_block;
@@ -74,7 +71,6 @@ module act_scheduler
   logic [4:0] feed_block;
   logic [4:0] out_block;
   logic [4:0] level_block;
-  logic [2:0] decision_slot;
 
   // Occupancy
   logic [7:0] lvl_done;
@@ -166,7 +162,6 @@ module act_scheduler
       out_block <= 5'd0;
       level_block <= 5'd0;
       level_first <= 1'b1;
-      decision_slot <= 3'd0;
     end else begin
       if (fwd_cmd_valid && fwd_cmd_ready) begin
         fwd_block <= next_block(fwd_block);
@@ -185,9 +180,6 @@ module act_scheduler
         if (level_last) begin
           level_block <= next_block(level_block);
         end
-      end
-      if (decision_start) begin
-        decision_slot <= decision_slot + 3'd1;
       end
     end
   end
@@ -227,10 +219,6 @@ module act_scheduler
 
   assign level_component = level_block[1:0];
   assign level_bank = slots[level_block[4:2]].bank;
-  // The lambda is taken into a register ahead of the decision, so that the slot
-  // select does not sit in front of the decision's multiply.
-  always_ff @(posedge clk) begin
-    decision_lambda <= slots[decision_slot].lambda;
-  end
+  assign level_lambda = slots[level_block[4:2]].lambda;
 
 endmodule

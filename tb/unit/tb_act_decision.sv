@@ -5,6 +5,7 @@ module tb_act_decision;
   always #333 clk = ~clk;
 
   logic        rst;
+  logic        rate_valid;
   logic        start;
   logic [39:0] dist_rgb;
   logic [39:0] dist_ycgco;
@@ -57,7 +58,7 @@ module tb_act_decision;
             $error("costs %0d %0d select %0d, expected %0d %0d %0d", cost_rgb, cost_ycgco,
                    select_ycgco, want.cost_rgb, want.cost_ycgco, want.ycgco);
           end
-          if (cycle - want.cycle != 2) begin
+          if (cycle - want.cycle != 1) begin
             errors++;
             $error("select_valid %0d cycles after start", cycle - want.cycle);
           end
@@ -81,6 +82,7 @@ module tb_act_decision;
   initial begin
     int mode;
     rst = 1'b1;
+    rate_valid = 1'b0;
     start = 1'b0;
     dist_rgb = '0;
     dist_ycgco = '0;
@@ -125,6 +127,12 @@ module tb_act_decision;
         dist_ycgco <= distortion($urandom_range(0, 5));
         rate_ycgco <= 20'($urandom());
       end
+      // The rates and lambda come first and stay until the select; the distortion
+      // sums follow at least two cycles later.
+      rate_valid <= 1'b1;
+      @(posedge clk);
+      rate_valid <= 1'b0;
+      repeat ($urandom_range(2, 4)) @(posedge clk);
       start <= 1'b1;
       @(posedge clk);
       start <= 1'b0;

@@ -1,7 +1,7 @@
 // Unit testbench of act_dequantizer
-module tb_act_dequantizer;
-
-  localparam int LANES = 4;
+module tb_act_dequantizer #(
+  parameter int LANES = 4
+);
 
   logic clk = 1'b0;
   always #333 clk = ~clk;

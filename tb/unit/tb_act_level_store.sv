@@ -1,5 +1,7 @@
 // Unit test of act_level_store: random write and read streams on the ring
-module tb_act_level_store;
+module tb_act_level_store #(
+  parameter int LANES = 4
+);
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic write = 1'b0;
@@ -12,7 +14,7 @@ module tb_act_level_store;
 
   always #1 clk = ~clk;
 
-  act_level_store dut (.*);
+  act_level_store #(.LANES(LANES)) dut (.*);
 
   logic [63:0] expected [1024];
   int written = 0;
@@ -31,10 +33,13 @@ module tb_act_level_store;
     // Writes run ahead of reads within the ring; both streams stall at random.
     for (int cycle = 0; cycle < 40000; cycle++) begin
       @(negedge clk);
-      write = written - issued < 1024 && $urandom_range(0, 3) != 0;
+      // With two lanes a word comes at most every other cycle
+      write = written - issued < 1024 && $urandom_range(0, 3) != 0 && (LANES == 4 || !write);
       write_data = {$urandom, $urandom};
       write_addr = 10'(written);
-      read = issued < written - 2 && $urandom_range(0, 4) != 0;
+      // With two lanes the reads pause now and then, so that they do not trail the
+      // writes at a fixed distance and meet the slot's macro.
+      read = issued < written - 2 && $urandom_range(0, 4) != 0 && (LANES == 4 || cycle % 256 < 128);
       read_enable = read && $urandom_range(0, 7) != 0;
       read_addr = 10'(issued);
       @(posedge clk);
@@ -51,14 +56,20 @@ module tb_act_level_store;
     read = 1'b0;
     repeat (4) @(posedge clk);
     $display("checked %0d reads of %0d words written, %0d writes held back by a read", checked, written, blocked);
-    if (errors == 0 && checked > 20000 && blocked > 1000) $display("PASS tb_act_level_store");
+    if (errors == 0 && checked > 10000 && blocked > 1000) $display("PASS tb_act_level_store");
     else $display("FAIL tb_act_level_store: %0d errors", errors);
     $finish;
   end
 
   // Writes that wait a cycle for their macro
-  always @(posedge clk) begin
-    if (!rst && read && dut.slot_valid[read_addr[1:0]]) blocked++;
+  if (LANES == 4) begin : gen_own_slots
+    always @(posedge clk) begin
+      if (!rst && read && dut.slot_valid[read_addr[1:0]]) blocked++;
+    end
+  end else begin : gen_one_slot
+    always @(posedge clk) begin
+      if (!rst && read && dut.slot_valid[0] && dut.slot_addr[0][1:0] == read_addr[1:0]) blocked++;
+    end
   end
 
   // Read data arrives two cycles after the address

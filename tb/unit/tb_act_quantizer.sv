@@ -1,7 +1,7 @@
 // Unit testbench of act_quantizer, both color spaces
-module tb_act_quantizer;
-
-  localparam int LANES = 4;
+module tb_act_quantizer #(
+  parameter int LANES = 4
+);
 
   logic clk = 1'b0;
   always #333 clk = ~clk;

@@ -1,7 +1,7 @@
 // Unit testbench of act_rate
-module tb_act_rate;
-
-  localparam int LANES = 4;
+module tb_act_rate #(
+  parameter int LANES = 4
+);
 
   logic clk = 1'b0;
   always #333 clk = ~clk;

@@ -9,17 +9,27 @@ module tb_act_recon_store;
   logic [3:0][35:0] wdata_ycgco = '0;
   logic [3:0][35:0] rdata_rgb;
   logic [3:0][35:0] rdata_ycgco;
+  logic upper_write = 1'b0;
+  logic [7:0] upper_row = '0;
+  logic [3:0][1:0] upper_bits = '0;
 
   always #1 clk = ~clk;
 
   act_recon_store #(.YCGCO(1'b0)) dut_rgb (
-    .clk, .rst, .scan_en(1'b0), .ce, .we, .row, .wdata(wdata_rgb), .rdata(rdata_rgb));
+    .clk, .rst, .scan_en(1'b0), .ce, .we, .row, .wdata(wdata_rgb), .rdata(rdata_rgb),
+    .upper_write, .upper_row, .upper_bits);
   act_recon_store #(.YCGCO(1'b1)) dut_ycgco (
-    .clk, .rst, .scan_en(1'b0), .ce, .we, .row, .wdata(wdata_ycgco), .rdata(rdata_ycgco));
+    .clk, .rst, .scan_en(1'b0), .ce, .we, .row, .wdata(wdata_ycgco), .rdata(rdata_ycgco),
+    .upper_write, .upper_row, .upper_bits);
 
   logic [35:0] model_rgb [4][256];
   logic [35:0] model_ycgco [4][256];
   bit written [4][256];
+  logic [1:0] model_upper [4][256];
+  bit upper_known [4][256];
+  bit upper_pending = 1'b0;
+  logic [7:0] upper_pending_row;
+  logic [3:0][1:0] upper_pending_bits;
   int checked = 0;
   int errors = 0;
   bit broken = 1'b0;
@@ -41,6 +51,16 @@ module tb_act_recon_store;
     rst = 1'b0;
     for (int cycle = 0; cycle < 30000; cycle++) begin
       @(negedge clk);
+      // A row of twelfth bits is seen by reads from the cycle after its request
+      if (upper_pending) begin
+        for (int m = 0; m < 4; m++) begin
+          model_upper[m][upper_pending_row] = upper_pending_bits[m];
+          upper_known[m][upper_pending_row] = 1'b1;
+        end
+      end
+      upper_write = $urandom_range(0, 2) == 0;
+      upper_row = 8'($urandom_range(0, 15));
+      upper_bits = 8'($urandom);
       for (int m = 0; m < 4; m++) begin
         ce[m] = $urandom_range(0, 3) != 0;
         we[m] = $urandom_range(0, 2) == 0;
@@ -49,6 +69,9 @@ module tb_act_recon_store;
         wdata_ycgco[m] = {sample(1'b1), sample(1'b1), sample(1'b1)};
       end
       @(posedge clk);
+      upper_pending = upper_write;
+      upper_pending_row = upper_row;
+      upper_pending_bits = upper_bits;
       for (int m = 0; m < 4; m++) begin
         if (ce[m] && we[m]) begin
           model_rgb[m][row[m]] = wdata_rgb[m];
@@ -75,9 +98,10 @@ module tb_act_recon_store;
       pending[m][1] <= pending[m][0];
       pending_rgb[m][1] <= pending_rgb[m][0];
       pending_ycgco[m][1] <= pending_ycgco[m][0];
-      pending[m][0] <= ce[m] && !we[m] && written[m][row[m]];
+      pending[m][0] <= ce[m] && !we[m] && written[m][row[m]] && upper_known[m][row[m]];
       pending_rgb[m][0] <= model_rgb[m][row[m]];
-      pending_ycgco[m][0] <= model_ycgco[m][row[m]];
+      pending_ycgco[m][0] <= {model_upper[m][row[m]][1], model_ycgco[m][row[m]][34:24],
+                              model_upper[m][row[m]][0], model_ycgco[m][row[m]][22:0]};
     end
   end
 endmodule

@@ -1,7 +1,7 @@
 // Unit testbench of act_sse
-module tb_act_sse;
-
-  localparam int LANES = 4;
+module tb_act_sse #(
+  parameter int LANES = 4
+);
 
   logic clk = 1'b0;
   always #333 clk = ~clk;
