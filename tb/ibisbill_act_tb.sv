@@ -15,14 +15,22 @@ module ibisbill_act_tb;
   localparam int CANDIDATES = 4;
   localparam int VERSIONS = 256;
   localparam int MAX_UNITS = 1024;
-  localparam int LANES = 4;
+  localparam int LANES = act_core_pkg::LANES;
   localparam longint TURNAROUND = 128;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int MAX_ERRORS = 20;
 
+  // Run lengths and watchdogs count in unit periods, the cycles of one 32x32 unit in steady state
+  localparam longint UNIT_PERIOD = 6144 / LANES;
+  localparam longint QUIET_LIMIT = 13 * UNIT_PERIOD;
+
   // Reset entry: the two-flop synchronizer, the output flop and the clock gate's extra cycle
   localparam longint CORE_RESET_ENTRY = 4;
   localparam longint APB_RESET_ENTRY = 3;
+
+  // With scan_mode at 1 the pins drive the internal resets, so the outputs follow at the first
+  // edge, or at the second when the pin changes in the same step as an edge
+  localparam longint BYPASS_RESET_ENTRY = 2;
 
   // Link and version bookkeeping codes
   localparam int LINK_LEVELS = 0;
@@ -138,6 +146,8 @@ module ibisbill_act_tb;
   bit trace = 1'b0;
 
   bit core_reset = 1'b0;
+  longint core_reset_entry = CORE_RESET_ENTRY;
+  longint apb_reset_entry = APB_RESET_ENTRY;
   longint core_reset_cycle = 0;
   realtime core_fall_time = 0;
   realtime core_rise_time = 0;
@@ -889,7 +899,7 @@ module ibisbill_act_tb;
     end
     if (valid === 1'b1 && hold_unit[link].size() > 0 && hold_unit[link][0] == links_done[link] && beat >= hold_beat[link][0]) begin
       force_low_until[link] = cycle + hold_length[link][0];
-      if (hold_length[link][0] >= 300 && (link == LINK_RECON ? order_recon.size() : order_levels.size()) > 1)
+      if (hold_length[link][0] >= UNIT_PERIOD / 5 && (link == LINK_RECON ? order_recon.size() : order_levels.size()) > 1)
         long_holds_with_follower[link]++;
       void'(hold_unit[link].pop_front());
       void'(hold_beat[link].pop_front());
@@ -915,7 +925,7 @@ module ibisbill_act_tb;
     if (core_reset) begin
       lvl_ready = 1'b1;
       stalled_last[LINK_LEVELS] = 1'b0;
-      if (cycle - core_reset_cycle >= CORE_RESET_ENTRY && valid !== 1'b0) fail("lvl_valid asserted while the core is in reset");
+      if (cycle - core_reset_cycle >= core_reset_entry && valid !== 1'b0) fail("lvl_valid asserted while the core is in reset");
       return;
     end
     if ($isunknown(valid)) fail("lvl_valid unknown");
@@ -945,7 +955,7 @@ module ibisbill_act_tb;
     if (core_reset) begin
       rec_ready = 1'b1;
       stalled_last[LINK_RECON] = 1'b0;
-      if (cycle - core_reset_cycle >= CORE_RESET_ENTRY && valid !== 1'b0) fail("rec_valid asserted while the core is in reset");
+      if (cycle - core_reset_cycle >= core_reset_entry && valid !== 1'b0) fail("rec_valid asserted while the core is in reset");
       return;
     end
     if ($isunknown(valid)) fail("rec_valid unknown");
@@ -1092,7 +1102,7 @@ module ibisbill_act_tb;
     if (core_reset) begin
       drive_active = 1'b0;
       drive_garbage(probe_in_reset);
-      if (cycle - core_reset_cycle >= CORE_RESET_ENTRY && ready !== 1'b0) fail("res_ready high while the core is in reset");
+      if (cycle - core_reset_cycle >= core_reset_entry && ready !== 1'b0) fail("res_ready high while the core is in reset");
       return;
     end
     if ($isunknown(ready)) fail("res_ready unknown");
@@ -1148,8 +1158,9 @@ module ibisbill_act_tb;
           fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
           finish_run();
         end
-        if (judge && (in_flight > 0 || send_queue.size() > 0 || drive_active) && cycle - last_progress > 20000) begin
-          fail($sformatf("watchdog: no transfer for 20000 cycles (%0d units in flight, %0d queued)", in_flight, send_queue.size()));
+        if (judge && (in_flight > 0 || send_queue.size() > 0 || drive_active) && cycle - last_progress > QUIET_LIMIT) begin
+          fail($sformatf("watchdog: no transfer for %0d cycles (%0d units in flight, %0d queued)", QUIET_LIMIT, in_flight,
+                         send_queue.size()));
           finish_run();
         end
       end
@@ -1161,7 +1172,7 @@ module ibisbill_act_tb;
   task automatic apb_engine();
     forever begin
       @(negedge pclk);
-      if (judge && apb_reset && pcycle - apb_reset_pcycle >= APB_RESET_ENTRY) begin
+      if (judge && apb_reset && pcycle - apb_reset_pcycle >= apb_reset_entry) begin
         if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
           fail($sformatf("APB outputs not zero in APB reset: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
       end else if (judge && !apb_reset && $isunknown(apb_pready)) fail("apb_pready unknown");
@@ -1482,9 +1493,9 @@ module ibisbill_act_tb;
     send_queue.push_back(request);
   endfunction
 
-  task automatic drain(int limit = 60000);
+  task automatic drain(longint limit = 40 * UNIT_PERIOD);
     longint deadline;
-    deadline = cycle + longint'(limit);
+    deadline = cycle + limit;
     while (send_queue.size() > 0 || drive_active || in_flight > 0) begin
       @(posedge clk);
       if (cycle > deadline) begin

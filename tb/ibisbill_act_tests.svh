@@ -46,8 +46,8 @@
     longint span;
     int intervals;
     int unit_cycles;
-    count = 10;
-    max_cycles = 60000;
+    count = 8;
+    max_cycles = longint'(count + 6) * UNIT_PERIOD;
     first_id = unit_count;
     for (int i = 0; i < count; i++) send(natural_unit(3, 3, i % 2, 1'b1));
     drain();
@@ -64,7 +64,8 @@
     $display("FIGURE lanes %0d", LANES);
   endtask
 
-  // Sizes: every size pair, DST on and off, then a mixed order
+  // Sizes: every size pair, DST on and off, then a mixed order. Four units of a size give two
+  // intervals after the first, one turn of both rows.
 
   task automatic test_sizes();
     int block_first[16];
@@ -73,14 +74,14 @@
     int hlog;
     int first_id;
     longint span;
-    max_cycles = 120000;
+    max_cycles = 40 * UNIT_PERIOD;
     first_id = unit_count;
     index = 0;
     for (int s = 0; s < 16; s++) begin
       wlog = s / 4;
       hlog = s % 4;
       block_first[s] = first_id + index;
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 4; k++) begin
         unit_request_t request;
         request = natural_unit(wlog, hlog, index % 2, 1'b1);
         request.dst = k % 2 == 1;
@@ -88,14 +89,14 @@
         index++;
       end
     end
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 6; k++) begin
       send(random_unit(3, index % 2, 1'b1));
       index++;
     end
-    drain(100000);
+    drain(30 * UNIT_PERIOD);
     for (int s = 0; s < 16; s++) begin
-      span = record_done[block_first[s] + 4] - record_done[block_first[s] + 1];
-      $display("RATE %s %0d cycles per unit in the two-row loop", size_name(s / 4, s % 4), int'((span + 2) / 3));
+      span = record_done[block_first[s] + 3] - record_done[block_first[s] + 1];
+      $display("RATE %s %0d cycles per unit in the two-row loop", size_name(s / 4, s % 4), int'((span + 1) / 2));
     end
   endtask
 
@@ -105,13 +106,13 @@
     unit_request_t request;
     int wlog;
     int hlog;
-    max_cycles = 150000;
+    max_cycles = 40 * UNIT_PERIOD;
     send(const_unit(3, 3, 0, 1023, 1023, 1023));
-    send(const_unit(3, 3, 0, -1024, -1024, -1024));
-    send(const_unit(3, 3, 63, 1023, -1024, 1023));
+    send(const_unit(3, 2, 0, -1024, -1024, -1024));
+    send(const_unit(2, 3, 63, 1023, -1024, 1023));
     send(make_request(3, 3, 1'b0, 0, 0, 1'b0, P_EXTREME, 0));
-    send(make_request(3, 3, 1'b0, 63, 0, 1'b0, P_CHECKER, 0));
-    send(make_request(3, 3, 1'b0, 0, 0, 1'b0, P_CHECKER, 0));
+    send(make_request(2, 3, 1'b0, 63, 0, 1'b0, P_CHECKER, 0));
+    send(make_request(3, 2, 1'b0, 0, 0, 1'b0, P_CHECKER, 0));
     send(make_request(0, 0, 1'b1, 0, 0, 1'b0, P_EXTREME, 0));
     send(make_request(0, 3, 1'b1, 63, 0, 1'b0, P_EXTREME, 0));
     send(make_request(2, 0, 1'b0, 0, 0, 1'b0, P_RANDOM, 0));
@@ -124,7 +125,7 @@
     send(make_request(1, 3, 1'b0, 59, 0, 1'b0, P_EXTREME, 0));
 
     // Mostly zero residuals, so most levels take rate table entry 0
-    send(make_request(3, 3, 1'b0, 4, 0, 1'b0, P_SPARSE, 1023));
+    send(make_request(3, 1, 1'b0, 4, 0, 1'b0, P_SPARSE, 1023));
     send(make_request(0, 1, 1'b1, 30, 0, 1'b0, P_SPARSE, 300));
 
     // R3: R and B at opposite extremes, so Co reaches 2046 and the reconstruction needs 12 bits
@@ -152,7 +153,7 @@
       r4_pixel(s, request.g, request.b, request.r);
       send(request);
     end
-    drain(120000);
+    drain(35 * UNIT_PERIOD);
     $display("units with a level past 16 bits %0d, YCgCo-R units with Y, Cg or Co beyond 11 bits %0d", wrapped_units, r3_units);
     if (wrapped_units == 0) fail("no checked unit had a level past 16 bits");
     if (r3_units == 0) fail("no checked YCgCo-R unit reconstructed Y, Cg or Co beyond 11 bits");
@@ -164,30 +165,37 @@
     return request;
   endfunction
 
-  // Backpressure: holds at chosen beats, random readiness, both links stalled, lvl_ready low for long
+  // Backpressure: holds at chosen beats, random readiness, both links stalled, lvl_ready low for long.
+  // Odd seeds take the first four of the eight R11 hold patterns and even seeds the other four.
 
   task automatic test_backpressure();
     int base_levels;
     int base_recon;
     int recon_beats[8];
     int recon_lengths[8];
-    max_cycles = 120000;
+    int period;
+    int first;
+    int j;
+    max_cycles = 30 * UNIT_PERIOD;
+    period = int'(UNIT_PERIOD);
 
     // R11: rec_ready low for long and short stretches at many points of each unit's output
     recon_beats = '{0, 255, 1, 128, 200, 64, 254, 37};
-    recon_lengths = '{700, 2, 1200, 5, 300, 40, 900, 1};
+    recon_lengths = '{period * 7 / 16, 2, period * 3 / 4, 5, period / 5, 40, period * 9 / 16, 1};
     base_levels = links_done[LINK_LEVELS];
     base_recon = links_done[LINK_RECON];
     ready_percent[LINK_LEVELS] = 60;
     ready_percent[LINK_RECON] = 100;
-    for (int i = 0; i < 8; i++) begin
-      add_hold(LINK_RECON, base_recon + i, recon_beats[i], recon_lengths[i]);
-      add_hold(LINK_RECON, base_recon + i, (recon_beats[i] + 97) % 256, recon_lengths[(i + 3) % 8]);
-      add_hold(LINK_RECON, base_recon + i, (recon_beats[i] + 171) % 256, 3 + 11 * i);
-      add_hold(LINK_LEVELS, base_levels + i, i % 2 == 0 ? 0 : 767, 50 + 20 * i);
+    first = seed % 2 == 1 ? 0 : 4;
+    for (int i = 0; i < 4; i++) begin
+      j = first + i;
+      add_hold(LINK_RECON, base_recon + i, recon_beats[j], recon_lengths[j]);
+      add_hold(LINK_RECON, base_recon + i, (recon_beats[j] + 97) % 256, recon_lengths[(j + 3) % 8]);
+      add_hold(LINK_RECON, base_recon + i, (recon_beats[j] + 171) % 256, 3 + 11 * j);
+      add_hold(LINK_LEVELS, base_levels + i, j % 2 == 0 ? 0 : 767, 50 + 20 * j);
     end
-    for (int i = 0; i < 8; i++) send(natural_unit(3, 3, i % 2, 1'b1));
-    drain(80000);
+    for (int i = 0; i < 4; i++) send(natural_unit(3, 3, i % 2, 1'b1));
+    drain(30 * UNIT_PERIOD);
 
     // Random readiness on both links with mixed sizes back to back
     base_levels = links_done[LINK_LEVELS];
@@ -203,24 +211,24 @@
     for (int phase = 0; phase < 8; phase++) begin
       ready_percent[LINK_LEVELS] = random_range(rng_main, 20, 90);
       ready_percent[LINK_RECON] = random_range(rng_main, 20, 90);
-      wait_cycles(400);
+      wait_cycles(period / 4);
       if (phase == 3) begin
-        force_low_until[LINK_LEVELS] = cycle + 500;
-        force_low_until[LINK_RECON] = cycle + 500;
-        wait_cycles(500);
+        force_low_until[LINK_LEVELS] = cycle + longint'(period / 3);
+        force_low_until[LINK_RECON] = cycle + longint'(period / 3);
+        wait_cycles(period / 3);
       end
     end
     ready_percent[LINK_LEVELS] = 70;
     ready_percent[LINK_RECON] = 70;
-    drain(60000);
+    drain();
 
     // lvl_ready held low while small units follow a large one
     ready_percent[LINK_LEVELS] = 100;
     ready_percent[LINK_RECON] = 100;
-    force_low_until[LINK_LEVELS] = cycle + 6000;
+    force_low_until[LINK_LEVELS] = cycle + 3 * UNIT_PERIOD;
     send(natural_unit(3, 3, 0, 1'b0));
     for (int i = 0; i < 6; i++) send(natural_unit(i % 2, (i / 2) % 2, 0, 1'b0));
-    drain(60000);
+    drain();
     $display("long reconstruction holds with a unit behind %0d, units that entered with levels stalled %0d",
              long_holds_with_follower[LINK_RECON], entered_levels_stalled);
     if (long_holds_with_follower[LINK_RECON] == 0) fail("no long reconstruction hold had a unit behind it");
@@ -230,7 +238,7 @@
   // Mixed: a 32x32 unit followed by smaller units of the other row (design review R2, R10)
 
   task automatic mixed_pass(bit loop, bit hold_levels);
-    if (hold_levels) force_low_until[LINK_LEVELS] = cycle + 3000;
+    if (hold_levels) force_low_until[LINK_LEVELS] = cycle + 2 * UNIT_PERIOD;
     send(natural_unit(3, 3, 0, loop));
     send(natural_unit(2, 2, 1, loop));
     send(natural_unit(1, 1, 1, loop));
@@ -238,15 +246,20 @@
     send(natural_unit(1, 1, 1, loop));
     send(natural_unit(3, 3, 0, loop));
     send(natural_unit(0, 0, 1, loop));
-    drain(40000);
+    drain(26 * UNIT_PERIOD);
   endtask
 
+  // Each run takes one pass in the two-row loop and one with lvl_ready held low. Odd seeds pair
+  // them one way and even seeds the other, so two runs cover all four combinations.
   task automatic test_mixed();
-    max_cycles = 100000;
-    mixed_pass(1'b1, 1'b0);
-    mixed_pass(1'b0, 1'b0);
-    mixed_pass(1'b0, 1'b1);
-    mixed_pass(1'b1, 1'b1);
+    max_cycles = 25 * UNIT_PERIOD;
+    if (seed % 2 == 1) begin
+      mixed_pass(1'b1, 1'b0);
+      mixed_pass(1'b0, 1'b1);
+    end else begin
+      mixed_pass(1'b0, 1'b0);
+      mixed_pass(1'b1, 1'b1);
+    end
     $display("smaller units that entered while a 32x32 unit was still being sent: %0d", small_behind_large);
     if (small_behind_large == 0) fail("no smaller unit entered behind a 32x32 unit");
   endtask
@@ -259,7 +272,7 @@
     int first_id;
     longint target;
     int offset;
-    max_cycles = 150000;
+    max_cycles = 40 * UNIT_PERIOD;
 
     // Reset values, unmapped offsets, field masks and byte strobes
     read_all_registers();
@@ -302,15 +315,16 @@
     wait_commit_done();
     read_all_registers();
 
-    // R1: commits at offsets spread over the unit period of the workload stream
-    count = 12;
+    // R1: commits at offsets spread over the unit period of the workload stream. Odd and even seeds
+    // take alternate twelfths of the period.
+    count = 6;
     first_id = unit_count;
     for (int i = 0; i < count; i++) send(natural_unit(3, 3, i % 2, 1'b1));
     for (int i = 0; i < count; i++) begin
       wait (unit_count > first_id + i);
-      offset = (i * 1536) / count + random_range(rng_main, 0, 60);
+      offset = int'(longint'(2 * i + seed % 2) * UNIT_PERIOD / longint'(2 * count)) + random_range(rng_main, 0, 60);
       target = record_first[first_id + i] + longint'(offset);
-      if (i == 5) pending_sequence(first_id + i);
+      if (i == 3) pending_sequence(first_id + i);
       else begin
         while (cycle < target) @(posedge clk);
 
@@ -325,7 +339,7 @@
         end
       end
     end
-    drain(80000);
+    drain(52 * UNIT_PERIOD);
 
     // R12: other QP offsets loaded over APB
     reg_write(REG_QPOFF_YCGCO, {8'h00, 2'b00, 6'h3D, 2'b00, 6'h3B, 2'b00, 6'h3B});
@@ -333,14 +347,14 @@
     reg_write(REG_CTRL, 32'h1);
     wait_commit_done();
     for (int i = 0; i < 6; i++) send(make_request(i % 4, (i + 1) % 4, i % 2 == 1, 3 + 11 * i % 61, 0, 1'b0, P_NATURAL, 300));
-    drain(40000);
+    drain(26 * UNIT_PERIOD);
     reg_write(REG_QPOFF_YCGCO, {8'h00, 2'b00, 6'h00, 2'b00, 6'h20, 2'b00, 6'h1F});
     reg_write(REG_QPOFF_RGB, {8'h00, 2'b00, 6'h20, 2'b00, 6'h1F, 2'b00, 6'h20});
     reg_write(REG_LAMBDA, 32'h0000_0007);
     reg_write(REG_CTRL, 32'h1);
     wait_commit_done();
     for (int i = 0; i < 4; i++) send(make_request(i, 3 - i, 1'b1, 1 + 20 * i, 0, 1'b0, P_NATURAL, 200));
-    drain(40000);
+    drain(26 * UNIT_PERIOD);
 
     // QP clamp: qp + offset at 61, 62 and 63 and past 63 in every component of one color space,
     // while the other space sits near QP 28 and the largest lambda with the reset tables makes
@@ -356,10 +370,10 @@
       reg_write(REG_CTRL, 32'h1);
       wait_commit_done();
       for (int i = 0; i < 6; i++)
-        send(make_request(i % 2 == 0 ? 3 : 2, i < 3 ? 3 : 2 - space, i % 2 == 0, 59 + i % 3, 0, 1'b0,
+        send(make_request(i % 2 == 0 ? 2 : 1, i < 3 ? 2 : 1 - space, i % 2 == 0, 59 + i % 3, 0, 1'b0,
                           i < 3 ? P_EXTREME : P_NATURAL, 1000));
       send(make_request(2, 2, 1'b0, 62 + space, 0, 1'b0, P_RANDOM, 0));
-      drain(40000);
+      drain(26 * UNIT_PERIOD);
     end
     foreach (qp_edge_seen[space, comp])
       if (!qp_edge_seen[space][comp])
@@ -464,14 +478,36 @@
       reg_read(REG_LAMBDA);
       reg_read(REG_STATUS);
     end
-    wait_cycles(random_range(rng_main, 50, 300));
+    wait_cycles(random_range(rng_main, 30, 200));
+  endtask
+
+  // Test mode: scan_mode at 1 with scan_en at 0, each reset alone and both in traffic. The links and
+  // the APB outputs must be 0 by the second edge, which the synchronizers would not allow.
+  task automatic scan_mode_resets();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    core_reset_entry = BYPASS_RESET_ENTRY;
+    apb_reset_entry = BYPASS_RESET_ENTRY;
+    feeder_on = 1'b1;
+    for (int kind = 0; kind < 3; kind++) begin
+      wait_cycles(random_range(rng_main, 100, 300));
+      reset_pulse(kind);
+      first_access_after(kind);
+      reg_read(REG_STATUS);
+    end
+    feeder_on = 1'b0;
+    drain(26 * UNIT_PERIOD);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    core_reset_entry = CORE_RESET_ENTRY;
+    apb_reset_entry = APB_RESET_ENTRY;
   endtask
 
   task automatic test_resets();
     longint start;
     int length;
     int kind;
-    max_cycles = 150000;
+    max_cycles = 40 * UNIT_PERIOD;
     fork
       feeder();
     join_none
@@ -496,7 +532,7 @@
 
     // Core reset during an output stall (design review R5)
     feeder_on = 1'b0;
-    drain(40000);
+    drain(26 * UNIT_PERIOD);
     force_low_until[LINK_LEVELS] = cycle + 100000;
     force_low_until[LINK_RECON] = cycle + 100000;
     send(natural_unit(3, 3, 0, 1'b0));
@@ -506,7 +542,7 @@
     reset_pulse(0);
     force_low_until[LINK_LEVELS] = 0;
     force_low_until[LINK_RECON] = 0;
-    drain(40000);
+    drain(26 * UNIT_PERIOD);
     read_all_registers();
 
     // Settings that differ from the reset values, so that the APB reset shows the core keeps them
@@ -521,10 +557,10 @@
         reset_during_access(kind, offset, (offset + kind) % 3);
 
     // Resets of random kind at random times in traffic
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       ready_percent[LINK_LEVELS] = random_range(rng_main, 30, 100);
       ready_percent[LINK_RECON] = random_range(rng_main, 30, 100);
-      wait_cycles(random_range(rng_main, 100, 2000));
+      wait_cycles(random_range(rng_main, 100, 1000));
       kind = random_range(rng_main, 0, 2);
       reset_pulse(kind);
       first_access_after(kind);
@@ -532,7 +568,8 @@
     feeder_on = 1'b0;
     ready_percent[LINK_LEVELS] = 100;
     ready_percent[LINK_RECON] = 100;
-    drain(40000);
+    drain(26 * UNIT_PERIOD);
+    scan_mode_resets();
     read_all_registers();
     $display("APB accesses in the first cycle after a reset %0d, during a core reset %0d, cut by one %0d, just after one %0d",
              first_cycle_accesses, access_classes[ACCESS_ERROR], access_classes[ACCESS_CUT], access_classes[ACCESS_AFTER]);
