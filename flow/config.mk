@@ -58,3 +58,56 @@ export PLACE_DENSITY = 0.64
 export REPAIR_DONT_USE = *_ASAP7_75t_SL
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
+
+# Clock tree
+# From the tree on, hold is repaired at FF beside setup at SS.
+export TIMING_CORNERS = SS FF
+# The tree is built of SLVT buffers. With LVT ones it reached the registers after 410 to 440 ps at SS, and
+# the 5% derates on that latency took about 40 ps from every path between branches and from every port.
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_MAX_SKEW = 30
+# Clock wires are estimated and routed on M5 and M6, whose resistance is well under the platform's average.
+export CTS_WIRE_LAYER = M5
+export CTS_LAYERS = M5-M6
+# Each SRAM clock pin gets its own buffer, fed from the tree one level above the nearest register leaf,
+# which puts the SRAMs from level with the flops' mean to 27 ps after it at SS. Fed from two levels above,
+# they were 8 to 43 ps ahead of it, which cut the hold cells at their inputs from 1,101 to 391 but took
+# 10 ps from the inverse engines' SRAM address paths, which were then the worst of the block.
+export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_MACRO_LEVELS = 1
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 5
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Global route
+# Hold keeps the clock tree's 5 ps here. A 15 ps margin, to cover the 10 ps that hold loses from the global
+# routes to extraction, took 15,000 hold buffers and left the detailed route with 62 violations.
+export GRT_HOLD_MARGIN = 5
+# Signals use M2 to M7. M2 and M3 give up more of their capacity, because pin access and the M1 and M2
+# rails crowd them, and leaving them room keeps detailed routing short.
+export GRT_LAYER_ADJUSTMENTS = M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+
+# Detailed route
+export ROUTED_HOLD_MARGIN = 0
+export DRT_BOTTOM_LAYER = M1
+export DRT_TOP_LAYER = M7
+
+# Fill
+# Every row gap is filled with plain fillers, because decap cells placed after routing can break the
+# spacing to wires. Each threshold voltage needs its own, since a gap takes the implant of its neighbours.
+# The taps stay.
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# Checks of the routed design
+# Flop skew is bounded at 7.5% of the period (50 ps at 1.5 GHz): the tree's own 30 ps, 10 ps for what
+# routing and extraction add, and 10 ps that setup repair may move clock pins by on purpose. An SRAM may
+# be clocked up to 60 ps ahead of the flops' mean, which its input paths can give up, and up to 30 ps
+# after it, which its read path can give up (about 380 ps from the read to the capture flop). The port
+# registers are reported against the flops' mean, and sign-off holds them to its window.
+export CLOCK_CHECK_PORTS = clk {res_* lvl_* rec_*} pclk {apb_*}
+export CLOCK_CHECK_FLOP_SKEW_PCT = 7.5
+export CLOCK_CHECK_SRAM_EARLY = 60
+export CLOCK_CHECK_SRAM_LATE = 30
+export SLVT_CELL_PATTERN = *_ASAP7_75t_SL
+export SLVT_MAX_PCT = 32

@@ -234,16 +234,21 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# A routed net's wire is read with the decoder: each point and rectangle lies on the current layer.
+set decoder [odb::new_dbWireDecoder]
+set drawn [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $layers} {
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $drawn && [[$decoder getLayer] getName] ni $layers} {
       incr high
     }
   }
 }
+odb::delete_dbWireDecoder $decoder
 verdict routing_layers [expr {$settings_ok && $high == 0}] \
   "settings $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), $high pin or wire shapes out of place"
 
