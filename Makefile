@@ -32,8 +32,14 @@ LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_SDC := constraints/func.sdc
 include tools/layout.mk
 
-# The placement stage writes its DEF and netlist beside the database.
+# The placement stage writes its DEF and netlist beside the database, and the
+# global placement stage the scan chain report.
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/6_placed.odb ;
+$(LAYOUT_DIR)/reports/scan_chains.txt: $(LAYOUT_DIR)/6_placed.odb ;
+
+# Scan shift and four-state simulations
+SIM_DIR := build/sim
+include tools/simulation.mk
 
 # Sign-off runs
 signoff-function:
