@@ -6,9 +6,30 @@ source $::env(FLOW_DIR)/database.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_LAYERS)
 
+# Rule violations
+# The report lists each violation under its own "violation type" line; a missing report counts as a
+# failure. A route that ends with violations is given one more pass from where it stands.
+proc violation_count {file} {
+  if {![file exists $file]} {
+    error "detail_route: the router wrote no violation report"
+  }
+  set count 0
+  set text [open $file]
+  while {[gets $text line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $text
+  return $count
+}
 set drc_file $::env(REPORTS_DIR)/detail_route_drc.rpt
 detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
   -output_drc $drc_file -verbose 1
+if {[violation_count $drc_file] > 0} {
+  detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
+    -output_drc $drc_file -verbose 1
+}
 
 # Repair on extracted wires
 # One round of repair on the routed wires, whose touched nets are then routed again. Hold loses about
@@ -27,23 +48,6 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
   -output_drc $drc_file -verbose 1
 
-# Rule violations
-# The report lists each violation under its own "violation type" line; a missing report counts as a
-# failure. A route that ends with violations is given one more pass from where it stands.
-proc violation_count {file} {
-  if {![file exists $file]} {
-    error "detail_route: the router wrote no violation report"
-  }
-  set count 0
-  set text [open $file]
-  while {[gets $text line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $text
-  return $count
-}
 set violations [violation_count $drc_file]
 if {$violations > 0} {
   detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \

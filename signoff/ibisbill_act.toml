@@ -1,14 +1,15 @@
 # Ibisbill-ACT sign-off configuration
 
-include = "signoff/ibisbill_act.limits.toml"
+include = ["signoff/ibisbill_act.limits.toml", "signoff/ibisbill_act.sources.toml"]
 design = "design.json"
 
-# About 80,000 cells and 40 SRAMs in one level; tool time-outs scaled to match.
-patience = 4
+# About 123,000 cells and 40 SRAMs in one level; tool time-outs scaled to match.
+patience = 8
 
 [files]
 synth = "build/synth/ibisbill_act.v"
-def = "build/layout/6_placed.def"
+def = "build/layout/10_final.def"
+gds = "build/layout/10_final.gds"
 
 # Modes
 [[mode]]
@@ -18,6 +19,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power on the workload run, fed at the points of the included sources file
+[power]
+workload = "test=workload"
 
 # SRAM macros of the kit
 [[macro]]
