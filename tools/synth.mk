@@ -10,7 +10,7 @@ SYNTH_UNITS_DIR := $(SYNTH_DIR)/units
 # eqcheck refuses paths through a link (build/ is one), so its jobs run in the
 # real folder, with their inputs one folder below.
 EQUIV_DIR = $(shell mkdir -p $(SYNTH_DIR) && realpath $(SYNTH_DIR))/equiv
-EQUIV_PLACED_DIR = $(shell mkdir -p $(SYNTH_DIR) && realpath $(SYNTH_DIR))/equiv_placed
+EQUIV_FINAL_DIR = $(shell mkdir -p $(SYNTH_DIR) && realpath $(SYNTH_DIR))/equiv_final
 EQUIV_WALL_S ?= 3600
 
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -59,28 +59,28 @@ $(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/equiv.sha256
 	  test $$status -eq 0
 	touch $@
 
-# Equivalence of the placed netlist, with scan, with the synthesized one
-# Together with the proof above this shows the placed netlist equal to the
+# Equivalence of the routed netlist, with scan, with the synthesized one
+# Together with the proof above this shows the routed netlist equal to the
 # RTL, and it ends in seconds where a direct proof against the RTL had not
 # ended after 27 minutes. The registers keep their names through the scan
 # swap, so they are paired one to one. scan_out is a tied port before the
 # chains are stitched, so it is taken off copies of both netlists.
-$(SYNTH_DIR)/equiv_placed.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
-	@$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.sh tools/remove_output.py tools/synth.mk,$(SYNTH_TOOL_VERSIONS))
+$(SYNTH_DIR)/equiv_final.sha256: $(FINAL_NETLIST) $(SYNTH_NETLIST) FORCE
+	@$(call content_stamp,$(FINAL_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.sh tools/remove_output.py tools/synth.mk,$(SYNTH_TOOL_VERSIONS))
 
-$(SYNTH_DIR)/equiv_placed.pass: $(SYNTH_DIR)/equiv_placed.sha256 | $(SYNTH_DIR)/equiv.pass
+$(SYNTH_DIR)/equiv_final.pass: $(SYNTH_DIR)/equiv_final.sha256 | $(SYNTH_DIR)/equiv.pass
 	rm -f $@
-	rm -rf $(EQUIV_PLACED_DIR) && mkdir -p $(EQUIV_PLACED_DIR)/in
-	tools/remove_output.py scan_out ibisbill_act $(SYNTH_NETLIST) $(EQUIV_PLACED_DIR)/in/golden.v
-	tools/remove_output.py scan_out ibisbill_act $(PLACED_NETLIST) $(EQUIV_PLACED_DIR)/in/net.v
-	tools/eqcheck_job.sh --paired in/golden.v in/net.v - $(EQUIV_WALL_S) $(SYNTH_THREADS) $(SYNTH_LIBS) > $(EQUIV_PLACED_DIR)/job.yaml
-	cd $(EQUIV_PLACED_DIR) && nice eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	  grep -E 'Verdict' $(EQUIV_PLACED_DIR)/eqcheck.out || tail -20 $(EQUIV_PLACED_DIR)/eqcheck.out; \
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	tools/remove_output.py scan_out ibisbill_act $(SYNTH_NETLIST) $(EQUIV_FINAL_DIR)/in/golden.v
+	tools/remove_output.py scan_out ibisbill_act $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/net.v
+	tools/eqcheck_job.sh --paired in/golden.v in/net.v - $(EQUIV_WALL_S) $(SYNTH_THREADS) $(SYNTH_LIBS) > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $(EQUIV_FINAL_DIR) && nice eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' $(EQUIV_FINAL_DIR)/eqcheck.out || tail -20 $(EQUIV_FINAL_DIR)/eqcheck.out; \
 	  test $$status -eq 0
 	touch $@
 
-.PHONY: synth synth-units equiv equiv-placed
+.PHONY: synth synth-units equiv equiv-final
 synth: $(SYNTH_NETLIST)
 synth-units: $(SYNTH_UNITS_DIR)/cells_by_unit.txt
 equiv: $(SYNTH_DIR)/equiv.pass
-equiv-placed: $(SYNTH_DIR)/equiv_placed.pass
+equiv-final: $(SYNTH_DIR)/equiv_final.pass
