@@ -242,11 +242,58 @@ Found at trial synthesis
        against 52,000 planned. The sign-off command fits about 110,000 cells
        in one level on this machine.
      - serious
-     - The specification's size is corrected to the measured figure rather
-       than padded or cut. LANES = 2 would give about 157,000 cells but halve
-       the rate, and the datapath around the engines is four samples wide, so
-       the block stays at LANES = 4 in this revision.
-     - ``make synth`` on the present RTL, the trial synthesis of one engine at
-       LANES = 4 and 2, and the run record "First synthesis of the whole block"
-     - open. A build of the whole block at LANES = 2 and the fit to sign-off
-       are still to be done.
+     - LANES is set to 2, the nearer of the two accepted values to 80,000
+       cells. The samples between the engines run two wide, and area was cut
+       in the engines and the units around them. The block now synthesizes to
+       123,133 cells, and the specification's size is corrected to that
+       figure rather than padded or cut.
+     - ``make synth`` and the run records "First synthesis of the whole block"
+       and "The block at two lanes"
+     - open. The block is still above the 110,000 cells that a whole sign-off
+       run is known to fit on this machine.
+
+
+Review of the two-lane build
+============================
+
+The move to LANES = 2 changed the engine's transpose scheme (one value a
+word, no ping-pong halves, the next block's writes over freed reads), the
+width of the path between the engines, the buffer depths and the decision's
+timing. These changes were reviewed in the same way, with the top-level
+testbench and an engine sweep over all 400 ordered pairs of block sizes, and
+no serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+     - State
+   * - V1
+     - At LANES = 2 the switch from a block's first pass to its second loses
+       8, 6, 2 and 0 cycles for first passes of 4, 8, 16 and 32 points,
+       because the second pass waits for the last first-pass values to go
+       through the transpose macros. A 4x4 block takes 24 cycles against 16,
+       and rectangular units lose rate (32x16 takes 1,548 cycles a unit
+       against 1,536).
+     - minor, because the 32x32 rate, which sets the clock, loses nothing
+     - No fix. A second block in the transpose banks would be needed. The
+       specification states the losses and the rate of each size, and departs
+       from the plan's rule of no lost cycle for first passes under 32 points.
+     - test=sizes (cycles per unit by size)
+     - accepted
+   * - V2
+     - At LANES = 2 one phase flop selected lane 0's even data in front of the
+       multiply, in the same cycle as the products and their sum. After global
+       routing the path missed by 28.6 ps at SS.
+     - minor, because it is a timing miss with a local cure
+     - The lane's even data is held in a pair of registers that swap on each
+       advancing cycle, so the lane reads one register and no multiplexer.
+     - the engine's unit testbench at LANES = 2 and 4, and the next layout
+       run
+     - fixed in the RTL
+
