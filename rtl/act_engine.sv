@@ -271,8 +271,7 @@ module act_engine #(
   logic                        next_from_second;
   logic signed [9:0]           schedule_count;
   logic signed [ODD_WIDTH-1:0]  compute_odd [16];
-  logic signed [EVEN_WIDTH-1:0] compute_even_odd [8];
-  logic signed [EVEN_WIDTH-1:0] compute_even_even [8];
+  logic signed [EVEN_WIDTH-1:0] compute_even [2][8];
   logic signed [ODD_WIDTH-1:0]  prepared_odd [16];
   logic signed [EVEN_WIDTH-1:0] prepared_even_odd [8];
   logic signed [EVEN_WIDTH-1:0] prepared_even_even [8];
@@ -289,6 +288,7 @@ module act_engine #(
   logic [4:0]                  second_vectors_last;
   logic [4:0]                  first_vectors_last;
   logic                        compute_clk;
+  logic                        coefficient_clk;
 
   assign second_command = command_queue[second_pointer[1:0]];
   assign first_vectors_last = 5'((6'd4 << first_command.second_log) - 6'd1);
@@ -323,10 +323,41 @@ module act_engine #(
     .gclk   (compute_clk)
   );
 
+  act_clock_gate u_coefficient_gate (
+    .clk    (clk),
+    .en     (take_first | take_second | (advance & compute_valid)),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (coefficient_clk)
+  );
+
   always_ff @(posedge compute_clk) begin
     compute_odd <= prepared_odd;
-    compute_even_odd <= prepared_even_odd;
-    compute_even_even <= prepared_even_even;
+  end
+
+  // Even parts
+  //
+  // Entry 0 holds the even-even part and entry 1 the even-odd part. With two
+  // phases the pair instead swaps in every cycle that the coefficients move on
+  // without a new vector, so entry 0 holds the part that lane 0 takes in the
+  // current phase (even-even in phase 0, even-odd in phase 1). The lane then
+  // reads a register straight, with no phase select in the multiply cycle.
+
+  if (PHASES == 2) begin : g_even_swap
+    always_ff @(posedge coefficient_clk) begin
+      if (take_first | take_second) begin
+        compute_even[0] <= prepared_even_even;
+        compute_even[1] <= prepared_even_odd;
+      end else begin
+        compute_even[0] <= compute_even[1];
+        compute_even[1] <= compute_even[0];
+      end
+    end
+  end else begin : g_even_fixed
+    always_ff @(posedge compute_clk) begin
+      compute_even[0] <= prepared_even_even;
+      compute_even[1] <= prepared_even_odd;
+    end
   end
 
   // Next state of the compute register, also the index of the coefficient
@@ -423,16 +454,6 @@ module act_engine #(
 
   assign round_every_lane = !INVERSE || sum_dst;
   assign sum_rounding = SUM_WIDTH'(1) << (pass_shift(sum_second_pass, sum_size_log) - 4'd1);
-
-  logic coefficient_clk;
-
-  act_clock_gate u_coefficient_gate (
-    .clk    (clk),
-    .en     (take_first | take_second | (advance & compute_valid)),
-    .rst    (rst),
-    .scan_en(scan_en),
-    .gclk   (coefficient_clk)
-  );
 
   act_clock_gate u_stage1_gate (
     .clk    (clk),
@@ -566,7 +587,7 @@ module act_engine #(
     ) u_lane_0 (
       .group_clk  (group_clk),
       .total_clk  (total_clk),
-      .data       (compute_even_even),
+      .data       (compute_even[0]),
       .coefficient(coefficient_0),
       .rounding   (sum_rounding),
       .sum        (sum_0)
@@ -592,7 +613,7 @@ module act_engine #(
     ) u_lane_2 (
       .group_clk  (group_clk),
       .total_clk  (total_clk),
-      .data       (compute_even_odd),
+      .data       (compute_even[1]),
       .coefficient(coefficient_2),
       .rounding   (round_every_lane ? sum_rounding : '0),
       .sum        (sum_2)
@@ -665,8 +686,8 @@ module act_engine #(
     always_comb begin
       for (int p = 0; p < 16; p++) begin
         case (phase)
-          2'd0: lane_data[p] = p < 8 ? compute_even_even[p % 8] : '0;
-          2'd2: lane_data[p] = p < 8 ? compute_even_odd[p % 8] : '0;
+          2'd0: lane_data[p] = p < 8 ? compute_even[0][p % 8] : '0;
+          2'd2: lane_data[p] = p < 8 ? compute_even[1][p % 8] : '0;
           default: lane_data[p] = EVEN_WIDTH'(compute_odd[p]);
         endcase
       end
@@ -722,7 +743,6 @@ module act_engine #(
     logic group_valid;
     logic signed [7:0] coefficient_0 [8];
     logic signed [7:0] coefficient_1 [16];
-    logic signed [EVEN_WIDTH-1:0] even_data [8];
     logic signed [SUM_WIDTH-1:0] sum_0 [2];
     logic signed [SUM_WIDTH-1:0] sum_1 [2];
 
@@ -754,7 +774,6 @@ module act_engine #(
 
     assign lane_valid = stage1_valid;
     assign lane_tag = stage1_tag;
-    assign even_data = phase ? compute_even_odd : compute_even_even;
 
     act_engine_coefficients #(
       .INVERSE  (INVERSE),
@@ -794,7 +813,7 @@ module act_engine #(
     ) u_lane_0 (
       .group_clk  (group_clk),
       .total_clk  (total_clk),
-      .data       (even_data),
+      .data       (compute_even[0]),
       .coefficient(coefficient_0),
       .rounding   (round_every_lane || phase ? sum_rounding : '0),
       .sum        (sum_0)
