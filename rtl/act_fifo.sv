@@ -16,6 +16,7 @@ module act_fifo #(
 );
 
   localparam int PW = $clog2(DEPTH) > 0 ? $clog2(DEPTH) : 1;
+  localparam int CW = $clog2(DEPTH + 1);
 
   logic [PW-1:0]    write_pointer;
   logic [PW-1:0]    read_pointer;
@@ -23,7 +24,16 @@ module act_fifo #(
   logic             gated_clk;
 
   // Pointers and count. The empty flag is a register of its own because it
-  // selects the data of the stage behind the buffer.
+  // selects the data of the stage behind the buffer. pop is the last choice of
+  // each update, since it comes from a ready input late in the cycle. A pop with
+  // a push into the empty buffer takes the pushed word, which the user reads
+  // from its own input, and leaves the buffer empty.
+  logic [CW-1:0] count_kept;
+  logic [CW-1:0] count_taken;
+
+  assign count_kept = count + CW'(push);
+  assign count_taken = count_kept - CW'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -31,14 +41,17 @@ module act_fifo #(
       count <= '0;
       empty <= 1'b1;
     end else begin
-      empty <= count + push - pop == '0;
       if (push) begin
         write_pointer <= write_pointer == PW'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= read_pointer == PW'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+        count <= count_taken;
+        empty <= count_kept == CW'(1);
+      end else begin
+        count <= count_kept;
+        empty <= count_kept == '0;
       end
-      count <= count + push - pop;
     end
   end
 
@@ -64,7 +77,7 @@ module act_fifo #(
 `ifndef SYNTHESIS
   push_written: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> write);
   overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (count != ($clog2(DEPTH+1))'(DEPTH) || pop));
-  underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> !empty);
+  underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> !empty || push);
 `endif
 
 endmodule

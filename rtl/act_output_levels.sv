@@ -51,12 +51,13 @@ module act_output_levels
   logic [1:0][10:0] pipe_flags;
   logic [10:0]      issue_flags;
   logic [63:0]      arrive_data;
-  logic             push;
-  logic             bypass;
-  logic             pop;
   logic             empty;
+  logic             have_next;
   logic             load;
+  logic             take;
+  logic [3:0]       idle;
   logic [ENTRY-1:0] head;
+  logic [ENTRY-1:0] next_entry;
 
   // Registered: a unit has at least 12 words, so its first reads never meet the
   // previous unit's value.
@@ -109,10 +110,12 @@ module act_output_levels
   assign arrive_data = pipe_flags[1][2] ? rdata_ycgco : rdata_rgb;
 
   // Buffer and output flops
+  // Every word enters the buffer. A word that finds the buffer empty and the
+  // output flops free is taken in the same cycle, and the count is unchanged.
+  assign next_entry = empty ? {pipe_flags[1], arrive_data} : head;
+  assign have_next = ~empty | pipe_valid[1];
   assign load = ~lvl_valid | lvl_ready;
-  assign pop = load & ~empty;
-  assign bypass = load & empty & pipe_valid[1];
-  assign push = pipe_valid[1] & ~bypass;
+  assign take = load & have_next;
 
   act_fifo #(
     .WIDTH(ENTRY),
@@ -122,38 +125,54 @@ module act_output_levels
     .rst      (rst),
     .scan_en  (scan_en),
     .write    (pipe_valid[1]),
-    .push     (push),
+    .push     (pipe_valid[1]),
     .push_data({pipe_flags[1], arrive_data}),
-    .pop      (pop),
+    .pop      (take),
     .head     (head),
     .empty    (empty),
     .count    (buffered)
   );
 
+  // Flags are reset so that no control pin is unknown before the first beat
   always_ff @(posedge clk) begin
     if (rst) begin
       lvl_valid <= 1'b0;
     end else if (load) begin
-      lvl_valid <= ~empty | pipe_valid[1];
+      lvl_valid <= have_next;
     end
   end
 
-  // Flags are reset so that no control pin is unknown before the first beat
   always_ff @(posedge clk) begin
     if (rst) begin
       {lvl_ycgco, lvl_last, lvl_first} <= 3'b000;
-    end else if (pop) begin
-      {lvl_ycgco, lvl_last, lvl_first} <= head[66:64];
-    end else if (bypass) begin
-      {lvl_ycgco, lvl_last, lvl_first} <= pipe_flags[1][2:0];
+    end else if (take) begin
+      {lvl_ycgco, lvl_last, lvl_first} <= next_entry[66:64];
+    end
+  end
+
+  // Data flops
+  // lvl_ready reaches their load enable through one OR gate, with a copy of the
+  // idle flag (the inverse of lvl_valid) for each level of the bus. They also
+  // load when a word leaves with nothing behind it, as lvl_valid falls then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= '1;
+    end else if (load) begin
+      idle <= {4{~have_next}};
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : gen_level
+    always_ff @(posedge clk) begin
+      if (idle[i] | lvl_ready) begin
+        lvl_data[16 * i +: 16] <= next_entry[16 * i +: 16];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      {lvl_tag, lvl_data} <= {head[74:67], head[63:0]};
-    end else if (bypass) begin
-      {lvl_tag, lvl_data} <= {pipe_flags[1][10:3], arrive_data};
+    if (idle[0] | lvl_ready) begin
+      lvl_tag <= next_entry[74:67];
     end
   end
 

@@ -56,17 +56,37 @@ module act_sse #(
     end
   end
 
-  // squared errors of each pixel, each below 3 * 2047^2 < 2^24
-  function automatic logic [23:0] square(input logic signed [11:0] value);
-    return 24'(value * value);
+  // Squared errors
+  // Each difference d is split as 64 h + l, with h = d >>> 6 and l = d[5:0], so
+  // d^2 = 4096 h^2 + l^2 + 128 h l. The first two parts do not overlap and are
+  // summed here over the three colors, and the cross terms are summed apart.
+  // The next stage, which has time to spare, adds the two, so this stage holds
+  // no full square.
+  logic [23:0]        outer_sum [LANES];
+  logic signed [13:0] cross_sum [LANES];
+
+  function automatic logic [22:0] outer_term(input logic signed [11:0] value);
+    logic signed [5:0] high;
+    logic [5:0]        low;
+    high = value[11:6];
+    low = value[5:0];
+    return {11'(high * high), 12'(low * low)};
   endfunction
 
-  logic [23:0] pixel_sum [LANES];
+  function automatic logic signed [11:0] cross_term(input logic signed [11:0] value);
+    logic signed [5:0] high;
+    logic signed [6:0] low;
+    high = value[11:6];
+    low = {1'b0, value[5:0]};
+    return 12'(high * low);
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      pixel_sum[i] <= square(difference[3 * i]) + square(difference[3 * i + 1])
-                      + square(difference[3 * i + 2]);
+      outer_sum[i] <= 24'(outer_term(difference[3 * i])) + 24'(outer_term(difference[3 * i + 1]))
+                      + 24'(outer_term(difference[3 * i + 2]));
+      cross_sum[i] <= 14'(cross_term(difference[3 * i])) + 14'(cross_term(difference[3 * i + 1]))
+                      + 14'(cross_term(difference[3 * i + 2]));
     end
   end
 
@@ -77,7 +97,7 @@ module act_sse #(
   always_comb begin
     beat_sum = '0;
     for (int i = 0; i < LANES; i++) begin
-      beat_sum = beat_sum + 26'(pixel_sum[i]);
+      beat_sum = beat_sum + 26'(outer_sum[i]) + 26'({{5{cross_sum[i][13]}}, cross_sum[i], 7'd0});
     end
   end
 

@@ -8,12 +8,13 @@ VFLAGS  := --binary --timing --timescale 1ps/1ps --assert -Wall -Wno-fatal -j $(
 RTL    := $(ROOT)/rtl
 MODELS := $(wildcard $(ROOT)/tb/models/*.sv)
 
-BENCHES := level_store select_queue recon_store level_store_pairs
+BENCHES := level_store select_queue recon_store level_store_pairs output_recon
 
 level_store_FILES  := $(RTL)/act_level_store.sv $(RTL)/act_sram_256x64.sv $(MODELS)
 level_store_pairs_FILES := $(level_store_FILES)
 select_queue_FILES := $(RTL)/act_select_queue.sv
 recon_store_FILES  := $(RTL)/act_recon_store.sv $(RTL)/act_sram_256x34.sv $(RTL)/act_clock_gate.sv $(MODELS)
+output_recon_FILES := $(RTL)/act_output_recon.sv $(RTL)/act_fifo.sv $(RTL)/act_clock_gate.sv $(MODELS)
 
 .PHONY: all $(BENCHES)
 
