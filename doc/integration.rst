@@ -19,10 +19,14 @@ Outline and routing
 ===================
 
 The core is sized from the netlist at 56% utilization on a 1.6:1 rectangle.
-The plan's 80,000 cells gave 294 x 184 um. The first netlist of the whole block
-gave the outline below, which the first placement used (the run record "First placement of the full netlist").
-The outline is refit to the netlist once more at RTL freeze, so the chip
-floorplan must take these figures as provisional.
+The plan's 80,000 cells gave 294 x 184 um. The first netlist of the whole block,
+at four lanes an engine, gave the outline below, which the first placement used
+(the run record "First placement of the full netlist"). The block is now built
+with two lanes an engine and synthesizes to 123,173 cells, so its outline is
+smaller. The layout flow fits the outline to that netlist, and the figures
+below stay until that run is recorded. The outline is refit to the netlist once
+more at RTL freeze, so the chip floorplan must take these figures as
+provisional.
 
 =======================  ====================================
 Item                     Value
@@ -62,7 +66,7 @@ review, R6.
 The power estimate is about 175 mW for each instance: 88 mW of SRAMs (3 mW for
 each 256x64 and 2 mW for each other macro, themselves estimates) and about
 85 mW of logic. The logic figure is the plan's estimate for 80,000 cells, and
-the netlist has about 2.4 times as many, so it is low. The power of the
+the netlist has about 1.5 times as many, so it is low. The power of the
 workload run has not been measured yet.
 
 With these estimates, the grid on the floorplan drops 0.99% on VDD and 0.98%
@@ -114,10 +118,14 @@ The intra port leaves only 234 ps inside the block, because the predictor adds
 and selects neighbors in the same cycle. Every output comes from a flop at its
 pin, and lvl_ready and rec_ready go straight into flops.
 
-The rate of one 32x32 unit every 1,536 cycles assumes that the prediction stage
-sends a row's next unit within 128 cycles after the last reconstructed beat of
-that row's previous unit has been accepted (Ibisbill-ACT specification,
-Throughput and the decision loop).
+The block codes one 32x32 unit every 3,072 cycles, 0.5 Gpixel/s at 1.5 GHz,
+which covers 4K at 60 frames a second in 4:4:4 but not at 120. That rate
+assumes that the prediction stage sends a row's next unit within 128 cycles
+after the last reconstructed beat of that row's previous unit has been
+accepted (Ibisbill-ACT specification, Throughput and the decision loop). The
+intra port does not send a beat every cycle. A 32x32 unit's 256 reconstructed
+beats take 431 cycles with rec_ready held at 1, and rec_valid falls between
+beats (Ibisbill-ACT interface, Rates).
 
 
 Scan
@@ -138,9 +146,12 @@ scan_out     chain outputs
 
 In functional mode the chip ties scan_en and scan_mode to 0. Shift runs at
 100 MHz on both clocks. ASAP7's scan flops have only an inverting output, so a
-chain may invert. In the first placement (the run record "First placement of the full netlist"), 15 chains of
-2,108 or 2,121 flops are on clk and one of 90 flops is on pclk. The chains are
-stitched again in every layout run, so their lengths follow the netlist.
+chain may invert. The chains are stitched again in every layout run, so their
+lengths follow the netlist. In the first placement (the run record "First
+placement of the full netlist"), 15 chains of 2,108 or 2,121 flops were on clk
+and one of 90 flops on pclk. The layout run of the netlist at two lanes an
+engine, with 22,964 scan flops against 32,744 at four lanes, stitched 14 chains
+of 1,525 flops and one of 1,524 on clk, and one of 90 flops on pclk.
 
 
 Programming
@@ -171,8 +182,8 @@ Step  Kind   Address  Data        Note
 
 A commit waits while units that entered before the previous commit are still
 summing their rates. With both output links ready this is at most about one
-unit's loop, and longer while a link is stalled. A 32x32 unit takes 2,886 clk
-cycles (1.9 us) from its first residual beat to its last reconstructed beat in
+unit's loop, and longer while a link is stalled. A 32x32 unit takes 4,870 clk
+cycles (3.2 us) from its first residual beat to its last reconstructed beat in
 the workload run of the testbench. While it waits, writes to the staged settings and to CTRL
 end with PSLVERR and change nothing, and they must be repeated afterwards.
 Software can't choose the unit at which a commit applies while the residual
@@ -206,10 +217,10 @@ targets.
 
 These are not signed off:
 
-- The block is about 190,000 cells after synthesis, 2.4 times the planned
-  80,000, and the sign-off command fits about 110,000 cells in one level on
-  this machine. No whole sign-off run has been made, and the fit is open
-  (Ibisbill-ACT design review, T1).
+- The block is 123,173 cells after synthesis at two lanes an engine, 1.54
+  times the planned 80,000, and the sign-off command fits about 110,000 cells
+  in one level on this machine. No whole sign-off run has been made, and the
+  fit is open (Ibisbill-ACT design review, T1).
 
 - The SRAMs are abstract views with a typical Liberty only. Their timing at SS
   and FF rests on a 10% derate of that view and is an estimate, and their

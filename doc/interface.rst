@@ -232,7 +232,8 @@ The same rules hold for the levels link (lvl\_) and the reconstruction link
 - Once valid is 1, it stays 1, and data, first, last, tag and lvl_ycgco stay
   unchanged, until the beat transfers. A core reset is the only exception.
 - The block raises valid without waiting for ready, and it can present the next
-  beat in the cycle after a transfer, so a link can move one beat every cycle.
+  beat in the cycle after a transfer. Valid may still fall between two beats of
+  a unit (see Rates).
 - The receiver may change ready in any cycle.
 
 On the residual link (res\_) the block is the receiver. It samples res_data and
@@ -242,6 +243,31 @@ and it is 0 in particular while the core is in reset (from the fourth rising
 edge of clk after rst_n falls, as Resets states), while eight units are in
 flight, and while the original-residual bank of the next unit still holds the
 unit two places earlier.
+
+Rates
+-----
+
+The block codes one 32x32 unit every 3,072 clk cycles in steady state, which is
+LANES/6 pixels a cycle with LANES = 2 (Ibisbill-ACT specification, Throughput
+and the decision loop). A link moves at most one beat a cycle. The table gives
+the cycles that a 32x32 unit takes on each link when the other side is always
+ready, counted at the pins in the workload run of the testbench.
+
+==============  =====  ===============  ===============
+Link            Beats  LANES = 2        LANES = 4
+==============  =====  ===============  ===============
+residual        768    768              768
+levels          768    768              768
+reconstruction  256    431              263 to 268
+==============  =====  ===============  ===============
+
+On the reconstruction link rec_valid falls between beats of a unit even while
+rec_ready is 1. The output reads share the reconstruction macros with the next
+unit's writes, and with LANES = 2 only three beats can be read ahead into the
+buffer of three entries in front of the rec\_ flops. After a stall, the beats
+held in that buffer follow back to back. With LANES = 2 a 32x32 unit alone goes
+from its first residual beat to its first reconstructed beat in 4,440 cycles
+and to its last in 4,870 (2,884 to its last with LANES = 4).
 
 Unit header
 -----------

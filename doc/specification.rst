@@ -8,8 +8,9 @@ keeps the color space with the lower cost D + λR. The chosen levels go to the
 entropy coder and the chosen reconstructed residual goes back to the intra
 predictor. The block is closed flat in ASAP7 at 1.5 GHz with 40 single-port
 SRAMs, and the chip places it twice, once in each encoder core. The plan
-counted on about 80,000 cells, and the synthesis of the whole block gives about
-190,000 (see Size).
+counted on about 80,000 cells with four lanes an engine. The block is built
+with two, codes a 32x32 unit every 3,072 cycles and synthesizes to about
+123,000 cells (see Size).
 
 What is seen at the pins, with the outcome wherever requests meet, is
 specified in Ibisbill-ACT interface.
@@ -317,65 +318,100 @@ Architecture
 Transform engines and lanes
 ---------------------------
 
-Each engine has LANES lanes, and LANES is 4. A lane produces one 1-D output a
-cycle from a whole vector held in registers, the butterfly adds are shared by
-the lanes, and each lane multiplies by the coefficients of its own output
-index. An engine runs one pass at a time and alternates row and column passes,
-so it moves LANES samples a cycle in each pass. Every sample needs two passes,
-which gives LANES/2 samples or LANES/6 pixels a cycle in each color space.
+Each engine has LANES lanes, and LANES is 2 (see Size). A lane produces one
+1-D output a cycle from a whole vector held in registers, the butterfly adds
+are shared by the lanes, and each lane multiplies by the coefficients of its
+own output index. An engine computes four outputs of a vector a beat, so with
+two lanes a beat takes two cycles and the lanes take the four outputs in turn.
+An engine runs one pass at a time and alternates row and column passes, so it
+moves LANES samples a cycle in each pass. Every sample needs two passes, which
+gives LANES/2 samples or LANES/6 pixels a cycle in each color space.
 
-The four transpose macros of an engine hold two blocks as ping-pong halves. A
-transpose word holds two values at one output index b, from the consecutive
-first-pass vectors 2p and 2p + 1. Word (b, p) is placed in macro
-(position(b) + p) mod 4, where position(b) is the lane that produces index b,
-so the four words of a beat go to four macros and the two words of a
-second-pass read go to two. The last two first-pass vectors stay in flops, and
-the second pass takes its first vector from them.
+At LANES = 2 a transpose word holds one 16-bit value. Value V[a][b], of
+first-pass vector a at output index b, is placed in macro
+(position(b) + a) mod 4 at address {a, beat(b)}, where beat(b) is the beat
+that computes index b and position(b) its place in that beat. The four values
+of a beat are written to four macros in the first cycle of the beat. A
+second-pass read takes the values of vectors 4g to 4g + 3 at one index from
+the four macros, in the second cycle of a beat, so writes and reads never meet
+(assertion read_while_writing). A 32x32 block fills all four macros, and there
+are no ping-pong halves. Because an engine computes one pass at a time, the
+first pass of block n + 1 enters the lanes only after the last vector of block
+n's second pass has been taken, and by then every read of block n has landed.
+The writes of block n + 1 therefore go only to addresses that have been read,
+and the assertion write_over_reads checks that a block writes only after the
+block before it has taken its last second-pass vector.
+
+This departs from the plan, which keeps two values a word and two blocks in
+ping-pong halves at any lane count. Two values a word are needed only at LANES
+= 4, where a pass switch brings two writes and two reads of four values in the
+same cycle. At LANES = 2 a beat takes two cycles, so even at a switch each
+macro serves only one write and one read of a single value in a beat, and the
+pair buffer would be area without a use. A 32x32 block of single values fills
+the four macros, which leaves no room for a second half. The change was
+reviewed as the plan was (Ibisbill-ACT design review, Review of the two-lane
+build).
+
+At LANES = 4 the plan's scheme stays. A transpose word then holds the values
+of the consecutive first-pass vectors 2p and 2p + 1 at one output index b.
+Word (b, p) is placed in macro (position(b) + p) mod 4 in the half of the
+block's parity, so the four words of a beat go to four macros and the two
+words of a second-pass read go to two. The last two first-pass vectors stay in
+flops, and the second pass takes its first vector from them.
 
 With a 32-point first pass, a block of N1 x N2 samples takes exactly
 2 · N1 · N2 / LANES cycles, so the switch between passes costs no cycle.
-Shorter first passes lose a few cycles a block at the switch.
+Shorter first passes lose a few cycles a block at the switch. The figures
+below and the latencies after them are printed by the engine's own testbench
+(tb/unit/act_engine_tb.sv, seed 1) on the engine as built.
 
-==========================  ======================
-First-pass length           Cycles lost a block
-==========================  ======================
-32                          0
-16                          3
-8                           5
-4                           6
-==========================  ======================
+==========================  =================  =================
+First-pass length           Lost, LANES = 2    Lost, LANES = 4
+==========================  =================  =================
+32                          0                  0
+16                          2                  2
+8                           6                  4
+4                           8                  5
+==========================  =================  =================
+
+Short first passes lose cycles at both lane counts, which departs from the
+plan's rule that a pass switch costs no cycle. The losses are larger at
+LANES = 2, because there the second pass waits for the last first-pass values
+to pass through the transpose macros instead of taking them from flops. The
+32x32 rate, which sets the clock, loses nothing (Ibisbill-ACT design review,
+V1).
 
 From the first input beat of a 32x32 block to its first output beat, the
-forward engine takes 270 cycles and the inverse engine 278. The lost cycles and
-latencies are those printed by the engine's own testbench
-(tb/unit/act_engine_tb.sv) at LANES = 4. They are part of why small units run
-below LANES/6 pixels a cycle.
+forward engine takes 534 cycles and the inverse engine 550 at LANES = 2 (269
+and 277 at LANES = 4). The lost cycles and latencies are part of why small
+units run below LANES/6 pixels a cycle.
 
-At LANES = 4 a pass over a 32x32 block takes 256 cycles, which we call a phase.
-The forward engine runs R0 C0 R1 C1 R2 C2 (row and column passes of components
-0 to 2). The inverse engine runs its column pass of component c in the same
-phase as the forward column pass, streamed through the quantizer and
-dequantizer, and its row pass in the next phase. Both engines are busy in every
-phase. The cycles below are the plan's schedule, counted from a unit's first
-residual beat in steady state, without the latency of the engines.
+At LANES = 2 a pass over a 32x32 block takes 512 cycles, which we call a
+phase. The forward engine runs R0 C0 R1 C1 R2 C2 (row and column passes of
+components 0 to 2). The inverse engine runs its column pass of component c in
+the same phase as the forward column pass, streamed through the quantizer and
+dequantizer, and its row pass in the next phase. Both engines are busy in
+every phase. The cycles below are the plan's schedule at LANES = 2, counted
+from a unit's first residual beat in steady state, without the latency of the
+engines.
 
 ==================  ======================  ======================
 Cycles              Forward engine          Inverse engine
 ==================  ======================  ======================
 0 to 768            previous unit           previous unit
-768 to 1024         R0                      IR2 of previous unit
-1024 to 1280        C0                      IC0
-1280 to 1536        R1                      IR0
-1536 to 1792        C1                      IC1
-1792 to 2048        R2                      IR1
-2048 to 2304        C2                      IC2
-2304 to 2600        R0 of next unit         IR2
+768 to 1280         R0                      IR2 of previous unit
+1280 to 1792        C0                      IC0
+1792 to 2304        R1                      IR0
+2304 to 2816        C1                      IC1
+2816 to 3328        R2                      IR1
+3328 to 3840        C2                      IC2
+3840 to 4352        R0 of next unit         IR2
 ==================  ======================  ======================
 
+At LANES = 4 every phase is 256 cycles long and the same order ends at 2,304.
 In the design as built, the latency of the engines, the quantizer and the
-dequantizer moves every inverse pass later than this table, and a 32x32 unit's
-last reconstructed beat leaves 2,886 cycles after its first residual beat
-(see Throughput and the decision loop).
+dequantizer moves every inverse pass later than this table (see Throughput and
+the decision loop).
 
 Units of different sizes have phases of different lengths, so the forward and
 inverse engines of a color space are scheduled as a pair. A forward column pass
@@ -383,6 +419,35 @@ starts only when the inverse engine will be free to take its stream, and the
 forward engine waits after its row pass otherwise. A 32x32 stream never waits.
 A small unit behind a large one does, so only small units lose rate
 (Ibisbill-ACT design review, R10).
+
+Width converters
+----------------
+
+The quantizers, the rate sums and the dequantizers take LANES values a cycle,
+as the engines give them, so at LANES = 2 their multipliers are half as many.
+The forward feed, the level and reconstruction stores and both output links
+work on four samples a word, and small converters sit between them and the
+engines.
+
+===============================  ==============================================
+Place                            Converter at LANES = 2
+===============================  ==============================================
+forward feed to forward engines  each buffered group of four samples leaves in
+                                 two beats of two
+quantizers to level stores       the first beat of two levels waits in a
+                                 register, and the word of four is written
+                                 with the second
+inverse engines to               the first beat of two samples waits in a
+reconstruction control           register, and the beat of four passes on with
+                                 the second
+distortion sums                  the sums take two pixels a cycle. A beat of
+                                 four comes at most every other cycle, so its
+                                 upper pair follows a cycle later from a
+                                 register (assertion spaced_beats)
+===============================  ==============================================
+
+None of them loses a cycle in steady state. At LANES = 4 every converter is a
+plain connection.
 
 Memories
 --------
@@ -408,13 +473,13 @@ takes two cycles.
    * - forward transpose
      - fakeram7_256x32
      - 4 per engine
-     - two 32x32 blocks of 16-bit values
-     - two values
+     - one 32x32 block of 16-bit values (two at LANES = 4)
+     - one value (two at LANES = 4)
    * - inverse transpose
      - fakeram7_256x32
      - 4 per engine
      - the same
-     - two values
+     - the same
    * - levels
      - fakeram_256x64
      - 4 per color space
@@ -428,7 +493,11 @@ takes two cycles.
 
 A group of four macros can serve four accesses a cycle, one for each macro. The
 table below gives the accesses that each macro of a group serves in a phase of
-256 cycles for a 32x32 unit, against a limit of 256.
+512 cycles for a 32x32 unit at LANES = 2, against a limit of 512. At LANES = 4
+a phase is 256 cycles. The transpose macros then serve 128 writes and 128 reads
+a phase, with two writes and two reads a cycle at a switch, the levels output
+at most 64 reads a phase, and every other count is the same in half the
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -442,43 +511,51 @@ table below gives the accesses that each macro of a group serves in a phase of
      - 256 writes in all, one every third cycle
    * -
      - R0, R1, R2
-     - 256 reads, every cycle
+     - 256 reads, every other cycle
    * -
      - IR2 (distortion)
-     - 256 reads, every cycle
+     - 256 reads, every other cycle
    * - forward transpose
      - row pass, column pass
-     - 128 writes, 128 reads
+     - 256 writes, 256 reads
    * -
      - switch between passes
-     - up to one access every cycle (2 writes and 2 reads a cycle)
+     - up to one access a cycle, a write in the first cycle of a beat and a
+       read in the second
    * - inverse transpose
      - column pass, row pass
-     - 128 writes, 128 reads
+     - 256 writes, 256 reads
    * - levels
      - forward column pass
      - 64 writes
    * -
      - levels output
-     - 64 reads
+     - 192 reads a unit, at most 128 in a phase (one word a cycle on the
+       link)
    * - reconstruction
      - IR0, IR1
-     - 85 writes, one cycle in three
+     - 85 writes, one cycle in six
    * -
      - IR2
-     - 85 writes and 170 reads, every beat
+     - 85 writes and 170 reads, every beat (a beat every other cycle)
    * -
      - reconstruction output (chosen space)
      - 256 reads, in every cycle that a write does not win
 
-The original and reconstruction groups are full in some phases, so their
-word-to-macro maps must keep those cycles free of bank conflicts. Pixel (x, y)
-of a unit lies in original macro x mod 4. A unit's input is complete before its
-first row pass starts, because a bank can't take the input's writes and four
-reads at once, and the next unit's input goes to the other bank meanwhile. A
-unit's bank is free once its distortion is summed, which is before its last
-reconstructed beat (cycle 2,886 of the workload run), and the unit two places
-later needs it at cycle 3,072.
+Every reconstruction macro is busy in every beat of the last pass and the
+output, and at LANES = 4 every original macro in every cycle of a row pass, so
+the word-to-macro maps of both groups must keep those cycles free of bank
+conflicts. Pixel (x, y) of a unit lies in original macro x mod 4. A unit's
+input is complete before its first row pass starts, as the plan sets it for
+LANES = 4, where a bank can't take the input's writes and four reads a cycle at
+once. The next unit's input goes to the other bank meanwhile. The original
+pixels of the last pass are read two cycles after the reconstruction words of
+the same beat, so that they arrive with the final stage of the beat and need no
+registers of their own. A unit's bank is released two cycles after its last
+such read, which is before its last reconstructed beat (4,870 cycles after its
+first residual beat for a unit alone in the workload run), and the unit two
+places later needs the bank 6,144 cycles after it at the rate of one unit every
+3,072.
 
 The reconstruction is stored by component, because components leave the
 inverse engine one after the other and the macros have no write mask. A unit
@@ -501,13 +578,14 @@ Samples a component    Unit sizes                Region (words)
 A 32x32 unit keeps the last beat (4 samples) of each component in registers,
 which is how 1,024 samples fit in 340 words.
 
-Components 0 and 1 are written a whole group in one cycle, one cycle in three.
-Such a write wins its cycle over the previous unit's output reads, and it is
-still held back so that it never passes a word that the output has not read
-yet. With strict output priority the writes would fall behind, and the block
-would lose the rate of one 32x32 unit every 1,536 cycles. In the last inverse
-row pass and in the output, every macro is busy in every beat, on a fixed
-rotation by beat modulo 3.
+Components 0 and 1 are written a whole group in one cycle, which at LANES = 2
+comes one cycle in six (one in three at LANES = 4). Such a write wins its cycle
+over the previous unit's output reads, and it is still held back so that it
+never passes a word that the output has not read yet. At LANES = 4, strict
+output priority would let the writes fall behind and lose the rate of one
+32x32 unit every 1,536 cycles, so the writes win at both lane counts. In the
+last inverse row pass and in the output, every macro is busy in every beat, on
+a fixed rotation by beat modulo 3.
 
 =============  ===============  ===========  ===========
 Beat mod 3     Macros 0 and 1   Macro 2      Macro 3
@@ -526,58 +604,87 @@ YCgCo-R samples need 12 bits, which three to a 34-bit word can't hold. The low
 11 bits of each sample stay in the word, bit 33 holds the 12th bit of the
 word's first sample, and a flop array of 2 x 1,024 bits, addressed like the
 macros, holds the 12th bits of the other two (Ibisbill-ACT design review, R3).
+The array is written a row at a time. A row holds the 8 bits of the four words
+of one group, and it is written when the group is complete, either with the
+write of its last beat or when a part group at the end of a region is flushed.
+The write takes place one cycle after its request, from registers, and a read
+looks the array up one cycle after its address, so it sees every row requested
+before it. Each of the 256 rows has its own clock gate and no load enables.
+A unit reads only rows that it has written, so the array has no reset, and
+its gates are not opened by one.
 
 Order and the queued select
 ---------------------------
 
-Units leave both links in the order they entered. The decision registers both
-costs and computes the select in one cycle, and the select is written into two
-queues of two entries, one next to the levels read path and one next to the
-reconstruction read path. A later unit's decision therefore never changes the
-color space of a unit that is still being sent (Ibisbill-ACT design review,
-R2). A unit's last inverse row pass starts only when the unit has reserved an
-entry in both queues (Ibisbill-ACT design review, S2), so its select always
-finds room. It also waits until the previous unit's last reconstruction read
-has been issued and its inverse lifting has finished (S3 of the same review).
-Then its first chosen word can reach the intra port within 8 cycles of its
-last reconstructed sample entering the distortion sums.
+Units leave both links in the order they entered. The decision forms λ · R of
+both color spaces with one multiplier as soon as a unit's rate sums are
+complete, RGB first and YCgCo-R one cycle later. That is long before the unit's
+distortion, and the assertion weighed_first checks it. The unit's λ comes from
+its descriptor at its last level beat and is held until the next unit's rate
+sums are complete, which is after this unit's decision. When the distortion
+sums arrive, both costs are added and registered in one cycle. In the next
+cycle the select, the sign of J_ycgco - J_rgb from the two cost registers, is
+written into two queues of two entries, one next to the levels read path and
+one next to the reconstruction read path. A later unit's decision therefore
+never changes the color space of a unit that is still being sent (Ibisbill-ACT
+design review, R2). A unit's last inverse row pass starts only when the unit
+has reserved an entry in both queues (Ibisbill-ACT design review, S2), so its
+select always finds room. It also waits until the previous unit's last
+reconstruction read has been issued and its inverse lifting has finished (S3 of
+the same review). Then its first chosen word can reach the intra port within 8
+cycles of its last reconstructed sample entering the distortion sums.
 
 A unit's reconstruction writes never overtake the previous unit's output reads.
 When they would, the inverse engine stalls (Ibisbill-ACT design review,
-R11). The levels ring works the same way, and it
-counts as full at 1,023 words. A stalled entropy coder stalls the forward and
-inverse chain once the ring is full, and the input stops taking beats soon
-after.
+R11). The levels ring works the same way, and it counts as full at 1,023
+words. A stalled entropy coder stalls the forward and inverse chain once the
+ring is full, and the input stops taking beats soon after.
 
-Small buffers sit between the stages that can stall.
+Small buffers sit between the stages that can stall. Their depths are set by
+LANES, and the package act_core_pkg holds the one for the reconstruction
+output (RECON_BUFFER).
 
-====================================================  =======
-Buffer                                                Entries
-====================================================  =======
-forward feed, original store to forward engines       7
-in front of the inverse engines                       2
-levels output, in front of the lvl\_ flops            4
-reconstruction output, in front of the rec\_ flops    6
-====================================================  =======
+====================================================  =========  =========
+Buffer                                                LANES = 2  LANES = 4
+====================================================  =========  =========
+forward feed, groups of four from the original store  4          7
+in front of the inverse engines                       2          2
+levels output, in front of the lvl\_ flops            3          3
+reconstruction output, in front of the rec\_ flops    3          6
+write slots of each level store                       1          4
+====================================================  =========  =========
+
+The levels output still sends one word a cycle with three entries. The
+reconstruction output at LANES = 2 is slower, because only three of its reads
+can be in flight or buffered at once. A 32x32 unit then leaves in 431 cycles
+for its 256 beats with rec_ready held at 1 (the workload run, counted at the
+rec\_ pins), which the loop below has room for. A feed buffer of three entries
+lowered the rate of the workload to one unit every 3,348 cycles, so it has
+four. A level store word waits in a write slot for a cycle in which its macro
+is not read. Words arrive at most every other cycle at LANES = 2, so one slot
+serves the four macros, and at LANES = 4 each macro has its own.
 
 
 Throughput and the decision loop
 ================================
 
-At LANES = 4 the block codes a 32x32 unit every 6,144/LANES = 1,536 cycles in
-steady state, which is 2/3 pixel a cycle or 1.0 Gpixel/s at 1.5 GHz. 4K at
-120 frames a second (3840 x 2160, 4:4:4) needs 0.995 Gpixel/s. The rate target
-applies to 32x32 units. The workload run of the testbench (test=workload)
-measures it and prints ``FIGURE unit_cycles`` and ``FIGURE lanes``.
+At LANES = 2 the block codes a 32x32 unit every 6,144/LANES = 3,072 cycles in
+steady state, which is 1/3 pixel a cycle or 0.5 Gpixel/s at 1.5 GHz. That
+covers 4K at 60 frames a second (3840 x 2160, 4:4:4, 0.498 Gpixel/s). 4K at
+120 frames a second needs 0.995 Gpixel/s, which only LANES = 4 gives (1,536
+cycles a unit). The rate target applies to 32x32 units. The workload run of
+the testbench (test=workload) measures it and prints ``FIGURE unit_cycles``
+and ``FIGURE lanes``.
 
 Units from two CTU rows alternate, and a row's next unit enters only after the
 last reconstructed word of that row's previous unit has been accepted at the
 intra port. The rate assumes that the prediction stage turns around in 128
 cycles, from that word's acceptance to the row's next first beat. A unit must
 therefore go from its first residual beat to its last reconstructed word within
-two unit periods less 128 cycles, which is 2,944 cycles for 32x32 units.
+two unit periods less 128 cycles, which is 6,016 cycles for 32x32 units at
+LANES = 2 (2,944 at LANES = 4).
 
-.. list-table:: Decision loop, 32x32 at LANES = 4, the plan's schedule
+.. list-table:: Decision loop, 32x32 at LANES = 2, the plan's schedule
    :header-rows: 1
    :widths: 70 30
 
@@ -588,25 +695,23 @@ two unit periods less 128 cycles, which is 2,944 cycles for 32x32 units.
    * - last residual beat (768 beats)
      - 768
    * - R0, C0, R1, C1, R2, C2
-     - 768 to 2,304
+     - 768 to 3,840
    * - last inverse row pass
-     - 2,304 to 2,600
+     - 3,840 to 4,352
    * - first chosen word at the intra port (8-cycle limit)
-     - 2,608
-   * - last of 256 reconstruction beats
-     - about 2,870
+     - 4,360
+   * - last of 256 reconstruction beats (431 cycles)
+     - about 4,790
    * - prediction turnaround
      - 128
    * - next unit of the same row due
-     - 3,072
+     - 6,144
 
-The plan's schedule left about 70 cycles of margin. The table below gives what
-the top-level testbench measures on the RTL in Verilator. A 32x32 unit alone
-leaves 58 of the 2,944 cycles, and in the two-row loop it takes exactly the
-2,944 cycles that the loop allows, so the rate holds with no cycle to spare.
-Any latency added to the loop will lower the rate.
+The schedule leaves about 1,200 cycles of margin, where LANES = 4 left about
+70. The table below gives what the top-level testbench measures on the RTL in
+Verilator at LANES = 2.
 
-.. list-table:: Rate and loop, measured
+.. list-table:: Rate and loop at LANES = 2, measured
    :header-rows: 1
    :widths: 50 20 30
 
@@ -614,21 +719,33 @@ Any latency added to the loop will lower the rate.
      - Result
      - Run
    * - cycles per 32x32 unit in steady state (``FIGURE unit_cycles``)
-     - 1,536
+     - 3,072
      - test=workload, default seed
    * - lanes (``FIGURE lanes``)
-     - 4
+     - 2
      - test=workload, default seed
-   * - first residual beat to last reconstructed beat, uncontended
-     - 2,886
+   * - first residual beat to last reconstructed beat, a unit alone
+     - 4,870
      - test=workload, default seed
    * - the same, in the two-row loop
-     - 2,944 (budget 2,944)
+     - 6,016 (budget 6,016)
      - test=workload, default seed
    * - last reconstructed sample in the distortion sums to the first chosen
        beat on the intra port
      - 7 (limit 8)
      - every unit of every run without a stall of the intra port
+
+A 32x32 unit alone takes 4,870 cycles, 1,146 fewer than the loop allows. In
+the two-row loop each unit takes exactly the 6,016 cycles of the budget,
+because the engines set the rate there. They finish one unit every 3,072
+cycles, so the units of one row finish 6,144 cycles apart, and a row's next
+unit, which enters 128 cycles after the previous one finishes, waits for the
+engines. The second unit of
+the workload, which enters right behind the first, takes 7,174 cycles for the
+same reason. Latency added to the loop will lower the rate only once a unit
+alone needs more than 6,016 cycles. With the package constant at 4, the same
+runs give 1,536 cycles a unit, 2,884 cycles for a unit alone against a budget
+of 2,944, which leaves 60, and 6 cycles for the 8-cycle limit.
 
 The 8-cycle limit runs from the cycle in which a unit's last reconstructed
 sample enters the distortion sums to the cycle in which its first beat is
@@ -637,24 +754,26 @@ decision_loop in the RTL checks it.
 
 The levels leave four a cycle in 768 beats, while the next unit's levels are
 written into the freed part of the ring. The reconstruction leaves four pixels
-a beat in 256 beats, a third of the levels' time, and that is why the intra
-port is 132 bits wide.
+a beat in 256 beats, and that is why the intra port is 132 bits wide.
 
 Smaller units meet the same loop with a fixed pipeline latency that is a larger
 share of their period, and their shorter first passes lose cycles in the
 engines, so they can't reach LANES/6 pixels a cycle (Ibisbill-ACT design
-review, R8). Their engine bound is 6 · W · H / LANES, which is 24 cycles for a
-4x4 unit and 1,536 for a 32x32 unit at LANES = 4. The table gives the cycles
-per unit in the two-row loop from the testbench's sizes run (test=sizes,
-Verilator, seed 1). Only 32x32 units reach the bound.
+review, R8). Their engine bound is 6 · W · H / LANES, which is 48 cycles for a
+4x4 unit and 3,072 for a 32x32 unit at LANES = 2. The table gives the cycles
+per unit in the two-row loop from the testbench's sizes run at LANES = 2
+(test=sizes, Verilator, seed 1). Units of 256 pixels or more come within 4%
+of the bound, because the longer passes hide more of the fixed latency, and
+only the smallest units fall far below it. At LANES = 4 the same run gives
+118 cycles for a 4x4 unit and 1,536 for a 32x32 unit.
 
 =======  =======  =======  =======  =======
 Width W  H = 4    H = 8    H = 16   H = 32
 =======  =======  =======  =======  =======
-4        148      123      212      280
-8        118      213      277      469
-16       164      299      470      812
-32       257      473      815      1,536
+4        141      178      252      408
+8        179      251      402      786
+16       257      408      774      1,542
+32       414      792      1,548    3,072
 =======  =======  =======  =======  =======
 
 
@@ -759,7 +878,10 @@ the run record "First synthesis of the whole block") and used by the first place
 (the run record "First placement of the full netlist"). The same rule gave 365.4 x 228.4 um for the trial
 netlist of the run record "Trial netlist placed within 3% of the period", because the outline follows each
 netlist's cell area until RTL freeze. It is then fixed, with the same
-utilization and aspect ratio.
+utilization and aspect ratio. The figures below belong to the LANES = 4
+netlists. The netlist at LANES = 2 is smaller, and the figures of the outline
+that the layout flow fits to it replace these once its run is recorded. Every
+figure of the floorplan that follows from the core size changes with them.
 
 =========================================  ===============================
 Item                                       Value
@@ -877,9 +999,9 @@ M5 strap pitch      Feeds per net    Feed pitch         VDD drop    VSS drop
 2.7 um (kept)       6 x 4            59.6 x 55.8 um     0.99%       0.98%
 ==================  ===============  =================  ==========  ==========
 
-The logic figure is the plan's estimate for 80,000 cells, and the netlist has
-more than twice as many, so the drop must be judged again from the workload's
-power. The drop of the routed layout has not been checked yet.
+The logic figure is the plan's estimate for 80,000 cells, and the netlist at
+LANES = 2 has about 1.5 times as many, so the drop must be judged again from
+the workload's power. The drop of the routed layout has not been checked yet.
 
 
 Timing budgets
@@ -930,17 +1052,18 @@ remain inside the block. After the 20 ps of uncertainty, about 214 ps remain
 for a flop's clock-to-output and the wire to the pin, or for the wire from
 rec_ready to 143 load enables and their setup. The output flops take rec_ready
 directly on their load enables, and ready is registered only on its way back
-into the read pipeline, with a buffer of six entries in front of the output
-register (Ibisbill-ACT design review, S1). The levels link is built the same
-way, with a buffer of four entries.
+into the read pipeline, with a buffer of three entries in front of the output
+register at LANES = 2 and six at LANES = 4 (Ibisbill-ACT design review, S1).
+The levels link is built the same way, with a buffer of three entries.
 
-The select cycle holds two registered 40-bit costs, the sign of their 41-bit
-difference, and the fanout to the two select queues. It must keep at least
-80 ps of setup slack in this revision, because ECO-1 adds a third operand
-(λ >> 4) in front of the compare, and its cells go into free space near the
-decision, with longer wires than the placed logic. That slack has not been
-measured on a layout yet, because the first placement still misses the clock
-inside the quantizers (the run record "First placement of the full netlist").
+The cycle before the select holds one 40-bit add for each color space,
+D + λ · R, because the products are formed and registered when the rate sums
+finish. The select cycle holds the two registered 40-bit costs, the sign of
+their 41-bit difference, and the fanout to the two select queues. It must keep
+at least 80 ps of setup slack in this revision, because ECO-1 adds a third
+operand (λ >> 4) in front of the compare, and its cells go into free space near
+the decision, with longer wires than the placed logic. That slack has not been
+measured on a layout at LANES = 2 yet.
 
 
 ECO provisions
@@ -950,62 +1073,74 @@ ECO-1 (YCgCo-R only when cheaper by more than λ/16, ties to RGB) lands on the
 select. ECO-2 (saturation at ±32,767 and a sticky status bit) lands on the
 quantizers' output stage and STATUS bit 1, which reads 0 in this revision. The
 base keeps timing margin and free area at both places and keeps the quantizers'
-full value on a register boundary. Each ECO is a script on the routed database
-that adds at most 300 cells and moves at most 2% of instances, with any new
-flop on an existing clock leaf and in an existing scan chain.
+full value on a register boundary. The decision holds each unit's λ from its
+rate sums to its select, so ECO-1 finds λ next to the cost registers. Each ECO
+is a script on the routed database that adds at most 300 cells and moves at
+most 2% of instances, with any new flop on an existing clock leaf and in an
+existing scan chain.
 
 
 Size
 ====
 
 The plan estimated about 82,500 cells at LANES = 4, against the requirements'
-80,000. The synthesis of the whole block at LANES = 4 (``make synth`` on the
-present RTL) gives 189,088 cells, 32,516 of them registers, and meets the clock
-by 3 ps in the synthesis estimate of the layout. The block is therefore about
-2.4 times its planned size, and the planned size is corrected here to the
-measured one rather than padded or cut (Ibisbill-ACT design review, R9 and
-T1).
+80,000. The first synthesis of the whole block at LANES = 4 gave 188,354 cells
+(run C of the run record "First synthesis of the whole block"), 2.4 times the
+plan and far above the 110,000 cells at which a whole sign-off run fits this
+machine in one level. The requirements accept other lane counts after trial
+synthesis, and LANES is 2 or 4 here (see Transform engines and lanes).
+LANES = 2 gives the count nearest 80,000 and the only one near the sign-off
+fit, so the block is built at LANES = 2, at half the planned rate (see
+Throughput and the decision loop).
 
-The count by unit comes from the first synthesis of the whole block, with
-every module kept apart (run B of the run record "First synthesis of the whole block"). That RTL
-predates the pipelining of the slow paths and the folded forward engine, so
-its total is above the present one.
+The synthesis of the whole block at LANES = 2 (``make synth`` on the RTL of the
+run record "The block at two lanes") gives 123,173 cells, 22,904 of them
+registers and 26.7% of them SLVT, and misses the clock by 4 ps in synthesis's
+estimate of the layout. The block is therefore 1.54 times its planned size,
+and the planned size is corrected here to the measured one rather than padded
+or cut (Ibisbill-ACT design review, R9 and T1). It is still about 12% above
+the 110,000 cells at which a whole sign-off run is known to fit, so that fit is
+open.
 
-=====================================================  ========  =======
-Unit group                                             Plan      Run B
-=====================================================  ========  =======
-4 transform engines                                    52,000    129,448
-quantizers and dequantizers                            6,000     14,486
-distortion and rate                                    5,500     8,643
-decision and output sequencers                         4,000     9,072
-lifting, memory wrappers, bank control, input packer   6,500     21,684
-YCgCo-R 12th-bit flop array                            4,500     10,009
-APB bridge, registers, two table banks, resets         4,000     3,864
-total                                                  82,500    197,206
-=====================================================  ========  =======
+The count by unit comes from synthesis with every module kept apart (``make
+synth-units``), whose totals are about 1% to 3% above the flat netlists.
 
-The engines are the largest part. The trial synthesis of one engine alone,
-with the block's synthesis script and its four macros counted, gives the
-figures below for the engine as built.
+=====================================================  ======  =========  =========
+Unit group                                             Plan    LANES = 4  LANES = 2
+                                                               run C
+=====================================================  ======  =========  =========
+4 transform engines                                    52,000  122,735    75,624
+quantizers and dequantizers                            6,000   15,553     7,966
+distortion and rate                                    5,500   8,936      5,445
+decision and output sequencers                         4,000   8,506      5,458
+lifting, stores, bank control, input packer, feed      6,500   23,851     20,374
+YCgCo-R 12th-bit flop array                            4,500   9,847      4,621
+APB bridge, registers, two table banks, resets         4,000   3,568      3,627
+top level of the core and width converters                     144        1,069
+total                                                  82,500  193,140    124,184
+=====================================================  ======  =========  =========
+
+The engines are still the largest part. The trial synthesis of one engine
+alone, with the block's synthesis script and its four macros, gives the figures
+below for the engine as built. Inside the block the synthesis kept apart gives
+19,638 and 20,432 cells for the forward engines and 17,777 for each inverse
+engine at LANES = 2.
 
 ==================  ============  ============
 Engine              LANES = 4     LANES = 2
 ==================  ============  ============
-forward             29,211        21,124
-inverse             27,275        19,440
-four engines        112,972       81,128
+forward             28,554        17,518
+inverse             26,938        16,585
 ==================  ============  ============
 
-The requirements accept LANES = 2 after trial synthesis. It would take the
-block to about 157,000 cells (189,088 less the 31,844 that the engine trials
-save), nearer to 80,000, and halve the rate to one 32x32 unit every 3,072
-cycles. The core's datapath around the engines (forward feed, stores and
-output sequencers) is four samples wide, so the block stays at LANES = 4 in
-this revision. A build of the whole block at LANES = 2 is open work.
+The plan's 13,000 cells an engine can't be reached with its lane model,
+because the 24 multipliers with their sums and coefficient tables take about
+9,300 cells and the forward butterfly about 3,200.
 
-The fit to sign-off is open as well. The sign-off command fits about 110,000
-cells in one level on this machine, which is below the block at either LANES,
-and no whole sign-off run of the block has been made.
+LANES = 4 remains a build of the same RTL. Setting act_core_pkg::LANES to 4
+switches it, every width converter becomes a plain connection, and the
+testbench passes all its runs there at 1,536 cycles a 32x32 unit. That build
+has not been synthesized as a whole since the area was cut.
 
 
 Verification
@@ -1034,5 +1169,8 @@ test=resets        each reset alone and both, at the minimum length, in
 
 The RTL asserts the 8-cycle limit (decision_loop), that reconstruction writes
 never overtake output reads (no_overtake) and that the levels ring never
-overflows (ring_room). The rate and loop figures that the workload and sizes
+overflows (ring_room). The engine asserts that transpose writes and reads never
+meet (read_while_writing), that at LANES = 2 a block writes only after the
+block before it has taken its last second-pass vector (write_over_reads), and
+that every forward input fits 12 bits (input_range). The rate and loop figures that the workload and sizes
 runs measure are given in Throughput and the decision loop.
