@@ -6,7 +6,8 @@ include flow/config.mk
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/ibisbill_act.v
 LAYOUT_SDC ?= constraints/func.sdc
-LAYOUT_THREADS ?= 4
+# Layouts repeat exactly only at one thread count, which the recorded runs used.
+LAYOUT_THREADS ?= 8
 LAYOUT_PNR ?= laypnr
 LAYOUT_OPENROAD ?= openroad
 
