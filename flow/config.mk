@@ -87,6 +87,8 @@ export GRT_HOLD_MARGIN = 5
 # Signals use M2 to M7. M2 and M3 give up more of their capacity, because pin access and the M1 and M2
 # rails crowd them, and leaving them room keeps detailed routing short.
 export GRT_LAYER_ADJUSTMENTS = M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+# M6 over the macros keeps half of its tracks for the detailed route.
+export GRT_MACRO_M6_ADJUSTMENT = 0.5
 
 # Detailed route
 export ROUTED_HOLD_MARGIN = 0

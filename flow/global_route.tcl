@@ -9,6 +9,19 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Over the macros M6 is the only horizontal layer, and the detailed route of the two-lane netlist
+# ended on a short there where more nets crossed a macro than the tracks between its supply straps
+# could take. The global router gives M6 less room over every macro, so fewer routes cross them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    set_global_routing_region_adjustment $region -layer M6 -adjustment $::env(GRT_MACRO_M6_ADJUSTMENT)
+  }
+}
+
 global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/global_route_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "global_route: before repair, setup %.1f ps, hold %.1f ps" \
