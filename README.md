@@ -7,43 +7,50 @@ and keeps the color space with the lower cost D + λR. The chosen levels go to t
 the chosen reconstructed residual back to the intra predictor. It is one flat ASAP7 block at
 1.5 GHz with 40 single-port SRAMs, and the chip places it twice.
 
-<img src="doc/images/placed.png" width="480" alt="Placed trial netlist: 40 SRAMs in two rows, logic between them">
+<img src="doc/images/routed.png" width="480" alt="Routed block: 40 SRAMs in columns, logic and wires between them">
 
-The picture is the placed trial netlist (the run record "Trial netlist placed within 3% of the period"): the YCgCo-R path along the
-north half, RGB along the south, data flowing west to east.
+The picture is the routed block at LANES = 2 (the run record "First routed layout at two lanes"):
+the YCgCo-R path along the north half, RGB along the south, data flowing west to east.
 
 ## State
 
-The design is **not signed off**. This revision is the trial netlist: the whole RTL at full size
-(LANES = 4, all 40 macros) passes its testbench, is synthesized, made scan-ready and placed on the
-designed floorplan. Clock trees, routing, GDS and the whole sign-off run are the next step. The
-figures below come from commit `dd883b7` and the runs named beside them.
+The design is **not signed off**. The whole RTL at LANES = 2, with all 40 macros, passes its
+testbench, is synthesized, made scan-ready, placed, given clock trees, routed on M1 to M7 with no
+router violation, filled and streamed to GDS. RTL freeze is not declared yet, because the routed
+layout misses setup in the engines' lane sums by 11.9 ps, which calls for one more RTL change. The
+figures below come from commit `aa8f24c` (RTL of `ecce5e2`) and the runs named beside them.
 
 | Target (Ibisbill-ACT requirements) | Measured | Run |
 |---|---|---|
-| 32x32 unit every 6144/LANES cycles (1,536 at LANES = 4) | 1,536 cycles (FIGURE unit_cycles) | testbench test=workload, Verilator |
+| 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | testbench test=workload, Verilator |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | placed WNS -20.0 ps, TNS -0.89 ns (ideal clocks) | the run record "Trial netlist placed within 3% of the period" |
-| hold at SS and FF | not measured yet (no clock tree) | |
-| about 80,000 cells | 188,314 cells after synthesis | the run record "Trial netlist placed within 3% of the period", open |
-| SLVT at most 32% of cells | 25.4% after placement | the run record "Trial netlist placed within 3% of the period" |
-| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 57.3% after repair, 1.5995:1 | the run record "Trial netlist placed within 3% of the period" |
-| signal routing M1 to M7, power M8 and M9 | set in the flow; not routed yet | floorplan check |
-| static IR drop 2% per rail | 0.99% VDD, 0.98% VSS on the floorplan (estimate) | the run record "Grid static drop on the floorplan" |
-| full scan, 16 chains | 16 chains, 32,744 scan flops | floorplan check |
+| core clock 1.5 GHz at SS with 5% OCV | routed WNS -11.9 ps, TNS -0.54 ns (flow's extraction), open | the run record "First routed layout at two lanes" |
+| hold at SS and FF | +5.0 ps at FF, +20.8 ps at SS (flow's extraction) | the run record "First routed layout at two lanes" |
+| about 80,000 cells | 121,502 cells after synthesis, 144,107 after layout | the run records "The block at two lanes" and "First routed layout at two lanes" |
+| SLVT at most 32% of cells | 18.6% of the routed cells | own check `layout-check-route` |
+| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 1.6008:1, core 323.3 x 202.0 um | floorplan check |
+| signal routing M1 to M7, power M8 and M9 | routed on M1 to M7, 0 router violations | the run record "First routed layout at two lanes" |
+| static IR drop 2% per rail | 0.94% on the floorplan (estimate, 6 x 4 feeds) | `make layout-grid-drop` |
+| full scan, 16 chains | 16 chains, 22,964 scan flops, every chain shifts in both clocks | own check `scan-shift` |
+| clock skew | 32.9 ps at SS on 22,964 flops (own bound 50 ps) | own check `layout-check-route` |
 | ECO-1 and ECO-2 | not started | |
 
 Open items, each with its record:
 
-- **Size.** The block synthesizes to about 2.4 times the planned 80,000 cells, mostly in the four
-  transform engines (about 28,000 each). A two-lane engine is built and tested alone, but the core
-  around it is four samples wide, so the block stays at LANES = 4. The sign-off command fits about
-  110,000 cells on this machine, so a whole sign-off run is not expected to fit at this size. See
-  the specification, Size.
-- **Timing.** The placed design misses by 20 ps before the clock tree.
-- **Mutants.** Sign-off's mutant check passes its bars (3 of 50 survived in the CI rehearsal).
-  One earlier survivor got a test that kills it; why the others show at no port is in
-  the run record "First mutant runs".
+- **Setup.** The routed layout misses by 11.9 ps at SS in the YCgCo-R forward engine's lane sums
+  (signoff/pending). The cure is in the RTL.
+- **Size.** The block synthesizes to 121,502 cells, 1.5 times the planned 80,000, at LANES = 2, the
+  nearer of the two accepted lane counts (the specification, Size). That is still above the
+  110,000 cells that a whole sign-off run is known to fit on this machine. At LANES = 2 a 32x32 unit
+  takes 3,072 cycles, which is half the rate of the planned four lanes.
+- **SRAM clocking.** The SRAMs are clocked level with the flops or up to 27 ps after them, not early
+  as the plan intends, because clocking them early took the inverse engines' address paths past
+  the period (the run record "First routed layout of the trial netlist").
+- **Rates of small units.** At LANES = 2 an engine loses up to 8 cycles at each switch from a short
+  first pass to the second pass (design review V1), so rectangular and small units run below
+  LANES/6 pixels a cycle. The specification gives the rate of each size.
+- **Mutants.** Sign-off's mutant check passes its bars; the survivors and why they show at no port
+  are in the run record "First mutant runs".
 
 ## Building
 
@@ -55,22 +62,25 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs `make ci`: sign-off's lock, design, bench and mutants checks, synthesis, equivalence of the
-synthesized netlist with the RTL, floorplan, power grid, scan and placement, the floorplan check,
-`signoff run --early` on the placed DEF, and equivalence of the placed netlist with scan.
-`make help` lists the single stages. A rehearsal of `.ci/run` on a clean clone with an empty HOME
-passed in 31 min 41 s on this machine, of which the mutant check took 12.5 min and the early
-sign-off run 10 min.
+It runs `make ci`, which runs two branches side by side. One is sign-off's lock, design, bench,
+mutants and coverage checks. The other is synthesis and its equivalence with the RTL, the layout
+flow to GDS (floorplan, grid, scan, placement, clock trees, global and detailed routing, fill), the
+routed netlist's equivalence with the synthesized one, the own checks with their bad cases (floorplan
+and scan targets, clock tree, SLVT share, the scan shift through every chain and the four-state
+check after reset), `signoff run --early` on the placed DEF, and sign-off's constraint, macro, grid,
+routing and slack checks on the routed layout, which fail on anything that signoff/pending doesn't
+list. `make signoff` rebuilds everything and runs the whole sign-off; it runs outside CI.
+`make help` lists the single stages.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `ibisbill_act` |
 | model/ | bit-exact reference model |
-| tb/ | top-level testbench and unit testbenches |
+| tb/ | top-level testbench, unit testbenches, scan shift and four-state testbenches |
 | doc/ | specification, interface, design review, integration notes |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | floorplan, grid, scan and placement scripts |
-| scripts/ | the project's own checks |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, fill and GDS scripts |
+| scripts/ | the project's own checks of the layout |
 | tools/ | tool-specific make includes, synthesis script and notes |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs and a record of each run that decided something |
