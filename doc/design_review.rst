@@ -183,10 +183,11 @@ Second review
        of a transfer a cycle late, so it presents the taken beat again or the
        link runs at half rate. rec_ready also has only 234 ps inside the block.
      - serious
-     - Ready drives the output registers' load enables directly and is
-       registered only on its way back into the read pipeline, with a small
-       skid buffer in front of the output register (six entries on rec\_,
-       four on lvl\_). The rec\_ flops and pins are kept together.
+     - Ready drives the output registers' load enables through one gate and
+       is registered only on its way back into the read pipeline, with a
+       small skid buffer in front of the output register (three entries on
+       rec\_ and lvl\_ at LANES = 2). The rec\_ flops and pins are kept
+       together.
      - test=backpressure, with random ready, ready low at the first and last
        beats, and both links stalled at once
      - adopted in the specification

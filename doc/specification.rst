@@ -1050,8 +1050,10 @@ The intra port is the hardest. Of 666.7 ps the predictor takes 433 ps, because
 it adds and selects neighbors in the same cycle across the core, and 234 ps
 remain inside the block. After the 20 ps of uncertainty, about 214 ps remain
 for a flop's clock-to-output and the wire to the pin, or for the wire from
-rec_ready to 143 load enables and their setup. The output flops take rec_ready
-directly on their load enables, and ready is registered only on its way back
+rec_ready to 143 load enables and their setup. rec_ready reaches the output
+flops' load enables through one OR gate, with the output register's idle flag
+kept in one copy for each pixel so that no gate drives more than 41 flops, and
+ready is registered only on its way back
 into the read pipeline, with a buffer of three entries in front of the output
 register at LANES = 2 and six at LANES = 4 (Ibisbill-ACT design review, S1).
 The levels link is built the same way, with a buffer of three entries.
