@@ -49,6 +49,14 @@ Open items, each with its record:
 - **Rates of small units.** At LANES = 2 an engine loses up to 8 cycles at each switch from a short
   first pass to the second pass (design review V1), so rectangular and small units run below
   LANES/6 pixels a cycle. The specification gives the rate of each size.
+- **Sign-off.** A whole `signoff run` was started on the routed layout of commit `c573fd8` (two
+  cores) and ended with the session after about 100 minutes, before its DRC, gate-level simulation,
+  power, IR and clocks checks had reported. Of what it reported, lock, size, design, structure,
+  equiv, crossings, placement, lvs, grid, parasitics and corners passed. slack failed on the setup
+  miss above (-6.2 ps at SS in sign-off's own timing) and on hold in the shift mode from presetn into
+  the APB reset synchronizer (-13.1 ps at FF). electrical failed on the scan_en slew at four
+  clock-gate test pins (334.8 ps against 320 ps) and on 51 input ports with no buffer. All four
+  stand in signoff/pending.
 - **Mutants.** Sign-off's mutant check passes its bars; the survivors and why they show at no port
   are in the run record "First mutant runs".
 
