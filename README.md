@@ -77,7 +77,11 @@ routed netlist's equivalence with the synthesized one, the own checks with their
 and scan targets, clock tree, SLVT share, the scan shift through every chain and the four-state
 check after reset), `signoff run --early` on the placed DEF, and sign-off's constraint, macro, grid,
 routing and slack checks on the routed layout, which fail on anything that signoff/pending doesn't
-list. `make signoff` rebuilds everything and runs the whole sign-off; it runs outside CI.
+list. `make signoff` rebuilds everything and runs the whole sign-off; it runs outside CI. A
+rehearsal of `.ci/run` on a clean clone of commit `aa8f24c` with an empty HOME took 87 minutes on
+this machine, most of it in sign-off's macros, grid, slack and routing checks on the routed layout.
+Every target passed except those checks' slack, on the shift-mode hold miss, which signoff/pending
+has listed since.
 `make help` lists the single stages.
 
 | Folder | Contents |
