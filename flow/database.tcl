@@ -21,3 +21,26 @@ proc repair_hold {margin} {
   set_dont_use $::env(HOLD_DELAY_CELLS)
   set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 }
+
+# Electrical repair on routed wires
+# scan_en is freed here too, because the routed wires of its tree gave four clock gates' test pins
+# more slew than the placement estimate had. The 10% slew margin covers the gap between the flow's
+# extraction and sign-off's, which put those pins 5% over the limit.
+proc repair_routed_design {} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+}
+
+# Setup repair on routed wires
+# From the global route on, repair may also swap a cell on a failing path to SLVT. The routed block held
+# 18.6% SLVT cells against the 32% cap, and its last misses were short of a few ps on paths that still
+# ran through LVT cells. The kit's own bars are set again, since they also cover SLVT cells.
+proc repair_setup {} {
+  set_opt_config -keep_sizing_vt 0
+  unset_dont_use $::env(REPAIR_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  set_dont_use $::env(REPAIR_DONT_USE)
+  set_opt_config -keep_sizing_vt 1
+}

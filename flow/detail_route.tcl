@@ -41,7 +41,8 @@ if {$violations == 0} {
   puts [format "detail_route: before repair, setup %.1f ps, hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
+  repair_routed_design
+  repair_setup
   repair_hold $::env(ROUTED_HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental

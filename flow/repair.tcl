@@ -4,11 +4,18 @@ source $::env(FLOW_DIR)/database.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# scan_en is held at 0 by case analysis in the func mode, which would leave it all its loads, so the
-# case analysis is lifted while the electrical rules are repaired and scan_en gets its buffer tree.
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+# scan_en and scan_mode are held at 0 by case analysis in the func mode. The input buffers would skip
+# them, and scan_en would keep all its loads, so the case analysis is lifted while every input gets its
+# buffer and scan_en gets its buffer tree.
+set test_ports [get_ports [list $::env(SCAN_ENABLE) scan_mode]]
+unset_case_analysis $test_ports
+
+# Input buffers
+# Each input pin drives one buffer beside it, so the block's input load is that buffer's.
+buffer_ports -inputs
+
 repair_design
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+set_case_analysis 0 $test_ports
 repair_tie_fanout -separation 0.5 [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]
 repair_tie_fanout -separation 0.5 [lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]
 
