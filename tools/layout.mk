@@ -42,7 +42,8 @@ $(eval $(call layout_stamp,4_global,$(LAYOUT_DIR)/3_scan.odb flow/global_place.t
 $(eval $(call layout_stamp,5_repair,$(LAYOUT_DIR)/4_global.odb flow/repair.tcl))
 $(eval $(call layout_stamp,6_placed,$(LAYOUT_DIR)/5_repair.odb flow/detail_place.tcl flow/report_place.tcl))
 $(eval $(call layout_stamp,7_cts,$(LAYOUT_DIR)/6_placed.odb flow/cts.tcl flow/report_stage.tcl))
-$(eval $(call layout_stamp,8_global_route,$(LAYOUT_DIR)/7_cts.odb flow/global_route.tcl flow/report_stage.tcl))
+$(eval $(call layout_stamp,7_cts_shift,$(LAYOUT_DIR)/7_cts.odb flow/shift_hold.tcl))
+$(eval $(call layout_stamp,8_global_route,$(LAYOUT_DIR)/7_cts_shift.odb flow/global_route.tcl flow/report_stage.tcl))
 $(eval $(call layout_stamp,9_detail_route,$(LAYOUT_DIR)/8_global_route.odb flow/detail_route.tcl flow/report_stage.tcl))
 $(eval $(call layout_stamp,10_final,$(LAYOUT_DIR)/9_detail_route.odb flow/final.tcl flow/report_stage.tcl))
 
@@ -73,8 +74,14 @@ export CTS_TOOL_ARGS := -max_skew $(CTS_MAX_SKEW)
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.sha256
 	$(call layout_run,6_placed.odb,7_cts,cts.tcl)
 
+# The shift mode's hold is repaired in a session of its own, under the shift constraints.
+export SHIFT_SDC_FILE := $(abspath $(dir $(LAYOUT_SDC))shift.sdc)
+
+$(LAYOUT_DIR)/7_cts_shift.odb: $(LAYOUT_DIR)/7_cts_shift.sha256
+	$(call layout_run,7_cts.odb,7_cts_shift,shift_hold.tcl)
+
 $(LAYOUT_DIR)/8_global_route.odb: $(LAYOUT_DIR)/8_global_route.sha256
-	$(call layout_run,7_cts.odb,8_global_route,global_route.tcl)
+	$(call layout_run,7_cts_shift.odb,8_global_route,global_route.tcl)
 
 $(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_DIR)/9_detail_route.sha256
 	$(call layout_run,8_global_route.odb,9_detail_route,detail_route.tcl)
