@@ -16,9 +16,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
 
 # Floorplan
-# The core is sized from the netlist's cell area (with scan twins) and the macro area.
+# The outline was fixed at RTL freeze. The netlist then held 19,344.8 um2 of cells, with every flop at
+# the size of its scan twin, and the macros 17,236.8 um2. At 56% utilization that is a core of
+# 65,324 um2, and at 1.6:1 it is 323.3 x 202.1 um, which rounds to 5,987 sites of 0.054 um by 748 rows
+# of 0.27 um. The floorplan check holds the measured utilization and the aspect ratio to these targets.
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.625
+export CORE_SITES = 5987
+export CORE_ROWS = 748
 export CORE_MARGIN = 2.16
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
@@ -92,7 +97,10 @@ export GRT_MACRO_M6_ADJUSTMENT = 0.5
 
 # Detailed route
 export ROUTED_HOLD_MARGIN = 0
-export DRT_BOTTOM_LAYER = M1
+# The router draws no wires on M1 and reaches the cells' M1 pins from M2. Its own M1 wires and patches
+# beside the cells' vias broke the kit's rule that V0 is exactly as wide as the M1 over it (V0.M1.AUX.3,
+# in sign-off's drc), which stock blocks, routed from M2, do not break.
+export DRT_BOTTOM_LAYER = M2
 export DRT_TOP_LAYER = M7
 
 # Fill

@@ -37,16 +37,16 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
+# The outline is fixed since RTL freeze, at the size that the measured areas gave then (CORE_SITES by
+# CORE_ROWS). The measured utilization is still reported, and the floorplan check holds it to its range.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_width * $::env(CORE_ASPECT_RATIO) / $row_height))}]
+set sites $::env(CORE_SITES)
+set rows $::env(CORE_ROWS)
 
 # The margin is a whole number of rows and sites, so the core lies on the die's grid.
 set margin $::env(CORE_MARGIN)

@@ -33,7 +33,11 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Each stack is held to 8 rows of cuts. A stack over the whole 1.6 um M8 strap has a 1.5 um M6 pad,
+# beyond the 640 nm width limit of M6, and outer V7 cuts that its M7 pad does not enclose. With 8 rows
+# the pad is 600 nm high and the drop rises by under 0.1%. M7 straps would also mend it at that drop, but
+# they would take 15% of the M7 tracks, where these pads take 0.4% because they stand on the tracks.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8 -ongrid {M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros

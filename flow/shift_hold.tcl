@@ -13,6 +13,13 @@ puts [format "shift_hold: before repair, hold %.1f ps" [expr {[sta::worst_slack_
 # path was repaired in the func mode with scan_en free, at the same margin, so the reset pins are
 # expected to be the only ones that take cells here.
 set block [ord::get_db_block]
+
+# Routing took about 10 ps from the reset pins' short paths after this stage, so this session asks
+# 15 ps more of them, by an earlier minimum arrival at both pins.
+set reset_hold_margin 15
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$reset_hold_margin}] [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] -min [expr {-$reset_hold_margin}] [get_ports presetn]
+
 set before [llength [$block getInsts]]
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_vt_swap
