@@ -78,8 +78,10 @@ export CTS_LAYERS = M5-M6
 # Each SRAM clock pin gets its own buffer, fed from the tree one level above the nearest register leaf,
 # which puts the SRAMs from level with the flops' mean to 27 ps after it at SS. Fed from two levels above,
 # they were 8 to 43 ps ahead of it, which cut the hold cells at their inputs from 1,101 to 391 but took
-# 10 ps from the inverse engines' SRAM address paths, which were then the worst of the block.
-export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
+# 10 ps from the inverse engines' SRAM address paths, which were then the worst of the block. The buffer is
+# SLVT like the tree's: with an LVT one the latest SRAM was 33.6 ps behind the flop mean at SS, over the
+# 30 ps that the read paths allow.
+export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_SL
 export CTS_MACRO_LEVELS = 1
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
