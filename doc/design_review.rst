@@ -83,8 +83,11 @@ First review
      - The clock-gate wrapper opens its gate while its domain's reset is
        asserted, and the minimum reset length counts the gate's extra cycle.
      - test=resets, with a core reset during an output stall. The four-state
-       simulation with every flop unknown and the gate-level runs from random
-       start states are the next step and have not been run.
+       simulation with every flop unknown, on the RTL and on the routed
+       netlist (``make fourstate fourstate-netlist``, seen to fail on an output
+       flag without reset), and test=workload from three random two-state
+       starts on the RTL (``make bench-random``). A gate-level run from random
+       start states has not been made.
    * - R6
      - About 175 mW over 0.054 mm² is 3.2 W/mm². The M8 and M9 mesh alone
        drops 0.73% at a feed pitch of 50 um per net, 1.76% at 70 um and 4.3%
