@@ -18,22 +18,16 @@ budgets in Ibisbill-ACT specification.
 Outline and routing
 ===================
 
-The core is sized from the netlist at 56% utilization on a 1.6:1 rectangle.
-The plan's 80,000 cells gave 294 x 184 um. The first netlist of the whole block,
-at four lanes an engine, gave the outline below, which the first placement used
-(the run record "First placement of the full netlist"). The block is now built
-with two lanes an engine and synthesizes to 123,173 cells, so its outline is
-smaller. The layout flow fits the outline to that netlist, and the figures
-below stay until that run is recorded. The outline is refit to the netlist once
-more at RTL freeze, so the chip floorplan must take these figures as
-provisional.
+The outline was fixed at RTL freeze from the netlist of commit ``ecce5e2``, at
+56% utilization on a 1.6:1 rectangle (Ibisbill-ACT specification, Floorplan),
+and later netlists keep it.
 
 =======================  ====================================
 Item                     Value
 =======================  ====================================
-core                     357.4 x 223.3 um (1.6005:1)
-die                      361.7 x 227.6 um (2.16 um margin)
-signal layers            M1 to M7
+core                     323.298 x 201.960 um (1.6008:1)
+die                      327.618 x 206.280 um (2.16 um margin)
+signal layers            M1 (cell pins) and M2 to M7
 power layers             M8 and M9
 supply pins              M9
 =======================  ====================================
@@ -49,13 +43,13 @@ on M9 at the stated points, so the chip grid must provide them:
 
 - an array of feeds for each net (VDD and VSS) on the block's M9 supply
   straps, centred on the core at a pitch of 60 um or less, which is 6 x 4 for
-  each net at the core above (a pitch of 59.6 x 55.8 um),
+  each net at the core above (a pitch of 53.9 x 50.5 um),
 - each feed a bump of 16 x 16 um with its via array down to the block's M9
   straps of its net,
 - a connection at every one of these points, with no point left open.
 
-The array is at least 5 x 3 and grows with the outline, so it will be restated
-if the outline changes at RTL freeze. The feed points are written by the layout
+The array is at least 5 x 3 and grows with the outline, which is now fixed. The
+feed points are written by the layout
 flow for the drop analysis, and the chip grid must match them.
 
 The 2% is judged from these points. In a hierarchy the drops add, so the drop

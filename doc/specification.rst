@@ -871,25 +871,24 @@ all macros                          40                   17,236.8
 
 The core is sized from the cell area of the netlist, with every flop counted
 at the size of its scan twin, and the macro area, at 56% utilization and an
-aspect ratio of 1.6:1 (width to height). The plan's estimate of 80,000 cells
-(about 13,000 um²) gave a core of 294 x 184 um. The outline below was sized
-from the first netlist of the whole block (170,419 cells, run A of
-the run record "First synthesis of the whole block") and used by the first placement
-(the run record "First placement of the full netlist"). The same rule gave 365.4 x 228.4 um for the trial
-netlist of the run record "Trial netlist placed within 3% of the period", because the outline follows each
-netlist's cell area until RTL freeze. It is then fixed, with the same
-utilization and aspect ratio. The figures below belong to the LANES = 4
-netlists. The netlist at LANES = 2 is smaller, and the figures of the outline
-that the layout flow fits to it replace these once its run is recorded. Every
-figure of the floorplan that follows from the core size changes with them.
+aspect ratio of 1.6:1 (width to height). Until RTL freeze the outline followed
+each netlist. It was fixed at RTL freeze from the netlist of commit ``ecce5e2``
+(LANES = 2, 121,502 cells): 19,344.8 um² of cells and 17,236.8 um² of macros
+need 65,324 um² of core at 56%, which is 323.3 x 202.1 um at 1.6:1. Rounded to
+whole sites of 0.054 um and rows of 0.27 um, the core is 5,987 sites by 748
+rows, and the die adds 2.16 um on every side. The layout flow takes these two
+counts as settings, so a later netlist keeps the outline.
 
 =========================================  ===============================
 Item                                       Value
 =========================================  ===============================
 macro area                                 17,236.8 um²
-core                                       357.4 x 223.3 um (1.6005:1)
+cell area at RTL freeze                    19,344.8 um²
+core                                       323.298 x 201.960 um (1.6008:1)
+core area                                  65,293.3 um²
+die                                        327.618 x 206.280 um
+die area                                   67,581.0 um²
 utilization at sizing                      56.0%
-utilization after placement repair         57.9% (taps included)
 margin from die to core                    2.16 um (8 rows, 40 sites)
 =========================================  ===============================
 
@@ -937,8 +936,8 @@ lie on tracks. On ASAP7 the row grid and the M4 track grid meet every eight
 rows, so stacked macros stand 1.2 um apart, on a pitch of 43.2 um (160 rows).
 
 A stack of two is 85.2 um high, so the two halves take 170.4 um of the
-223.3 um core height, and 52.9 um remain for the halos and the channel between
-the halves. Across the core the five slots take 194.4 um of the 357.4 um width,
+202.0 um core height, and 31.6 um remain for the halos and the channel between
+the halves. Across the core the five slots take 194.4 um of the 323.3 um width,
 and the rest is shared out to the logic east of each slot. The macros block M1
 to M4, so signals cross them on M5 to M7.
 
@@ -948,10 +947,10 @@ Pins
 ======  ========================================  =====  ============
 Side    Interface                                 Pins   Edge (um)
 ======  ========================================  =====  ============
-west    res\_                                     65     223.3
-east    lvl\_                                     77     223.3
-north   rec\_                                     144    357.4
-south   clk, pclk, rst_n, presetn, apb\_, scan\_  123    357.4
+west    res\_                                     65     202.0
+east    lvl\_                                     77     202.0
+north   rec\_                                     144    323.3
+south   clk, pclk, rst_n, presetn, apb\_, scan\_  123    323.3
 ======  ========================================  =====  ============
 
 The pins sit on M4 on the east and west edges and on M5 on the north and south
@@ -964,13 +963,15 @@ budget below.
 Power grid
 ----------
 
-Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps
-(over the macros too, to reach their M4 supply pins), and M8 and M9 straps,
-with the block's supply pins on M9. The M5 straps are at 2.7 um, half the
-platform's pitch. The M8 and M9 straps are 1.6 um wide on an 8 um pitch for
-each net, alternating every 4 um, and each pair of M6 straps stands in the
-middle of a gap between M8 straps, so that the stacked vias from M5 to M8 are
-not blocked.
+Signals route on M2 to M7, and reach the cells' pins on M1 from M2. The grid
+uses M1 and M2 rails, M5 and M6 straps (over the macros too, to reach their M4
+supply pins), and M8 and M9 straps, with the block's supply pins on M9. The M5
+straps are at 2.7 um, half the platform's pitch. The M8 and M9 straps are
+1.6 um wide on an 8 um pitch for each net, alternating every 4 um, and each
+pair of M6 straps stands in the middle of a gap between M8 straps, so that the
+stacked vias from M5 to M8 are not blocked. M7 carries no strap. Each stacked
+via holds 8 rows of cuts at a pitch of 78 nm, because its M6 pad must stay
+under the 640 nm width limit of M6, and its M7 pads stand on M7 tracks.
 
 The macros take 88 mW by the estimates of 3 mW for each 256x64 and 2 mW for
 each other macro, and the plan estimates the logic at about 85 mW. At the
@@ -981,8 +982,8 @@ pitch of 130 to 150 um would give 8 to 12%, far over the limit of 2% per rail.
 
 Each net is therefore fed on its own M9 straps from an array of square feeds
 over the core, at a pitch of 60 um or less. The array is at least 5 x 3 and
-grows with the outline. At the core of 357.4 x 223.3 um it is 6 x 4 for each
-net, at a pitch of 59.6 x 55.8 um, centred on the core. Each feed is a 16 um
+grows with the outline. At the core of 323.3 x 202.0 um it is 6 x 4 for each
+net, at a pitch of 53.9 x 50.5 um, centred on the core. Each feed is a 16 um
 square, which stands for the chip grid's via array under a bump, and reaches
 every strap of its net under it. The same points are the sources of the drop
 analysis and of sign-off, and the integration notes carry them as a
@@ -990,14 +991,19 @@ requirement on the chip grid. The static drop is judged from these feed points
 only, never from feeding every strap.
 
 The grid was analysed on the floorplan, before placement, with the macros'
-power and the plan's 85 mW of logic at 0.63 V (the run record "Grid static drop on the floorplan").
+power and the plan's 85 mW of logic at 0.63 V. The first two rows are from the
+outline of the first full netlist (the run record "Grid static drop on the
+floorplan"), and the last from the fixed outline with the limited via stacks
+(``make layout-grid-drop``, the run record "Routed layout for the whole
+sign-off run").
 
-==================  ===============  =================  ==========  ==========
-M5 strap pitch      Feeds per net    Feed pitch         VDD drop    VSS drop
-==================  ===============  =================  ==========  ==========
-5.4 um (platform)   5 x 3            71.5 x 74.4 um     2.21%       1.82%
-2.7 um (kept)       6 x 4            59.6 x 55.8 um     0.99%       0.98%
-==================  ===============  =================  ==========  ==========
+=======================  ===============  ===============  ========  ========
+Grid                     Feeds per net    Feed pitch (um)  VDD drop  VSS drop
+=======================  ===============  ===============  ========  ========
+M5 at 5.4 um (platform)  5 x 3            71.5 x 74.4      2.21%     1.82%
+M5 at 2.7 um             6 x 4            59.6 x 55.8      0.99%     0.98%
+M5 at 2.7 um, fixed      6 x 4            53.9 x 50.5      1.04%     1.17%
+=======================  ===============  ===============  ========  ========
 
 The logic figure is the plan's estimate for 80,000 cells, and the netlist at
 LANES = 2 has about 1.5 times as many, so the drop must be judged again from

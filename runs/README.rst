@@ -14,10 +14,16 @@ trial netlist         detailed placement       -20.0     -0.9      -1.5       0%
 trial netlist routed  fill and GDS             -13.8     -2.1      +6.0       242 edges*  0    216,816              "First routed layout of the trial netlist"
 two lanes, first      detailed route           n/a       n/a       n/a        336 edges*  4    n/a                  "First routed layout at two lanes"
 two lanes             fill and GDS             -11.9     -0.54     +5.0       0 edges**   0    144,107              "First routed layout at two lanes"
+sign-off fixes A      fill and GDS             -5.5      -0.006    +1.3       2,563**     0    140,875              "Routed layout for the whole sign-off run"
+select margin B       fill and GDS             -21.1     -7.80     +6.8       3,581**     0    138,962              "Routed layout for the whole sign-off run"
+fixed outline C       fill and GDS             -1.1      -0.001    +6.9       1,725**     0    144,267              "Routed layout for the whole sign-off run"
+SLVT SRAM clocks D    fill and GDS             -8.4      -0.43     +3.7       2,101**     0    144,108              "Routed layout for the whole sign-off run"
 ====================  =======================  ========  ========  =========  ==========  ===  ===================  ==============================================
 
 Hold is at FF from the clock tree on, and at SS before it. An edge (*) is a gcell edge over its
-derated capacity with tracks still free. In the last run (**) M6 keeps half its capacity over
-the macros for the detailed route, which puts 2,825 edges over that adjusted capacity and none
-over the tracks that exist. A placed run gives the area of its cells, taps and macros, and a
-routed run its number of cells.
+derated capacity with tracks still free. From the run "two lanes" on (**) M6 keeps half its
+capacity over the macros for the detailed route. That put 2,825 edges of the run "two lanes" over
+the adjusted capacity and none over the tracks that exist, and the later rows give their count of
+edges over the adjusted capacity, which the detailed route closed each time with no violation. Run
+D is the layout of the whole sign-off run, whose own figures are in its record. A placed run gives
+the area of its cells, taps and macros, and a routed run its number of cells.
