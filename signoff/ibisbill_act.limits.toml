@@ -1,5 +1,4 @@
 # Ibisbill-ACT sign-off limits, from the specification's targets.
-# The outline joins these at RTL freeze, as a goal on die_area_um2.
 
 kind = "block"
 kit = "asap7"
@@ -96,3 +95,11 @@ load_ff = 10.0
 figure = "unit_lane_cycles"
 value = "bench_unit_cycles * bench_lanes"
 max = 6144
+
+# Outline fixed at RTL freeze: 56% utilization on a 1.6:1 rectangle,
+# die 327.618 x 206.280 um (67,581.04 um2). The bounds hold it to within
+# one site column either way.
+[[goal]]
+figure = "die_area_um2"
+min = 67575
+max = 67587
