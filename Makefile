@@ -9,9 +9,14 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/ibisbill_act.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 # What CI holds the routed layout to: constraints that match, no unconstrained endpoint, legal macros,
-# connected supplies, routing with no open, short or rule violation, and slack at every corner
-SIGNOFF_ROUTED_CHECKS ?= sdc,constrained,exceptions,macros,grid,routing,slack
+# connected supplies, routing with no open, short or rule violation, and slack at every corner.
+# The checks run as three sign-off runs side by side, because the wire check's tiles run one
+# after another and would otherwise wait for the timing sessions.
+SIGNOFF_ROUTED_TIMING ?= sdc,constrained,exceptions,slack
+SIGNOFF_ROUTED_LAYOUT ?= macros,grid
+SIGNOFF_ROUTED_WIRES ?= routing
 SIGNOFF_ARGS ?= -j 4
+SIGNOFF_TIMING_ARGS ?= $(SIGNOFF_ARGS)
 
 # Sources
 # Packages are read first, as one compilation unit.
@@ -58,8 +63,16 @@ own-checks: layout-check layout-check-route scan-shift scan-shift-bad-case fours
 signoff-function:
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
-signoff-routed: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_ROUTED_CHECKS) --out build/signoff/routed
+signoff-routed: signoff-routed-timing signoff-routed-layout signoff-routed-wires
+
+signoff-routed-timing: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_TIMING_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_ROUTED_TIMING) --out build/signoff/routed_timing
+
+signoff-routed-layout: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_ROUTED_LAYOUT) --out build/signoff/routed_layout
+
+signoff-routed-wires: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_ROUTED_WIRES) --out build/signoff/routed_wires
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -73,10 +86,13 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equiv-final own-checks
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG)
 
 # Continuous integration
-# Two branches run side by side: sign-off's function checks, and the flow
-# through detailed routing with its checks.
+# Sign-off's function checks run beside the flow, and every check of the placed
+# and routed layout starts as soon as its input exists. The timing run gets one
+# job for each of its six mode and corner sessions, the other sign-off runs two
+# jobs each, and the layout its pinned thread count.
+CI_JOBS ?= 6
 ci:
-	$(MAKE) -j 2 signoff-function ci-layout
+	$(MAKE) -j $(CI_JOBS) SIGNOFF_ARGS="-j 2" SIGNOFF_TIMING_ARGS="-j 6" signoff-function ci-layout
 
 ci-layout: synth equiv layout-final layout-gds equiv-final layout-check layout-check-route signoff-early \
   signoff-routed scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case
@@ -101,11 +117,12 @@ help:
 	@echo "fourstate            no control output unknown after reset, all flops unknown at start"
 	@echo "own-checks           every own check with its bad case"
 	@echo "signoff-function     sign-off checks $(SIGNOFF_FUNCTION_CHECKS)"
-	@echo "signoff-routed       sign-off's $(SIGNOFF_ROUTED_CHECKS) on the routed layout"
+	@echo "signoff-routed       sign-off's $(SIGNOFF_ROUTED_TIMING),$(SIGNOFF_ROUTED_LAYOUT),$(SIGNOFF_ROUTED_WIRES) on the routed layout"
 	@echo "signoff-early        constraints and taps of the placed DEF"
 	@echo "signoff-early-synth  constraints of the synthesized netlist"
 	@echo "signoff              every sign-off check"
 	@echo "ci                   what .ci/run runs"
 
-.PHONY: FORCE help ci ci-layout own-checks signoff signoff-function signoff-routed signoff-early signoff-early-synth
+.PHONY: FORCE help ci ci-layout own-checks signoff signoff-function signoff-routed signoff-routed-timing signoff-routed-layout \
+  signoff-routed-wires signoff-early signoff-early-synth
 FORCE:

@@ -889,8 +889,15 @@ core area                                  65,293.3 um²
 die                                        327.618 x 206.280 um
 die area                                   67,581.0 um²
 utilization at sizing                      56.0%
+utilization after layout                   59.6%
 margin from die to core                    2.16 um (8 rows, 40 sites)
 =========================================  ===============================
+
+Utilization at sizing counts the synthesized cells with every flop at its scan
+twin's size. The layout adds the clock trees, the port buffers, the timing
+repair's buffers and resized cells, and 6,914 hold cells at the clock tree stage, which took
+the routed layout of run D (run record "Routed layout for the whole sign-off
+run", 144,108 cells) to 59.6%.
 
 Placement
 ---------
@@ -1020,9 +1027,32 @@ at SS (0.63 V, 100 C), hold at SS and FF.
 
 The SRAMs have only a typical view. Its clock-to-output delay is 218 ps, and
 with 10% derate it is 240 ps, which leaves about 380 ps to a capture flop next
-to the macro. Their inputs need 50 ps of hold, which we meet by clocking the
-macros early on the tree rather than with strings of hold buffers. Figures
-that rest on this view are estimates.
+to the macro. Figures that rest on this view are estimates.
+
+The SRAMs are clocked from the register tree, level with the flops, and their
+inputs' 50 ps of hold is met with hold cells. The plan had them clocked early
+instead, but an SRAM clocked early takes that time from its read path, which is
+the one that binds, and the only way to clock it early on this tree is to feed
+its clock buffer from higher up, which unbalances the flops' branches. Each
+SRAM clock pin therefore gets its own SLVT buffer, fed from one level above the
+nearest register leaf, and the layout's hold repair puts cells at the inputs
+that need them. The own clock check holds every SRAM within 60 ps ahead of and
+30 ps behind the flops' mean at SS, and the flops' skew within 50 ps.
+
+==============================  ==================  ====================
+Item (SS)                       One level up        Two levels up
+==============================  ==================  ====================
+SRAMs against the flops' mean   8.9 ahead to 25.1   52.1 ahead to 10.6
+                                behind (ps)         behind (ps)
+flop skew                       37.8 ps             58.5 ps
+hold cells at SRAM inputs       466 at 464 of       288
+                                1,968 pins
+==============================  ==================  ====================
+
+The first column is the built tree (run D of the run record "Routed layout for
+the whole sign-off run") and the second the trial from two levels up in the
+same record, which broke the flop skew bound. The 466 hold cells are 0.3% of
+the block's cells.
 
 .. list-table:: Port budgets in func mode
    :header-rows: 1
