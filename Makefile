@@ -48,6 +48,13 @@ include tools/layout.mk
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/6_placed.odb ;
 $(LAYOUT_DIR)/reports/scan_chains.txt: $(LAYOUT_DIR)/6_placed.odb ;
 
+# Hand-off views of each revision, built and never committed
+HANDOFF_REVISIONS := base
+HANDOFF_DB_base := $(LAYOUT_DIR)/10_final.odb
+HANDOFF_GDS_base := $(FINAL_GDS)
+include tools/handoff.mk
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
 # Scan shift and four-state simulations, on the routed netlist
 SIM_DIR := build/sim
 SCAN_NETLIST := $(FINAL_NETLIST)
@@ -121,8 +128,9 @@ help:
 	@echo "signoff-early        constraints and taps of the placed DEF"
 	@echo "signoff-early-synth  constraints of the synthesized netlist"
 	@echo "signoff              every sign-off check"
+	@echo "handoff              GDS, LEF, netlists, SDC, Liberty and SPEF of each revision (build/handoff)"
 	@echo "ci                   what .ci/run runs"
 
-.PHONY: FORCE help ci ci-layout own-checks signoff signoff-function signoff-routed signoff-routed-timing signoff-routed-layout \
+.PHONY: FORCE help handoff ci ci-layout own-checks signoff signoff-function signoff-routed signoff-routed-timing signoff-routed-layout \
   signoff-routed-wires signoff-early signoff-early-synth
 FORCE:

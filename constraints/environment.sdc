@@ -1,7 +1,11 @@
 # Drivers, loads and derates of every mode (ps, fF)
 
 # Ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing models are written without the driver, because the chip's own driver takes its
+# place and would otherwise be counted twice.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation
