@@ -9,10 +9,29 @@ Each has its own clocks, resets, APB slave, scan pins and power feeds. The
 block decodes 12 bits of APB address, so each instance needs a 4 KB window in
 the chip's APB map.
 
-The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and the
-SDC of each mode) are built by the Makefile. The ports and registers are
-specified in Ibisbill-ACT interface, and the block's function, floorplan and
-budgets in Ibisbill-ACT specification.
+The hand-off views are built by ``make handoff`` from the routed database into
+build/handoff/, one folder for each revision, and are never committed. The
+ports and registers are specified in Ibisbill-ACT interface, and the block's
+function, floorplan and budgets in Ibisbill-ACT specification.
+
+==========================  ==================================================
+View                        Contents
+==========================  ==================================================
+ibisbill_act.gds            the routed block, cells merged, SRAMs as abstracts
+ibisbill_act.lef            abstract: pins, supply pins on M9, blockages over
+                            the whole outline on M1 to M9
+ibisbill_act.v              netlist without supply pins, taps and fill
+ibisbill_act.pg.v           netlist with supply pins, taps included
+ibisbill_act.func.sdc,      constraints of each mode, with propagated clocks
+ibisbill_act.shift.sdc      and the port delays counted from the mean clock
+                            arrival at the block's registers
+ibisbill_act.SS.lib,        timing model of each corner, written in a session
+ibisbill_act.TT.lib,        with that corner alone and without the port
+ibisbill_act.FF.lib         driver, so that the chip's own driver counts once
+ibisbill_act.SS.spef,       parasitics of the routed block. ASAP7 has one set
+ibisbill_act.TT.spef,       of extraction rules, so the three files hold the
+ibisbill_act.FF.spef        same values
+==========================  ==================================================
 
 
 Outline and routing
