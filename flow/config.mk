@@ -58,10 +58,11 @@ export SCAN_OUT = scan_out
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.64
-# The rec_ flops and the head of their buffer stand in rows under the rec_ pins, 2 um past either end.
+# The rec_ flops and the head of their buffer stand in rows under the rec_ pins, 8 um past either end,
+# the rec_ flops in the rows nearest the pins.
 export PORT_FLOP_PINS = rec_*
 export PORT_FLOP_CELLS = u_core.u_output_recon.rec_* u_core.u_output_recon.gen_head*
-export PORT_FLOP_MARGIN = 2.0
+export PORT_FLOP_MARGIN = 8.0
 export PORT_FLOP_DENSITY = 0.5
 
 # New cells of placement and repair are LVT, so that the SLVT share stays the one synthesis set.

@@ -24,16 +24,19 @@ foreach bterm [$block getBTerms] {
 set pin_low [tcl::mathfunc::min {*}$pin_low]
 set pin_high [tcl::mathfunc::max {*}$pin_high]
 
+# The patterns come in order of rows from the pins inward, so the flops that drive the pins come first.
 set port_flops {}
-foreach inst [$block getInsts] {
-  foreach pattern $::env(PORT_FLOP_CELLS) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend port_flops $inst
-      break
+foreach pattern $::env(PORT_FLOP_CELLS) {
+  set matched {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [lsearch -exact $port_flops $inst] < 0} {
+      lappend matched [list [$inst getName] $inst]
     }
   }
+  foreach entry [lsort -index 0 $matched] {
+    lappend port_flops [lindex $entry 1]
+  }
 }
-set port_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_flops]
 
 set core [$block getCoreArea]
 set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {list [lindex [$row getOrigin] 1] $row}]]
