@@ -10,9 +10,10 @@ SIGNOFF_CONFIG := signoff/ibisbill_act.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 # What CI holds the routed layout to: constraints that match, no unconstrained endpoint, legal macros,
 # connected supplies, routing with no open, short or rule violation, and slack at every corner.
-# The checks run as three sign-off runs side by side, because the wire check's tiles run one
-# after another and would otherwise wait for the timing sessions.
-SIGNOFF_ROUTED_TIMING ?= sdc,constrained,exceptions,slack
+# The checks run as four sign-off runs side by side, because the wire check's tiles and the
+# constraint audits each run one after another and would otherwise wait for the timing sessions.
+SIGNOFF_ROUTED_TIMING ?= slack
+SIGNOFF_ROUTED_CONSTRAINTS ?= sdc,constrained,exceptions
 SIGNOFF_ROUTED_LAYOUT ?= macros,grid
 SIGNOFF_ROUTED_WIRES ?= routing
 SIGNOFF_ARGS ?= -j 4
@@ -70,10 +71,13 @@ own-checks: layout-check layout-check-route scan-shift scan-shift-bad-case fours
 signoff-function:
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
-signoff-routed: signoff-routed-timing signoff-routed-layout signoff-routed-wires
+signoff-routed: signoff-routed-timing signoff-routed-constraints signoff-routed-layout signoff-routed-wires
 
 signoff-routed-timing: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_TIMING_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_ROUTED_TIMING) --out build/signoff/routed_timing
+
+signoff-routed-constraints: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_ROUTED_CONSTRAINTS) --out build/signoff/routed_constraints
 
 signoff-routed-layout: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_ROUTED_LAYOUT) --out build/signoff/routed_layout
@@ -97,7 +101,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equiv-final own-checks
 # and routed layout starts as soon as its input exists. The timing run gets one
 # job for each of its six mode and corner sessions, the other sign-off runs two
 # jobs each, and the layout its pinned thread count.
-CI_JOBS ?= 6
+CI_JOBS ?= 8
 ci:
 	$(MAKE) -j $(CI_JOBS) SIGNOFF_ARGS="-j 2" SIGNOFF_TIMING_ARGS="-j 6" signoff-function ci-layout
 
@@ -124,13 +128,13 @@ help:
 	@echo "fourstate            no control output unknown after reset, all flops unknown at start"
 	@echo "own-checks           every own check with its bad case"
 	@echo "signoff-function     sign-off checks $(SIGNOFF_FUNCTION_CHECKS)"
-	@echo "signoff-routed       sign-off's $(SIGNOFF_ROUTED_TIMING),$(SIGNOFF_ROUTED_LAYOUT),$(SIGNOFF_ROUTED_WIRES) on the routed layout"
+	@echo "signoff-routed       sign-off's $(SIGNOFF_ROUTED_TIMING),$(SIGNOFF_ROUTED_CONSTRAINTS),$(SIGNOFF_ROUTED_LAYOUT),$(SIGNOFF_ROUTED_WIRES) on the routed layout"
 	@echo "signoff-early        constraints and taps of the placed DEF"
 	@echo "signoff-early-synth  constraints of the synthesized netlist"
 	@echo "signoff              every sign-off check"
 	@echo "handoff              GDS, LEF, netlists, SDC, Liberty and SPEF of each revision (build/handoff)"
 	@echo "ci                   what .ci/run runs"
 
-.PHONY: FORCE help handoff ci ci-layout own-checks signoff signoff-function signoff-routed signoff-routed-timing signoff-routed-layout \
+.PHONY: FORCE help handoff ci ci-layout own-checks signoff signoff-function signoff-routed signoff-routed-timing signoff-routed-constraints signoff-routed-layout \
   signoff-routed-wires signoff-early signoff-early-synth
 FORCE:

@@ -1097,18 +1097,25 @@ The levels link is built the same way, with a buffer of three entries.
 The cycle before the select holds one 40-bit add for each color space,
 D + λ · R, because the products are formed and registered when the rate sums
 finish. The select cycle holds the two registered 40-bit costs, the sign of
-their 41-bit difference, and the fanout to the two select queues. It must keep
-at least 80 ps of setup slack in this revision, because ECO-1 adds a third
-operand (λ >> 4) in front of the compare, and its cells go into free space near
-the decision, with longer wires than the placed logic. That slack has not been
-measured on a layout at LANES = 2 yet.
+their 41-bit difference, and the fanout to the two select queues.
+
+ECO-1 adds λ >> 4 to the YCgCo-R cost as a third operand of that add, before
+the cost register, so the select stays the sign of the difference of two
+registered values and its logic is unchanged. The plan kept 80 ps on the select
+cycle for a compare that would take the bias itself, and that rule is dropped.
+A first ECO-1 trial on the routed database of run D (run record "Closure of the
+base revision") took 6.8 ps from the cost stage, and 10.7 ps from
+the select cycle through the new cells' load on the cost registers' outputs. So
+the base revision keeps at least 20 ps of setup slack at SS on both, about twice
+what the trial took, and the own check ``check_decision_margin`` measures both
+on the routed layout with its extracted wires.
 
 
 ECO provisions
 ==============
 
 ECO-1 (YCgCo-R only when cheaper by more than λ/16, ties to RGB) lands on the
-select. ECO-2 (saturation at ±32,767 and a sticky status bit) lands on the
+YCgCo-R cost register, ahead of the select. ECO-2 (saturation at ±32,767 and a sticky status bit) lands on the
 quantizers' output stage and STATUS bit 1, which reads 0 in this revision. The
 base keeps timing margin and free area at both places and keeps the quantizers'
 full value on a register boundary. The decision holds each unit's λ from its
