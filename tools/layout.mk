@@ -150,7 +150,8 @@ layout-gds: $(LAYOUT_DIR)/10_final.gds
 
 # Own checks of the routed design
 # The clock tree is judged at every corner in a session of its own, on the final extraction. The bad
-# cases must fail on the item that each one plants, which shows that the item can fail.
+# cases must fail on the item that each one plants, which shows that the item can fail. The decision
+# margin's bad case asks for the plan's 80 ps, which the layout does not keep on the select cycle.
 CLOCK_CHECK_CORNERS ?= SS TT FF
 layout_check = cd $(RESULTS_DIR) && mkdir -p reports && $(1) $(LAYOUT_PNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
   $(SCRIPTS_DIR)/$(2) > reports/$(3).log 2>&1; status=$$?; grep '^PASS\|^FAIL\|^check_\|rror' reports/$(3).log
@@ -173,6 +174,11 @@ $(LAYOUT_DIR)/reports/check_floorplan_final.txt: $(LAYOUT_DIR)/10_final.odb scri
 	  test $$status -eq 0 && grep -q '^check_floorplan: [0-9]* passed, 0 failed$$' reports/check_floorplan_final.log
 	cp $(LAYOUT_DIR)/reports/check_floorplan_final.log $@
 
+$(LAYOUT_DIR)/reports/check_decision_margin.txt: $(LAYOUT_DIR)/10_final.odb scripts/check_decision_margin.tcl
+	$(call layout_check,STAGE_INPUT=10_final.odb CHECK_SPEF=10_final.spef,check_decision_margin.tcl,check_decision_margin); \
+	  test $$status -eq 0 && grep -q '^check_decision_margin: 2 passed, 0 failed$$' $(REPORTS_DIR)/check_decision_margin.log
+	cp $(REPORTS_DIR)/check_decision_margin.log $@
+
 # The early SRAM is made from the final layout by a recipe that moves one SRAM clock pin to the root of
 # the tree. It is judged on the final extraction, in which the root net keeps its wire and the moved pin
 # adds only its load, so that the SRAM item alone must fail.
@@ -181,12 +187,14 @@ $(LAYOUT_DIR)/reports/early_sram.def: $(LAYOUT_DIR)/10_final.odb tests/cases/ear
 	  -no_splash -exit $(abspath tests/cases/early_sram.tcl) > reports/early_sram.log 2>&1 || { tail reports/early_sram.log; exit 1; }
 
 layout-check-route-bad-cases: $(LAYOUT_DIR)/reports/early_sram.def scripts/check_clock_tree.tcl scripts/check_vt_share.tcl \
-  scripts/check_floorplan.tcl tests/cases/slvt_heavy.def tests/cases/square_core.def
+  scripts/check_floorplan.tcl scripts/check_decision_margin.tcl tests/cases/slvt_heavy.def tests/cases/square_core.def
 	$(call layout_check,CHECK_CORNER=SS CHECK_DEF=reports/early_sram.def CHECK_SPEF=10_final.spef,check_clock_tree.tcl,check_clock_bad_case); \
 	  test $$status -ne 0 && grep -q '^FAIL clk_sram_early' $(REPORTS_DIR)/check_clock_bad_case.log \
 	  && grep -q '^check_clock_tree: SS [0-9]* passed, 1 failed$$' $(REPORTS_DIR)/check_clock_bad_case.log
 	$(call layout_check,CHECK_DEF=$(abspath tests/cases/slvt_heavy.def),check_vt_share.tcl,check_vt_bad_case); \
 	  test $$status -ne 0 && grep -q '^FAIL slvt_share' $(REPORTS_DIR)/check_vt_bad_case.log
+	$(call layout_check,STAGE_INPUT=10_final.odb CHECK_SPEF=10_final.spef DECISION_MARGIN_PS=80,check_decision_margin.tcl,check_decision_bad_case); \
+	  test $$status -ne 0 && grep -q '^FAIL select_margin' $(REPORTS_DIR)/check_decision_bad_case.log
 	cd $(LAYOUT_DIR) && CHECK_DEF=$(abspath tests/cases/square_core.def) $(LAYOUT_OPENROAD) -no_splash -exit \
 	  $(SCRIPTS_DIR)/check_floorplan.tcl > reports/check_outline_bad_case.log 2>&1; status=$$?; \
 	  grep '^FAIL utilization\|^FAIL aspect\|^check_floorplan:' reports/check_outline_bad_case.log; \
@@ -195,4 +203,4 @@ layout-check-route-bad-cases: $(LAYOUT_DIR)/reports/early_sram.def scripts/check
 
 .PHONY: layout-check-route layout-check-route-bad-cases
 layout-check-route: $(LAYOUT_DIR)/reports/check_clock_tree.txt $(LAYOUT_DIR)/reports/check_vt_share.txt \
-  $(LAYOUT_DIR)/reports/check_floorplan_final.txt layout-check-route-bad-cases
+  $(LAYOUT_DIR)/reports/check_floorplan_final.txt $(LAYOUT_DIR)/reports/check_decision_margin.txt layout-check-route-bad-cases
