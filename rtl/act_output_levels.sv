@@ -1,9 +1,10 @@
 // Levels output sequencer
 //
 // Units leave in order. For the unit at the head of its select queue the sequencer reads
-// the chosen store's ring, one word of four levels a cycle, into a small buffer in front
-// of the lvl_ flops. Reads are issued against free places in that buffer, and lvl_ready
-// loads the output flops directly.
+// the chosen store's ring, one word of four levels a cycle, into a small FIFO and a head of
+// two entries in front of the lvl_ flops. Reads are issued against free places in the two,
+// counted from registers, and lvl_ready reaches only the load enables of the lvl_ flops and
+// the head's own count and pointer.
 module act_output_levels
   import act_core_pkg::*;
 (
@@ -36,8 +37,10 @@ module act_output_levels
   output logic        unit_sent
 );
 
-  // Two reads in flight and one more place keep one word a cycle while lvl_ready is high
+  // Two reads in flight and one more place keep one word a cycle while lvl_ready is high.
+  // Two of the places are the head, and the rest the FIFO in front of it.
   localparam int DEPTH = 3;
+  localparam int FIFO_DEPTH = DEPTH - 2;
   localparam int ENTRY = 64 + 11;
 
   logic [2:0]       slot;
@@ -47,16 +50,19 @@ module act_output_levels
   logic             issue_last;
   logic [2:0]       in_flight;
   logic [1:0]       buffered;
+  logic [$clog2(FIFO_DEPTH+1)-1:0] fifo_count;
   logic [1:0]       pipe_valid;
   logic [1:0][10:0] pipe_flags;
   logic [10:0]      issue_flags;
   logic [63:0]      arrive_data;
-  logic             empty;
+  logic             fifo_empty;
+  logic             enter;
   logic             have_next;
   logic             load;
   logic             take;
   logic [3:0]       idle;
-  logic [ENTRY-1:0] head;
+  logic [ENTRY-1:0] fifo_head;
+  logic [ENTRY-1:0] entering;
   logic [ENTRY-1:0] next_entry;
 
   // Registered: a unit has at least 12 words, so its first reads never meet the
@@ -109,17 +115,29 @@ module act_output_levels
 
   assign arrive_data = pipe_flags[1][2] ? rdata_ycgco : rdata_rgb;
 
-  // Buffer and output flops
-  // Every word enters the buffer. A word that finds the buffer empty and the
-  // output flops free is taken in the same cycle, and the count is unchanged.
-  assign next_entry = empty ? {pipe_flags[1], arrive_data} : head;
-  assign have_next = ~empty | pipe_valid[1];
+  // FIFO and head
+  // The FIFO moves a word into the head only while the head is not full, from registers
+  // alone. A word that finds both empty and the lvl_ flops free goes straight to them.
+  logic             held;
+  logic             full;
+  logic             oldest;
+  logic             free_entry;
+  logic             held_taken;
+  logic             held_kept;
+  logic             full_kept;
+  logic [1:0]       head_write;
+  logic [ENTRY-1:0] head [2];
+
+  assign entering = fifo_empty ? {pipe_flags[1], arrive_data} : fifo_head;
+  assign enter = ~full & (~fifo_empty | pipe_valid[1]);
+  assign have_next = held | enter;
+  assign next_entry = held ? head[oldest] : entering;
   assign load = ~lvl_valid | lvl_ready;
   assign take = load & have_next;
 
   act_fifo #(
     .WIDTH(ENTRY),
-    .DEPTH(DEPTH)
+    .DEPTH(FIFO_DEPTH)
   ) u_buffer (
     .clk      (clk),
     .rst      (rst),
@@ -127,11 +145,59 @@ module act_output_levels
     .write    (pipe_valid[1]),
     .push     (pipe_valid[1]),
     .push_data({pipe_flags[1], arrive_data}),
-    .pop      (take),
-    .head     (head),
-    .empty    (empty),
-    .count    (buffered)
+    .pop      (enter),
+    .head     (fifo_head),
+    .empty    (fifo_empty),
+    .count    (fifo_count)
   );
+
+  // The entering word is written to the entry after the held one, and the write is
+  // unused when the word passes straight to the lvl_ flops.
+  assign free_entry = oldest ^ held;
+  assign head_write[0] = enter & ~free_entry;
+  assign head_write[1] = enter & free_entry;
+
+  // The head needs no reset, so its gates are not opened by one
+  for (genvar e = 0; e < 2; e++) begin : gen_head
+    logic             gated_clk;
+    logic [ENTRY-1:0] entry;
+
+    act_clock_gate u_gate (
+      .clk    (clk),
+      .en     (head_write[e]),
+      .rst    (1'b0),
+      .scan_en(scan_en),
+      .gclk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry <= entering;
+    end
+
+    assign head[e] = entry;
+  end
+
+  // Head count, with load as the last choice, since it comes from lvl_ready
+  assign held_taken = held & (full | enter);
+  assign held_kept = held | enter;
+  assign full_kept = full | (held & enter);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 1'b0;
+      full <= 1'b0;
+      oldest <= 1'b0;
+    end else if (load) begin
+      held <= held_taken;
+      full <= 1'b0;
+      oldest <= oldest ^ held;
+    end else begin
+      held <= held_kept;
+      full <= full_kept;
+    end
+  end
+
+  assign buffered = 2'(fifo_count) + 2'(held) + 2'(full);
 
   // Flags are reset so that no control pin is unknown before the first beat
   always_ff @(posedge clk) begin
@@ -176,6 +242,22 @@ module act_output_levels
     end
   end
 
-  assign unit_sent = lvl_valid & lvl_ready & lvl_last;
+  // Unit sent, a cycle after its last word transferred. A unit has at least 12
+  // words, so a last word that has left is never followed by another.
+  logic last_shown;
+
+  always_ff @(posedge clk) begin
+    last_shown <= lvl_valid & lvl_last;
+  end
+
+  assign unit_sent = last_shown & ~(lvl_valid & lvl_last);
+
+  // A word arriving while the FIFO and the head are both full would be lost
+`ifndef SYNTHESIS
+  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pipe_valid[1] |-> 32'(buffered) < DEPTH);
+  head_count: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    full |-> held);
+`endif
 
 endmodule
