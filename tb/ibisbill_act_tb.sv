@@ -35,6 +35,12 @@ module ibisbill_act_tb;
   // Link and version bookkeeping codes
   localparam int LINK_LEVELS = 0;
   localparam int LINK_RECON = 1;
+
+  // Ready patterns of an output link: random at ready_percent, 1,0,1,0 by cycle, or low in
+  // the first cycle of every beat, so that each beat waits exactly one cycle
+  localparam int READY_RANDOM = 0;
+  localparam int READY_ALTERNATE = 1;
+  localparam int READY_LOW_FIRST = 2;
   localparam int V_SURE = 0;
   localparam int V_MAYBE = 1;
   localparam int V_GONE = 2;
@@ -230,6 +236,7 @@ module ibisbill_act_tb;
 
   // Output link control
   int ready_percent[2] = '{100, 100};
+  int ready_pattern[2] = '{READY_RANDOM, READY_RANDOM};
   longint force_low_until[2] = '{0, 0};
   int links_done[2] = '{0, 0};
   int hold_unit[2][$];
@@ -906,6 +913,8 @@ module ibisbill_act_tb;
       void'(hold_length[link].pop_front());
       return 1'b0;
     end
+    if (ready_pattern[link] == READY_ALTERNATE) return cycle % 2 == 0;
+    if (ready_pattern[link] == READY_LOW_FIRST) return stalled_last[link];
     percent = ready_percent[link];
     if (percent >= 100) return 1'b1;
     if (link == LINK_LEVELS) return random_range(rng_levels, 0, 99) < percent;

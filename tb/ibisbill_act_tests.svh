@@ -222,6 +222,25 @@
     ready_percent[LINK_RECON] = 70;
     drain();
 
+    // Directed ready on both links: 1,0,1,0 by cycle, then low in the first cycle of every
+    // beat, which stalls a beat that has just passed straight to an idle output and fills
+    // the head behind it. In the first unit's output both links are held low long enough
+    // to fill every buffer, and the pattern resumes on the full buffers.
+    for (int pattern = READY_ALTERNATE; pattern <= READY_LOW_FIRST; pattern++) begin
+      ready_pattern[LINK_LEVELS] = pattern;
+      ready_pattern[LINK_RECON] = pattern;
+      send(natural_unit(3, 3, 0, 1'b0));
+      send(natural_unit(1, 2, 0, 1'b0));
+      send(natural_unit(3, 3, 1, 1'b0));
+      send(natural_unit(0, 0, 1, 1'b0));
+      wait_cycles(period * 3 / 2);
+      force_low_until[LINK_LEVELS] = cycle + longint'(period / 8);
+      force_low_until[LINK_RECON] = cycle + longint'(period / 8);
+      drain();
+    end
+    ready_pattern[LINK_LEVELS] = READY_RANDOM;
+    ready_pattern[LINK_RECON] = READY_RANDOM;
+
     // lvl_ready held low while small units follow a large one
     ready_percent[LINK_LEVELS] = 100;
     ready_percent[LINK_RECON] = 100;

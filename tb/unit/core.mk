@@ -16,9 +16,9 @@ select_queue_FILES := $(RTL)/act_select_queue.sv
 recon_store_FILES  := $(RTL)/act_recon_store.sv $(RTL)/act_sram_256x34.sv $(RTL)/act_clock_gate.sv $(MODELS)
 output_recon_FILES := $(RTL)/act_output_recon.sv $(RTL)/act_fifo.sv $(RTL)/act_clock_gate.sv $(MODELS)
 
-.PHONY: all $(BENCHES)
+.PHONY: all $(BENCHES) output_recon_overfill
 
-all: $(BENCHES)
+all: $(BENCHES) output_recon_overfill
 
 # level_store_pairs is the level store of two lanes, with one write slot
 level_store_pairs_TOP    := level_store
@@ -33,3 +33,9 @@ $(BENCHES):
 	grep -q "^PASS tb_act_$(or $($@_TOP),$@)" $(BUILD)/$@/run.log
 	cd $(BUILD)/$@ && ./obj_dir/Vtb_act_$(or $($@_TOP),$@) +verilator+seed+$(SEED) +break > break.log; \
 	  grep -q "^FAIL tb_act_$(or $($@_TOP),$@)" break.log && echo "$@ fails with +break, as it must"
+
+# Beats pushed without room must trip the output buffer's overflow assertion
+output_recon_overfill: output_recon
+	cd $(BUILD)/output_recon && ! ./obj_dir/Vtb_act_output_recon +verilator+seed+$(SEED) +overfill > overfill.log 2>&1
+	grep -q "Assertion failed in tb_act_output_recon.dut.overflow" $(BUILD)/output_recon/overfill.log \
+	  && echo "output_recon trips its overflow assertion with +overfill, as it must"

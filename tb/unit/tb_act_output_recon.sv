@@ -30,11 +30,21 @@ module tb_act_output_recon #(
   int    sent = 0;
   int    pushed = 0;
   int    break_mode = 0;
+  bit    overfill = 1'b0;
   beat_t expected [$];
   beat_t held;
   bit    was_stalled = 1'b0;
   bit    pushed_idle = 1'b0;
   bit    owed_beat = 1'b0;
+  bit    last_sent = 1'b0;
+  int    unit_beats = 0;
+  int    unit_length = 4;
+
+  // Head events that the directed patterns must reach
+  int    full_toggles = 0;
+  int    full_stalls = 0;
+  int    bypass_stalls = 0;
+  bit    ready_before = 1'b0;
 
   // Link rules, order and content
   always @(posedge clk) begin
@@ -58,9 +68,22 @@ module tb_act_output_recon #(
         errors++;
         $display("ERROR: " , "a buffered beat did not follow the one taken");
       end
-      if (unit_sent !== (rec_valid & rec_ready & rec_last)) begin
+      if (unit_sent !== last_sent) begin
         errors++;
-        $display("ERROR: " , "unit_sent %b", unit_sent);
+        $display("ERROR: " , "unit_sent %b a cycle after a last beat sent %b", unit_sent, last_sent);
+      end
+      if (32'(buffered) > DEPTH) begin
+        errors++;
+        $display("ERROR: " , "buffered %0d above %0d", buffered, DEPTH);
+      end
+      if (dut.full && rec_valid && rec_ready != ready_before) begin
+        full_toggles++;
+      end
+      if (dut.full && dut.u_buffer.count == 3'(DEPTH - 2) && rec_valid && !rec_ready) begin
+        full_stalls++;
+      end
+      if (push && rec_valid && !rec_ready && !dut.held && dut.fifo_empty) begin
+        bypass_stalls++;
       end
       if (rec_valid && rec_ready) begin
         if (expected.size() == 0) begin
@@ -86,11 +109,14 @@ module tb_act_output_recon #(
       held = seen;
       pushed_idle = push && !rec_valid;
       owed_beat = rec_valid && rec_ready && (buffered != 0 || push);
+      last_sent = rec_valid && rec_ready && rec_last;
+      ready_before = rec_ready;
     end
   end
 
   // Push against the buffer count. Inputs change just after the clock edge, so
-  // the count read here is the one of the coming cycle.
+  // the count read here is the one of the coming cycle. Beats come in units of 4 to
+  // 12, first and last marked, as the sequencer sends them.
   function automatic beat_t random_beat();
     beat_t value;
     for (int k = 0; k < 142; k += 32) begin
@@ -99,12 +125,25 @@ module tb_act_output_recon #(
     return value;
   endfunction
 
-  task automatic run(input int cycles, input int push_percent, input int ready_percent);
+  function automatic void offer(input bit want);
     beat_t value;
+    value = random_beat();
+    push = want && (overfill || 32'(buffered) < DEPTH);
+    value[132] = unit_beats == 0;
+    value[133] = unit_beats == unit_length - 1;
+    {push_tag, push_last, push_first, push_data} = value;
+    if (push) begin
+      unit_beats++;
+      if (unit_beats == unit_length) begin
+        unit_beats = 0;
+        unit_length = $urandom_range(4, 12);
+      end
+    end
+  endfunction
+
+  task automatic run(input int cycles, input int push_percent, input int ready_percent);
     for (int n = 0; n < cycles; n++) begin
-      value = random_beat();
-      push = 32'(buffered) < DEPTH && $urandom_range(0, 99) < push_percent;
-      {push_tag, push_last, push_first, push_data} = value;
+      offer($urandom_range(0, 99) < push_percent);
       rec_ready = $urandom_range(0, 99) < ready_percent;
       @(posedge clk);
       #1;
@@ -115,9 +154,75 @@ module tb_act_output_recon #(
     #1;
   endtask
 
+  // Ready from a repeating pattern, with beats pushed as room allows
+  task automatic run_pattern(input int cycles, input int push_percent, input logic [7:0] pattern,
+                             input int length);
+    for (int n = 0; n < cycles; n++) begin
+      offer($urandom_range(0, 99) < push_percent);
+      rec_ready = pattern[n % length];
+      @(posedge clk);
+      #1;
+    end
+    push = 1'b0;
+    rec_ready = 1'b1;
+    repeat (DEPTH + 4) @(posedge clk);
+    #1;
+  endtask
+
+  // A beat that would pass straight to the flops behind the one on rec_ meets ready
+  // falling in the same cycle, after one to three beats at full rate
+  task automatic bypass_stall(input int stall, input int lead);
+    push = 1'b0;
+    rec_ready = 1'b1;
+    repeat (DEPTH + 4) @(posedge clk);
+    #1;
+    for (int n = 0; n < lead; n++) begin
+      offer(1'b1);
+      rec_ready = 1'b1;
+      @(posedge clk);
+      #1;
+    end
+    offer(1'b1);
+    rec_ready = 1'b0;
+    @(posedge clk);
+    #1;
+    for (int n = 0; n < stall; n++) begin
+      offer(n % 2 == 0);
+      rec_ready = 1'b0;
+      @(posedge clk);
+      #1;
+    end
+    push = 1'b0;
+    rec_ready = 1'b1;
+    repeat (DEPTH + 4) @(posedge clk);
+    #1;
+  endtask
+
+  // Full rate: with beats every cycle and rec_ready high, a beat leaves every cycle
+  task automatic full_rate(input int cycles);
+    int moved;
+    moved = 0;
+    for (int n = 0; n < cycles; n++) begin
+      offer(1'b1);
+      rec_ready = 1'b1;
+      if (n >= DEPTH + 2 && !(rec_valid && rec_ready)) begin
+        errors++;
+        $display("ERROR: " , "no beat left in cycle %0d of a steady stream", n);
+      end
+      @(posedge clk);
+      #1;
+    end
+    push = 1'b0;
+    repeat (DEPTH + 4) @(posedge clk);
+    #1;
+  endtask
+
   initial begin
     if ($test$plusargs("break")) begin
       break_mode = 1;
+    end
+    if ($test$plusargs("overfill")) begin
+      overfill = 1'b1;
     end
     rst = 1'b1;
     scan_en = 1'b0;
@@ -134,12 +239,29 @@ module tb_act_output_recon #(
     #1;
 
     // steady stream, long stalls, sparse beats, then random mixes
+    full_rate(2000);
     run(2000, 100, 100);
     run(2000, 100, 20);
     run(2000, 10, 100);
     run(2000, 10, 10);
     for (int k = 0; k < 20; k++) begin
       run(1000, $urandom_range(0, 100), $urandom_range(0, 100));
+    end
+
+    // ready 1,0,1,0 and other short patterns with the head full, long stalls with
+    // the FIFO full, and ready falling as a beat passes straight to the flops
+    run_pattern(2000, 100, 8'b0101_0101, 2);
+    run_pattern(2000, 100, 8'b0000_0100, 3);
+    run_pattern(2000, 80, 8'b0011_0101, 6);
+    run_pattern(2000, 100, 8'b1000_0000, 8);
+    for (int k = 0; k < 40; k++) begin
+      bypass_stall(k % 7, 1 + k % 3);
+    end
+    $display("tb_act_output_recon: ready toggled with the head full %0d times, stalled full %0d cycles, bypass beats stalled %0d",
+             full_toggles, full_stalls, bypass_stalls);
+    if (full_toggles < 100 || full_stalls < 100 || bypass_stalls < 40) begin
+      errors++;
+      $display("ERROR: " , "the directed patterns missed a head event");
     end
 
     // reset in mid-traffic: the buffer and the link start empty
@@ -149,6 +271,7 @@ module tb_act_output_recon #(
     #1;
     rst = 1'b1;
     push = 1'b0;
+    unit_beats = 0;
     repeat (2) @(posedge clk);
     #1;
     if (rec_valid !== 1'b0 || buffered !== 3'd0) begin
