@@ -186,14 +186,20 @@ Second review
        of a transfer a cycle late, so it presents the taken beat again or the
        link runs at half rate. rec_ready also has only 234 ps inside the block.
      - serious
-     - Ready drives the output registers' load enables through one gate and
-       is registered only on its way back into the read pipeline, with a
-       small skid buffer in front of the output register (three entries on
-       rec\_ and lvl\_ at LANES = 2). The rec\_ flops and pins are kept
+     - Ready drives the output registers' load enables through one gate,
+       and otherwise only the count and pointer of a head of two entries in
+       front of the output register. A FIFO feeds the head whenever it has a
+       free entry, decided from registers, so the FIFO, the read pipeline and
+       the scheduler never see ready. FIFO and head hold three entries on
+       rec\_ and lvl\_ at LANES = 2. The rec\_ flops and pins are kept
        together.
      - test=backpressure, with random ready, ready low at the first and last
-       beats, and both links stalled at once
-     - adopted in the specification
+       beats, both links stalled at once, ready 1,0,1,0 and ready low in the
+       first cycle of every beat, the unit testbench of the reconstruction
+       output, and the RTL assertion overflow
+     - adopted in the specification; the head was added when sign-off's
+       timing of the first routed layout missed setup on rec_ready into the
+       buffer's count and the scheduler
    * - S2
      - A unit's select arrives at a fixed time after its last inverse row
        pass. When a select queue is full then, because two units are still

@@ -649,11 +649,13 @@ Buffer                                                LANES = 2  LANES = 4
 ====================================================  =========  =========
 forward feed, groups of four from the original store  4          7
 in front of the inverse engines                       2          2
-levels output, in front of the lvl\_ flops            3          3
-reconstruction output, in front of the rec\_ flops    3          6
+levels output, FIFO and head before the lvl\_ flops   1 + 2      1 + 2
+reconstruction output, FIFO and head before rec\_     1 + 2      4 + 2
 write slots of each level store                       1          4
 ====================================================  =========  =========
 
+Each output buffer is a FIFO and a head of two entries in front of the output
+flops, so that ready reaches only the output stage (see Timing budgets).
 The levels output still sends one word a cycle with three entries. The
 reconstruction output at LANES = 2 is slower, because only three of its reads
 can be in flight or buffered at once. A 32x32 unit then leaves in 431 cycles
@@ -1056,13 +1058,26 @@ The intra port is the hardest. Of 666.7 ps the predictor takes 433 ps, because
 it adds and selects neighbors in the same cycle across the core, and 234 ps
 remain inside the block. After the 20 ps of uncertainty, about 214 ps remain
 for a flop's clock-to-output and the wire to the pin, or for the wire from
-rec_ready to 143 load enables and their setup. rec_ready reaches the output
-flops' load enables through one OR gate, with the output register's idle flag
-kept in one copy for each pixel so that no gate drives more than 41 flops, and
-ready is registered only on its way back
-into the read pipeline, with a buffer of three entries in front of the output
-register at LANES = 2 and six at LANES = 4 (Ibisbill-ACT design review, S1).
-The levels link is built the same way, with a buffer of three entries.
+rec_ready to 143 load enables and their setup. rec_ready therefore drives
+only registers of the output stage. It reaches the output flops' load enables
+through one OR gate, with the output register's idle flag kept in one copy
+for each pixel so that no gate drives more than 41 flops. Apart from those it
+sets only the count (0, 1 or 2) and the read pointer of a head of two entries
+in front of the output register.
+
+A small FIFO feeds the head. It moves a beat into the head whenever the head
+has a free entry, which is decided from registers, so the head can't overflow
+whatever rec_ready does in that cycle, and the FIFO's pop and count never see
+rec_ready. A beat that finds the FIFO, the head and the output register empty
+reaches the output register at the next edge, as it would with no buffer at
+all. The read pipeline counts the beats held in the FIFO and the head, both
+from registers, against the size of the two together: three at LANES = 2 (a
+FIFO of one) and six at LANES = 4 (a FIFO of four), so the beats at the pins
+are the same, cycle for cycle, as with one buffer of that size
+(Ibisbill-ACT design review, S1). The scheduler learns that a
+unit has left from the output register alone, a cycle after the unit's last
+beat. The levels link is built the same way, with three entries, one of them
+in its FIFO.
 
 The cycle before the select holds one 40-bit add for each color space,
 D + λ · R, because the products are formed and registered when the rate sums
@@ -1167,7 +1182,8 @@ test=workload      32x32 units from two rows with the 128-cycle turnaround,
 test=sizes         every W x H pair, dst on and off, cycles per unit by size
 test=extremes      full-scale residuals, QP 0 and 63, a wrapping level, the R3
                    and R4 cases
-test=backpressure  random and held ready on both links, both stalled at once
+test=backpressure  random and held ready on both links, both stalled at once,
+                   ready 1,0,1,0 and ready low in the first cycle of every beat
 test=mixed         a 32x32 unit followed by smaller units of the other row
 test=settings      staging and commits at many offsets, pending commits,
                    every register, other offsets
@@ -1176,9 +1192,10 @@ test=resets        each reset alone and both, at the minimum length, in
 =================  ===========================================================
 
 The RTL asserts the 8-cycle limit (decision_loop), that reconstruction writes
-never overtake output reads (no_overtake) and that the levels ring never
-overflows (ring_room). The engine asserts that transpose writes and reads never
-meet (read_while_writing), that at LANES = 2 a block writes only after the
+never overtake output reads (no_overtake), that the levels ring never
+overflows (ring_room) and that no beat is pushed into a full output buffer
+(overflow, in both output sequencers). The engine asserts that transpose
+writes and reads never meet (read_while_writing), that at LANES = 2 a block writes only after the
 block before it has taken its last second-pass vector (write_over_reads), and
 that every forward input fits 12 bits (input_range). The rate and loop figures that the workload and sizes
 runs measure are given in Throughput and the decision loop.
