@@ -288,7 +288,7 @@ module act_engine #(
   logic [4:0]                  second_vectors_last;
   logic [4:0]                  first_vectors_last;
   logic                        compute_clk;
-  logic                        coefficient_clk;
+  logic                        lane_clk;
 
   assign second_command = command_queue[second_pointer[1:0]];
   assign first_vectors_last = 5'((6'd4 << first_command.second_log) - 6'd1);
@@ -323,12 +323,17 @@ module act_engine #(
     .gclk   (compute_clk)
   );
 
-  act_clock_gate u_coefficient_gate (
+  // One gate clocks the coefficient tables, the even parts with two phases and
+  // the lanes' group sums, so that the multiply stage starts and ends on one
+  // branch of the clock tree. The group sums thereby also load when a vector
+  // enters an idle compute register. No lane total takes such a load
+  // (assertion lane_sums_from_beats).
+  act_clock_gate u_lane_gate (
     .clk    (clk),
     .en     (take_first | take_second | (advance & compute_valid)),
     .rst    (rst),
     .scan_en(scan_en),
-    .gclk   (coefficient_clk)
+    .gclk   (lane_clk)
   );
 
   always_ff @(posedge compute_clk) begin
@@ -344,7 +349,7 @@ module act_engine #(
   // reads a register straight, with no phase select in the multiply cycle.
 
   if (PHASES == 2) begin : g_even_swap
-    always_ff @(posedge coefficient_clk) begin
+    always_ff @(posedge lane_clk) begin
       if (take_first | take_second) begin
         compute_even[0] <= prepared_even_even;
         compute_even[1] <= prepared_even_odd;
@@ -426,8 +431,8 @@ module act_engine #(
   logic                        lane_valid;
   beat_tag_t                   lane_tag;
   logic                        stage1_clk;
-  logic                        group_clk;
   logic                        stage3_clk;
+  logic                        total_valid;
   logic                        total_clk [PHASES];
   logic signed [SUM_WIDTH-1:0] lane_sum [4];
   logic                        sum_second_pass;
@@ -523,7 +528,7 @@ module act_engine #(
       stage2_tag <= stage1_tag;
     end
 
-    assign group_clk = stage1_clk;
+    assign total_valid = stage1_valid;
     assign total_clk[0] = stage2_clk;
     assign lane_valid = stage2_valid;
     assign lane_tag = stage2_tag;
@@ -533,7 +538,7 @@ module act_engine #(
       .LANE    (0),
       .PRODUCTS(8)
     ) u_coefficients_0 (
-      .clk        (coefficient_clk),
+      .clk        (lane_clk),
       .phase      (1'b0),
       .size_log   (compute_tag_next.size_log),
       .dst        (compute_tag_next.dst),
@@ -546,7 +551,7 @@ module act_engine #(
       .LANE    (1),
       .PRODUCTS(16)
     ) u_coefficients_1 (
-      .clk        (coefficient_clk),
+      .clk        (lane_clk),
       .phase      (1'b0),
       .size_log   (compute_tag_next.size_log),
       .dst        (compute_tag_next.dst),
@@ -559,7 +564,7 @@ module act_engine #(
       .LANE    (2),
       .PRODUCTS(8)
     ) u_coefficients_2 (
-      .clk        (coefficient_clk),
+      .clk        (lane_clk),
       .phase      (1'b0),
       .size_log   (compute_tag_next.size_log),
       .dst        (compute_tag_next.dst),
@@ -572,7 +577,7 @@ module act_engine #(
       .LANE    (3),
       .PRODUCTS(16)
     ) u_coefficients_3 (
-      .clk        (coefficient_clk),
+      .clk        (lane_clk),
       .phase      (1'b0),
       .size_log   (compute_tag_next.size_log),
       .dst        (compute_tag_next.dst),
@@ -585,7 +590,7 @@ module act_engine #(
       .DATA_WIDTH(EVEN_WIDTH),
       .SUM_WIDTH (SUM_WIDTH)
     ) u_lane_0 (
-      .group_clk  (group_clk),
+      .group_clk  (lane_clk),
       .total_clk  (total_clk),
       .data       (compute_even[0]),
       .coefficient(coefficient_0),
@@ -598,7 +603,7 @@ module act_engine #(
       .DATA_WIDTH(ODD_WIDTH),
       .SUM_WIDTH (SUM_WIDTH)
     ) u_lane_1 (
-      .group_clk  (group_clk),
+      .group_clk  (lane_clk),
       .total_clk  (total_clk),
       .data       (compute_odd),
       .coefficient(coefficient_1),
@@ -611,7 +616,7 @@ module act_engine #(
       .DATA_WIDTH(EVEN_WIDTH),
       .SUM_WIDTH (SUM_WIDTH)
     ) u_lane_2 (
-      .group_clk  (group_clk),
+      .group_clk  (lane_clk),
       .total_clk  (total_clk),
       .data       (compute_even[1]),
       .coefficient(coefficient_2),
@@ -624,7 +629,7 @@ module act_engine #(
       .DATA_WIDTH(ODD_WIDTH),
       .SUM_WIDTH (SUM_WIDTH)
     ) u_lane_3 (
-      .group_clk  (group_clk),
+      .group_clk  (lane_clk),
       .total_clk  (total_clk),
       .data       (compute_odd),
       .coefficient(coefficient_3),
@@ -649,14 +654,6 @@ module act_engine #(
     logic signed [SUM_WIDTH-1:0] held_sum [2];
     logic held_clk;
 
-    act_clock_gate u_group_gate (
-      .clk    (clk),
-      .en     (advance & compute_valid),
-      .rst    (rst),
-      .scan_en(scan_en),
-      .gclk   (group_clk)
-    );
-
     act_clock_gate u_held_gate (
       .clk    (clk),
       .en     (step & compute_valid),
@@ -672,6 +669,8 @@ module act_engine #(
         group_valid <= compute_valid;
       end
     end
+
+    assign total_valid = group_valid;
 
     for (genvar q = 0; q < 4; q++) begin : g_total
       act_clock_gate u_gate (
@@ -708,7 +707,7 @@ module act_engine #(
       .PHASES   (4),
       .PRODUCTS (16)
     ) u_coefficients_0 (
-      .clk        (coefficient_clk),
+      .clk        (lane_clk),
       .phase      (phase + 2'd1),
       .size_log   (compute_tag_next.size_log),
       .dst        (compute_tag_next.dst),
@@ -722,7 +721,7 @@ module act_engine #(
       .SUM_WIDTH (SUM_WIDTH),
       .PHASES    (4)
     ) u_lane_0 (
-      .group_clk  (group_clk),
+      .group_clk  (lane_clk),
       .total_clk  (total_clk),
       .data       (lane_data),
       .coefficient(coefficient_0),
@@ -746,14 +745,6 @@ module act_engine #(
     logic signed [SUM_WIDTH-1:0] sum_0 [2];
     logic signed [SUM_WIDTH-1:0] sum_1 [2];
 
-    act_clock_gate u_group_gate (
-      .clk    (clk),
-      .en     (advance & compute_valid),
-      .rst    (rst),
-      .scan_en(scan_en),
-      .gclk   (group_clk)
-    );
-
     always_ff @(posedge clk) begin
       if (rst) begin
         group_valid <= 1'b0;
@@ -761,6 +752,8 @@ module act_engine #(
         group_valid <= compute_valid;
       end
     end
+
+    assign total_valid = group_valid;
 
     for (genvar q = 0; q < 2; q++) begin : g_total
       act_clock_gate u_gate (
@@ -782,7 +775,7 @@ module act_engine #(
       .PHASES   (2),
       .PRODUCTS (8)
     ) u_coefficients_0 (
-      .clk        (coefficient_clk),
+      .clk        (lane_clk),
       .phase      (~phase),
       .size_log   (compute_tag_next.size_log),
       .dst        (compute_tag_next.dst),
@@ -797,7 +790,7 @@ module act_engine #(
       .PHASES   (2),
       .PRODUCTS (16)
     ) u_coefficients_1 (
-      .clk        (coefficient_clk),
+      .clk        (lane_clk),
       .phase      (~phase),
       .size_log   (compute_tag_next.size_log),
       .dst        (compute_tag_next.dst),
@@ -811,7 +804,7 @@ module act_engine #(
       .SUM_WIDTH (SUM_WIDTH),
       .PHASES    (2)
     ) u_lane_0 (
-      .group_clk  (group_clk),
+      .group_clk  (lane_clk),
       .total_clk  (total_clk),
       .data       (compute_even[0]),
       .coefficient(coefficient_0),
@@ -825,7 +818,7 @@ module act_engine #(
       .SUM_WIDTH (SUM_WIDTH),
       .PHASES    (2)
     ) u_lane_1 (
-      .group_clk  (group_clk),
+      .group_clk  (lane_clk),
       .total_clk  (total_clk),
       .data       (compute_odd),
       .coefficient(coefficient_1),
@@ -1458,6 +1451,20 @@ module act_engine #(
   // whose second pass reads may write.
   write_over_reads: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     PAIRED_WORDS || !burst_write || stage3_tag.half == second_pointer[0]);
+
+  // The lane gate loads the group sums in every cycle that it opens, also when
+  // a vector enters an idle compute register. A lane total must only take
+  // group sums of a beat that was in the compute register.
+  logic group_from_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst || take_first || take_second || (advance && compute_valid)) begin
+      group_from_beat <= !rst && compute_valid;
+    end
+  end
+
+  lane_sums_from_beats: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    advance && total_valid |-> group_from_beat);
 `endif
 
 endmodule
