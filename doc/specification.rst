@@ -420,6 +420,58 @@ forward engine waits after its row pass otherwise. A 32x32 stream never waits.
 A small unit behind a large one does, so only small units lose rate
 (Ibisbill-ACT design review, R10).
 
+Lane pipeline
+-------------
+
+A vector enters the compute register as the parts that the lanes multiply, the
+odd part and the two even parts. The coefficient tables are registered a cycle
+ahead of the products that use them. From there a lane's output passes three
+register stages. At LANES = 2 each lane serves two outputs of a beat, one in
+each cycle, so its group sums and its phase sum of one output load while the
+other output's products are formed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Registers
+     - Contents
+     - Clock gate
+   * - coefficient tables
+     - the 8-bit coefficients of the next cycle's products
+     - u_lane_gate
+   * - compute register
+     - the odd part, and the even parts, which swap every cycle at LANES = 2
+     - u_compute_gate (odd part), u_lane_gate (even parts)
+   * - group sums (group_sum)
+     - sums of two products, each a part of up to 18 bits times a coefficient
+     - u_lane_gate
+   * - phase sums (phase_sum)
+     - the group sums and the rounding term of one output
+     - one gate for each phase
+   * - stage 3 (stage3_value)
+     - four outputs of a beat after the output butterfly, the shift and, in
+       the inverse engine, the 16-bit clip
+     - u_stage3_gate
+
+The multiply and pair sum into the group sums is the engine's deepest stage.
+Its coefficient and even-part registers and the group sums share one gate, so
+the stage starts and ends on one branch of the clock tree. Before, the
+coefficient tables and the group sums had gates of their own. In sign-off's
+timing at SS of the routed layout of commit b27bc06 the two gates stood on
+different branches, and the stage missed by up to 3.4 ps on eleven bits. On the
+worst path the launching flop's clock arrived at 286 ps and the capturing
+flop's at 227 ps after derate, of which 9 ps came back as common-path
+pessimism. The shared gate also opens when a vector enters an idle compute
+register, and the group sums then take products of stale data. No phase sum
+uses them, because a phase sum loads only when the last advancing cycle before
+it held a valid beat, and in that cycle the group sums were loaded from that
+beat. The assertion lane_sums_from_beats checks this in every testbench run.
+The odd part keeps its own gate, because it must hold for a whole beat, and a
+hold multiplexer in front of it would lengthen the butterfly's stage. The same
+holds at LANES = 4, where the group sums load with the beat and the phase sum
+one cycle later.
+
 Width converters
 ----------------
 
@@ -1179,6 +1231,8 @@ The RTL asserts the 8-cycle limit (decision_loop), that reconstruction writes
 never overtake output reads (no_overtake) and that the levels ring never
 overflows (ring_room). The engine asserts that transpose writes and reads never
 meet (read_while_writing), that at LANES = 2 a block writes only after the
-block before it has taken its last second-pass vector (write_over_reads), and
-that every forward input fits 12 bits (input_range). The rate and loop figures that the workload and sizes
-runs measure are given in Throughput and the decision loop.
+block before it has taken its last second-pass vector (write_over_reads), that
+every forward input fits 12 bits (input_range), and that every lane total takes
+group sums of a valid beat (lane_sums_from_beats). The rate and loop figures
+that the workload and sizes runs measure are given in Throughput and the
+decision loop.
