@@ -272,6 +272,7 @@ module ibisbill_act_tb;
   bit server_busy = 1'b0;
   int access_classes[4] = '{0, 0, 0, 0};
   bit response_slverr = 1'b0;
+  logic [31:0] response_rdata = '0;
   int apb_accesses = 0;
   int apb_errors_seen = 0;
   int commits_made = 0;
@@ -1179,6 +1180,28 @@ module ibisbill_act_tb;
     end
   endtask
 
+  // Back-to-back transfers: a setup phase at the edge after a completing transfer, with apb_psel high
+  // all the time between them. back_to_back[previous write][this write] counts them.
+  int back_to_back[2][2] = '{'{0, 0}, '{0, 0}};
+  int back_to_back_same = 0;
+  bit apb_completed = 1'b0;
+  bit apb_completed_write = 1'b0;
+  logic [11:0] apb_completed_addr = '0;
+  bit psel_fell = 1'b0;
+
+  always @(negedge apb_psel) psel_fell = 1'b1;
+
+  always @(posedge pclk) begin
+    if (apb_completed && !psel_fell && apb_psel === 1'b1 && apb_penable === 1'b0) begin
+      back_to_back[apb_completed_write][apb_pwrite]++;
+      if (apb_completed_write && !apb_pwrite && apb_completed_addr[11:2] == apb_paddr[11:2]) back_to_back_same++;
+    end
+    apb_completed = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+    apb_completed_write = apb_pwrite;
+    apb_completed_addr = apb_paddr;
+    psel_fell = 1'b0;
+  end
+
   function automatic void apb_idle();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1412,6 +1435,7 @@ module ibisbill_act_tb;
                     pending_after);
       close_commit();
       response_slverr = slverr;
+      response_rdata = rdata;
       server_busy = 1'b0;
       responses_done++;
     end
@@ -1438,6 +1462,13 @@ module ibisbill_act_tb;
 
   task automatic reg_read(input logic [11:0] addr, input bit chain = 1'b0);
     apb_call(1'b0, addr, 32'h0, 4'h0, chain, 1'b0);
+  endtask
+
+  // A read that must return exactly this value, beside the register model's own check
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input bit chain = 1'b0);
+    reg_read(addr, chain);
+    if (response_slverr || response_rdata !== value)
+      fail($sformatf("read of %h: pslverr %b prdata %h, expected %h", addr, response_slverr, response_rdata, value));
   endtask
 
   task automatic wait_commit_done(int limit = 400);

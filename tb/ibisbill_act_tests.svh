@@ -301,17 +301,29 @@
     reg_read(REG_STATUS);
     reg_read(REG_CTRL);
 
-    // Back-to-back accesses
+    // Back-to-back transfers with apb_psel high from one to the next: writes and reads, and writes
+    // read back at once, whole and by byte strobes
     reg_write(REG_LAMBDA, 32'h0000_0123, 4'hF, 1'b1);
-    reg_read(REG_LAMBDA, 1'b1);
+    expect_read(REG_LAMBDA, 32'h0000_0123, 1'b1);
     reg_write(REG_QPOFF_RGB, 32'h0001_3F02, 4'hF, 1'b1);
-    reg_read(REG_QPOFF_RGB, 1'b1);
-    reg_read(REG_ID, 1'b1);
+    expect_read(REG_QPOFF_RGB, 32'h0001_3F02, 1'b1);
+    expect_read(REG_ID, ID_VALUE, 1'b1);
     reg_read(12'h050, 1'b1);
+    reg_write(REG_RATE1 + 12'h8, 32'h1122_3344, 4'hF, 1'b1);
+    reg_write(REG_RATE1 + 12'h8, 32'hAABB_CCDD, 4'b0101, 1'b1);
+    expect_read(REG_RATE1 + 12'h8, 32'h11BB_33DD, 1'b1);
+    reg_write(REG_QPOFF_YCGCO, 32'h0005_0A3C, 4'hF, 1'b1);
+    expect_read(REG_QPOFF_YCGCO, 32'h0005_0A3C, 1'b1);
+    reg_write(REG_LAMBDA, 32'h0000_BEEF, 4'b0001, 1'b1);
+    expect_read(REG_LAMBDA, 32'h0000_01EF, 1'b1);
     reg_write(REG_RATE0, 32'h0403_0201, 4'hF, 1'b1);
     reg_write(REG_CTRL, 32'h1, 4'hF, 1'b1);
     reg_read(REG_STATUS, 1'b1);
     reg_read(REG_RATE0);
+    $display("back-to-back APB transfers: write then read %0d (the same register %0d), read then read %0d, write then write %0d, read then write %0d",
+             back_to_back[1][0], back_to_back_same, back_to_back[0][0], back_to_back[1][1], back_to_back[0][1]);
+    if (back_to_back_same < 5 || back_to_back[0][0] < 3 || back_to_back[1][1] < 2 || back_to_back[0][1] < 3)
+      fail("fewer back-to-back APB transfers with apb_psel held high than the sequence makes");
     wait_commit_done();
     read_all_registers();
 
@@ -428,8 +440,9 @@
     end
   endtask
 
-  // kind: 0 core reset, 1 APB reset, 2 both
-  task automatic reset_pulse(int kind);
+  // kind: 0 core reset, 1 APB reset, 2 both. An access made during a core reset of the minimum length is still
+  // in flight when the reset ends, so access_in_reset is 0 where an access must start in the first cycle after.
+  task automatic reset_pulse(int kind, bit access_in_reset = 1'b1);
     realtime length;
     length = kind == 1 ? 4 * pclk_period : core_reset_length();
     if (kind != 1) core_reset_begin();
@@ -438,7 +451,7 @@
 
     // An access that starts while the core is in reset
     #(1.2 * pclk_period);
-    if (kind != 1 && !request_valid && !server_busy)
+    if (kind != 1 && access_in_reset && !request_valid && !server_busy)
       fork
         apb_call(1'b0, REG_LAMBDA, 32'h0, 4'h0, 1'b0, 1'b0);
       join_none
@@ -578,6 +591,45 @@
       fail("an APB access case around the resets was not reached");
   endtask
 
+  // Restart: both resets from the start state, then the core reset alone and the APB reset alone, each at its
+  // minimum length with a unit in flight. Each is followed by an APB access in its first cycle and a few
+  // short units on both links. The gate-level runs start it from random flops and SRAM words.
+
+  int restart_first_accesses = 0;
+
+  task automatic restart_access(int kind);
+    if (!request_valid && !server_busy) restart_first_accesses++;
+    first_access_after(kind);
+  endtask
+
+  task automatic restart_traffic(int count);
+    for (int i = 0; i < count; i++) send(random_small_unit(1'b0, 0));
+    drain(8 * UNIT_PERIOD);
+    read_all_registers();
+  endtask
+
+  task automatic test_restart();
+    max_cycles = 24 * UNIT_PERIOD;
+    ready_percent[LINK_LEVELS] = 80;
+    ready_percent[LINK_RECON] = 80;
+
+    // Both resets have just ended
+    restart_access(2);
+    restart_traffic(3);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      send(random_small_unit(1'b0, 0));
+      send(random_small_unit(1'b0, 0));
+      wait (lvl_valid === 1'b1 || rec_valid === 1'b1);
+      wait_cycles(random_range(rng_main, 0, 40));
+      reset_pulse(kind, 1'b0);
+      restart_access(kind);
+      restart_traffic(3);
+    end
+    $display("APB accesses in the first cycle after a reset %0d of 3", restart_first_accesses);
+    if (restart_first_accesses != 3) fail("an APB access did not start in the first cycle after a reset");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -587,6 +639,7 @@
       "mixed": test_mixed();
       "settings": test_settings();
       "resets": test_resets();
+      "restart": test_restart();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
