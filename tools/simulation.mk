@@ -88,10 +88,40 @@ $(FOURSTATE_DIR)/fourstate.log: $(RTL_FILES) $(MACRO_MODELS) tb/fourstate/fourst
 	$(call sim_run,$@.new,$(call fourstate_sim,$(RTL_FILES))) && grep -qx 'fourstate: 1 passed, 0 failed' $@.new
 	mv $@.new $@
 
-# The same check on the stitched netlist, with scan_en and scan_mode at 0
-$(FOURSTATE_DIR)/fourstate_netlist.log: $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tb/fourstate/fourstate_tb.sv
-	$(call sim_run,$@.new,$(call fourstate_sim,-nospecify $(CELL_MODELS) $(SCAN_NETLIST))) && grep -qx 'fourstate: 1 passed, 0 failed' $@.new
+# The same check on the stitched netlist, with scan_en and scan_mode at 0. A
+# second top reads every flop and SRAM word before the first clock edge and
+# fails unless all of them are unknown.
+GATE_DIR = $(SIM_DIR)/gate
+START_STATE_SCRIPT := tb/gate/start_state.tcl
+fourstate_netlist_sim = $(call fourstate_sim,-nospecify --top start_state $(CELL_MODELS) $(1) $(GATE_DIR)/start_state_fourstate.sv +start=unknown)
+
+$(GATE_DIR)/start_state_fourstate.sv: $(SCAN_NETLIST) $(START_STATE_SCRIPT)
+	mkdir -p $(@D)
+	tclsh $(START_STATE_SCRIPT) $(SCAN_NETLIST) fourstate_tb.dut $@.new
 	mv $@.new $@
+
+$(FOURSTATE_DIR)/fourstate_netlist.log: $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tb/fourstate/fourstate_tb.sv \
+  $(GATE_DIR)/start_state_fourstate.sv
+	$(call sim_run,$@.new,$(call fourstate_netlist_sim,$(SCAN_NETLIST))) \
+	  && grep -qx 'start state: every flop and SRAM word unknown' $@.new && grep -qx 'fourstate: 1 passed, 0 failed' $@.new
+	mv $@.new $@
+
+# Bad netlist, made from the good one at run time: the core reset misses the
+# staged QPOFF_YCGCO register, which then reads back unknown.
+RESET_FAULT_RECIPE := tests/cases/staged_offsets_without_reset.tcl
+RESET_FAULT_NETLIST = $(GATE_DIR)/staged_offsets_without_reset.v
+
+$(RESET_FAULT_NETLIST): $(SCAN_NETLIST) $(RESET_FAULT_RECIPE)
+	mkdir -p $(@D)
+	tclsh $(RESET_FAULT_RECIPE) $(SCAN_NETLIST) $@.new
+	mv $@.new $@
+
+fourstate-netlist-bad-case: $(RESET_FAULT_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tb/fourstate/fourstate_tb.sv \
+  $(GATE_DIR)/start_state_fourstate.sv
+	$(call sim_bad_run,$(FOURSTATE_DIR)/netlist_bad.log,$(call fourstate_netlist_sim,$(RESET_FAULT_NETLIST))) \
+	  && grep -qx 'start state: every flop and SRAM word unknown' $(FOURSTATE_DIR)/netlist_bad.log \
+	  && grep -qE 'apb_prdata [0-9a-fA-F]*[xX][0-9a-fA-FxX]* while apb_pready is 1' $(FOURSTATE_DIR)/netlist_bad.log \
+	  && grep -qx 'fourstate: 0 passed, 1 failed' $(FOURSTATE_DIR)/netlist_bad.log
 
 fourstate-bad-case: $(RTL_FILES) $(MACRO_MODELS) tb/fourstate/fourstate_tb.sv $(FOURSTATE_BAD_RECIPE)
 	rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad/rtl
@@ -124,7 +154,49 @@ bench-random: $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(BENCH_RANDOM_HOLD)
 	    && grep -qx 'BENCH PASS' $$log || { echo "random start $$seed failed"; failed=1; }; \
 	done; test $$failed -eq 0
 
-.PHONY: scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case bench-fourstate bench-random
+# Gate-level runs from random start states
+# Every flop of the routed netlist starts at a value that the simulator draws
+# from the seed, and every SRAM word at one that the start-state check writes
+# at time zero. The check then reads them all back and fails on any unknown.
+# The testbench's restart run follows: both resets, then each alone, each at its
+# minimum length and followed by an APB access in its first cycle and short
+# units on both links, all checked against the model. The run is four-state
+# apart from its start, so an unknown from any other source still shows.
+GATE_NETLIST ?= $(SCAN_NETLIST)
+GATE_TEST ?= restart
+GATE_SEEDS ?= 1 2 3
+GATE_BAD_SEED ?= 1
+GATE_BENCH_FILES := $(filter %act_core_pkg.sv,$(RTL_FILES)) $(BENCH_FILES)
+gate_sim = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(2) -initreg random:$(2) -nospecify \
+  -I tb --top ibisbill_act_tb --top start_state $(CELL_MODELS) $(MACRO_MODELS) $(1) $(GATE_BENCH_FILES) \
+  $(GATE_DIR)/start_state_bench.sv +test=$(GATE_TEST) +seed=$(2) +start=random
+
+$(GATE_DIR)/start_state_bench.sv: $(GATE_NETLIST) $(START_STATE_SCRIPT)
+	mkdir -p $(@D)
+	tclsh $(START_STATE_SCRIPT) $(GATE_NETLIST) ibisbill_act_tb.dut $@.new
+	mv $@.new $@
+
+# Every seed runs, each timed, and the target fails if any of them failed.
+gate-random: $(GATE_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(GATE_BENCH_FILES) $(GATE_DIR)/start_state_bench.sv
+	failed=0; for seed in $(GATE_SEEDS); do log=$(GATE_DIR)/$(GATE_TEST)_random_$$seed.log; start=$$(date +%s); \
+	  echo "random start, seed $$seed"; \
+	  $(call sim_run,$$log,$(call gate_sim,$(GATE_NETLIST),$$seed)) \
+	    && grep -qx 'start state: every flop and SRAM word random' $$log && grep -qx 'BENCH PASS' $$log \
+	    || { echo "random start, seed $$seed: failed"; failed=1; }; \
+	  echo "random start, seed $$seed: $$(( $$(date +%s) - start )) s"; \
+	done; test $$failed -eq 0
+
+# The bad netlist above, from a random start: the register must read back as
+# other than its reset value. The testbench ends with exit 0 on a miss, so the
+# bad case asks for its failure lines and no pass line.
+gate-random-bad-case: $(RESET_FAULT_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(GATE_BENCH_FILES) $(GATE_DIR)/start_state_bench.sv
+	( $(call sim_log,$(GATE_DIR)/bad_random.log,$(call gate_sim,$(RESET_FAULT_NETLIST),$(GATE_BAD_SEED))); test $$status -eq 0 ) \
+	  && grep -qx 'start state: every flop and SRAM word random' $(GATE_DIR)/bad_random.log \
+	  && grep -qE '^BENCH FAIL: cycle [0-9]+: register 014 reads [0-9a-f]+, expected 0003013b' $(GATE_DIR)/bad_random.log \
+	  && ! grep -qx 'BENCH PASS' $(GATE_DIR)/bad_random.log
+
+.PHONY: scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case bench-fourstate bench-random \
+  fourstate-netlist-bad-case gate-random gate-random-bad-case
 scan-shift: $(SCAN_DIR)/scan_shift.log
 fourstate: $(FOURSTATE_DIR)/fourstate.log
 fourstate-netlist: $(FOURSTATE_DIR)/fourstate_netlist.log
