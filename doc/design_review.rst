@@ -83,11 +83,17 @@ First review
      - The clock-gate wrapper opens its gate while its domain's reset is
        asserted, and the minimum reset length counts the gate's extra cycle.
      - test=resets, with a core reset during an output stall. The four-state
-       simulation with every flop unknown, on the RTL and on the routed
-       netlist (``make fourstate fourstate-netlist``, seen to fail on an output
-       flag without reset), and test=workload from three random two-state
-       starts on the RTL (``make bench-random``). A gate-level run from random
-       start states has not been made.
+       simulation on the RTL and on the routed netlist (``make fourstate
+       fourstate-netlist``), which on the netlist also shows every flop and
+       SRAM word unknown at the start. test=restart on the routed netlist from
+       random start states of every flop and SRAM word, seeds 1 to 3, both
+       resets and then each alone at the minimum length (``make gate-random``,
+       passed), and test=resets the same way (passed, outside CI), in the run
+       record "Gate-level runs from random start states". The netlist runs
+       are seen to fail on a register that the core reset misses (``make
+       fourstate-netlist-bad-case gate-random-bad-case``), and the RTL's
+       four-state run on an output flag without reset. test=workload from
+       three random two-state starts on the RTL (``make bench-random``).
    * - R6
      - About 175 mW over 0.054 mm² is 3.2 W/mm². The M8 and M9 mesh alone
        drops 0.73% at a feed pitch of 50 um per net, 1.76% at 70 um and 4.3%
