@@ -1182,24 +1182,26 @@ module ibisbill_act_tb;
 
   // Back-to-back transfers: a setup phase at the edge after a completing transfer, with apb_psel high
   // all the time between them. back_to_back[previous write][this write] counts them.
-  int back_to_back[2][2] = '{'{0, 0}, '{0, 0}};
-  int back_to_back_same = 0;
-  bit apb_completed = 1'b0;
-  bit apb_completed_write = 1'b0;
-  logic [11:0] apb_completed_addr = '0;
-  bit psel_fell = 1'b0;
+  int back_to_back[2][2];
+  int back_to_back_same;
+  bit apb_completed;
+  bit apb_completed_write;
+  logic [9:0] apb_completed_word;
+  realtime apb_completed_time;
+  realtime psel_fall_time;
 
-  always @(negedge apb_psel) psel_fell = 1'b1;
+  always @(negedge apb_psel) psel_fall_time <= $realtime;
 
   always @(posedge pclk) begin
-    if (apb_completed && !psel_fell && apb_psel === 1'b1 && apb_penable === 1'b0) begin
-      back_to_back[apb_completed_write][apb_pwrite]++;
-      if (apb_completed_write && !apb_pwrite && apb_completed_addr[11:2] == apb_paddr[11:2]) back_to_back_same++;
+    if (apb_completed && psel_fall_time < apb_completed_time && apb_psel === 1'b1 && apb_penable === 1'b0) begin
+      back_to_back[apb_completed_write][apb_pwrite] <= back_to_back[apb_completed_write][apb_pwrite] + 1;
+      if (apb_completed_write && !apb_pwrite && apb_completed_word == apb_paddr[11:2])
+        back_to_back_same <= back_to_back_same + 1;
     end
-    apb_completed = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
-    apb_completed_write = apb_pwrite;
-    apb_completed_addr = apb_paddr;
-    psel_fell = 1'b0;
+    apb_completed <= apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+    apb_completed_write <= apb_pwrite;
+    apb_completed_word <= apb_paddr[11:2];
+    apb_completed_time <= $realtime;
   end
 
   function automatic void apb_idle();
