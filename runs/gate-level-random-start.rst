@@ -7,7 +7,8 @@ four-state run and by the workload from random two-state starts. These runs take
 of commit ``b27bc06`` (run D of the run record "Routed layout for the whole sign-off run",
 22,964 scan flops, 528 clock gates and 40 SRAMs) through the same question in the simulator, with
 the kit's cell models and the project's clock-gate and SRAM models, without delays, and with
-scan_en and scan_mode at 0. The testbench is the project's own at commit ``ab333ad``.
+scan_en and scan_mode at 0. The resets rows below were run at commit ``ab333ad`` and the others at
+``286035f``, whose testbench differs only in how the settings run counts back-to-back transfers.
 
 Random start
 ------------
@@ -40,25 +41,26 @@ Results
 -------
 
 Each run is one seed on two threads, timed by its make recipe on this machine while other runs
-shared it.
+shared it (a load average of about 15 on 15 cores), so the times vary from run to run. Seed 2 of
+the restart run took 37 s at ``ab333ad`` and 62 s here.
 
 ========================================  ==========  =====  ======  ====================================
 Run                                       Seed        Time   Result  Make target
 ========================================  ==========  =====  ======  ====================================
-restart, random start                     1           29 s   pass    ``gate-random``
-restart, random start                     2           37 s   pass    ``gate-random``
-restart, random start                     3           29 s   pass    ``gate-random``
+restart, random start                     1           35 s   pass    ``gate-random``
+restart, random start                     2           62 s   pass    ``gate-random``
+restart, random start                     3           35 s   pass    ``gate-random``
 resets, random start                      1           81 s   pass    ``gate-random GATE_TEST=resets``
 resets, random start                      2           56 s   pass    ``gate-random GATE_TEST=resets``
 resets, random start                      3           59 s   pass    ``gate-random GATE_TEST=resets``
-settings, random start                    1           60 s   pass    ``gate-random GATE_TEST=settings``
-four-state, every flop and word unknown   1           35 s   pass    ``fourstate-netlist``
-bad netlist, four-state                   1           28 s   fails   ``fourstate-netlist-bad-case``
-bad netlist, random start                 1           19 s   fails   ``gate-random-bad-case``
+settings, random start                    1           49 s   pass    ``gate-random GATE_TEST=settings``
+four-state, every flop and word unknown   1           31 s   pass    ``fourstate-netlist``
+bad netlist, four-state                   1           46 s   fails   ``fourstate-netlist-bad-case``
+bad netlist, random start                 1           27 s   fails   ``gate-random-bad-case``
 ========================================  ==========  =====  ======  ====================================
 
-``make gate-random`` took 105 s for its three seeds. The resets run is the testbench's longest
-reset run: each reset alone and both in mid-traffic, a core reset during an output stall, each
+``make gate-random`` took 132 s for its three seeds (105 s at ``ab333ad``). The resets run is the
+testbench's longest reset run: each reset alone and both in mid-traffic, a core reset during an output stall, each
 reset at every pclk cycle of an APB transfer and the resets in test mode. It checked 62, 54 and 53
 units for seeds 1 to 3 and saw 49, 53 and 50 discarded by resets. The settings run has the
 back-to-back APB transfers, with the same counts as on the RTL (5 writes read back at once from the
@@ -112,6 +114,6 @@ Not covered
   random state of their own domain, because the start is drawn only at time zero.
 - The latches inside the clock gates are not drawn at random. They are open while the clock is low,
   so they take their enable before the first edge in any case.
-- ``make gate-random`` and both bad cases fit the CI budget (105 s, 28 s and 19 s), but the CI
+- ``make gate-random`` and both bad cases fit the CI budget (132 s, 46 s and 27 s), but the CI
   target list in the Makefile does not name them yet. The resets run on the netlist is left out of
   CI, since its three seeds add 196 s, and the settings run was made for one seed only.
