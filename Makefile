@@ -52,7 +52,7 @@ include tools/simulation.mk
 # design, clock tree and SLVT share, the scan shift and the four-state runs,
 # each with the bad case that it must fail on
 own-checks: layout-check layout-check-route scan-shift scan-shift-bad-case fourstate fourstate-netlist \
-  fourstate-bad-case bench-fourstate bench-random
+  fourstate-bad-case fourstate-netlist-bad-case gate-random gate-random-bad-case bench-fourstate bench-random
 
 # Sign-off runs
 signoff-function:
@@ -79,7 +79,8 @@ ci:
 	$(MAKE) -j 2 signoff-function ci-layout
 
 ci-layout: synth equiv layout-final layout-gds equiv-final layout-check layout-check-route signoff-early \
-  signoff-routed scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case
+  signoff-routed scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case \
+  fourstate-netlist-bad-case gate-random gate-random-bad-case
 
 help:
 	@echo "synth                netlist of the func constraints ($(SYNTH_NETLIST))"
@@ -99,6 +100,7 @@ help:
 	@echo "layout-check-route   clock tree, SLVT share and outline of the routed design"
 	@echo "scan-shift           a pattern through every scan chain of the routed netlist"
 	@echo "fourstate            no control output unknown after reset, all flops unknown at start"
+	@echo "gate-random          the routed netlist from random starts, both resets and each alone"
 	@echo "own-checks           every own check with its bad case"
 	@echo "signoff-function     sign-off checks $(SIGNOFF_FUNCTION_CHECKS)"
 	@echo "signoff-routed       sign-off's $(SIGNOFF_ROUTED_CHECKS) on the routed layout"

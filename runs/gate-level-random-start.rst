@@ -114,6 +114,7 @@ Not covered
   random state of their own domain, because the start is drawn only at time zero.
 - The latches inside the clock gates are not drawn at random. They are open while the clock is low,
   so they take their enable before the first edge in any case.
-- ``make gate-random`` and both bad cases fit the CI budget (132 s, 46 s and 27 s), but the CI
-  target list in the Makefile does not name them yet. The resets run on the netlist is left out of
-  CI, since its three seeds add 196 s, and the settings run was made for one seed only.
+- ``make gate-random`` and both bad cases fit the CI budget (132 s, 46 s and 27 s), so CI's layout
+  branch and ``make own-checks`` run them after the four-state runs. The resets run on the netlist
+  is left out of CI, since its three seeds add 196 s, and the settings run was made for one seed
+  only.
