@@ -279,6 +279,7 @@ module ibisbill_act_tb;
   bit server_busy = 1'b0;
   int access_classes[4] = '{0, 0, 0, 0};
   bit response_slverr = 1'b0;
+  logic [31:0] response_rdata = '0;
   int apb_accesses = 0;
   int apb_errors_seen = 0;
   int commits_made = 0;
@@ -1188,6 +1189,30 @@ module ibisbill_act_tb;
     end
   endtask
 
+  // Back-to-back transfers: a setup phase at the edge after a completing transfer, with apb_psel high
+  // all the time between them. back_to_back[previous write][this write] counts them.
+  int back_to_back[2][2];
+  int back_to_back_same;
+  bit apb_completed;
+  bit apb_completed_write;
+  logic [9:0] apb_completed_word;
+  realtime apb_completed_time;
+  realtime psel_fall_time;
+
+  always @(negedge apb_psel) psel_fall_time <= $realtime;
+
+  always @(posedge pclk) begin
+    if (apb_completed && psel_fall_time < apb_completed_time && apb_psel === 1'b1 && apb_penable === 1'b0) begin
+      back_to_back[apb_completed_write][apb_pwrite] <= back_to_back[apb_completed_write][apb_pwrite] + 1;
+      if (apb_completed_write && !apb_pwrite && apb_completed_word == apb_paddr[11:2])
+        back_to_back_same <= back_to_back_same + 1;
+    end
+    apb_completed <= apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+    apb_completed_write <= apb_pwrite;
+    apb_completed_word <= apb_paddr[11:2];
+    apb_completed_time <= $realtime;
+  end
+
   function automatic void apb_idle();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1421,6 +1446,7 @@ module ibisbill_act_tb;
                     pending_after);
       close_commit();
       response_slverr = slverr;
+      response_rdata = rdata;
       server_busy = 1'b0;
       responses_done++;
     end
@@ -1447,6 +1473,13 @@ module ibisbill_act_tb;
 
   task automatic reg_read(input logic [11:0] addr, input bit chain = 1'b0);
     apb_call(1'b0, addr, 32'h0, 4'h0, chain, 1'b0);
+  endtask
+
+  // A read that must return exactly this value, beside the register model's own check
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input bit chain = 1'b0);
+    reg_read(addr, chain);
+    if (response_slverr || response_rdata !== value)
+      fail($sformatf("read of %h: pslverr %b prdata %h, expected %h", addr, response_slverr, response_rdata, value));
   endtask
 
   task automatic wait_commit_done(int limit = 400);
