@@ -1018,8 +1018,12 @@ The pins sit on M4 on the east and west edges and on M5 on the north and south
 edges, with a track pitch of 0.048 um, so pin room is no constraint. The rec\_
 pins are kept together as one group on the east part of the north edge, near
 the output sequencer, with their flops next to them, because rec_ready must
-reach the load enables of all 143 rec\_ output flops within the intra-port
-budget below.
+reach the load enables of all 143 rec\_ output flops and of the two head
+entries of their buffer within the intra-port budget below. Before global
+placement the script finds these 429 flops by name and sets them out in rows
+under the rec\_ pins, 8 um past either end of them and half filled, the flops
+that drive the pins in the rows nearest the edge. They stay fixed while the
+rest is placed around them and are legalized with everything else afterwards.
 
 Power grid
 ----------
