@@ -14,6 +14,13 @@ unset_case_analysis $test_ports
 # Each input pin drives one buffer beside it, so the block's input load is that buffer's.
 buffer_ports -inputs
 
+# Setup repair may remove an input buffer and hang its loads on the pin, as it did to one residual
+# header bit, so the nets from the input pins to their buffers are left alone from here on.
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+  [[$block findBTerm [get_full_name $port]] getNet] setDoNotTouch 1
+}
+
 repair_design
 set_case_analysis 0 $test_ports
 repair_tie_fanout -separation 0.5 [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]
