@@ -1174,12 +1174,19 @@ ECO-1 adds λ >> 4 to the YCgCo-R cost as a third operand of that add, before
 the cost register, so the select stays the sign of the difference of two
 registered values and its logic is unchanged. The plan kept 80 ps on the select
 cycle for a compare that would take the bias itself, and that rule is dropped.
-A first ECO-1 trial on the routed database of run D (run record "Closure of the
-base revision") took 6.8 ps from the cost stage, and 10.7 ps from
-the select cycle through the new cells' load on the cost registers' outputs. So
-the base revision keeps at least 20 ps of setup slack at SS on both, about twice
-what the trial took, and the own check ``check_decision_margin`` measures both
-on the routed layout with its extracted wires.
+
+What ECO-1 costs the two stages was measured by trials on the routed database
+of run D (run record "Closure of the base revision"). With the new cone sized
+and buffered by repair it took 6.8 ps from the cost stage and 10.7 ps from the
+select cycle, the latter through the new cells' load on the cost registers'
+outputs, but the repair added 110 cells and the ECO 410, over its limit of 300.
+Within the limit (285 cells, the cone sized but not buffered) the cost stage
+lost 71 ps. So the base revision keeps at least 20 ps of setup slack at SS on
+both stages, which covers a repaired cone, and the own check
+``check_decision_margin`` measures both on the routed layout with its extracted
+wires. A cone within 300 cells needs a cheaper form of the bias than a third
+operand of the 40-bit add, for example the YCgCo-R distortion sum starting from
+λ >> 4, and that is part of the ECO-1 work.
 
 
 ECO provisions

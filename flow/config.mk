@@ -129,5 +129,5 @@ export CLOCK_CHECK_SRAM_EARLY = 60
 export CLOCK_CHECK_SRAM_LATE = 30
 export SLVT_CELL_PATTERN = *_ASAP7_75t_SL
 export SLVT_MAX_PCT = 32
-# The decision's cost stage and select cycle keep 20 ps at SS for ECO-1, about twice what its trial took.
+# The decision's cost stage and select cycle keep 20 ps at SS for ECO-1, about twice what its repaired trial took.
 export DECISION_MARGIN_PS = 20

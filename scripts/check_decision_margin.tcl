@@ -1,7 +1,7 @@
 # Setup margin of the decision's cost stage and select cycle at SS, which ECO-1 needs (run in the router)
-# ECO-1 adds lambda >> 4 to the YCgCo-R cost before its register. Its trial on a routed database took
-# about 7 ps from the cost stage and, by the new cells' load on the cost registers, about 11 ps from the
-# select cycle, so the base must keep DECISION_MARGIN_PS on both.
+# ECO-1 adds lambda >> 4 to the YCgCo-R cost before its register. Its repaired trial on a routed database
+# took about 7 ps from the cost stage and, by the new cells' load on the cost registers, about 11 ps from
+# the select cycle, so the base must keep DECISION_MARGIN_PS on both.
 
 set ::clock_tree_built 1
 set timing_corners [list $::env(LIB_CORNER)]
