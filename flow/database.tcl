@@ -33,21 +33,28 @@ proc repair_routed_design {} {
 }
 
 # Setup repair on routed wires
-# From the global route on, repair may also swap a cell on a failing path to SLVT. The routed block held
-# 18.6% SLVT cells against the 32% cap, and its last misses were short of a few ps on paths that still
-# ran through LVT cells. The kit's own bars are set again, since they also cover SLVT cells, and the
-# scan flops are then freed, so that a flop at the end of a failing path can take another drive or
-# threshold of the same scan cell.
-proc repair_setup {} {
-  set_opt_config -keep_sizing_vt 0
-  unset_dont_use $::env(REPAIR_DONT_USE)
-  set_dont_use $::env(DONT_USE_CELLS)
+# On routed wires, repair may also swap a cell on a failing path to SLVT. The routed block held 18.6%
+# SLVT cells against the 32% cap, and its last misses were short of a few ps on paths that still ran
+# through LVT cells. The kit's own bars are set again, since they also cover SLVT cells, and the scan
+# flops are then freed, so that a flop at the end of a failing path can take another drive or threshold
+# of the same scan cell. On the global routes, whose estimate read about 70 ps worse than the extracted
+# wires, the swaps took 24,600 cells to SLVT and the share to 32.0%, so there repair keeps each cell's
+# threshold and only the scan flops are freed.
+proc repair_setup {{slvt 1}} {
   set scan_flops {}
   foreach pair $::env(SCAN_FLOP_MAP) {
     lappend scan_flops "[lindex [split $pair :] 1]_ASAP7_75t_*"
   }
-  unset_dont_use $scan_flops
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  if {$slvt} {
+    set_opt_config -keep_sizing_vt 0
+    unset_dont_use $::env(REPAIR_DONT_USE)
+    set_dont_use $::env(DONT_USE_CELLS)
+    unset_dont_use $scan_flops
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  } else {
+    unset_dont_use [lmap pattern $scan_flops {string map {* L} $pattern}]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
+  }
   set_dont_use $scan_flops
   set_dont_use $::env(REPAIR_DONT_USE)
   set_opt_config -keep_sizing_vt 1

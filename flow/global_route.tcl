@@ -30,7 +30,7 @@ puts [format "global_route: before repair, setup %.1f ps, hold %.1f ps" \
 # Repair on the global routes
 global_route -start_incremental
 repair_routed_design
-repair_setup
+repair_setup 0
 repair_hold $::env(GRT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/global_route_congestion_repair.rpt
