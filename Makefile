@@ -98,12 +98,13 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equiv-final own-checks
 
 # Continuous integration
 # Sign-off's function checks run beside the flow, and every check of the placed
-# and routed layout starts as soon as its input exists. The timing run gets one
-# job for each of its six mode and corner sessions, the other sign-off runs two
-# jobs each, and the layout its pinned thread count.
+# and routed layout starts as soon as its input exists. The timing run gets four
+# jobs for its six mode and corner sessions, the other sign-off runs two jobs
+# each, and the layout its pinned thread count. A timing or audit session takes
+# 3.5 to 5 GB, so this keeps the whole within the machine's 47 GB.
 CI_JOBS ?= 8
 ci:
-	$(MAKE) -j $(CI_JOBS) SIGNOFF_ARGS="-j 2" SIGNOFF_TIMING_ARGS="-j 6" signoff-function ci-layout
+	$(MAKE) -j $(CI_JOBS) SIGNOFF_ARGS="-j 2" SIGNOFF_TIMING_ARGS="-j 4" signoff-function ci-layout
 
 ci-layout: synth equiv layout-final layout-gds equiv-final layout-check layout-check-route signoff-early \
   signoff-routed scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case \
