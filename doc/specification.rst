@@ -292,8 +292,9 @@ R            20     3 · 1,024 · 255 = 783,360, below 2^20
 J            40     12,872,322,048 + 65,535 · 783,360, below 2^36
 ===========  =====  ==================================================
 
-J can't overflow its 40 bits. ECO-1 will change the select to YCgCo-R only when
-J_rgb - J_ycgco > λ >> 4, which still gives ties to RGB.
+J can't overflow its 40 bits. This is the select of the base revision. The
+ECO-1 revision takes YCgCo-R only when it is cheaper by more than λ/16 (see
+ECO revisions).
 
 A worked example
 ----------------
@@ -1067,25 +1068,72 @@ The levels link is built the same way, with a buffer of three entries.
 The cycle before the select holds one 40-bit add for each color space,
 D + λ · R, because the products are formed and registered when the rate sums
 finish. The select cycle holds the two registered 40-bit costs, the sign of
-their 41-bit difference, and the fanout to the two select queues. It must keep
-at least 80 ps of setup slack in this revision, because ECO-1 adds a third
-operand (λ >> 4) in front of the compare, and its cells go into free space near
-the decision, with longer wires than the placed logic. That slack has not been
-measured on a layout at LANES = 2 yet.
+their 41-bit difference, and the fanout to the two select queues. The plan
+kept at least 80 ps of setup slack in the select cycle for ECO-1. As built,
+ECO-1 puts its third operand (λ >> 4) into the YCgCo-R cost add of the cycle
+before, and the select cycle is left as it is, so it is the cost add that
+must have room for one more adder row and for cells placed in free space near
+the decision.
 
 
 ECO provisions
 ==============
 
 ECO-1 (YCgCo-R only when cheaper by more than λ/16, ties to RGB) lands on the
-select. ECO-2 (saturation at ±32,767 and a sticky status bit) lands on the
-quantizers' output stage and STATUS bit 1, which reads 0 in this revision. The
-base keeps timing margin and free area at both places and keeps the quantizers'
-full value on a register boundary. The decision holds each unit's λ from its
-rate sums to its select, so ECO-1 finds λ next to the cost registers. Each ECO
-is a script on the routed database that adds at most 300 cells and moves at
-most 2% of instances, with any new flop on an existing clock leaf and in an
-existing scan chain.
+decision. ECO-2 (saturation at ±32,767 and a sticky status bit) lands on the
+quantizers' output stage and STATUS bit 1, which reads 0 in the base revision.
+The base keeps timing margin and free area at both places and keeps the
+quantizers' full value on a register boundary. The decision holds each unit's
+λ from its rate sums to its select, so ECO-1 finds λ next to the cost
+registers. Each ECO is a script on the routed database that adds at most 300
+cells and moves at most 2% of instances, with any new flop on an existing
+clock leaf and in an existing scan chain.
+
+The frozen RTL, model and testbench describe the base revision. Each ECO's
+changes to them are kept as a patch in eco/ (eco1.patch, then eco2.patch on
+top of it), and ``eco/eco.mk`` applies them to copies of the sources in
+build/eco1/src and build/eco2/src. The ECO-1 revision is the base with
+eco1.patch, and the ECO-2 revision has both patches.
+
+
+ECO revisions
+=============
+
+ECO-1, the biased select
+------------------------
+
+The ECO-1 revision takes YCgCo-R only when its cost is lower than the RGB cost
+by more than λ/16::
+
+    select YCgCo-R when J_rgb - J_ycgco > λ >> 4, otherwise RGB
+
+λ/16 is taken as λ >> 4, in the least significant unit of the cost, so it is
+rounded down. For example, at λ = 100 the bias is 6 (100/16 = 6.25). With
+J_rgb = 1,000, a unit with J_ycgco = 993 goes to YCgCo-R, while at 994 the
+difference equals the bias and the unit goes to RGB. Equality and ties
+therefore still go to RGB, and below λ = 16 the rule is that of the base.
+
+The decision adds the bias to the YCgCo-R cost before its register::
+
+    cost_ycgco = D_ycgco + λ · R_ycgco + (λ >> 4)
+    select     = cost_ycgco < cost_rgb
+
+The registers keep their names, and the select is still the sign of the
+difference of the two registered costs, fanned out to both select queues, so
+the select cycle and the decision loop are unchanged. The largest biased cost
+is 12,872,322,048 + 51,337,497,600 + 4,095 = 64,209,823,743, below 2^36, so
+the 40-bit register still can't overflow. The unit's λ is the one held for
+its select (see Order and the queued select), which is the λ that it took at
+its first beat.
+
+The reference model applies the same rule. In the ECO-1 revision the unit
+testbench of the decision puts J_rgb - J_ycgco at λ/16 - 1, λ/16 and
+λ/16 + 1 with λ at 0, 65,535 and values between, with the difference in the
+distortion or made up across one rate step. The top-level settings run codes
+4x4 units with every rate table entry equal, so that J_rgb - J_ycgco is the
+distortion difference alone, at λ >> 4 one below, at and one above that
+difference. Every other unit of every run is checked against the patched
+model.
 
 
 Size

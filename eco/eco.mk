@@ -1,0 +1,44 @@
+# ECO-1 and ECO-2 sources: copies of the committed sources with the patches of eco/ applied
+
+ECO_SOURCES := rtl model tb tests design.json signoff constraints doc flow
+ECO_CHECKS ?= lock,design,bench,mutants,coverage
+ECO_JOBS ?= 2
+
+# design.json names the specification and the flow settings, so doc/ and flow/ come along.
+# Each revision's copy is rebuilt from the committed tree whenever HEAD, this file or a patch
+# changes.
+# patch runs with --forward and no fuzz, so a hunk that does not apply exactly stops make.
+ECO_HEAD := $(shell git rev-parse HEAD 2>/dev/null)
+
+build/eco1/src/.applied: eco/eco1.patch FORCE
+	@set -e; stamp="$(ECO_HEAD) $$(cat eco/eco.mk eco/eco1.patch | sha256sum)"; \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$stamp" ]; then exit 0; fi; \
+	rm -rf $(@D); mkdir -p $(@D); \
+	git archive --format=tar HEAD $(ECO_SOURCES) | tar -x -C $(@D); \
+	patch -d $(@D) -p1 --forward --fuzz=0 --no-backup-if-mismatch -s < eco/eco1.patch; \
+	echo "$$stamp" > $@
+
+build/eco2/src/.applied: eco/eco1.patch eco/eco2.patch FORCE
+	@set -e; stamp="$(ECO_HEAD) $$(cat eco/eco.mk eco/eco1.patch eco/eco2.patch | sha256sum)"; \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$stamp" ]; then exit 0; fi; \
+	rm -rf $(@D); mkdir -p $(@D); \
+	git archive --format=tar HEAD $(ECO_SOURCES) | tar -x -C $(@D); \
+	patch -d $(@D) -p1 --forward --fuzz=0 --no-backup-if-mismatch -s < eco/eco1.patch; \
+	patch -d $(@D) -p1 --forward --fuzz=0 --no-backup-if-mismatch -s < eco/eco2.patch; \
+	echo "$$stamp" > $@
+
+eco1-src: build/eco1/src/.applied
+eco2-src: build/eco2/src/.applied
+
+# Sign-off's function checks on each copy, run from inside it, so that the configuration's
+# paths resolve to the patched files
+eco1-bench: build/eco1/src/.applied
+	cd build/eco1/src && signoff run -j $(ECO_JOBS) signoff/ibisbill_act.toml --only $(ECO_CHECKS) \
+	  --out $(abspath build/eco1/function)
+
+eco2-bench: build/eco2/src/.applied
+	cd build/eco2/src && signoff run -j $(ECO_JOBS) signoff/ibisbill_act.toml --only $(ECO_CHECKS) \
+	  --out $(abspath build/eco2/function)
+
+.PHONY: FORCE eco1-src eco2-src eco1-bench eco2-bench
+FORCE:
