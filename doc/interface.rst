@@ -310,8 +310,9 @@ component that the beat carries. A unit's samples are 11-bit two's complement
 On the levels link, the components are G, B and R in an RGB unit and Y, Cg and
 Co in a YCgCo-R unit. Level i of a beat is the level of coefficient C[u][v]
 with v = 4j + i, where u is the horizontal and v the vertical frequency. The
-levels are 16-bit two's complement and wrap as Ibisbill-ACT specification,
-Quantizer, states.
+levels are 16-bit two's complement. They wrap in the base and ECO-1 revisions
+and saturate at ±32,767 in the ECO-2 revision, as Ibisbill-ACT specification,
+Quantizer and ECO revisions, states.
 
 On the reconstruction link every unit is sent as G, B and R, 11-bit two's
 complement, whichever color space was chosen.
@@ -383,7 +384,7 @@ Map
      - ID
      - RO
      - 0x41435401
-     - constant ("ACT" and revision 1)
+     - constant, [31:8] "ACT" and [7:0] the revision (see Revisions)
    * - 0x004
      - CTRL
      - WO
@@ -391,9 +392,10 @@ Map
      - [0] COMMIT, write 1 to commit the staged settings. Reads 0.
    * - 0x008
      - STATUS
-     - RO
+     - RO, [1] W1C
      - 0x00000000
-     - [0] COMMIT_PENDING, [1] reserved, reads 0, [2] ACTIVE_BANK
+     - [0] COMMIT_PENDING, [1] SATURATED (ECO-2, write 1 to clear), [2]
+       ACTIVE_BANK
    * - 0x00C
      - LAMBDA
      - RW, staged
@@ -434,10 +436,66 @@ RATEt_2   0x443E3832  50, 56, 62, 68
 RATEt_3   0x5C56504A  74, 80, 86, 92
 ========  ==========  ===============
 
-A write to ID or STATUS ends normally and changes nothing. ECO-2 will make
-STATUS bit 1 a sticky saturation flag, cleared by writing 1, which is why such
-writes end without an error. A write to CTRL with pwdata[0] or pstrb[0] at 0
-ends normally and changes nothing.
+A write to ID ends normally and changes nothing. A write to STATUS also ends
+normally, even while COMMIT_PENDING is 1, and changes nothing except that in
+the ECO-2 revision a write with pstrb[0] and pwdata[1] at 1 clears SATURATED.
+A write to CTRL with pwdata[0] or pstrb[0] at 0 ends normally and changes
+nothing.
+
+Revisions
+---------
+
+The block ships in three revisions, which differ only as Ibisbill-ACT
+specification, ECO revisions, describes. Firmware reads the revision from
+ID[7:0].
+
+==========  ==========  =================================================
+Revision    ID          Change
+==========  ==========  =================================================
+base        0x41435401
+ECO-1       0x41435401  YCgCo-R only when cheaper by more than λ >> 4
+ECO-2       0x41435402  ECO-1, and saturated levels with STATUS.SATURATED
+==========  ==========  =================================================
+
+ECO-1 changes no register, so the base and ECO-1 revisions read the same ID.
+In both, STATUS[1] reads 0.
+
+Saturation flag
+---------------
+
+In the ECO-2 revision STATUS.SATURATED is set when either quantizer gives out
+a level beyond ±32,767 (Ibisbill-ACT specification, ECO revisions), and it
+holds until firmware clears it or the core is reset. It lives in the register
+file on clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outcome
+   * - a saturated level
+     - SATURATED is 1 from the next clk cycle on
+   * - a write of 1 to STATUS[1] with pstrb[0] at 1
+     - SATURATED is 0 from the clk cycle after the core executes the write,
+       which lies between the setup phase and apb_pready
+   * - a saturated level in the clk cycle in which a clear executes
+     - SATURATED stays 1, so no saturation is lost
+   * - a read of STATUS
+     - returns SATURATED as it stood in the clk cycle in which the core
+       executes the read, so a saturation in that same cycle shows from the
+       next read on
+   * - rst_n
+     - SATURATED is 0 (see Resets)
+   * - presetn alone
+     - SATURATED keeps its value, and the first read after presetn rises
+       returns it
+
+The slave serves one access at a time, so a read never executes in the cycle
+of a clear. Every read after a clear that met a saturation returns 1.
+Firmware that wants one unit's outcome clears the flag before the unit's
+first residual beat and reads it after the unit's first beat on either output
+link, by which time all of the unit's levels are quantized.
 
 Commit
 ------
@@ -492,7 +550,7 @@ Errors
      - 0
    * - a write to ID or STATUS
      - 0
-     - none
+     - none, except the clear of SATURATED (ECO-2)
      -
    * - a read of CTRL
      - 0
@@ -535,8 +593,8 @@ drive the internal resets directly.
      - Every unit in flight is discarded. From the fourth rising edge of clk
        after rst_n falls until rst_n rises, res_ready, lvl_valid and rec_valid
        are 0, so no link transfers a beat. λ, the offsets, the staged
-       registers, both table banks, ACTIVE_BANK and COMMIT_PENDING return to
-       their reset values. The APB side keeps running, and its accesses end as
+       registers, both table banks, ACTIVE_BANK, COMMIT_PENDING and, in the
+       ECO-2 revision, SATURATED return to their reset values. The APB side keeps running, and its accesses end as
        Where requests meet states.
        res_ready rises within 32 clk cycles after rst_n rises, and the first
        beat accepted then is a unit's first beat.
@@ -545,7 +603,8 @@ drive the internal resets directly.
      - From the fourth rising edge of pclk after presetn falls until presetn
        rises, apb_pready, apb_pslverr and apb_prdata are 0. The master must
        start no access while presetn is low. The core keeps coding with its
-       committed settings and its links are not affected. The first access
+       committed settings, its links are not affected and STATUS keeps its
+       value. The first access
        after presetn rises is served normally, even when its setup phase is
        the first pclk cycle after the rise.
    * - both
@@ -638,3 +697,9 @@ but exactly one of them occurs.
    * - rec_ready low for a long time while the next unit is coded
      - The next unit's reconstruction waits for the output reads, so the units
        on the link are unchanged by the stall.
+   * - A saturated level and a clear of STATUS.SATURATED in the same clk
+       cycle (ECO-2)
+     - SATURATED stays 1.
+   * - A read of STATUS in the clk cycle of a saturated level (ECO-2)
+     - The read returns the value from before that cycle, and the next read
+       returns 1.

@@ -217,10 +217,11 @@ odd sum into the scale. qbits lies between 13 and 27. The largest magnitude of
 level_full is 104,856 (C = -32,768 at qp_c 0 in a YCgCo-R 32x32 unit), so level_full needs
 18 bits with sign, and the quantizer keeps it in a register of 19 bits.
 
-In this revision L wraps to 16 bits. A 32x32 RGB unit of constant G = 1023 at
-QP 0 gives a DC of 32,736 and level_full = 52,377, which is sent as -13,159.
-L is what the levels link carries, what the rate sums and what the dequantizer
-scales. ECO-2 will saturate L to ±32,767 at the same register.
+In the base and ECO-1 revisions L wraps to 16 bits. A 32x32 RGB unit of
+constant G = 1023 at QP 0 gives a DC of 32,736 and level_full = 52,377, which
+is sent as -13,159. L is what the levels link carries, what the rate sums and
+what the dequantizer scales. The ECO-2 revision saturates L instead (see ECO
+revisions).
 
 The reset offsets are 0, 0, 0 for RGB and -5, +1, +3 for YCgCo-R, which are
 the standard's values for the reversible transform (Ibisbill-ACT design review,
@@ -1134,6 +1135,55 @@ distortion or made up across one rate step. The top-level settings run codes
 distortion difference alone, at λ >> 4 one below, at and one above that
 difference. Every other unit of every run is checked against the patched
 model.
+
+ECO-2, saturated levels and the sticky status bit
+-------------------------------------------------
+
+In the ECO-2 revision both quantizers saturate the level instead of wrapping
+it, at the output of the register that holds level_full::
+
+    L = clamp(level_full, -32,767, 32,767)
+
+The range is symmetric, so -32,768 and everything below it give -32,767. The
+unit of constant G = 1023 at QP 0 from Quantizer now sends 32,767 in place of
+-13,159. As before, L is what the levels link carries, what the rate sums and
+what the dequantizer scales, so a saturated level also changes the
+reconstruction and the cost of its color space.
+
+STATUS bit 1 (SATURATED) is set when either quantizer gives out a level whose
+level_full lies outside ±32,767, in either color space and whichever color
+space the decision then takes. It stays set until firmware writes 1 to it or
+the core is reset. The bit is one flop in the register file, in the clk
+domain, set from the OR of one flag from each quantizer, so it adds no
+crossing. A quantizer raises its flag in the cycle in which it hands on a beat
+with a saturated lane, which is the cycle after level_full is registered. In
+the layout ECO the new flop goes onto an existing clock leaf of the register
+file and into an existing scan chain. The
+rules for clearing, for resets and for accesses that meet a saturation are in
+Ibisbill-ACT interface, Registers. The ID register reads revision 2 in this
+revision, so firmware can tell it from the base and ECO-1 revisions, which
+read 1.
+
+Every level of a unit is quantized before the unit's first beat on either
+output link, because the decision follows the last inverse pass. A read of
+STATUS after that beat therefore shows whether the unit saturated, as long as
+no clear came after the unit's first residual beat.
+
+The reference model saturates in the same way. In the ECO-2 revision the unit
+testbench of the quantizers drives coefficients whose level_full is exactly
+32,767, 32,768, -32,767, -32,768 and the largest magnitudes (52,426 and
+-52,428 in RGB, 104,853 and -104,856 in YCgCo-R), at every QP from 0 to 23,
+shape and size that gives them, and checks each quantizer's flag beat by beat. The unit
+testbench of the register side checks the bit across accesses and units, its
+clear, a saturation in the cycle of a clear and in the cycle after, a read in
+the cycle of a saturation, and the first read after each reset. The top-level
+extremes run codes 32x32 units whose largest level is just inside and just
+outside each bound in each color space, each after a clear, and the resets run
+reads STATUS in the first pclk cycle after each reset with the bit set. The
+testbench judges the bit at every read of STATUS, except where a clear and the
+coding of a saturating unit overlap and either value is correct. A clear that
+meets a saturation in one clk cycle is tested only at the unit level, because
+it can't be placed in one cycle from the pins.
 
 
 Size
