@@ -217,10 +217,11 @@ odd sum into the scale. qbits lies between 13 and 27. The largest magnitude of
 level_full is 104,856 (C = -32,768 at qp_c 0 in a YCgCo-R 32x32 unit), so level_full needs
 18 bits with sign, and the quantizer keeps it in a register of 19 bits.
 
-In this revision L wraps to 16 bits. A 32x32 RGB unit of constant G = 1023 at
-QP 0 gives a DC of 32,736 and level_full = 52,377, which is sent as -13,159.
-L is what the levels link carries, what the rate sums and what the dequantizer
-scales. ECO-2 will saturate L to ±32,767 at the same register.
+In the base and ECO-1 revisions L wraps to 16 bits. A 32x32 RGB unit of
+constant G = 1023 at QP 0 gives a DC of 32,736 and level_full = 52,377, which
+is sent as -13,159. L is what the levels link carries, what the rate sums and
+what the dequantizer scales. The ECO-2 revision saturates L instead (see ECO
+revisions).
 
 The reset offsets are 0, 0, 0 for RGB and -5, +1, +3 for YCgCo-R, which are
 the standard's values for the reversible transform (Ibisbill-ACT design review,
@@ -292,8 +293,9 @@ R            20     3 · 1,024 · 255 = 783,360, below 2^20
 J            40     12,872,322,048 + 65,535 · 783,360, below 2^36
 ===========  =====  ==================================================
 
-J can't overflow its 40 bits. ECO-1 will change the select to YCgCo-R only when
-J_rgb - J_ycgco > λ >> 4, which still gives ties to RGB.
+J can't overflow its 40 bits. This is the select of the base revision. The
+ECO-1 revision takes YCgCo-R only when it is cheaper by more than λ/16 (see
+ECO revisions).
 
 A worked example
 ----------------
@@ -1193,14 +1195,109 @@ ECO provisions
 ==============
 
 ECO-1 (YCgCo-R only when cheaper by more than λ/16, ties to RGB) lands on the
-YCgCo-R cost register, ahead of the select. ECO-2 (saturation at ±32,767 and a sticky status bit) lands on the
-quantizers' output stage and STATUS bit 1, which reads 0 in this revision. The
-base keeps timing margin and free area at both places and keeps the quantizers'
-full value on a register boundary. The decision holds each unit's λ from its
-rate sums to its select, so ECO-1 finds λ next to the cost registers. Each ECO
-is a script on the routed database that adds at most 300 cells and moves at
-most 2% of instances, with any new flop on an existing clock leaf and in an
-existing scan chain.
+decision. ECO-2 (saturation at ±32,767 and a sticky status bit) lands on the
+quantizers' output stage and STATUS bit 1, which reads 0 in the base revision.
+The base keeps timing margin and free area at both places and keeps the
+quantizers' full value on a register boundary. The decision holds each unit's
+λ from its rate sums to its select, so ECO-1 finds λ next to the cost
+registers. Each ECO is a script on the routed database that adds at most 300
+cells and moves at most 2% of instances, with any new flop on an existing
+clock leaf and in an existing scan chain.
+
+The frozen RTL, model and testbench describe the base revision. Each ECO's
+changes to them are kept as a patch in eco/ (eco1.patch, then eco2.patch on
+top of it), and ``eco/eco.mk`` applies them to copies of the sources in
+build/eco1/src and build/eco2/src. The ECO-1 revision is the base with
+eco1.patch, and the ECO-2 revision has both patches.
+
+
+ECO revisions
+=============
+
+ECO-1, the biased select
+------------------------
+
+The ECO-1 revision takes YCgCo-R only when its cost is lower than the RGB cost
+by more than λ/16::
+
+    select YCgCo-R when J_rgb - J_ycgco > λ >> 4, otherwise RGB
+
+λ/16 is taken as λ >> 4, in the least significant unit of the cost, so it is
+rounded down. For example, at λ = 100 the bias is 6 (100/16 = 6.25). With
+J_rgb = 1,000, a unit with J_ycgco = 993 goes to YCgCo-R, while at 994 the
+difference equals the bias and the unit goes to RGB. Equality and ties
+therefore still go to RGB, and below λ = 16 the rule is that of the base.
+
+The decision adds the bias to the YCgCo-R cost before its register::
+
+    cost_ycgco = D_ycgco + λ · R_ycgco + (λ >> 4)
+    select     = cost_ycgco < cost_rgb
+
+The registers keep their names, and the select is still the sign of the
+difference of the two registered costs, fanned out to both select queues, so
+the select cycle and the decision loop are unchanged. The largest biased cost
+is 12,872,322,048 + 51,337,497,600 + 4,095 = 64,209,823,743, below 2^36, so
+the 40-bit register still can't overflow. The unit's λ is the one held for
+its select (see Order and the queued select), which is the λ that it took at
+its first beat.
+
+The reference model applies the same rule. In the ECO-1 revision the unit
+testbench of the decision puts J_rgb - J_ycgco at λ/16 - 1, λ/16 and
+λ/16 + 1 with λ at 0, 65,535 and values between, with the difference in the
+distortion or made up across one rate step. The top-level settings run codes
+4x4 units with every rate table entry equal, so that J_rgb - J_ycgco is the
+distortion difference alone, at λ >> 4 one below, at and one above that
+difference. Every other unit of every run is checked against the patched
+model.
+
+ECO-2, saturated levels and the sticky status bit
+-------------------------------------------------
+
+In the ECO-2 revision both quantizers saturate the level instead of wrapping
+it, at the output of the register that holds level_full::
+
+    L = clamp(level_full, -32,767, 32,767)
+
+The range is symmetric, so -32,768 and everything below it give -32,767. The
+unit of constant G = 1023 at QP 0 from Quantizer now sends 32,767 in place of
+-13,159. As before, L is what the levels link carries, what the rate sums and
+what the dequantizer scales, so a saturated level also changes the
+reconstruction and the cost of its color space.
+
+STATUS bit 1 (SATURATED) is set when either quantizer gives out a level whose
+level_full lies outside ±32,767, in either color space and whichever color
+space the decision then takes. It stays set until firmware writes 1 to it or
+the core is reset. The bit is one flop in the register file, in the clk
+domain, set from the OR of one flag from each quantizer, so it adds no
+crossing. A quantizer raises its flag in the cycle in which it hands on a beat
+with a saturated lane, which is the cycle after level_full is registered. In
+the layout ECO the new flop goes onto an existing clock leaf of the register
+file and into an existing scan chain. The
+rules for clearing, for resets and for accesses that meet a saturation are in
+Ibisbill-ACT interface, Registers. The ID register reads revision 2 in this
+revision, so firmware can tell it from the base and ECO-1 revisions, which
+read 1.
+
+Every level of a unit is quantized before the unit's first beat on either
+output link, because the decision follows the last inverse pass. A read of
+STATUS after that beat therefore shows whether the unit saturated, as long as
+no clear came after the unit's first residual beat.
+
+The reference model saturates in the same way. In the ECO-2 revision the unit
+testbench of the quantizers drives coefficients whose level_full is exactly
+32,767, 32,768, -32,767, -32,768 and the largest magnitudes (52,426 and
+-52,428 in RGB, 104,853 and -104,856 in YCgCo-R), at every QP from 0 to 23,
+shape and size that gives them, and checks each quantizer's flag beat by beat. The unit
+testbench of the register side checks the bit across accesses and units, its
+clear, a saturation in the cycle of a clear and in the cycle after, a read in
+the cycle of a saturation, and the first read after each reset. The top-level
+extremes run codes 32x32 units whose largest level is just inside and just
+outside each bound in each color space, each after a clear, and the resets run
+reads STATUS in the first pclk cycle after each reset with the bit set. The
+testbench judges the bit at every read of STATUS, except where a clear and the
+coding of a saturating unit overlap and either value is correct. A clear that
+meets a saturation in one clk cycle is tested only at the unit level, because
+it can't be placed in one cycle from the pins.
 
 
 Size
