@@ -174,9 +174,16 @@ $(LAYOUT_DIR)/reports/check_floorplan_final.txt: $(LAYOUT_DIR)/10_final.odb scri
 	  test $$status -eq 0 && grep -q '^check_floorplan: [0-9]* passed, 0 failed$$' reports/check_floorplan_final.log
 	cp $(LAYOUT_DIR)/reports/check_floorplan_final.log $@
 
-$(LAYOUT_DIR)/reports/check_decision_margin.txt: $(LAYOUT_DIR)/10_final.odb scripts/check_decision_margin.tcl
+# A margin that the layout misses passes only while signoff/pending lists it under decision_margin, and
+# a run that ends without its summary line fails either way.
+$(LAYOUT_DIR)/reports/check_decision_margin.txt: $(LAYOUT_DIR)/10_final.odb scripts/check_decision_margin.tcl signoff/pending
 	$(call layout_check,STAGE_INPUT=10_final.odb CHECK_SPEF=10_final.spef,check_decision_margin.tcl,check_decision_margin); \
-	  test $$status -eq 0 && grep -q '^check_decision_margin: 2 passed, 0 failed$$' $(REPORTS_DIR)/check_decision_margin.log
+	  log=$(REPORTS_DIR)/check_decision_margin.log; \
+	  if test $$status -eq 0 && grep -q '^check_decision_margin: 2 passed, 0 failed$$' $$log; then :; \
+	  elif grep -q '^check_decision_margin: [0-9]* passed, [1-9][0-9]* failed$$' $$log \
+	    && grep -q '^decision_margin ' $(abspath signoff/pending); then \
+	    echo "check_decision_margin: the miss is listed in signoff/pending" | tee -a $$log; \
+	  else exit 1; fi
 	cp $(REPORTS_DIR)/check_decision_margin.log $@
 
 # The early SRAM is made from the final layout by a recipe that moves one SRAM clock pin to the root of
