@@ -1,0 +1,108 @@
+# Functional ECOs on the routed database, included by the top Makefile after synth.mk and layout.mk.
+# Each ECO patches a copy of the sources, synthesizes it with the project's script (gatesyn), finds the
+# changed cones, and edits the routed database of the revision before it in laypnr: ECO-1 starts from
+# the base layout, ECO-2 from ECO-1's.
+
+ECO_THREADS ?= 4
+ECO1_PATCHES ?= eco/eco1.patch
+ECO2_PATCHES ?= $(ECO1_PATCHES) eco/eco2.patch
+ECO_PYTHON ?= python3
+ECO_PNR ?= $(LAYOUT_PNR)
+ECO_MAX_CELLS ?= 300
+ECO_MAX_MOVED_PCT ?= 2
+
+# What each ECO starts from: the synthesized netlist and choices of the revision before it, and its
+# routed database
+ECO1_FROM_SYNTH := $(SYNTH_NETLIST)
+ECO1_FROM_CHOICES := build/eco1/from/choices.txt
+ECO1_FROM_LAYOUT := $(LAYOUT_DIR)
+ECO2_FROM_SYNTH := build/eco1/synth/ibisbill_act.v
+ECO2_FROM_CHOICES := build/eco1/synth/choices.txt
+ECO2_FROM_LAYOUT := build/eco1/layout
+
+# The base synthesis is run once more, unchanged, to write its choices, and must give the same netlist.
+$(ECO1_FROM_CHOICES): $(SYNTH_NETLIST) tools/eco_synth.tcl tools/synth.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	nice gatesyn --run-record $(@D)/run.json tools/eco_synth.tcl $@.new - - flat $(@D) $(SYNTH_SDC) $(RTL_FILES) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	cmp $(@D)/ibisbill_act.v $(SYNTH_NETLIST)
+	mv $@.new $@
+
+eco_pnr = cd $(1) && mkdir -p reports logs && STAGE_INPUT=$(abspath $(2)) RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
+  $(3) nice /usr/bin/time -v -o logs/$(4).time $(ECO_PNR) -threads $(ECO_THREADS) -no_splash -exit -log logs/$(4).log $(FLOW_DIR)/$(5)
+
+# $(call eco_rules,N) gives the stages of ECO-N.
+define eco_rules
+ECO$(1)_RTL := $$(addprefix build/eco$(1)/src/,$$(RTL_FILES))
+ECO$(1)_SYNTH := build/eco$(1)/synth
+ECO$(1)_LAYOUT := build/eco$(1)/layout
+ECO$(1)_EQUIV = $$(shell mkdir -p build/eco$(1)/synth && realpath build/eco$(1)/synth)/equiv
+ECO$(1)_EQUIV_FINAL = $$(shell mkdir -p build/eco$(1)/synth && realpath build/eco$(1)/synth)/equiv_final
+
+# Patched sources
+# rtl, model and tb are copied, since a patch may touch all three.
+build/eco$(1)/src/patches.sha256: $$(ECO$(1)_PATCHES) FORCE
+	@$$(call content_stamp,$$(ECO$(1)_PATCHES) $$(RTL_FILES))
+
+build/eco$(1)/src/patched: build/eco$(1)/src/patches.sha256
+	rm -rf build/eco$(1)/src/rtl build/eco$(1)/src/model build/eco$(1)/src/tb
+	cp -r rtl model tb build/eco$(1)/src/
+	for patch in $$(ECO$(1)_PATCHES); do patch -d build/eco$(1)/src -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
+	touch $$@
+
+# Synthesis of the patched RTL, built like the revision before it
+build/eco$(1)/synth/ibisbill_act.v: build/eco$(1)/src/patched $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) tools/eco_synth.tcl tools/synth.tcl
+	rm -rf $$(ECO$(1)_SYNTH) && mkdir -p $$(ECO$(1)_SYNTH)
+	nice gatesyn --run-record $$(ECO$(1)_SYNTH)/run.json tools/eco_synth.tcl $$(ECO$(1)_SYNTH)/choices.txt \
+	  $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) flat $$(ECO$(1)_SYNTH) $$(SYNTH_SDC) $$(ECO$(1)_RTL) \
+	  > $$(ECO$(1)_SYNTH)/synth.log 2>&1 || { tail -30 $$(ECO$(1)_SYNTH)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|FLOW-063|SEQ-014' $$(ECO$(1)_SYNTH)/synth.log
+
+build/eco$(1)/synth/choices.txt: build/eco$(1)/synth/ibisbill_act.v ;
+
+# Equivalence of the patched netlist with the patched RTL
+build/eco$(1)/synth/equiv.pass: build/eco$(1)/synth/ibisbill_act.v tools/eqcheck_job.sh
+	rm -f $$@
+	rm -rf $$(ECO$(1)_EQUIV) && mkdir -p $$(ECO$(1)_EQUIV)/in
+	gatesyn ref --top ibisbill_act $$(addprefix --lib ,$$(SYNTH_LIBS)) -o $$(ECO$(1)_EQUIV)/in/ref.v \
+	  --findings $$(ECO$(1)_EQUIV)/in/findings.txt $$(ECO$(1)_RTL) > $$(ECO$(1)_EQUIV)/ref.log 2>&1 \
+	  || { tail -30 $$(ECO$(1)_EQUIV)/ref.log; exit 1; }
+	cp $$(ECO$(1)_SYNTH)/ibisbill_act.v $$(ECO$(1)_EQUIV)/in/net.v
+	cp -r $$(ECO$(1)_SYNTH)/stages $$(ECO$(1)_EQUIV)/in/stages
+	tools/eqcheck_job.sh in/ref.v in/net.v in/stages $$(EQUIV_WALL_S) $$(ECO_THREADS) $$(SYNTH_LIBS) > $$(ECO$(1)_EQUIV)/job.yaml
+	cd $$(ECO$(1)_EQUIV) && nice eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  grep -E 'Verdict' $$(ECO$(1)_EQUIV)/eqcheck.out || tail -20 $$(ECO$(1)_EQUIV)/eqcheck.out; \
+	  test $$$$status -eq 0
+	touch $$@
+
+# Netlist difference and the cone to insert
+build/eco$(1)/diff/cone.txt: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_LAYOUT)/10_final.v scripts/eco_diff.py
+	mkdir -p $$(@D)
+	$$(ECO_PYTHON) scripts/eco_diff.py $$(ECO$(1)_FROM_SYNTH) build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_LAYOUT)/10_final.v \
+	  eco$(1)_ $$(@D) $$(SYNTH_LIBS)
+
+# Database edit, placement, repair and detailed route, then fill and the final views as the base
+build/eco$(1)/layout/9_detail_route.odb: build/eco$(1)/diff/cone.txt $$(ECO$(1)_FROM_LAYOUT)/10_final.odb flow/eco_edit.tcl $$(LAYOUT_SETTINGS)
+	mkdir -p $$(ECO$(1)_LAYOUT)
+	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,ECO_PREFIX=eco$(1)_ ECO_CONE=$$(abspath $$<),9_eco_edit,eco_edit.tcl)
+
+build/eco$(1)/layout/10_final.odb: build/eco$(1)/layout/9_detail_route.odb flow/final.tcl flow/report_stage.tcl flow/eco_paths.tcl
+	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$<,,10_final,final.tcl)
+	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_LAYOUT)/10_final.odb,PATHS_SPEF=10_final.spef,eco_paths,eco_paths.tcl)
+
+build/eco$(1)/layout/10_final.def build/eco$(1)/layout/10_final.v: build/eco$(1)/layout/10_final.odb ;
+
+build/eco$(1)/layout/10_final.gds: build/eco$(1)/layout/10_final.def flow/merge_gds.py
+	cd $$(ECO$(1)_LAYOUT) && nice /usr/bin/time -v -o logs/11_gds.time $$(LAYOUT_PYTHON) $$(FLOW_DIR)/merge_gds.py \
+	  --def 10_final.def --out 10_final.gds > logs/11_gds.log 2>&1 || { tail -20 logs/11_gds.log; exit 1; }
+	tail -3 $$(ECO$(1)_LAYOUT)/logs/11_gds.log
+
+.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout
+eco$(1)-synth: build/eco$(1)/synth/ibisbill_act.v
+eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
+eco$(1)-diff: build/eco$(1)/diff/cone.txt
+eco$(1)-layout: build/eco$(1)/layout/10_final.odb build/eco$(1)/layout/10_final.gds
+endef
+
+$(eval $(call eco_rules,1))
+$(eval $(call eco_rules,2))
