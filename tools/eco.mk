@@ -40,18 +40,22 @@ ECO$(1)_EQUIV = $$(shell mkdir -p build/eco$(1)/synth && realpath build/eco$(1)/
 ECO$(1)_EQUIV_FINAL = $$(shell mkdir -p build/eco$(1)/synth && realpath build/eco$(1)/synth)/equiv_final
 
 # Patched sources
-# rtl, model and tb are copied, since a patch may touch all three.
+# eco/eco.mk, where it stands, makes the copy with the committed patches. Without it the copy is made
+# here from rtl, model, tb and tests and the patches that ECO$(1)_PATCHES names, so that a trial patch can
+# run before the committed one lands.
+ifeq ($$(wildcard eco/eco.mk),)
 build/eco$(1)/src/patches.sha256: $$(ECO$(1)_PATCHES) FORCE
 	@$$(call content_stamp,$$(ECO$(1)_PATCHES) $$(RTL_FILES))
 
-build/eco$(1)/src/patched: build/eco$(1)/src/patches.sha256
-	rm -rf build/eco$(1)/src/rtl build/eco$(1)/src/model build/eco$(1)/src/tb
-	cp -r rtl model tb build/eco$(1)/src/
-	for patch in $$(ECO$(1)_PATCHES); do patch -d build/eco$(1)/src -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
+build/eco$(1)/src/.applied: build/eco$(1)/src/patches.sha256
+	rm -rf build/eco$(1)/src/rtl build/eco$(1)/src/model build/eco$(1)/src/tb build/eco$(1)/src/tests
+	cp -r rtl model tb tests build/eco$(1)/src/
+	for patch in $$(ECO$(1)_PATCHES); do patch -d build/eco$(1)/src -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$$$patch || exit 1; done
 	touch $$@
+endif
 
 # Synthesis of the patched RTL, built like the revision before it
-build/eco$(1)/synth/ibisbill_act.v: build/eco$(1)/src/patched $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) tools/eco_synth.tcl tools/synth.tcl
+build/eco$(1)/synth/ibisbill_act.v: build/eco$(1)/src/.applied $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) tools/eco_synth.tcl tools/synth.tcl
 	rm -rf $$(ECO$(1)_SYNTH) && mkdir -p $$(ECO$(1)_SYNTH)
 	nice gatesyn --run-record $$(ECO$(1)_SYNTH)/run.json tools/eco_synth.tcl $$(ECO$(1)_SYNTH)/choices.txt \
 	  $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) flat $$(ECO$(1)_SYNTH) $$(SYNTH_SDC) $$(ECO$(1)_RTL) \
@@ -84,7 +88,7 @@ build/eco$(1)/diff/cone.txt: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_
 # Database edit, placement, repair and detailed route, then fill and the final views as the base
 build/eco$(1)/layout/9_detail_route.odb: build/eco$(1)/diff/cone.txt $$(ECO$(1)_FROM_LAYOUT)/10_final.odb flow/eco_edit.tcl $$(LAYOUT_SETTINGS)
 	mkdir -p $$(ECO$(1)_LAYOUT)
-	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,ECO_PREFIX=eco$(1)_ ECO_CONE=$$(abspath $$<),9_eco_edit,eco_edit.tcl)
+	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,ECO_PREFIX=eco$(1)_ ECO_CONE=$$(abspath $$<) ECO_START_SPEF=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/10_final.spef),9_eco_edit,eco_edit.tcl)
 
 build/eco$(1)/layout/10_final.odb: build/eco$(1)/layout/9_detail_route.odb flow/final.tcl flow/report_stage.tcl flow/eco_paths.tcl
 	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$<,,10_final,final.tcl)
@@ -97,12 +101,49 @@ build/eco$(1)/layout/10_final.gds: build/eco$(1)/layout/10_final.def flow/merge_
 	  --def 10_final.def --out 10_final.gds > logs/11_gds.log 2>&1 || { tail -20 logs/11_gds.log; exit 1; }
 	tail -3 $$(ECO$(1)_LAYOUT)/logs/11_gds.log
 
-.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout
+# Cells added and instances moved against the start database
+build/eco$(1)/layout/reports/eco_count.txt: $$(ECO$(1)_FROM_LAYOUT)/10_final.def build/eco$(1)/layout/10_final.def scripts/eco_count.py
+	$$(ECO_PYTHON) scripts/eco_count.py $$(ECO$(1)_FROM_LAYOUT)/10_final.def build/eco$(1)/layout/10_final.def \
+	  $$(ECO_MAX_CELLS) $$(ECO_MAX_MOVED_PCT) $$@.new > $$(@D)/eco_count.log; status=$$$$?; cat $$(@D)/eco_count.log; \
+	  test $$$$status -eq 0
+	mv $$@.new $$@
+
+# Equivalence of the routed netlist with the patched one, register by register, as for the base. With
+# the proof of the patched netlist against the patched RTL this shows the ECO's routed netlist equal
+# to its RTL. scan_out is taken off copies of both, since the patched netlist has no chains.
+build/eco$(1)/synth/equiv_final.pass: build/eco$(1)/layout/10_final.v build/eco$(1)/synth/ibisbill_act.v tools/eqcheck_job.sh \
+  tools/remove_output.py | build/eco$(1)/synth/equiv.pass
+	rm -f $$@
+	rm -rf $$(ECO$(1)_EQUIV_FINAL) && mkdir -p $$(ECO$(1)_EQUIV_FINAL)/in
+	tools/remove_output.py scan_out ibisbill_act $$(ECO$(1)_SYNTH)/ibisbill_act.v $$(ECO$(1)_EQUIV_FINAL)/in/golden.v
+	tools/remove_output.py scan_out ibisbill_act $$(ECO$(1)_LAYOUT)/10_final.v $$(ECO$(1)_EQUIV_FINAL)/in/net.v
+	tools/eqcheck_job.sh --paired in/golden.v in/net.v - $$(EQUIV_WALL_S) $$(ECO_THREADS) $$(SYNTH_LIBS) > $$(ECO$(1)_EQUIV_FINAL)/job.yaml
+	cd $$(ECO$(1)_EQUIV_FINAL) && nice eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  grep -E 'Verdict' $$(ECO$(1)_EQUIV_FINAL)/eqcheck.out || tail -20 $$(ECO$(1)_EQUIV_FINAL)/eqcheck.out; \
+	  test $$$$status -eq 0
+	touch $$@
+
+.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv
 eco$(1)-synth: build/eco$(1)/synth/ibisbill_act.v
 eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
 eco$(1)-diff: build/eco$(1)/diff/cone.txt
 eco$(1)-layout: build/eco$(1)/layout/10_final.odb build/eco$(1)/layout/10_final.gds
+eco$(1)-count: build/eco$(1)/layout/reports/eco_count.txt eco-count-bad-case
+eco$(1)-equiv: build/eco$(1)/synth/equiv.pass build/eco$(1)/synth/equiv_final.pass
 endef
 
 $(eval $(call eco_rules,1))
 $(eval $(call eco_rules,2))
+
+# Bad case of the count: the base DEF with 3% of its instances one site over and 301 cells more must
+# fail on both limits.
+eco-count-bad-case: $(LAYOUT_DIR)/10_final.def scripts/eco_count.py tests/cases/eco_count_bad.py
+	mkdir -p build/eco_count_bad
+	$(ECO_PYTHON) tests/cases/eco_count_bad.py $(LAYOUT_DIR)/10_final.def build/eco_count_bad/bad.def
+	$(ECO_PYTHON) scripts/eco_count.py $(LAYOUT_DIR)/10_final.def build/eco_count_bad/bad.def $(ECO_MAX_CELLS) $(ECO_MAX_MOVED_PCT) \
+	  build/eco_count_bad/eco_count.txt > build/eco_count_bad/eco_count.log; status=$$?; cat build/eco_count_bad/eco_count.log; \
+	  test $$status -ne 0 && grep -q '^FAIL cells_added: 301 cells added' build/eco_count_bad/eco_count.log \
+	  && grep -q '^FAIL instances_moved' build/eco_count_bad/eco_count.log && grep -qx 'eco_count: 0 passed, 2 failed' build/eco_count_bad/eco_count.log
+	rm -f build/eco_count_bad/bad.def
+
+.PHONY: eco-count-bad-case
