@@ -1,0 +1,445 @@
+# Functional ECO on a routed database: the cone edit, incremental placement, repair of the touched nets
+# and the detailed route
+
+set ::clock_tree_built 1
+set timing_corners $::env(TIMING_CORNERS)
+source $::env(FLOW_DIR)/database.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_LAYERS)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set prefix $::env(ECO_PREFIX)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    set_global_routing_region_adjustment $region -layer M6 -adjustment $::env(GRT_MACRO_M6_ADJUSTMENT)
+  }
+}
+
+# Start state
+set start_instances {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set start_instances [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+}
+proc report_moved {step} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_instances $name]
+        && [dict get $::start_instances $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    }
+  }
+  puts "eco_edit: $moved start instances moved after $step"
+}
+remove_fillers
+global_route -start_incremental
+
+# Cone
+# Each line of the cone file is a Tcl list: a cell with its pins, an endpoint pin or a pin of a kept old
+# gate with the net that now drives it, or a register that the patched netlist adds. A net is new, an
+# existing pin's, or a port's.
+set cells {}
+set endpoints {}
+set new_registers {}
+set source [open $::env(ECO_CONE)]
+while {[gets $source line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  switch [lindex $line 0] {
+    cell {lappend cells [lrange $line 1 end]}
+    endpoint {lappend endpoints [lrange $line 1 end]}
+    rewire {lappend endpoints [lrange $line 1 end]}
+    state {lappend new_registers [lrange $line 1 end]}
+    default {error "eco_edit: unknown line in the cone file: $line"}
+  }
+}
+close $source
+
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_edit: no instance $name in the database"
+  }
+  return $inst
+}
+
+# A reference to an existing pin's net gives that net; an output pin without one gets a net of its own.
+proc reference_net {reference} {
+  global new_nets touched
+  set block [ord::get_db_block]
+  switch [lindex $reference 0] {
+    new {
+      set name [lindex $reference 1]
+      if {![dict exists $new_nets $name]} {
+        set net [odb::dbNet_create $block $name]
+        dict set new_nets $name $net
+      }
+      return [dict get $new_nets $name]
+    }
+    pin {
+      set iterm [[find_instance [lindex $reference 1]] findITerm [lindex $reference 2]]
+      if {$iterm eq "NULL"} {
+        error "eco_edit: no pin [lindex $reference 2] on [lindex $reference 1]"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[lindex $reference 1]_[lindex $reference 2]_eco"]
+        $iterm connect $net
+      }
+      dict set touched [$net getName] $net
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm [lindex $reference 1]]
+      if {$bterm eq "NULL"} {
+        error "eco_edit: no port [lindex $reference 1]"
+      }
+      set net [$bterm getNet]
+      dict set touched [$net getName] $net
+      return $net
+    }
+  }
+  error "eco_edit: bad reference $reference"
+}
+
+set new_nets {}
+set touched {}
+set added {}
+
+# New registers
+# Each new flop is the scan twin of its synthesized cell, named as the patched netlist names it.
+set scan_twins {}
+foreach pair $::env(SCAN_FLOP_MAP) {
+  lassign [split $pair :] plain scan
+  foreach vt $::env(ASAP7_USE_VT) {
+    set tag [string map {VT {}} $vt]
+    dict set scan_twins ${plain}_ASAP7_75t_$tag ${scan}_ASAP7_75t_$tag
+  }
+}
+foreach entry $new_registers {
+  lassign $entry name master_name
+  if {![dict exists $scan_twins $master_name]} {
+    error "eco_edit: new register $name is a $master_name, which has no scan twin"
+  }
+  set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+  lappend added $flop
+}
+
+# New gates
+foreach cell $cells {
+  set connections [lassign $cell name master_name]
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco_edit: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+  foreach connection $connections {
+    set pin [lindex $connection 0]
+    [$inst findITerm $pin] connect [reference_net [lrange $connection 1 end]]
+  }
+}
+
+# Endpoints
+set released {}
+foreach endpoint $endpoints {
+  lassign $endpoint name pin reference
+  set net [reference_net $reference]
+  if {$name eq "port"} {
+    set bterm [$block findBTerm $pin]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+  } else {
+    set iterm [[find_instance $name] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {$old ne "NULL"} {
+    lappend released $old
+  }
+}
+
+# Sweep
+# A gate whose outputs all lost their loads is removed, and then the gates behind it, until none is left.
+# Registers, macros and clock gates stay even where nothing reads them.
+set removed {}
+proc sweep {net} {
+  global removed touched
+  if {[$net isSpecial] || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      dict set touched [$net getName] $net
+      return
+    }
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  foreach driver $drivers {
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      dict set touched [$net getName] $net
+      return
+    }
+    foreach output [$driver getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            dict set touched [$net getName] $net
+            return
+          }
+        }
+      }
+    }
+  }
+  set inputs {}
+  foreach driver $drivers {
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+  }
+  if {[dict exists $touched [$net getName]]} {
+    dict unset touched [$net getName]
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    sweep $input
+  }
+}
+foreach net [lsort -unique $released] {
+  sweep $net
+}
+
+# Placement of the new cells
+# Each new cell starts at the mean of the cells it connects to, new ones included, and the mean is taken
+# again until it settles. The detailed placer then moves only the new cells, since every other cell is
+# locked, and a moved cell keeps its routing unless its nets are touched.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set new_set {}
+foreach inst $added {
+  dict set new_set [$inst getName] 1
+}
+set neighbours {}
+set fixed_points {}
+foreach inst $added {
+  set list {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      lappend list $neighbour
+      if {![dict exists $new_set [$neighbour getName]]} {
+        lappend fixed_points [inst_center $neighbour]
+      }
+    }
+  }
+  dict set neighbours [$inst getName] $list
+}
+set x_sum 0
+set y_sum 0
+foreach point $fixed_points {
+  set x_sum [expr {$x_sum + [lindex $point 0]}]
+  set y_sum [expr {$y_sum + [lindex $point 1]}]
+}
+set count [llength $fixed_points]
+if {$count == 0} {
+  error "eco_edit: the new cells connect to no placed cell"
+}
+set position {}
+foreach inst $added {
+  dict set position [$inst getName] [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $added {
+    set x 0
+    set y 0
+    set n 0
+    foreach neighbour [dict get $neighbours [$inst getName]] {
+      if {[dict exists $new_set [$neighbour getName]]} {
+        lassign [dict get $position [$neighbour getName]] px py
+      } else {
+        lassign [inst_center $neighbour] px py
+      }
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      incr n
+    }
+    if {$n} {
+      dict set position [$inst getName] [list [expr {$x / $n}] [expr {$y / $n}]]
+    }
+  }
+}
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc lock_start_cells {} {
+  global locked
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match "$::prefix*" [$inst getName]]
+        && [dict exists $::start_instances [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+proc unlock_start_cells {} {
+  global locked
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+lock_start_cells
+detailed_placement
+unlock_start_cells
+global_route -end_incremental
+
+set report [open $::env(REPORTS_DIR)/eco_edit.txt w]
+puts $report "cone_cells_added [llength $cells]"
+puts $report "registers_added [llength $new_registers]"
+puts $report "cells_swept [llength $removed]"
+puts $report "endpoints_rewired [llength $endpoints]"
+close $report
+puts "eco_edit: [llength $cells] cells and [llength $new_registers] registers added, [llength $removed] swept"
+
+report_moved placement
+
+# Repair of the touched nets
+# The start database's extraction times every net that the edit left alone, and the new nets are
+# estimated from their global routes. Every start cell and net is held by dont_touch, so that repair
+# sizes and buffers only the new cells and the nets they drive or read, and no cell is moved.
+estimate_parasitics -global_routing
+read_spef $::env(ECO_START_SPEF)
+puts [format "eco_edit: before repair, setup %.1f ps, hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set free_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+}
+foreach endpoint $endpoints {
+  set net [reference_net [lindex $endpoint 2]]
+  dict set free_nets [$net getName] 1
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $prefix*]
+foreach name [dict keys $free_nets] {
+  unset_dont_touch [get_nets -quiet [string map {[ \[ ] \]} $name]]
+}
+
+# The start cells stay locked through repair, because the resizer makes room for a cell that grows by
+# moving its neighbours.
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+lock_start_cells
+global_route -start_incremental
+unset_case_analysis $scan_enable
+repair_design -slew_margin 10
+set_case_analysis 0 $scan_enable
+report_moved "electrical repair"
+
+set_opt_config -keep_sizing_vt 0
+unset_dont_use $::env(REPAIR_DONT_USE)
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_remap
+set_dont_use $::env(REPAIR_DONT_USE)
+set_opt_config -keep_sizing_vt 1
+report_moved "setup repair"
+
+unset_case_analysis $scan_enable
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
+report_moved "hold repair"
+
+# Shift mode hold on the touched nets, as the base does in a session of its own
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
+set_dont_use $::env(HOLD_DELAY_CELLS)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_moved "shift hold repair"
+
+detailed_placement
+unlock_start_cells
+global_route -end_incremental
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+report_moved "second placement"
+
+# Wires of every net whose pins changed are drawn again.
+set rewired 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_instances [$inst getName]] || [[$inst getMaster] isFiller]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco_edit: wires of $rewired nets destroyed"
+
+# Detailed route
+proc violation_count {file} {
+  if {![file exists $file]} {
+    error "eco_edit: the router wrote no violation report"
+  }
+  set count 0
+  set text [open $file]
+  while {[gets $text line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $text
+  return $count
+}
+set drc_file $::env(REPORTS_DIR)/detail_route_drc.rpt
+detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
+  -output_drc $drc_file -verbose 1
+set violations [violation_count $drc_file]
+if {$violations > 0} {
+  detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
+    -output_drc $drc_file -verbose 1
+  set violations [violation_count $drc_file]
+}
+set count [open $::env(REPORTS_DIR)/detail_route_drc_count.txt w]
+puts $count "router_violations $violations"
+close $count
+
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/eco_illegal.rpt
+write_db $::env(RESULTS_DIR)/9_detail_route.odb
