@@ -88,7 +88,8 @@ build/eco$(1)/diff/cone.txt: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_
 # Database edit, placement, repair and detailed route, then fill and the final views as the base
 build/eco$(1)/layout/9_detail_route.odb: build/eco$(1)/diff/cone.txt $$(ECO$(1)_FROM_LAYOUT)/10_final.odb flow/eco_edit.tcl $$(LAYOUT_SETTINGS)
 	mkdir -p $$(ECO$(1)_LAYOUT)
-	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,ECO_PREFIX=eco$(1)_ ECO_CONE=$$(abspath $$<) ECO_START_SPEF=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/10_final.spef),9_eco_edit,eco_edit.tcl)
+	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,ECO_PREFIX=eco$(1)_ ECO_CONE=$$(abspath $$<) ECO_START_SPEF=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/10_final.spef) \
+	  ECO_START_CHAINS=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/reports/scan_chains.txt),9_eco_edit,eco_edit.tcl)
 
 build/eco$(1)/layout/10_final.odb: build/eco$(1)/layout/9_detail_route.odb flow/final.tcl flow/report_stage.tcl flow/eco_paths.tcl
 	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$<,,10_final,final.tcl)
@@ -123,13 +124,18 @@ build/eco$(1)/synth/equiv_final.pass: build/eco$(1)/layout/10_final.v build/eco$
 	  test $$$$status -eq 0
 	touch $$@
 
-.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv
+# Design description of the revision, for its sign-off configuration
+build/eco$(1)/design.json: build/eco$(1)/src/.applied design.json scripts/eco_design.py
+	$$(ECO_PYTHON) scripts/eco_design.py design.json build/eco$(1)/src $$@
+
+.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv eco$(1)-design
 eco$(1)-synth: build/eco$(1)/synth/ibisbill_act.v
 eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
 eco$(1)-diff: build/eco$(1)/diff/cone.txt
 eco$(1)-layout: build/eco$(1)/layout/10_final.odb build/eco$(1)/layout/10_final.gds
 eco$(1)-count: build/eco$(1)/layout/reports/eco_count.txt eco-count-bad-case
 eco$(1)-equiv: build/eco$(1)/synth/equiv.pass build/eco$(1)/synth/equiv_final.pass
+eco$(1)-design: build/eco$(1)/design.json
 endef
 
 $(eval $(call eco_rules,1))
@@ -147,3 +153,10 @@ eco-count-bad-case: $(LAYOUT_DIR)/10_final.def scripts/eco_count.py tests/cases/
 	rm -f build/eco_count_bad/bad.def
 
 .PHONY: eco-count-bad-case
+
+# Sign-off of the ECO revision, on ECO-2's layout
+ECO_SIGNOFF_CONFIG := signoff/ibisbill_act_eco.toml
+eco-signoff: build/eco2/design.json build/eco2/layout/10_final.def build/eco2/layout/10_final.gds
+	signoff run $(SIGNOFF_ARGS) $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco
+
+.PHONY: eco-signoff
