@@ -50,6 +50,7 @@ global_route -start_incremental
 set cells {}
 set endpoints {}
 set new_registers {}
+set removed_registers {}
 set source [open $::env(ECO_CONE)]
 while {[gets $source line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
@@ -58,6 +59,7 @@ while {[gets $source line] >= 0} {
     endpoint {lappend endpoints [lrange $line 1 end]}
     rewire {lappend endpoints [lrange $line 1 end]}
     state {lappend new_registers [lrange $line 1 end]}
+    removed {lappend removed_registers [lindex $line 1]}
     default {error "eco_edit: unknown line in the cone file: $line"}
   }
 }
@@ -124,13 +126,15 @@ foreach pair $::env(SCAN_FLOP_MAP) {
     dict set scan_twins ${plain}_ASAP7_75t_$tag ${scan}_ASAP7_75t_$tag
   }
 }
+set new_flops {}
 foreach entry $new_registers {
-  lassign $entry name master_name
+  lassign $entry name master_name clock
   if {![dict exists $scan_twins $master_name]} {
     error "eco_edit: new register $name is a $master_name, which has no scan twin"
   }
   set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
   lappend added $flop
+  lappend new_flops [list $flop $clock]
 }
 
 # New gates
@@ -224,6 +228,30 @@ foreach net [lsort -unique $released] {
   sweep $net
 }
 
+# Registers that the patched netlist drops go once nothing reads them.
+foreach name $removed_registers {
+  set inst [find_instance $name]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          error "eco_edit: register $name, which the patch drops, still drives [[$load getInst] getName]"
+        }
+      }
+    } elseif {[[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] ni {SE SI}} {
+      lappend inputs $net
+    }
+  }
+  lappend removed $name
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    sweep $net
+  }
+}
+
 # Placement of the new cells
 # Each new cell starts at the mean of the cells it connects to, new ones included, and the mean is taken
 # again until it settles. The detailed placer then moves only the new cells, since every other cell is
@@ -295,6 +323,155 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# New flops on the clock tree and the scan chains
+# A new flop joins the leaf net of its clock's tree whose driver is nearest, below the same clock gate
+# or port, so no clock buffer is added. It takes scan_en from the nearest scan flop of that leaf and
+# goes into the chain of that flop, right behind it, and the chain report gains one flop.
+proc repeater_output {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return NULL
+  }
+  set inputs 0
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [expr {$inputs == 1 ? $output : "NULL"}]
+}
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm SI] ne "NULL"} {
+        dict set leaves [$net getName] $net
+        continue
+      }
+      set output [repeater_output $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+proc distance {a b} {
+  lassign [inst_center $a] ax ay
+  lassign [inst_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set chain_lines {}
+set chain_file [open $::env(ECO_START_CHAINS)]
+while {[gets $chain_file line] >= 0} {
+  lappend chain_lines $line
+}
+close $chain_file
+
+foreach entry $new_flops {
+  lassign $entry flop clock
+  set leaves [leaf_nets [reference_net $clock]]
+  if {![llength $leaves]} {
+    error "eco_edit: no leaf of the tree below $clock for [$flop getName]"
+  }
+  set best_leaf NULL
+  set best_flop NULL
+  set best 0
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $flop || [$other findITerm SI] eq "NULL"} continue
+      set gap [distance $flop $other]
+      if {$best_flop eq "NULL" || $gap < $best} {
+        set best $gap
+        set best_flop $other
+        set best_leaf $leaf
+      }
+    }
+  }
+  [$flop findITerm CLK] connect $best_leaf
+  [$flop findITerm SE] connect [[$best_flop findITerm SE] getNet]
+
+  # The chain goes on from the neighbour's QN to the flop's SI, and from its QN to the neighbour's
+  # old successor.
+  set neighbour_out [[$best_flop findITerm QN] getNet]
+  set successor NULL
+  foreach iterm [$neighbour_out getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      set successor $iterm
+    }
+  }
+  set ports [$neighbour_out getBTerms]
+  [$flop findITerm SI] connect $neighbour_out
+  set flop_out [[$flop findITerm QN] getNet]
+  if {$flop_out eq "NULL"} {
+    set flop_out [odb::dbNet_create $block "[$flop getName]_scan_out"]
+    [$flop findITerm QN] connect $flop_out
+  }
+  if {$successor ne "NULL"} {
+    $successor disconnect
+    $successor connect $flop_out
+  } elseif {[llength $ports]} {
+    foreach port $ports {
+      $port disconnect
+      $port connect $flop_out
+    }
+  } else {
+    error "eco_edit: [$best_flop getName] drives neither a scan input nor a scan output"
+  }
+  dict set touched [$neighbour_out getName] $neighbour_out
+  dict set touched [$flop_out getName] $flop_out
+  dict set touched [$best_leaf getName] $best_leaf
+
+  # Chain of the neighbour: followed from its flop to the scan output it ends on
+  set net $flop_out
+  set chain ""
+  for {set steps 0} {$steps < 100000 && $chain eq ""} {incr steps} {
+    foreach port [$net getBTerms] {
+      if {[regexp "^$::env(SCAN_OUT)\\\[(\\d+)\\\]\$" [$port getName] -> chain]} break
+    }
+    if {$chain ne ""} break
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} {
+      error "eco_edit: the chain behind [$flop getName] ends without a scan output"
+    }
+    set net [[$next findITerm QN] getNet]
+  }
+  set updated {}
+  foreach line $chain_lines {
+    if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)$} $line -> index port count first last] && $index == $chain} {
+      if {$successor eq "NULL"} {
+        set last [$flop getName]
+      }
+      set line [format "chain %d %s %d %s %s" $index $port [expr {$count + 1}] $first $last]
+    }
+    lappend updated $line
+  }
+  set chain_lines $updated
+  puts "eco_edit: [$flop getName] on clock leaf [$best_leaf getName], in chain $chain behind [$best_flop getName]"
+}
+set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach line $chain_lines {
+  puts $chain_file $line
+}
+close $chain_file
+
 proc lock_start_cells {} {
   global locked
   set locked {}
@@ -339,7 +516,7 @@ set free_nets {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
       dict set free_nets [$net getName] 1
     }
   }
@@ -348,51 +525,102 @@ foreach endpoint $endpoints {
   set net [reference_net [lindex $endpoint 2]]
   dict set free_nets [$net getName] 1
 }
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-unset_dont_touch [get_cells $prefix*]
-foreach name [dict keys $free_nets] {
-  unset_dont_touch [get_nets -quiet [string map {[ \[ ] \]} $name]]
+# With ECO_LOCK_REPAIR set the start cells stay locked through repair too, because the resizer makes
+# room for a cell that grows or a buffer by moving its neighbours. The count then has no moved cell,
+# but buffers find less room.
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+set lock_repair [expr {[info exists ::env(ECO_LOCK_REPAIR)] && $::env(ECO_LOCK_REPAIR)}]
+
+# Repair of the touched nets, with the start cells and the other nets held by dont_touch
+proc repair_touched {} {
+  global block prefix free_nets start_instances scan_enable lock_repair
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_instances [$inst getName]] || [[$inst getMaster] isFiller]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        dict set free_nets [$net getName] 1
+      }
+    }
+  }
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_instances [$inst getName]] && ![[$inst getMaster] isFiller]} {
+      unset_dont_touch [get_cells [string map {[ \[ ] \]} [$inst getName]]]
+    }
+  }
+  foreach name [dict keys $free_nets] {
+    unset_dont_touch [get_nets -quiet [string map {[ \[ ] \]} $name]]
+  }
+
+  # The start cells that drive a touched net may be sized too, since the new cone loads them.
+  set sized_drivers 0
+  foreach name [dict keys $free_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [dict exists $start_instances [$driver getName]] && ![[$driver getMaster] isBlock]} {
+        unset_dont_touch [get_cells [string map {[ \[ ] \]} [$driver getName]]]
+        incr sized_drivers
+      }
+    }
+  }
+  puts "eco_edit: $sized_drivers start cells on touched nets may be sized"
+
+  if {$lock_repair} {
+    lock_start_cells
+  }
+  global_route -start_incremental
+  unset_case_analysis $scan_enable
+  repair_design -slew_margin 10
+  set_case_analysis 0 $scan_enable
+  report_moved "electrical repair"
+
+  # As the base's setup repair on routed wires: SLVT allowed, and the scan flops freed to take another
+  # drive of the same scan cell.
+  set_opt_config -keep_sizing_vt 0
+  unset_dont_use $::env(REPAIR_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set scan_flops {}
+  foreach pair $::env(SCAN_FLOP_MAP) {
+    lappend scan_flops "[lindex [split $pair :] 1]_ASAP7_75t_*"
+  }
+  unset_dont_use $scan_flops
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_remap
+  set_dont_use $scan_flops
+  set_dont_use $::env(REPAIR_DONT_USE)
+  set_opt_config -keep_sizing_vt 1
+  report_moved "setup repair"
+
+  unset_case_analysis $scan_enable
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
+  report_moved "hold repair"
+
+  # Shift mode hold on the touched nets, as the base does in a session of its own
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_moved "shift hold repair"
+
+  if {!$lock_repair} {
+    lock_start_cells
+  }
+  detailed_placement
+  unlock_start_cells
+  global_route -end_incremental
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  report_moved "second placement"
 }
 
-# The start cells stay locked through repair, because the resizer makes room for a cell that grows by
-# moving its neighbours.
-set scan_enable [get_ports $::env(SCAN_ENABLE)]
-lock_start_cells
-global_route -start_incremental
-unset_case_analysis $scan_enable
-repair_design -slew_margin 10
-set_case_analysis 0 $scan_enable
-report_moved "electrical repair"
+repair_touched
 
-set_opt_config -keep_sizing_vt 0
-unset_dont_use $::env(REPAIR_DONT_USE)
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_remap
-set_dont_use $::env(REPAIR_DONT_USE)
-set_opt_config -keep_sizing_vt 1
-report_moved "setup repair"
-
-unset_case_analysis $scan_enable
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
-report_moved "hold repair"
-
-# Shift mode hold on the touched nets, as the base does in a session of its own
-read_sdc $::env(SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
-set_dont_use $::env(HOLD_DELAY_CELLS)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-report_moved "shift hold repair"
-
-detailed_placement
-unlock_start_cells
-global_route -end_incremental
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
-report_moved "second placement"
 
 # Wires of every net whose pins changed are drawn again.
 set rewired 0
@@ -432,6 +660,23 @@ set drc_file $::env(REPORTS_DIR)/detail_route_drc.rpt
 detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
   -output_drc $drc_file -verbose 1
 set violations [violation_count $drc_file]
+
+# Repair on extracted wires
+# The global routes' estimate of the new nets ran about 35 ps short of their extraction on ECO-1's
+# cone, so the touched nets get one more round on the extracted wires, as the base's detailed route
+# does, and are routed again.
+if {$violations == 0} {
+  set extracted $::env(RESULTS_DIR)/9_eco_first.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $extracted
+  read_spef $extracted
+  puts [format "eco_edit: after the first route, setup %.1f ps, hold %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  repair_touched
+  detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
+    -output_drc $drc_file -verbose 1
+  set violations [violation_count $drc_file]
+}
 if {$violations > 0} {
   detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
     -output_drc $drc_file -verbose 1

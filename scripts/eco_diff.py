@@ -520,7 +520,12 @@ def main():
         cell_lines.append(["cell", copies[gate], master] + inputs[gate] + outputs)
     lines = cell_lines + rewires + lines
     for instance in new_states:
-        lines.append(["state", instance, patched.instances[instance][0]])
+        master, pins = patched.instances[instance]
+        clock = patched.driver.get(pins["CLK"][0]) if "CLK" in pins else None
+        if clock is None:
+            sys.exit(f"eco_diff: new register {instance} has no driven clock pin")
+        clock_reference = ["port", clock[1]] if clock[0] == "port" else ["pin", clock[0], clock[1]]
+        lines.append(["state", instance, master, clock_reference])
     for instance in removed_states:
         lines.append(["removed", instance])
 

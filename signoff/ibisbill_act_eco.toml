@@ -1,0 +1,108 @@
+# Ibisbill-ACT sign-off configuration of the ECO revision: ECO-1 and ECO-2 on the routed base
+
+include = ["signoff/ibisbill_act.limits.toml", "signoff/ibisbill_act.sources.toml"]
+name = "ibisbill_act_eco"
+# Written by make eco2-design from design.json, with the RTL, model and testbench of the patched copy
+design = "build/eco2/design.json"
+
+# About 123,000 cells and 40 SRAMs in one level; tool time-outs scaled to match.
+patience = 8
+
+[files]
+synth = "build/eco2/synth/ibisbill_act.v"
+def = "build/eco2/layout/10_final.def"
+gds = "build/eco2/layout/10_final.gds"
+
+# Frozen against the base routed layout
+# The pins, the outline and the clock tree stay as they were. The ECOs add no clock buffer, but each
+# new flop joins an existing leaf net of its clock, so the tree's sinks grow by those flops.
+[frozen]
+start = "build/layout/10_final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_core.u_quantizer_rgb.level_full*", "u_core.u_quantizer_ycgco.level_full*", "u_regfile.saturated*"]
+reason = "ECO-2's new flops (the quantizers' upper level bits, which the base synthesis dropped as unread, and the sticky saturation bit) hang on existing clock leaves"
+
+# Each ECO adds at most 300 cells and moves at most 2% of the instances, which the project's own count
+# holds for each ECO against the database it started from. Against the base the two add up.
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 5764
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Power on the workload run, fed at the points of the included sources file
+[power]
+workload = "test=workload"
+
+# Inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte address bits [1:0] are ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes a transfer when apb_psel rises, since address, data and direction are valid from the setup phase, and ends it with apb_pready two or more cycles later, so the access phase needs no flag of its own"
+
+# SRAM macros of the kit
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+# The specification budgets the scan ports in shift only. In func they carry
+# no function and get a nominal 100 ps outside the block.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "reset pins, each into a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req$*"]
+reason = "APB request level into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.ack$*", "u_regfile.core_in_reset*"]
+reason = "core acknowledge and core-in-reset levels into the APB side's two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_*"]
+reason = "address, write data, strobes and write flag, held stable while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.resp_*"]
+reason = "read data and error, held stable by the core while the acknowledge is high"
