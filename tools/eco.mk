@@ -19,6 +19,9 @@ ECO1_FROM_LAYOUT := $(LAYOUT_DIR)
 ECO2_FROM_SYNTH := build/eco1/synth/ibisbill_act.v
 ECO2_FROM_CHOICES := build/eco1/synth/choices.txt
 ECO2_FROM_LAYOUT := build/eco1/layout
+# The logic that each start database holds, for the ECO's own netlist
+ECO1_FROM_NETLIST := $(SYNTH_NETLIST)
+ECO2_FROM_NETLIST := build/eco1/netlist/ibisbill_act.v
 
 # The base synthesis is run once more, unchanged, to write its choices, and must give the same netlist.
 $(ECO1_FROM_CHOICES): $(SYNTH_NETLIST) tools/eco_synth.tcl tools/synth.tcl
@@ -38,6 +41,7 @@ ECO$(1)_SYNTH := build/eco$(1)/synth
 ECO$(1)_LAYOUT := build/eco$(1)/layout
 ECO$(1)_EQUIV = $$(shell mkdir -p build/eco$(1)/synth && realpath build/eco$(1)/synth)/equiv
 ECO$(1)_EQUIV_FINAL = $$(shell mkdir -p build/eco$(1)/synth && realpath build/eco$(1)/synth)/equiv_final
+ECO$(1)_EQUIV_NETLIST = $$(shell mkdir -p build/eco$(1)/synth && realpath build/eco$(1)/synth)/equiv_netlist
 
 # Patched sources
 # eco/eco.mk, where it stands, makes the copy with the committed patches. Without it the copy is made
@@ -109,14 +113,42 @@ build/eco$(1)/layout/reports/eco_count.txt: $$(ECO$(1)_FROM_LAYOUT)/10_final.def
 	  test $$$$status -eq 0
 	mv $$@.new $$@
 
-# Equivalence of the routed netlist with the patched one, register by register, as for the base. With
-# the proof of the patched netlist against the patched RTL this shows the ECO's routed netlist equal
-# to its RTL. scan_out is taken off copies of both, since the patched netlist has no chains.
-build/eco$(1)/synth/equiv_final.pass: build/eco$(1)/layout/10_final.v build/eco$(1)/synth/ibisbill_act.v tools/eqcheck_job.sh \
-  tools/remove_output.py | build/eco$(1)/synth/equiv.pass
+# The ECO's netlist: the logic of the start database with the same cone applied, made against the
+# netlist of the revision before it. It keeps that netlist's registers, where the patched netlist has
+# a few more that the base synthesis had dropped as unread, so a paired proof of the routed netlist
+# against the patched netlist stays open (exit 2) on them.
+build/eco$(1)/netlist/cone.txt: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_NETLIST) scripts/eco_diff.py
+	mkdir -p $$(@D)
+	$$(ECO_PYTHON) scripts/eco_diff.py $$(ECO$(1)_FROM_SYNTH) build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_NETLIST) \
+	  eco$(1)_ $$(@D) $$(SYNTH_LIBS)
+
+build/eco$(1)/netlist/ibisbill_act.v: build/eco$(1)/netlist/cone.txt $$(ECO$(1)_FROM_NETLIST) scripts/eco_netlist.py
+	$$(ECO_PYTHON) scripts/eco_netlist.py $$(ECO$(1)_FROM_NETLIST) $$< $$@ $$(SYNTH_LIBS)
+
+# The ECO's netlist against the patched RTL, guided by the base synthesis's stages, which name the
+# nets that it shares with the base netlist
+build/eco$(1)/synth/equiv_netlist.pass: build/eco$(1)/netlist/ibisbill_act.v tools/eqcheck_job.sh
+	rm -f $$@
+	rm -rf $$(ECO$(1)_EQUIV_NETLIST) && mkdir -p $$(ECO$(1)_EQUIV_NETLIST)/in
+	gatesyn ref --top ibisbill_act $$(addprefix --lib ,$$(SYNTH_LIBS)) -o $$(ECO$(1)_EQUIV_NETLIST)/in/ref.v \
+	  --findings $$(ECO$(1)_EQUIV_NETLIST)/in/findings.txt $$(ECO$(1)_RTL) > $$(ECO$(1)_EQUIV_NETLIST)/ref.log 2>&1 \
+	  || { tail -30 $$(ECO$(1)_EQUIV_NETLIST)/ref.log; exit 1; }
+	cp build/eco$(1)/netlist/ibisbill_act.v $$(ECO$(1)_EQUIV_NETLIST)/in/net.v
+	cp -r $$(SYNTH_DIR)/stages $$(ECO$(1)_EQUIV_NETLIST)/in/stages
+	tools/eqcheck_job.sh in/ref.v in/net.v in/stages $$(EQUIV_WALL_S) $$(ECO_THREADS) $$(SYNTH_LIBS) > $$(ECO$(1)_EQUIV_NETLIST)/job.yaml
+	cd $$(ECO$(1)_EQUIV_NETLIST) && nice eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  grep -E 'Verdict' $$(ECO$(1)_EQUIV_NETLIST)/eqcheck.out || tail -20 $$(ECO$(1)_EQUIV_NETLIST)/eqcheck.out; \
+	  test $$$$status -eq 0
+	touch $$@
+
+# The routed netlist against the ECO's netlist, register by register, as for the base. With the proof
+# above this shows the ECO's routed netlist equal to its patched RTL. scan_out is taken off copies of
+# both, since the ECO's netlist has no chains.
+build/eco$(1)/synth/equiv_final.pass: build/eco$(1)/layout/10_final.v build/eco$(1)/netlist/ibisbill_act.v tools/eqcheck_job.sh \
+  tools/remove_output.py | build/eco$(1)/synth/equiv_netlist.pass
 	rm -f $$@
 	rm -rf $$(ECO$(1)_EQUIV_FINAL) && mkdir -p $$(ECO$(1)_EQUIV_FINAL)/in
-	tools/remove_output.py scan_out ibisbill_act $$(ECO$(1)_SYNTH)/ibisbill_act.v $$(ECO$(1)_EQUIV_FINAL)/in/golden.v
+	tools/remove_output.py scan_out ibisbill_act build/eco$(1)/netlist/ibisbill_act.v $$(ECO$(1)_EQUIV_FINAL)/in/golden.v
 	tools/remove_output.py scan_out ibisbill_act $$(ECO$(1)_LAYOUT)/10_final.v $$(ECO$(1)_EQUIV_FINAL)/in/net.v
 	tools/eqcheck_job.sh --paired in/golden.v in/net.v - $$(EQUIV_WALL_S) $$(ECO_THREADS) $$(SYNTH_LIBS) > $$(ECO$(1)_EQUIV_FINAL)/job.yaml
 	cd $$(ECO$(1)_EQUIV_FINAL) && nice eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
@@ -134,7 +166,7 @@ eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
 eco$(1)-diff: build/eco$(1)/diff/cone.txt
 eco$(1)-layout: build/eco$(1)/layout/10_final.odb build/eco$(1)/layout/10_final.gds
 eco$(1)-count: build/eco$(1)/layout/reports/eco_count.txt eco-count-bad-case
-eco$(1)-equiv: build/eco$(1)/synth/equiv.pass build/eco$(1)/synth/equiv_final.pass
+eco$(1)-equiv: build/eco$(1)/synth/equiv.pass build/eco$(1)/synth/equiv_netlist.pass build/eco$(1)/synth/equiv_final.pass
 eco$(1)-design: build/eco$(1)/design.json
 endef
 
