@@ -169,7 +169,7 @@ foreach endpoint $endpoints {
     $iterm connect $net
   }
   if {$old ne "NULL"} {
-    lappend released $old
+    lappend released [$old getName]
   }
 }
 
@@ -210,7 +210,7 @@ proc sweep {net} {
   foreach driver $drivers {
     foreach pin [$driver getITerms] {
       if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
-        lappend inputs [$pin getNet]
+        lappend inputs [[$pin getNet] getName]
       }
     }
     lappend removed [$driver getName]
@@ -221,11 +221,18 @@ proc sweep {net} {
   }
   odb::dbNet_destroy $net
   foreach input [lsort -unique $inputs] {
-    sweep $input
+    set input_net [[ord::get_db_block] findNet $input]
+    if {$input_net ne "NULL"} {
+      sweep $input_net
+    }
   }
 }
-foreach net [lsort -unique $released] {
-  sweep $net
+# A released net can go with an earlier one's sweep, so each is looked up again by name.
+foreach name [lsort -unique $released] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    sweep $net
+  }
 }
 
 # Registers that the patched netlist drops go once nothing reads them.
@@ -242,13 +249,16 @@ foreach name $removed_registers {
         }
       }
     } elseif {[[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] ni {SE SI}} {
-      lappend inputs $net
+      lappend inputs [$net getName]
     }
   }
   lappend removed $name
   odb::dbInst_destroy $inst
-  foreach net $inputs {
-    sweep $net
+  foreach input $inputs {
+    set net [$block findNet $input]
+    if {$net ne "NULL"} {
+      sweep $net
+    }
   }
 }
 
@@ -599,14 +609,11 @@ proc repair_touched {} {
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
   report_moved "hold repair"
 
-  # Shift mode hold on the touched nets, as the base does in a session of its own
-  read_sdc $::env(SHIFT_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
+  # The shift mode is not read here: a second constraint file in one session keeps parts of the first.
+  # The func mode's hold repair with scan_en free covers the scan inputs, and the shift mode adds only
+  # the reset pins (flow/shift_hold.tcl), which an ECO leaves alone.
   set_dont_use $::env(HOLD_DELAY_CELLS)
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  report_moved "shift hold repair"
+  set_case_analysis 0 $scan_enable
 
   if {!$lock_repair} {
     lock_start_cells

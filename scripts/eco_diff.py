@@ -498,7 +498,7 @@ def main():
     # Endpoints first, then each copied gate's inputs, which may copy further gates
     lines = []
     for key in changed:
-        if not rewire(start.endpoint_net(*key), patched.endpoint_net(*key), key, 0):
+        if key[0] not in start.instances or not rewire(start.endpoint_net(*key), patched.endpoint_net(*key), key, 0):
             lines.append(["endpoint", key[0], key[1], reference(patched.endpoint_net(*key))])
     inputs = {}
     done = 0
