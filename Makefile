@@ -43,6 +43,7 @@ include tools/synth.mk
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_SDC := constraints/func.sdc
 include tools/layout.mk
+include eco/eco.mk
 include tools/eco.mk
 
 # The placement stage writes its DEF and netlist beside the database, and the
