@@ -23,7 +23,10 @@ sim_bad_run = ( $(call sim_log,$(1),$(2)); test $$status -ne 0 )
 # Cell models
 # The kit ships Verilog models of its RVT cells only. The LVT and SLVT cells
 # have the same function, so each gets a renamed copy outside the repository.
-# The clock gate's model comes from tb/models, so the kit's is left out.
+# The clock gate's model comes from tb/models, so the kit's is left out. The
+# runs have no delays, and a flop behind one more clock gate or buffer than its
+# neighbour in a chain then took the neighbour's new value in the same edge
+# (chain 3 of layout H shifted one bit short), so every flop output gets 10 ps.
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v))
 CELL_MODELS := $(SIM_DIR)/cells/asap7_L.v $(SIM_DIR)/cells/asap7_SL.v
@@ -32,7 +35,9 @@ $(SIM_DIR)/cells/asap7_%.v: tools/simulation.mk
 	mkdir -p $(@D)
 	test -n "$(CELL_MODEL_FILES)"
 	cat $(CELL_MODEL_FILES) | awk '/^module ICGx1_ASAP7_75t_R /{skip=1} !skip{print} /^endmodule/{skip=0}' \
-	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  | sed -E 's/^\tbuf \((QN?), int_fwire_(IQN?)\);/\tbuf #0.01 (\1, int_fwire_\2);/' > $@.new
+	test "$$(grep -c '^.buf #0.01 (QN*, int_fwire_IQN*);' $@.new)" -ge 20
 	grep -q '^module SDFHx1_ASAP7_75t_$* ' $@.new
 	mv $@.new $@
 
