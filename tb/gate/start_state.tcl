@@ -94,7 +94,9 @@ puts $out "    string mode;"
 puts $out "    mode = \"unknown\";"
 puts $out "    void'(\$value\$plusargs(\"start=%s\", mode));"
 puts $out "    if (mode == \"random\") fill();"
-puts $out "    #1ps;"
+# The flop models give their outputs 10 ps, so the state is sampled at 50 ps, well
+# before the first clock edge at 333 ps.
+puts $out "    #50ps;"
 puts $out "    sample();"
 puts $out "    \$display(\"start state: %0d flops, %0d at 0, %0d at 1, %0d unknown; %0d SRAM words, %0d unknown, %0.1f%% of known bits at 1\","
 puts $out "             FLOPS, flop_zeros, flop_ones, flop_unknown, WORDS, word_unknown,"
