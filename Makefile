@@ -8,10 +8,10 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/ibisbill_act.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-# What CI holds the routed layout to: constraints that match, no unconstrained endpoint, legal macros,
-# connected supplies, routing with no open, short or rule violation, and slack at every corner.
-# The checks run as four sign-off runs side by side, because the wire check's tiles and the
-# constraint audits each run one after another and would otherwise wait for the timing sessions.
+# The routed layout's checks: slack at every corner; constraints that match and no unconstrained
+# endpoint; legal macros and connected supplies; routing with no open, short or rule violation.
+# They run as four sign-off runs side by side, because the wire check's tiles and the constraint
+# audits each run one after another and would otherwise wait for the timing sessions.
 SIGNOFF_ROUTED_TIMING ?= slack
 SIGNOFF_ROUTED_CONSTRAINTS ?= sdc,constrained,exceptions
 SIGNOFF_ROUTED_LAYOUT ?= macros,grid
@@ -108,8 +108,10 @@ CI_JOBS ?= 8
 ci:
 	$(MAKE) -j $(CI_JOBS) SIGNOFF_ARGS="-j 2" SIGNOFF_TIMING_ARGS="-j 4" signoff-function ci-layout
 
+# The constraint, constrained and exceptions checks run on the placed DEF in the early run. On the routed
+# layout their audits took 50 minutes on top of the timing sessions, so CI leaves them to the whole run.
 ci-layout: synth equiv layout-final layout-gds equiv-final layout-check layout-check-route signoff-early \
-  signoff-routed scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case \
+  signoff-routed-timing signoff-routed-layout signoff-routed-wires scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case \
   fourstate-netlist-bad-case gate-random gate-random-bad-case
 
 help:
