@@ -1386,6 +1386,9 @@ test=settings      staging and commits at many offsets, pending commits,
                    every register, other offsets
 test=resets        each reset alone and both, at the minimum length, in
                    mid-traffic and across an APB transfer
+test=restart       both resets from power-up, then each alone with a unit in
+                   flight, an APB access in the first cycle after each; run
+                   on the routed netlist from random start states
 =================  ===========================================================
 
 The RTL asserts the 8-cycle limit (decision_loop), that reconstruction writes
