@@ -945,15 +945,15 @@ core area                                  65,293.3 um²
 die                                        327.618 x 206.280 um
 die area                                   67,581.0 um²
 utilization at sizing                      56.0%
-utilization after layout                   59.6%
+utilization after layout                   59.7%
 margin from die to core                    2.16 um (8 rows, 40 sites)
 =========================================  ===============================
 
 Utilization at sizing counts the synthesized cells with every flop at its scan
 twin's size. The layout adds the clock trees, the port buffers, the timing
-repair's buffers and resized cells, and 6,914 hold cells at the clock tree stage, which took
-the routed layout of run D (run record "Routed layout for the whole sign-off
-run", 144,108 cells) to 59.6%.
+repair's buffers and resized cells, and the hold cells (6,666 at the clock tree
+stage), which took the routed layout H (run record "Closure of the base
+revision", 144,145 cells) to 59.7%. Run D, with 144,108 cells, had 59.6%.
 
 Placement
 ---------
@@ -1102,17 +1102,17 @@ that need them. The own clock check holds every SRAM within 60 ps ahead of and
 ==============================  ==================  ====================
 Item (SS)                       One level up        Two levels up
 ==============================  ==================  ====================
-SRAMs against the flops' mean   8.9 ahead to 25.1   52.1 ahead to 10.6
+SRAMs against the flops' mean   12.7 ahead to 26.0  52.1 ahead to 10.6
                                 behind (ps)         behind (ps)
-flop skew                       37.8 ps             58.5 ps
-hold cells at SRAM inputs       466 at 464 of       288
+flop skew                       35.2 ps             58.5 ps
+hold cells at SRAM inputs       455 at 429 of       288
                                 1,968 pins
 ==============================  ==================  ====================
 
-The first column is the built tree (run D of the run record "Routed layout for
-the whole sign-off run") and the second the trial from two levels up in the
-same record, which broke the flop skew bound. The 466 hold cells are 0.3% of
-the block's cells.
+The first column is the built tree (layout H of the run record "Closure of the
+base revision") and the second the trial from two levels up on run C's
+placement (run record "Routed layout for the whole sign-off run"), which broke
+the flop skew bound. The 455 hold cells are 0.3% of the block's cells.
 
 .. list-table:: Port budgets in func mode
    :header-rows: 1
