@@ -18,6 +18,11 @@ sign-off fixes A      fill and GDS             -5.5      -0.006    +1.3       2,
 select margin B       fill and GDS             -21.1     -7.80     +6.8       3,581**     0    138,962              "Routed layout for the whole sign-off run"
 fixed outline C       fill and GDS             -1.1      -0.001    +6.9       1,725**     0    144,267              "Routed layout for the whole sign-off run"
 SLVT SRAM clocks D    fill and GDS             -8.4      -0.43     +3.7       2,101**     0    144,108              "Routed layout for the whole sign-off run"
+registered ready E    fill and GDS             +2.3      0         +5.2       n/a         0    145,386              "Closure of the base revision"
+port rows F           fill and GDS             +6.3      0         +6.8       2,282**     0    141,252              "Closure of the base revision"
+port nets G           fill and GDS             +1.2      0         +6.3       n/a         0    142,426              "Closure of the base revision"
+LVT at global route H fill and GDS             -0.6      -0.001    +6.8       2,357**     0    144,145              "Closure of the base revision"
+ECO-1 on run D        fill and GDS             -8.4      -0.45     +3.5       n/a         0    144,307              "Closure of the base revision"
 ====================  =======================  ========  ========  =========  ==========  ===  ===================  ==============================================
 
 Hold is at FF from the clock tree on, and at SS before it. An edge (*) is a gcell edge over its
@@ -25,5 +30,6 @@ derated capacity with tracks still free. From the run "two lanes" on (**) M6 kee
 capacity over the macros for the detailed route. That put 2,825 edges of the run "two lanes" over
 the adjusted capacity and none over the tracks that exist, and the later rows give their count of
 edges over the adjusted capacity, which the detailed route closed each time with no violation. Run
-D is the layout of the whole sign-off run, whose own figures are in its record. A placed run gives
+D is the layout of the whole sign-off run, whose own figures are in its record, and H the base
+revision's layout after closure; the ECO-1 row starts from run D's routed database. A placed run gives
 the area of its cells, taps and macros, and a routed run its number of cells.

@@ -1,0 +1,161 @@
+Closure of the base revision
+============================
+
+The routed layout of commit ``b27bc06`` (run D of the run record "Routed layout for the whole
+sign-off run") failed only sign-off's setup at SS, by 5.0 ps on 13 endpoints, and kept 17.8 ps on
+the select cycle against the plan's 80 ps. This record covers the fixes of each class, the layouts
+E to H that followed, the first ECO-1 trials that decided the select margin, and the split of
+CI's sign-off runs. The layouts ran at eight threads, the sign-off runs on a shared machine.
+
+Intra port and levels port
+--------------------------
+
+rec_ready reached the output buffer's count and, through it, the scheduler, on top of the input
+buffer at its pin, inside the 234 ps that the block has. The output links are now a FIFO, a head of
+two entries and the output flops. The FIFO moves an entry into the head whenever the head is not
+full, which it decides from registers alone, so rec_ready drives only the output flops' load
+enables and the head's own state (commit ``6c3e1dd``, the same for lvl_ready). The placement sets
+out the 429 rec\_ and head flops in rows under the rec\_ pins before global placement (commit
+``e0f686c``). Layout E placed the head entries in the rows nearest the pins, by name, and its worst
+paths were then rec_data flops to their pins. Layout F puts the flops that drive the pins nearest
+them (commit ``626d25b``).
+
+Lane sums
+---------
+
+In run D the launch of the coefficient registers and the capture of the group sums sat on two clock
+gates, 59 ps apart after derate in the worst path. The coefficient tables and the group sums now
+share one gate (commit ``3f64bf1``). The group sums thereby also load in cycles that take a vector
+into an idle compute register, and the assertion lane_sums_from_beats checks that no lane total
+ever takes such a load.
+
+==============================  ===========  ===========  ===========
+Item                            Run D        Layout E     Layout F
+==============================  ===========  ===========  ===========
+flow setup WNS at SS            -8.4 ps      +2.3 ps      +6.3 ps
+flow hold WNS at FF             +3.7 ps      +5.2 ps      +6.8 ps
+cells after layout              144,108      145,386      141,252
+hold cells, clock tree stage    6,914        5,910        5,432
+hold cells at SRAM inputs       466          577          419
+router violations               0            0            0
+==============================  ===========  ===========  ===========
+
+Sign-off's slack and electrical checks on layout F (``signoff run --only slack,electrical``, three
+jobs, 27 minutes)::
+
+  setup_slack_func_SS_ns 0.012742   hold_slack_func_FF_ns 0.006371   setup_slack_shift_SS_ns 0.089297
+  fail pending/setup/func/SS: nothing fails under the pending row ibisbill_act:slack:setup/func/SS: remove the row
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: res_header[3]
+
+Setup is met at SS with 12.7 ps, and the pending row was removed. The electrical miss came from the
+placement's setup repair, which had removed the input buffer of res_header[3] and hung an adder's
+carry input on the pin. The nets from the input pins to their buffers are now marked do-not-touch
+right after the buffers are placed (commit ``b0898f5``); a repeat of the repair stage on layout F's
+global placement then left one buffer on every input pin.
+
+Select margin and the first ECO-1 trials
+----------------------------------------
+
+ECO-1 adds λ >> 4 to the YCgCo-R cost before its register, so the select logic stays as it is. The
+trials took the patched RTL through synthesis, took the changed cone (exactly the 40 cost_ycgco
+bits, found by comparing every changed endpoint on 4,096 random patterns) into the routed database
+of run D, swept the old cone, and placed and routed incrementally. Timing is the flow's own
+extraction at SS.
+
+============================  ===========  ===================  ======================  ==================
+Item                          Run D        Trial 1 (repaired)   Trial 3 (within limit)  ECO-1 stage
+============================  ===========  ===================  ======================  ==================
+cost stage setup              +13.5 ps     +6.7 ps              -57.6 ps                -0.3 ps
+select cycle setup            +12.4 ps     +1.7 ps              -0.2 ps                 -0.7 ps
+cells added                   n/a          410                  285                     286
+cells removed                 n/a          105                  87                      87
+instances moved               n/a          20 of 158,145        0                       13 (0.008%)
+sign-off setup at SS          -5.0 ps      not run              not run                 -5.4 ps
+============================  ===========  ===================  ======================  ==================
+
+Trial 1 repaired the new cone on global-route estimates, which bought 110 buffers and put the ECO
+over its limit of 300 cells. Trial 3 sized the cone on the start database's parasitics and took no
+buffer. The select cycle lost 10 to 13 ps in both, although its logic is unchanged, because the new
+cone's enable muxes also load the cost registers' outputs. The specification now drops the 80 ps
+select rule and asks for 20 ps on both the cost stage and the select cycle, which covers a repaired
+cone, and ``check_decision_margin`` measures it (layout F: cost stage +43.9 ps, select cycle
++47.3 ps, flow extraction at SS). A cone within 300 cells needs a cheaper form of the bias, which is
+part of the ECO-1 work.
+
+The ECO-1 stage as committed (``make eco1-layout eco1-count``, four threads) re-uses nets of the old
+cone and rewires old gates of the same function, and repairs the touched nets once more on
+extracted wires. It stays within both limits, and sign-off's slack on it misses only where run D
+did, at rec_ready, by 5.4 ps on 15 endpoints (run D: 5.0 ps on 13). Its own check of cells and
+moves fails on its bad case (301 cells, 3% moved) as it must. The patched netlist is proved equal to
+the patched RTL, and the routed ECO netlist equal, register by register, to the base netlist with
+the same cone, but the last link to the patched RTL ran out of its 30-minute budget, so that proof
+is open. ECO-2's stage has not run.
+
+SLVT share and layout H
+-----------------------
+
+Layout G is layout F with the input pin nets left alone, built by CI's rehearsal of commit
+``b0898f5``. It met setup in the flow (+1.2 ps) but held 32.04% SLVT cells, and the own check
+failed::
+
+  FAIL slvt_share: 45636 of 142426 cells, 32.04% (limit 32.0%)
+
+The repair on the global routes, whose estimate read -73 ps before repair, had swapped 24,603 cells
+to SLVT (layout F: 23,700). From commit ``69346b1`` that repair keeps each cell's threshold, and
+only the repair on the routed wires may swap to SLVT; it swapped 182 cells in layout H.
+
+==============================  ===========  ===========
+Item                            Layout G     Layout H
+==============================  ===========  ===========
+flow setup WNS / TNS at SS      +1.2 / 0     -0.6 / -1.3 ps
+flow hold WNS at FF             +6.3 ps      +6.8 ps
+cells after layout              142,426      144,145
+SLVT share                      32.04%       17.1%
+hold cells, clock tree stage    n/a          6,666
+hold cells at SRAM inputs       n/a          455 at 429 pins
+global route overflow edges     n/a          2,357
+router violations               0            0
+flop skew at SS                 n/a          35.2 ps
+SRAMs against the flop mean     n/a          12.7 ahead to 26.0 behind
+utilization after layout        n/a          59.68%
+==============================  ===========  ===========
+
+Layout H is the base revision's layout. CI's rehearsal of commit ``d7e664e`` rebuilt it from a
+clean clone, and sign-off's slack check on it passed all 36 items::
+
+  PASS  slack        36 of 36 items passed, 1432 s
+  setup at SS func +3.2 ps (u_forward_ycgco compute_odd to u_lane_1 group_sum), shift +79.9 ps
+  hold at FF +6.5 ps func, +5.4 ps shift; TT +12.2 ps
+
+The worst setup paths are the compute registers into the group sums, which launch on the compute
+gate and capture on the lane gate: the next place to look if the lane sums miss again. Without the
+SLVT swaps, the decision's stages lost their room: ``check_decision_margin`` gives the cost stage
+9.2 ps and the select cycle 2.9 ps against 20 ps, which signoff/pending lists as decision_margin.
+
+CI
+--
+
+Run as one sign-off run, the routed checks took 63 minutes of CI's 77, because the wire check's
+tiles and the constraint audits ran one after another behind the timing sessions. The checks now
+run as separate sign-off runs side by side. On a shared machine (load about 13) the split gave
+macros and grid 344 s, routing 1,995 s, and slack with the constraint audits 3,187 s. CI's
+rehearsal of commit ``d7e664e`` on a clean clone then had every other check done about 41 minutes
+after its start (mutants at 23, slack at 24 and routing at 30 minutes after a 12-minute flow), but
+its routed constraint audits ran on for 50 minutes more and were stopped, so CI leaves those to the
+whole run (commit ``d26c3fc``) and judges the constraints on the placed DEF in the early run.
+
+That rehearsal also failed the scan shift, on chain 3 in both phases::
+
+  chain  3 clk  length 1526 inversion 0 phase both bits  257 FAIL 140 wrong, the pattern leaves after 1525 shifts with inversion 0
+
+The gate-level runs have no delays, and a flop behind more clock-tree deltas than its neighbour in
+the chain took the neighbour's new value. With 10 ps at every flop output of the cell models
+(commit ``30d23c4``) all 32 chain checks pass on the same netlist, and the start-state check of
+the random-start runs samples at 50 ps (commit ``84be5f0``). ``make -k equiv-final own-checks`` on
+that commit, on the build of the rehearsal, passed every own check and bad case in 252 s.
+
+What was not run
+----------------
+
+The ECO-1 trials ran on run D's database, not on layout H's. No whole CI rehearsal was made after
+commit ``d7e664e``; the simulation targets that changed were run again as above.

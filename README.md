@@ -25,11 +25,11 @@ rebuilt unchanged, and from the runs named beside them.
 |---|---|---|
 | 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | testbench test=workload, Verilator |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | SIGNOFF_SETUP | SIGNOFF_RUN |
-| hold at SS and FF, both modes | SIGNOFF_HOLD | SIGNOFF_RUN |
-| about 80,000 cells | 119,061 cells after synthesis, 144,145 after layout | synthesis and layout H |
+| core clock 1.5 GHz at SS with 5% OCV | met, setup +3.2 ps at SS | sign-off's slack on layout H, CI rehearsal of `d7e664e` |
+| hold at SS and FF, both modes | met, +5.4 ps at worst (FF, shift) | sign-off's slack on layout H, CI rehearsal of `d7e664e` |
+| about 80,000 cells | 122,029 cells after synthesis, 144,145 after layout | synthesis and layout H |
 | SLVT at most 32% of cells | 17.1% of the routed cells | own check `layout-check-route`, layout H |
-| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 1.6008:1, fixed at RTL freeze | floorplan check |
+| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.7% after layout, 1.6008:1, fixed at RTL freeze | floorplan check, layout H |
 | signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | layout H |
 | static IR drop 2% per rail | 1.90% on VDD, 1.98% on VSS on run D; not yet rerun on layout H | sign-off's ir on run D |
 | full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout H |
@@ -47,7 +47,7 @@ Open items, each with its record:
   to the patched RTL (the proof ran out of time) and leaves the decision's stages under 1 ps. ECO-2's
   patch and tests pass sign-off's function checks; its layout stage has not run, and the ECO
   revision has had no sign-off run. The hand-off views (`make handoff`) are built for the base only.
-- **Size.** The block synthesizes to 119,061 cells, 1.5 times the planned 80,000, at LANES = 2, the
+- **Size.** The block synthesizes to 122,029 cells, 1.5 times the planned 80,000, at LANES = 2, the
   nearer of the two accepted lane counts (the specification, Size). At LANES = 2 a 32x32 unit takes
   3,072 cycles, which is half the rate of the planned four lanes.
 - **Rates of small units.** At LANES = 2 an engine loses up to 8 cycles at each switch from a short
@@ -78,7 +78,11 @@ four-state check after reset and the gate-level runs from random starts), `signo
 the placed DEF, and four sign-off runs side by side on the routed layout: slack; the constraint,
 constrained and exceptions checks; macros and grid; and routing. They fail on anything that
 signoff/pending doesn't list. `make signoff` rebuilds everything and runs the whole sign-off; it
-runs outside CI. CI_REHEARSAL
+runs outside CI. A rehearsal of `.ci/run` on a clean clone of commit
+`d7e664e` with an empty HOME had every check but two done about 41 minutes after its start, against
+the aim of 30; the routed constraint audits ran 50 minutes more and were stopped, and CI now leaves
+them to the whole run, while the scan shift failed and was fixed in the simulation models (run
+record "Closure of the base revision"). No whole rehearsal of the final commit was made.
 `make help` lists the single stages.
 
 | Folder | Contents |
@@ -88,7 +92,8 @@ runs outside CI. CI_REHEARSAL
 | tb/ | top-level testbench, unit testbenches, scan shift and four-state testbenches |
 | doc/ | specification, interface, design review, integration notes |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | floorplan, grid, scan, placement, clock tree, routing, fill and GDS scripts |
+| eco/ | ECO-1 and ECO-2 patches to the RTL, model and testbench, and the make file that applies them |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, fill, GDS, hand-off and ECO scripts |
 | scripts/ | the project's own checks of the layout |
 | tools/ | tool-specific make includes, synthesis script and notes |
 | signoff/ | sign-off configuration and the locked limits |
