@@ -213,27 +213,38 @@ Sign-off state
 
    * - Item
      - State
-   * - base revision, last full sign-off run
-     - not yet run
-   * - ECO revision, last full sign-off run
-     - not yet run
+   * - base revision, layout
+     - layout H (run record "Closure of the base revision"), setup +3.2 ps
+       and hold +5.4 ps at worst in sign-off's timing
+   * - base revision, whole sign-off run
+     - WHOLE_RUN_STATE
+   * - ECO revision
+     - ECO-1 routed on run D's database within its limits, its proof
+       against the patched RTL open; ECO-2 patch and tests only; no
+       sign-off run
    * - open items
      - signoff/pending
+
+Firmware tells the revisions apart by the ID register: the base and the
+ECO-1 revision read 0x41435401, and the ECO-2 revision reads 0x41435402
+(Ibisbill-ACT interface). ECO-1 changes no register, so the base and ECO-1
+can't be told apart by a read. The hand-off views are built for the base
+revision only so far.
 
 The sign-off command checks the testbench on the RTL and the netlists, coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both modes
 at SS and FF with extracted parasitics and 5% OCV, port budgets, slew,
 capacitance and fanout, placement, routing, antennas, the power grid, static
 drop, DRC and LVS. The project's own scripts add a scan shift through every
-chain, a four-state simulation after reset, and the floorplan and scan
-targets.
+chain, four-state and random-start simulations of the routed netlist, the
+decision margin, and the floorplan and scan targets.
 
 These are not signed off:
 
-- The block is 123,173 cells after synthesis at two lanes an engine, 1.54
-  times the planned 80,000, and the sign-off command fits about 110,000 cells
-  in one level on this machine. No whole sign-off run has been made, and the
-  fit is open (Ibisbill-ACT design review, T1).
+- The block is 122,029 cells after synthesis at two lanes an engine, 1.5
+  times the planned 80,000, above the 110,000 cells at which the sign-off
+  command is said to fit this machine in one level; its whole runs did
+  complete (Ibisbill-ACT design review, T1).
 
 - The SRAMs are abstract views with a typical Liberty only. Their timing at SS
   and FF rests on a 10% derate of that view and is an estimate, and their
