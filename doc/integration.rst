@@ -217,7 +217,8 @@ Sign-off state
      - layout H (run record "Closure of the base revision"), setup +3.2 ps
        and hold +5.4 ps at worst in sign-off's timing
    * - base revision, whole sign-off run
-     - WHOLE_RUN_STATE
+     - on layout H, 21 checks passed and none failed when this was
+       written; ir, rtl, routing, drc, mutants and antenna had not ended
    * - ECO revision
      - ECO-1 routed on run D's database within its limits, its proof
        against the patched RTL open; ECO-2 patch and tests only; no

@@ -38,7 +38,7 @@ rebuilt unchanged, and from the runs named beside them.
 
 Open items, each with its record:
 
-- **Whole sign-off run.** WHOLE_RUN_STATE
+- **Whole sign-off run.** A whole `signoff run` (six jobs) on layout H, started on the build of CI's rehearsal at commit `84be5f0`, had passed 21 checks when this state was written, 74 minutes in: size, structure, design, bench, crossings, coverage, equiv, lvs, electrical, parasitics, slack, corners, placement, grid, power, macros, gatesim, exceptions, constrained, clocks and sdc, with none failed. ir, rtl, routing, drc, mutants, antenna and the rest had not ended, so the static drop of layout H is not yet judged and the run gave no verdict.
 - **Decision margin for ECO-1.** The cost stage keeps 9.2 ps and the select cycle 2.9 ps of setup
   slack at SS on layout H, against the 20 ps that the specification keeps for a repaired ECO-1 cone
   (signoff/pending). Layout F kept 43.9 and 47.3 ps, but with 32.04% SLVT cells, over the cap.
