@@ -159,3 +159,18 @@ What was not run
 
 The ECO-1 trials ran on run D's database, not on layout H's. No whole CI rehearsal was made after
 commit ``d7e664e``; the simulation targets that changed were run again as above.
+
+Whole sign-off run
+------------------
+
+``signoff run -j 6 --record`` on layout H, on the build of CI's rehearsal with the commit
+``84be5f0`` checked out, had passed 21 checks after 74 minutes, with none failed::
+
+  PASS  lvs          7 of 7 items passed, 1707 s
+  PASS  electrical   13 of 13 items passed, 1966 s
+  PASS  slack        36 of 36 items passed, 1988 s
+  PASS  gatesim      24 of 24 items passed, 4052 s
+  PASS  clocks       16 of 16 items passed, 4183 s
+
+ir, rtl, routing, drc, mutants and antenna had not ended when this record was written, so the
+static drop of layout H is not judged here and the run gave no verdict.
