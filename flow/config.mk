@@ -131,3 +131,6 @@ export SLVT_CELL_PATTERN = *_ASAP7_75t_SL
 export SLVT_MAX_PCT = 32
 # The decision's cost stage and select cycle keep 20 ps at SS for ECO-1, about twice what its repaired trial took.
 export DECISION_MARGIN_PS = 20
+# Setup repair keeps that margin on the decision's registers, and this much more for the gap between the
+# wire estimates that repair reads and the extracted wires of the final layout (flow/database.tcl).
+export DECISION_FLOW_EXTRA_PS = 5

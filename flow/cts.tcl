@@ -207,7 +207,7 @@ estimate_parasitics -placement
 puts [format "cts: before repair, setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
+with_decision_margin {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap}
 
 # Hold
 set before [dict create]

@@ -11,6 +11,44 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(REPAIR_DONT_USE)
 set_opt_config -keep_sizing_vt 1
 
+# Decision margin
+# The specification keeps DECISION_MARGIN_PS of setup slack at SS on the decision's cost stage (paths into
+# the cost registers) and its select cycle (paths into the select queues' entries), for ECO-1's bias. Setup
+# repair sees that margin, and DECISION_FLOW_EXTRA_PS more for the gap between the flow's wire estimates and
+# extraction, as setup uncertainty on those registers' clock pins, which counts only where they capture.
+# A pin's uncertainty takes the place of its clock's, so the clock's is added in. The margin is set for the
+# repair alone; reports and checks read the constraints without it. The change in slack is measured, so a
+# tool that added the clock's uncertainty twice, or ignored the pins, stops the stage.
+proc decision_margin_pins {} {
+  return [get_pins -quiet {u_core.u_decision.cost_*/CLK u_core.u_select_levels.entry_*/CLK
+    u_core.u_select_recon.entry_*/CLK}]
+}
+proc decision_slack {data} {
+  return [get_property [lindex [find_timing_paths -path_delay max -to $data] 0] slack]
+}
+proc with_decision_margin {script} {
+  set pins [decision_margin_pins]
+  if {[llength $pins] == 0} {
+    error "decision margin: no decision registers found"
+  }
+  set data [get_pins -quiet {u_core.u_decision.cost_*/D u_core.u_select_levels.entry_*/D
+    u_core.u_select_recon.entry_*/D}]
+  set margin [expr {$::env(DECISION_MARGIN_PS) + $::env(DECISION_FLOW_EXTRA_PS)}]
+  set before [decision_slack $data]
+  # The margin alone first: the slack then moves by the margin less the clock's uncertainty.
+  set_clock_uncertainty -setup $margin $pins
+  set clock_uncertainty [expr {$margin - ($before - [decision_slack $data])}]
+  set_clock_uncertainty -setup [expr {$clock_uncertainty + $margin}] $pins
+  set after [decision_slack $data]
+  puts [format "decision margin: %.1f ps over the clock's %.1f ps on %d clock pins, worst decision slack %.1f ps, %.1f ps with it" \
+    $margin $clock_uncertainty [llength $pins] $before $after]
+  if {abs(($before - $after) - $margin) > 0.5} {
+    error [format "decision margin: slack moved %.1f ps, not %.1f ps" [expr {$before - $after}] $margin]
+  }
+  uplevel 1 $script
+  unset_clock_uncertainty -setup $pins
+}
+
 # Hold repair
 # scan_en is freed so that the shift paths into the scan inputs get their hold repair too, and delay cells
 # are allowed for this step alone.
@@ -50,10 +88,10 @@ proc repair_setup {{slvt 1}} {
     unset_dont_use $::env(REPAIR_DONT_USE)
     set_dont_use $::env(DONT_USE_CELLS)
     unset_dont_use $scan_flops
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    with_decision_margin {repair_timing -setup -setup_margin $::env(SETUP_MARGIN)}
   } else {
     unset_dont_use [lmap pattern $scan_flops {string map {* L} $pattern}]
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
+    with_decision_margin {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap}
   }
   set_dont_use $scan_flops
   set_dont_use $::env(REPAIR_DONT_USE)

@@ -27,7 +27,7 @@ repair_tie_fanout -separation 0.5 [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex
 repair_tie_fanout -separation 0.5 [lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_vt_swap
+with_decision_margin {repair_timing -setup -setup_margin 0 -skip_vt_swap}
 
 write_db $::env(RESULTS_DIR)/5_repair.odb
 write_def $::env(RESULTS_DIR)/5_repair.def
