@@ -945,15 +945,15 @@ core area                                  65,293.3 um²
 die                                        327.618 x 206.280 um
 die area                                   67,581.0 um²
 utilization at sizing                      56.0%
-utilization after layout                   59.7%
+utilization after layout                   59.5%
 margin from die to core                    2.16 um (8 rows, 40 sites)
 =========================================  ===============================
 
 Utilization at sizing counts the synthesized cells with every flop at its scan
 twin's size. The layout adds the clock trees, the port buffers, the timing
-repair's buffers and resized cells, and the hold cells (6,666 at the clock tree
-stage), which took the routed layout H (run record "Closure of the base
-revision", 144,145 cells) to 59.7%. Run D, with 144,108 cells, had 59.6%.
+repair's buffers and resized cells, and the hold cells (4,850 at the clock tree
+stage), which took the routed layout I (run record "Closure of the base
+revision", 142,065 cells) to 59.5%. Layout H, with 144,145 cells, had 59.7%.
 
 Placement
 ---------
@@ -1102,17 +1102,17 @@ that need them. The own clock check holds every SRAM within 60 ps ahead of and
 ==============================  ==================  ====================
 Item (SS)                       One level up        Two levels up
 ==============================  ==================  ====================
-SRAMs against the flops' mean   12.7 ahead to 26.0  52.1 ahead to 10.6
+SRAMs against the flops' mean   8.4 ahead to 21.1   52.1 ahead to 10.6
                                 behind (ps)         behind (ps)
-flop skew                       35.2 ps             58.5 ps
-hold cells at SRAM inputs       455 at 429 of       288
+flop skew                       35.9 ps             58.5 ps
+hold cells at SRAM inputs       393 at 374 of       288
                                 1,968 pins
 ==============================  ==================  ====================
 
-The first column is the built tree (layout H of the run record "Closure of the
+The first column is the built tree (layout I of the run record "Closure of the
 base revision") and the second the trial from two levels up on run C's
 placement (run record "Routed layout for the whole sign-off run"), which broke
-the flop skew bound. The 455 hold cells are 0.3% of the block's cells.
+the flop skew bound. The 393 hold cells are 0.3% of the block's cells.
 
 .. list-table:: Port budgets in func mode
    :header-rows: 1
@@ -1186,7 +1186,12 @@ Within the limit (285 cells, the cone sized but not buffered) the cost stage
 lost 71 ps. So the base revision keeps at least 20 ps of setup slack at SS on
 both stages, which covers a repaired cone, and the own check
 ``check_decision_margin`` measures both on the routed layout with its extracted
-wires. A cone within 300 cells needs a cheaper form of the bias than a third
+wires. Setup repair in every stage of the flow sees this margin, and 5 ps more
+for the gap between its wire estimates and extraction, as extra setup
+uncertainty at the clock pins of the cost registers and the select queues'
+entries. Layout I keeps 29.1 ps on the cost stage and 45.1 ps on the select
+cycle in the flow's extraction at SS, where layout H, built without it, kept
+9.2 and 2.9 ps. A cone within 300 cells needs a cheaper form of the bias than a third
 operand of the 40-bit add, for example the YCgCo-R distortion sum starting from
 λ >> 4, and that is part of the ECO-1 work.
 

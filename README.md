@@ -9,7 +9,7 @@ the chosen reconstructed residual back to the intra predictor. It is one flat AS
 
 <img src="doc/images/routed.png" width="480" alt="Routed block: 40 SRAMs in columns, logic and wires between them">
 
-The picture is the routed block at LANES = 2 (layout H of the run record "Closure of the base
+The picture is the routed block at LANES = 2 (layout I of the run record "Closure of the base
 revision"): the YCgCo-R path along the north half, RGB along the south, data flowing west to east.
 
 ## State
@@ -18,30 +18,30 @@ The design is **not signed off**. RTL freeze was declared at commit `ecce5e2`; t
 after it only where the sign-off timing report of run D called for it (registered ready behind the
 rec_ and lvl_ ports, the lane sums on one clock gate). The outline is fixed (core 323.3 x 202.0 um,
 die 327.6 x 206.3 um; the specification, Floorplan), and the locked limits hold it. The figures
-come from layout H, which the flow of commit `69346b1` builds and CI's rehearsal of commit `d7e664e`
-rebuilt unchanged, and from the runs named beside them.
+come from layout I, which the flow of commit `e5e5aaa` builds, and from the runs named beside them.
 
 | Target (Ibisbill-ACT requirements) | Measured | Run |
 |---|---|---|
 | 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | testbench test=workload, Verilator |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | met, setup +3.2 ps at SS | sign-off's slack on layout H, CI rehearsal of `d7e664e` |
-| hold at SS and FF, both modes | met, +5.4 ps at worst (FF, shift) | sign-off's slack on layout H, CI rehearsal of `d7e664e` |
-| about 80,000 cells | 122,029 cells after synthesis, 144,145 after layout | synthesis and layout H |
-| SLVT at most 32% of cells | 17.1% of the routed cells | own check `layout-check-route`, layout H |
-| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.7% after layout, 1.6008:1, fixed at RTL freeze | floorplan check, layout H |
-| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | layout H |
-| static IR drop 2% per rail | 1.90% on VDD, 1.98% on VSS on run D; not yet rerun on layout H | sign-off's ir on run D |
-| full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout H |
-| clock skew | 35.2 ps at SS (own bound 50 ps), SRAMs 12.7 ps ahead to 26.0 ps behind the flop mean | own check `layout-check-route`, layout H |
+| core clock 1.5 GHz at SS with 5% OCV | met, setup +3.2 ps at SS | sign-off's slack on layout I, build of `e5e5aaa` |
+| hold at SS and FF, both modes | met, +5.1 ps at worst (FF) | sign-off's slack on layout I, build of `e5e5aaa` |
+| about 80,000 cells | 122,029 cells after synthesis, 142,065 after layout | synthesis and layout I |
+| SLVT at most 32% of cells | 17.36% of the routed cells | own check `layout-check-route`, layout I |
+| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.5% after layout, 1.6008:1, fixed at RTL freeze | floorplan check, layout I |
+| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | layout I |
+| static IR drop 2% per rail | 1.90% on VDD, 1.98% on VSS on run D; layout I in the whole run | sign-off's ir on run D |
+| full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout I |
+| clock skew | 35.9 ps at SS (own bound 50 ps), SRAMs 8.4 ps ahead to 21.1 ps behind the flop mean | own check `layout-check-route`, layout I |
+| ECO-1 decision margin, 20 ps at SS | cost stage 29.1 ps, select cycle 45.1 ps | own check `check_decision_margin`, layout I |
 | ECO-1 and ECO-2 | patches, tests and ECO stages written; ECO-1 routed within its limits on run D's database, ECO-2 not yet run | run record "Closure of the base revision" |
 
 Open items, each with its record:
 
-- **Whole sign-off run.** A whole `signoff run` (six jobs) on layout H, started on the build of CI's rehearsal at commit `84be5f0`, had passed 21 checks when this state was written, 74 minutes in: size, structure, design, bench, crossings, coverage, equiv, lvs, electrical, parasitics, slack, corners, placement, grid, power, macros, gatesim, exceptions, constrained, clocks and sdc, with none failed. ir, rtl, routing, drc, mutants, antenna and the rest had not ended, so the static drop of layout H is not yet judged and the run gave no verdict.
-- **Decision margin for ECO-1.** The cost stage keeps 9.2 ps and the select cycle 2.9 ps of setup
-  slack at SS on layout H, against the 20 ps that the specification keeps for a repaired ECO-1 cone
-  (signoff/pending). Layout F kept 43.9 and 47.3 ps, but with 32.04% SLVT cells, over the cap.
+- **Whole sign-off run.** A whole `signoff run` of layout I, from a clean checkout of commit
+  `06cc831` (`make signoff`, six jobs), is running as this state is written; its verdict will be
+  recorded here. The earlier whole run on layout H passed 21 checks with none failed before it was
+  stopped, and gave no verdict.
 - **ECO revision.** ECO-1 on run D's routed database added 286 cells and moved 13 instances (limits
   300 and 2%), with setup at SS equal to the base's, but its routed netlist is not yet proved equal
   to the patched RTL (the proof ran out of time) and leaves the decision's stages under 1 ps. ECO-2's
