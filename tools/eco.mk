@@ -116,7 +116,8 @@ build/eco$(1)/layout/reports/eco_count.txt: $$(ECO$(1)_FROM_LAYOUT)/10_final.def
 # The ECO's netlist: the logic of the start database with the same cone applied, made against the
 # netlist of the revision before it. It keeps that netlist's registers, where the patched netlist has
 # a few more that the base synthesis had dropped as unread, so a paired proof of the routed netlist
-# against the patched netlist stays open (exit 2) on them.
+# against the patched netlist stays open (exit 2) on them, and the routed netlist is proved against
+# the ECO's netlist instead.
 build/eco$(1)/netlist/cone.txt: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_NETLIST) scripts/eco_diff.py
 	mkdir -p $$(@D)
 	$$(ECO_PYTHON) scripts/eco_diff.py $$(ECO$(1)_FROM_SYNTH) build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_NETLIST) \
@@ -125,25 +126,26 @@ build/eco$(1)/netlist/cone.txt: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FR
 build/eco$(1)/netlist/ibisbill_act.v: build/eco$(1)/netlist/cone.txt $$(ECO$(1)_FROM_NETLIST) scripts/eco_netlist.py
 	$$(ECO_PYTHON) scripts/eco_netlist.py $$(ECO$(1)_FROM_NETLIST) $$< $$@ $$(SYNTH_LIBS)
 
-# The ECO's netlist against the patched RTL, guided by the base synthesis's stages, which name the
-# nets that it shares with the base netlist
-build/eco$(1)/synth/equiv_netlist.pass: build/eco$(1)/netlist/ibisbill_act.v tools/eqcheck_job.sh
+# The ECO's netlist against the patched netlist, which the first proof ties to the patched RTL. The
+# patched netlist's extra registers have no partner, so the registers are left free: eqcheck matches
+# them itself from the reset and lets the golden's extra ones power up as it needs, as in the proof
+# against the RTL. A direct proof of the ECO's netlist against the patched RTL, with the base
+# synthesis's stages as hints, ran out of 30 minutes, where this one takes about a minute.
+build/eco$(1)/synth/equiv_netlist.pass: build/eco$(1)/netlist/ibisbill_act.v build/eco$(1)/synth/ibisbill_act.v tools/eqcheck_job.sh \
+  | build/eco$(1)/synth/equiv.pass
 	rm -f $$@
 	rm -rf $$(ECO$(1)_EQUIV_NETLIST) && mkdir -p $$(ECO$(1)_EQUIV_NETLIST)/in
-	gatesyn ref --top ibisbill_act $$(addprefix --lib ,$$(SYNTH_LIBS)) -o $$(ECO$(1)_EQUIV_NETLIST)/in/ref.v \
-	  --findings $$(ECO$(1)_EQUIV_NETLIST)/in/findings.txt $$(ECO$(1)_RTL) > $$(ECO$(1)_EQUIV_NETLIST)/ref.log 2>&1 \
-	  || { tail -30 $$(ECO$(1)_EQUIV_NETLIST)/ref.log; exit 1; }
+	cp $$(ECO$(1)_SYNTH)/ibisbill_act.v $$(ECO$(1)_EQUIV_NETLIST)/in/golden.v
 	cp build/eco$(1)/netlist/ibisbill_act.v $$(ECO$(1)_EQUIV_NETLIST)/in/net.v
-	cp -r $$(SYNTH_DIR)/stages $$(ECO$(1)_EQUIV_NETLIST)/in/stages
-	tools/eqcheck_job.sh in/ref.v in/net.v in/stages $$(EQUIV_WALL_S) $$(ECO_THREADS) $$(SYNTH_LIBS) > $$(ECO$(1)_EQUIV_NETLIST)/job.yaml
+	tools/eqcheck_job.sh --replace in/golden.v in/net.v - $$(EQUIV_WALL_S) $$(ECO_THREADS) $$(SYNTH_LIBS) > $$(ECO$(1)_EQUIV_NETLIST)/job.yaml
 	cd $$(ECO$(1)_EQUIV_NETLIST) && nice eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
 	  grep -E 'Verdict' $$(ECO$(1)_EQUIV_NETLIST)/eqcheck.out || tail -20 $$(ECO$(1)_EQUIV_NETLIST)/eqcheck.out; \
 	  test $$$$status -eq 0
 	touch $$@
 
-# The routed netlist against the ECO's netlist, register by register, as for the base. With the proof
-# above this shows the ECO's routed netlist equal to its patched RTL. scan_out is taken off copies of
-# both, since the ECO's netlist has no chains.
+# The routed netlist against the ECO's netlist, register by register, as for the base. With the two
+# proofs above this shows the ECO's routed netlist equal to its patched RTL. scan_out is taken off
+# copies of both, since the ECO's netlist has no chains.
 build/eco$(1)/synth/equiv_final.pass: build/eco$(1)/layout/10_final.v build/eco$(1)/netlist/ibisbill_act.v tools/eqcheck_job.sh \
   tools/remove_output.py | build/eco$(1)/synth/equiv_netlist.pass
 	rm -f $$@

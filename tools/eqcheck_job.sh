@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # Writes an eqcheck job on standard output.
-# Usage: eqcheck_job.sh [--paired] GOLDEN CANDIDATE HINTS WALL_S THREADS LIBERTY..
-# Without --paired the golden is a reference from gatesyn ref with its boxes
-# file; with it both are gate netlists whose registers pair by name.
+# Usage: eqcheck_job.sh [--paired|--replace] GOLDEN CANDIDATE HINTS WALL_S THREADS LIBERTY..
+# Without an option the golden is a reference from gatesyn ref with its boxes
+# file. With --paired both are gate netlists whose registers pair by name, and
+# with --replace both are gate netlists whose registers eqcheck matches itself,
+# from the reset, as in the proof against the reference.
 set -euo pipefail
 
-paired=0
-if [ "$1" = "--paired" ]; then
-  paired=1
-  shift
-fi
+style=reference
+case "$1" in
+  --paired) style=paired; shift ;;
+  --replace) style=replace; shift ;;
+esac
 golden=$1
 candidate=$2
 hints=$3
@@ -25,16 +27,32 @@ done
 # Both clocks are listed, so control_rule is off: glitches and the
 # clk-pclk crossings are left to sign-off's crossing check. The proof runs
 # in functional mode, with scan_en and scan_mode held at 0.
-if [ "$paired" -eq 1 ]; then
-  cat <<JOB
+
+# The proofs with free registers start from 16 cycles of both resets, the
+# specification's minimum, and the golden may power up in any state. Each
+# power-up of the candidate must then act as one of the golden, so such proofs
+# chain from the RTL down.
+case "$style" in
+  paired)
+    cat <<JOB
 input_paths: ['$golden', '$candidate']
 registers: paired
 JOB
-else
-  # The reference proof starts from 16 cycles of both resets, the
-  # specification's minimum, and an x that the RTL writes may take any value
-  # in the netlist.
-  cat <<JOB
+    ;;
+  replace)
+    cat <<JOB
+input_paths: ['$golden', '$candidate']
+mode: replace
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 16
+JOB
+    if [ "$hints" != "-" ]; then
+      echo "hints: ['$hints']"
+    fi
+    ;;
+  reference)
+    # An x that the RTL writes may take any value in the netlist.
+    cat <<JOB
 input_paths:
   - ['$golden', '$golden.boxes']
   - ['$candidate', '$golden.boxes']
@@ -45,7 +63,8 @@ reset: {rst_n: 0, presetn: 0}
 reset_cycles: 16
 hints: ['$hints']
 JOB
-fi
+    ;;
+esac
 cat <<JOB
 verilog_design1_top: 'ibisbill_act'
 verilog_design2_top: 'ibisbill_act'
