@@ -1,0 +1,106 @@
+# Ibisbill-ACT sign-off configuration of the ECO-1 revision alone: ECO-1 on the routed base
+
+include = ["signoff/ibisbill_act.limits.toml", "signoff/ibisbill_act.sources.toml"]
+name = "ibisbill_act_eco1"
+# Written by make eco1-design from design.json, with the RTL, model and testbench of the patched copy
+design = "build/eco1/design.json"
+
+# About 123,000 cells and 40 SRAMs in one level; tool time-outs scaled to match.
+patience = 8
+
+[files]
+synth = "build/eco1/synth/ibisbill_act.v"
+def = "build/eco1/layout/10_final.def"
+gds = "build/eco1/layout/10_final.gds"
+
+# Frozen against the base routed layout
+# ECO-1 adds no register, so the pins, the outline and the clock tree stay exactly as they were.
+[frozen]
+start = "build/layout/10_final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO-1 changes only the YCgCo-R cost's adder in front of existing registers"
+
+# One ECO adds at most 300 cells and moves at most 2% of the instances, half of what the ECO
+# revision's configuration allows for both ECOs together.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 2882
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Power on the workload run, fed at the points of the included sources file
+[power]
+workload = "test=workload"
+
+# Inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte address bits [1:0] are ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes a transfer when apb_psel rises, since address, data and direction are valid from the setup phase, and ends it with apb_pready two or more cycles later, so the access phase needs no flag of its own"
+
+# SRAM macros of the kit
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+# The specification budgets the scan ports in shift only. In func they carry
+# no function and get a nominal 100 ps outside the block.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "reset pins, each into a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req$*"]
+reason = "APB request level into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.ack$*", "u_regfile.core_in_reset*"]
+reason = "core acknowledge and core-in-reset levels into the APB side's two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_*"]
+reason = "address, write data, strobes and write flag, held stable while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.resp_*"]
+reason = "read data and error, held stable by the core while the acknowledge is high"
