@@ -211,17 +211,34 @@ What was not run
 The ECO-1 trials ran on run D's database, not on layout H's or I's. No whole CI rehearsal was made after
 commit ``d7e664e``; the simulation targets that changed were run again as above.
 
-Whole sign-off run
-------------------
+Whole sign-off runs
+-------------------
 
 ``signoff run -j 6 --record`` on layout H, on the build of CI's rehearsal with the commit
-``84be5f0`` checked out, had passed 21 checks after 74 minutes, with none failed::
+``84be5f0`` checked out, had passed 21 checks after 74 minutes, with none failed, when it was
+stopped with the session. ir, rtl, routing, drc, mutants and antenna had not ended, so that run gave
+no verdict.
 
-  PASS  lvs          7 of 7 items passed, 1707 s
-  PASS  electrical   13 of 13 items passed, 1966 s
-  PASS  slack        36 of 36 items passed, 1988 s
-  PASS  gatesim      24 of 24 items passed, 4052 s
-  PASS  clocks       16 of 16 items passed, 4183 s
+``make signoff`` (``SIGNOFF_ARGS="-j 6 --record"``, four make jobs) from a clean clone of commit
+``06cc831`` rebuilt everything to layout I, ran the own checks and then the whole sign-off, in 60
+minutes in all. It gave the first verdict of the block::
 
-ir, rtl, routing, drc, mutants and antenna had not ended when this record was written, so the
-static drop of layout H is not judged here and the run gave no verdict.
+  PASS  slack        36 of 36 items passed, 1148 s
+  PASS  ir           2 of 2 items passed, 1762 s
+  PASS  drc          3 of 3 items passed, 2601 s
+  PASS  routing      6 of 6 items passed, 2736 s
+  PASS  mutants      2 of 2 items passed, 2748 s
+  PASS  rtl          7 of 7 items passed, 3235 s
+  SIGNOFF PASS ibisbill_act: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  drop/VDD 1.8851 % (at most 2), 13.2 mV at u_core.u_original_store.gen_bank[1].gen_macro[1].u_sram.macro
+  drop/VSS 1.9627 % (at most 2), 13.7 mV at u_core.u_original_store.gen_bank[1].gen_macro[0].u_sram.macro
+
+The 28 checks that passed were lock, size, structure, bench, design, crossings, placement,
+coverage, grid, equiv, lvs, electrical, parasitics, slack, corners, power, gatesim, macros, ir,
+exceptions, constrained, clocks, sdc, drc, routing, mutants, rtl and goals. Antenna has nothing to
+judge, because the kit has no antenna rules, and the others listed have nothing configured. The
+figures went to runs/signoff.csv. signoff/pending was empty.
+
+The static drop passed, but VSS kept only 0.04 points below the 2% limit, at the SRAMs of the west
+column, which lie 28 um from the first column of feeds and draw their current along M8.
