@@ -53,18 +53,23 @@ diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
    // Committed settings and rate tables
    input  logic [15:0]           lambda,
    input  logic [2:0][5:0]       qpoff_rgb,
-@@ -320,14 +323,16 @@
+@@ -320,14 +323,21 @@
    logic                   quant_valid_ycgco;
    logic                   quant_last_rgb;
    logic                   quant_last_ycgco;
 -  // The full-width levels are the register boundary that ECO-2 saturates. The base
 -  // revision sends the wrapped levels and reads these nowhere.
-+  // The quantizers saturate the full-width levels on their way out, so these are
-+  // read nowhere here.
++  // The quantizers saturate the full-width levels on their way out. The rate
++  // estimates take the low 16 bits before saturation with a flag for each
++  // saturated lane, so that their table lookup stays as in the base revision.
    /* verilator lint_off UNUSEDSIGNAL */
    logic [LANES-1:0][18:0] level_full_rgb;
    logic [LANES-1:0][18:0] level_full_ycgco;
    /* verilator lint_on UNUSEDSIGNAL */
++  logic [LANES-1:0][15:0] level_unsaturated_rgb;
++  logic [LANES-1:0][15:0] level_unsaturated_ycgco;
++  logic [LANES-1:0]       outside_rgb;
++  logic [LANES-1:0]       outside_ycgco;
    logic [LANES-1:0][15:0] level_rgb;
    logic [LANES-1:0][15:0] level_ycgco;
 +  logic                   saturated_rgb;
@@ -72,18 +77,20 @@ diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
    logic [5:0]             deq_qp_rgb;
    logic [5:0]             deq_qp_ycgco;
    logic                   deq_rect_rgb;
-@@ -352,6 +357,7 @@
+@@ -352,6 +362,8 @@
      .out_last    (quant_last_rgb),
      .level_full  (level_full_rgb),
      .level       (level_rgb),
++    .outside     (outside_rgb),
 +    .saturated   (saturated_rgb),
      .out_qp      (deq_qp_rgb),
      .out_rect    (deq_rect_rgb),
      .out_half_sum(deq_half_sum_rgb)
-@@ -374,11 +380,14 @@
+@@ -374,11 +386,20 @@
      .out_last    (quant_last_ycgco),
      .level_full  (level_full_ycgco),
      .level       (level_ycgco),
++    .outside     (outside_ycgco),
 +    .saturated   (saturated_ycgco),
      .out_qp      (deq_qp_ycgco),
      .out_rect    (deq_rect_ycgco),
@@ -92,9 +99,34 @@ diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
  
 +  assign level_saturated = saturated_rgb | saturated_ycgco;
 +
++  for (genvar i = 0; i < LANES; i++) begin : gen_unsaturated
++    assign level_unsaturated_rgb[i] = level_full_rgb[i][15:0];
++    assign level_unsaturated_ycgco[i] = level_full_ycgco[i][15:0];
++  end
++
    // Levels ring: one write a beat in both stores, at the same address
    logic [10:0] level_count;
    logic [10:0] level_read_count;
+@@ -517,7 +538,8 @@
+     .in_valid     (level_fire),
+     .in_last      (rate_last),
+     .table_select (level_component != 2'd0),
+-    .level        (level_rgb),
++    .level        (level_unsaturated_rgb),
++    .outside      (outside_rgb),
+     .table_entries(table_entries),
+     .sum          (rate_rgb),
+     .sum_valid    (rate_valid_rgb)
+@@ -532,7 +554,8 @@
+     .in_valid     (level_fire),
+     .in_last      (rate_last),
+     .table_select (level_component != 2'd0),
+-    .level        (level_ycgco),
++    .level        (level_unsaturated_ycgco),
++    .outside      (outside_ycgco),
+     .table_entries(table_entries),
+     .sum          (rate_ycgco),
+     .sum_valid    (rate_valid_ycgco)
 diff -ruN a/rtl/act_quantizer.sv b/rtl/act_quantizer.sv
 --- a/rtl/act_quantizer.sv
 +++ b/rtl/act_quantizer.sv
@@ -103,45 +135,113 @@ diff -ruN a/rtl/act_quantizer.sv b/rtl/act_quantizer.sv
  // the ceiling that sign(C) * ((|C| * QS + offset) >> qbits) needs. Stage 1 looks
  // up the scale, stage 2 multiplies, and stage 3 adds the bias and shifts by
 -// qbits.
-+// qbits. The levels leave saturated to +-32,767 from the full-width register.
++// qbits. The level leaves saturated to +-32,767 from the full-width register.
  module act_quantizer #(
    parameter int LANES = 4,
    parameter bit YCGCO = 1'b0
-@@ -21,6 +21,7 @@
+@@ -21,6 +21,8 @@
    output logic                   out_last,
    output logic [LANES-1:0][18:0] level_full,
    output logic [LANES-1:0][15:0] level,
++  output logic [LANES-1:0]       outside,
 +  output logic                   saturated,
    output logic [5:0]             out_qp,
    output logic                   out_rect,
    output logic [2:0]             out_half_sum
-@@ -164,10 +165,25 @@
+@@ -164,10 +166,60 @@
      end
    end
  
-+  // saturation to +-32,767, so -32,768 also becomes -32,767
-+  logic [LANES-1:0] above;
-+  logic [LANES-1:0] below;
++  // Saturation to +-32,767 at the output of the level register. The base netlist
++  // keeps only bits 15:0 of level_full, so the bits above them are rebuilt from the
++  // top four bits of the product and the sum's bit 28. The bias is below 2^27, so
++  // bits 31:28 of the sum are the product's plus the carry into bit 28, and that
++  // carry is bit 28 of the sum, which level_full holds at 15 - shift, against the
++  // product's bit 28. Only a shift of 0, 1 or 2 can give a level beyond 16 bits.
++  logic [LANES-1:0][3:0] product_top;
++  logic [2:0]            shift_small;
++
++  always_ff @(posedge clk) begin
++    if (en) begin
++      for (int i = 0; i < LANES; i++) begin
++        product_top[i] <= product_2[i][31:28];
++      end
++      shift_small <= {shift_2 == 4'd2, shift_2 == 4'd1, shift_2 == 4'd0};
++    end
++  end
++
++  logic [LANES-1:0]       sum_bit_28;
++  logic [LANES-1:0][3:0]  sum_top;
++  logic [LANES-1:0]       wide;
++  logic [LANES-1:0]       positive;
++  logic [LANES-1:0]       negative;
 +
    always_comb begin
      for (int i = 0; i < LANES; i++) begin
 -      level[i] = level_full[i][15:0];
-+      above[i] = $signed(level_full[i]) > 19'sd32767;
-+      below[i] = $signed(level_full[i]) < -19'sd32767;
-+      if (above[i]) begin
-+        level[i] = 16'sd32767;
-+      end else if (below[i]) begin
-+        level[i] = -16'sd32767;
-+      end else begin
-+        level[i] = level_full[i][15:0];
-+      end
++      sum_bit_28[i] = |(shift_small & {level_full[i][13], level_full[i][14], level_full[i][15]});
++      sum_top[i] = product_top[i] + 4'(sum_bit_28[i] ^ product_top[i][0]);
++      wide[i] = (shift_small[0] && sum_top[i] != {4{sum_top[i][3]}})
++                || (shift_small[1] && sum_top[i][3:1] != {3{sum_top[i][3]}})
++                || (shift_small[2] && sum_top[i][3:2] != {2{sum_top[i][3]}});
++      positive[i] = wide[i] & ~sum_top[i][3];
++      negative[i] = wide[i] & sum_top[i][3];
++      outside[i] = wide[i] | (level_full[i][15:0] == 16'h8000);
      end
    end
  
++  // Forcing with AND and OR rather than a choice: a positive overflow sets bits
++  // 14:0, a negative one clears bits 14:1 and sets bit 0, and bit 15 takes the
++  // sign. -32,768 only needs bit 0. The forced level is kept as a net of its own,
++  // so that the readers' enables stay as they are and only take the new net.
++  (* keep *) logic [LANES-1:0][15:0] level_forced;
++
++  always_comb begin
++    for (int i = 0; i < LANES; i++) begin
++      level_forced[i][15] = (level_full[i][15] & ~positive[i]) | negative[i];
++      level_forced[i][14:1] = (level_full[i][14:1] | {14{positive[i]}}) & ~{14{negative[i]}};
++      level_forced[i][0] = level_full[i][0] | outside[i];
++    end
++  end
++
++  assign level = level_forced;
++
 +  // A beat counts as saturated in the cycle in which it is taken.
-+  assign saturated = out_valid && en && (|above || |below);
++  assign saturated = out_valid && en && |outside;
 +
  endmodule
+diff -ruN a/rtl/act_rate.sv b/rtl/act_rate.sv
+--- a/rtl/act_rate.sv
++++ b/rtl/act_rate.sv
+@@ -9,13 +9,18 @@
+   input  logic                      in_last,
+   input  logic                      table_select,
+   input  logic [LANES-1:0][15:0]    level,
++  input  logic [LANES-1:0]          outside,
+   input  logic [1:0][15:0][7:0]     table_entries,
+   output logic [19:0]               sum,
+   output logic                      sum_valid
+ );
+ 
+   // table lookup of min(|L|, 15)
++  // A lane that the quantizer saturated reads entry 15. Its level comes in as it
++  // was before saturation, and the lookup's result is kept as a net of its own,
++  // so that the ECO finds the base revision's lookup and only adds the choice.
+   logic [3:0]             index [LANES];
++  (* keep *) logic [LANES-1:0][7:0] entry_lookup;
+   logic [LANES-1:0][7:0]  entry_next;
+ 
+   always_comb begin
+@@ -27,7 +32,8 @@
+       end else begin
+         index[i] = level[i][3:0];
+       end
+-      entry_next[i] = table_entries[table_select][index[i]];
++      entry_lookup[i] = table_entries[table_select][index[i]];
++      entry_next[i] = outside[i] ? table_entries[table_select][15] : entry_lookup[i];
+     end
+   end
+ 
 diff -ruN a/rtl/act_regfile.sv b/rtl/act_regfile.sv
 --- a/rtl/act_regfile.sv
 +++ b/rtl/act_regfile.sv
@@ -186,7 +286,7 @@ diff -ruN a/rtl/act_regfile.sv b/rtl/act_regfile.sv
        read_data[2] = active_bank;
      end else if (is_lambda) begin
        read_data[15:0] = staged_lambda;
-@@ -203,6 +210,22 @@
+@@ -203,6 +210,24 @@
      end
    end
  
@@ -194,7 +294,9 @@ diff -ruN a/rtl/act_regfile.sv b/rtl/act_regfile.sv
 +  // no saturation is ever lost.
 +  logic saturation_clear;
 +
-+  assign saturation_clear = write_enable && is_status && req_strb[0] && req_wdata[1];
++  // STATUS is a known address that no commit locks, so a write to it never ends
++  // with an error, and the clear needs no part of the error decode.
++  assign saturation_clear = execute && req_write && is_status && req_strb[0] && req_wdata[1];
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -261,7 +363,7 @@ diff -ruN a/tb/act_bench_pkg.sv b/tb/act_bench_pkg.sv
 diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
 --- a/tb/ibisbill_act_tb.sv
 +++ b/tb/ibisbill_act_tb.sv
-@@ -46,6 +46,9 @@
+@@ -52,6 +52,9 @@
    localparam int ACCESS_ERROR = 1;
    localparam int ACCESS_CUT = 2;
    localparam int ACCESS_AFTER = 3;
@@ -271,7 +373,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
  
    // Design ports
    logic clk = 1'b0;
-@@ -209,6 +212,9 @@
+@@ -215,6 +218,9 @@
    bit expect_ycgco[RING][CANDIDATES];
    int expect_level_max[RING][CANDIDATES];
    bit expect_r3[RING][CANDIDATES];
@@ -281,7 +383,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
    logic [63:0] expect_levels[RING][CANDIDATES][768];
    logic [131:0] expect_recon[RING][CANDIDATES][256];
    int version_floor = 0;
-@@ -280,6 +286,14 @@
+@@ -288,6 +294,14 @@
    int flight_epoch = 0;
    int pending_confirmed = 0;
  
@@ -296,7 +398,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
    // Reporting
  
    function automatic void fail(input string message);
-@@ -585,6 +599,9 @@
+@@ -593,6 +607,9 @@
      height = 4 << unit_request[slot].hlog;
      expect_ycgco[slot][c] = ycgco;
      expect_level_max[slot][c] = level_full_max;
@@ -306,7 +408,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
      beat = 0;
      for (int comp = 0; comp < 3; comp++)
        for (int u = 0; u < width; u++)
-@@ -671,6 +688,8 @@
+@@ -679,6 +696,8 @@
      unit_done_recon[slot] = 1'b0;
      unit_reported_levels[slot] = 1'b0;
      unit_reported_recon[slot] = 1'b0;
@@ -315,7 +417,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
  
      // Settings the unit may have taken at its first beat. The time of a commit is known only to
      // within its APB access, so a unit that enters meanwhile has two candidates, and both of its
-@@ -804,6 +823,30 @@
+@@ -812,6 +831,30 @@
      return text;
    endfunction
  
@@ -346,7 +448,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
    function automatic void check_levels_beat(longint at_cycle);
      int id;
      int slot;
-@@ -816,6 +859,7 @@
+@@ -824,6 +867,7 @@
      id = order_levels[0];
      slot = id % RING;
      beats = 3 * (4 << unit_wlog[slot]) * (4 << unit_hlog[slot]) / 4;
@@ -354,7 +456,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
      unit_output_seen[slot] = 1'b1;
      if (lvl_first !== (beat_levels == 0) || lvl_last !== (beat_levels == beats - 1))
        fail($sformatf("unit %0d levels beat %0d of %0d: first %b last %b", id, beat_levels, beats, lvl_first, lvl_last));
-@@ -855,6 +899,7 @@
+@@ -863,6 +907,7 @@
      id = order_recon[0];
      slot = id % RING;
      beats = (4 << unit_wlog[slot]) * (4 << unit_hlog[slot]) / 4;
@@ -362,7 +464,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
      unit_output_seen[slot] = 1'b1;
      if (rec_first !== (beat_recon == 0) || rec_last !== (beat_recon == beats - 1))
        fail($sformatf("unit %0d reconstruction beat %0d of %0d: first %b last %b", id, beat_recon, beats, rec_first, rec_last));
-@@ -995,6 +1040,7 @@
+@@ -1005,6 +1050,7 @@
      int g;
      int b;
      int r;
@@ -370,7 +472,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
      width = 4 << request.wlog;
      height = 4 << request.hlog;
      slope_x = random_range(rng_drive, -request.amplitude, request.amplitude) / 8;
-@@ -1025,6 +1071,13 @@
+@@ -1035,6 +1081,13 @@
              unit_res[drive_slot][1][y][x] = request.b;
              unit_res[drive_slot][2][y][x] = request.r;
            end
@@ -384,7 +486,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
            P_EXTREME: begin
              for (int c = 0; c < 3; c++) unit_res[drive_slot][c][y][x] = next_random(rng_drive) % 2 == 0 ? -1024 : 1023;
            end
-@@ -1269,6 +1322,13 @@
+@@ -1303,6 +1356,13 @@
      bit gated;
      bit commit;
      commit = addr == REG_CTRL && strobe[0] && data[0];
@@ -398,7 +500,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
      if (aborted) begin
        // A write cut by the APB reset is applied once or not at all
        if (staged_mapped(addr)) begin
-@@ -1315,7 +1375,14 @@
+@@ -1349,7 +1409,14 @@
      int bank_new;
      int bank_old;
      k = newest_version();
@@ -414,7 +516,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
  
      // A commit cut by the APB reset shows in the bank bit or the pending bit, or never happened
      if (version_state[k] == V_MAYBE) begin
-@@ -1400,6 +1467,8 @@
+@@ -1434,6 +1501,8 @@
        request_valid = 1'b0;
        server_busy = 1'b1;
        pending_before = pending_state();
@@ -423,7 +525,7 @@ diff -ruN a/tb/ibisbill_act_tb.sv b/tb/ibisbill_act_tb.sv
        if (request_write && request_addr == REG_CTRL && request_strobe[0] && request_data[0]) open_commit();
        apb_transfer(request_write, request_addr, request_data, request_strobe, request_chain, request_immediate, rdata,
                     slverr, aborted, setup_time, setup_cycle, done_cycle);
-@@ -1529,6 +1598,8 @@
+@@ -1571,6 +1640,8 @@
      epoch++;
      flush_units();
      reset_register_model();
@@ -539,7 +641,7 @@ diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
    endtask
  
    function automatic unit_request_t r3_unit(int wlog, int hlog, int qp, bit dst);
-@@ -587,6 +663,22 @@
+@@ -619,6 +695,22 @@
      length = int'(pcycle - start);
      $display("one APB access takes %0d pclk cycles", length);
  
@@ -605,23 +707,25 @@ diff -ruN a/tb/unit/act_model_tb.sv b/tb/unit/act_model_tb.sv
 diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
 --- a/tb/unit/tb_act_quantizer.sv
 +++ b/tb/unit/tb_act_quantizer.sv
-@@ -19,6 +19,7 @@
+@@ -19,6 +19,8 @@
    logic                   out_last [2];
    logic [LANES-1:0][18:0] level_full [2];
    logic [LANES-1:0][15:0] level [2];
++  logic [LANES-1:0]       outside [2];
 +  logic                   saturated [2];
    logic [5:0]             out_qp [2];
    logic                   out_rect [2];
    logic [2:0]             out_half_sum [2];
-@@ -38,6 +39,7 @@
+@@ -38,6 +40,8 @@
        .out_last    (out_last[space]),
        .level_full  (level_full[space]),
        .level       (level[space]),
++      .outside     (outside[space]),
 +      .saturated   (saturated[space]),
        .out_qp      (out_qp[space]),
        .out_rect    (out_rect[space]),
        .out_half_sum(out_half_sum[space])
-@@ -49,7 +51,8 @@
+@@ -49,7 +53,8 @@
    int errors = 0;
    int advances = 0;
    int checked = 0;
@@ -631,7 +735,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
  
    typedef struct {
      longint     level [LANES];
-@@ -62,6 +65,19 @@
+@@ -62,6 +67,19 @@
  
    result_t expected [2][$];
  
@@ -651,7 +755,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
    // Ibisbill-ACT numerics, quantizer
    function automatic longint quantize(input longint value, input int qp_value, input int rect_value,
                                        input int half_sum_value, input int ycgco);
-@@ -82,8 +98,24 @@
+@@ -82,8 +100,24 @@
      end
    end
  
@@ -676,7 +780,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
      if (!rst && en) begin
        for (int space = 0; space < 2; space++) begin
          if (in_valid) begin
-@@ -103,17 +135,26 @@
+@@ -103,17 +137,30 @@
              errors++;
              $error("beat came out after %0d advances, expected %0d", advances - want.stamp, DEPTH);
            end
@@ -691,6 +795,10 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
              end
 -            if (want.level[i] > 32767 || want.level[i] < -32768) begin
 -              wrapped++;
++            if (outside[space][i] !== (want.level[i] > 32767 || want.level[i] < -32767)) begin
++              errors++;
++              $error("space %0d lane %0d: outside %b for level %0d", space, i, outside[space][i], want.level[i]);
++            end
 +            if (want.level[i] > 32767 || want.level[i] < -32767) begin
 +              saturated_lanes++;
 +              any_saturated = 1'b1;
@@ -706,7 +814,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
            if (out_last[space] != want.last || out_qp[space] != want.qp ||
                out_rect[space] != want.rect || out_half_sum[space] != want.half_sum) begin
              errors++;
-@@ -160,8 +201,40 @@
+@@ -160,8 +207,40 @@
      end
    endtask
  
@@ -747,7 +855,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
      rst = 1'b1;
      en = 1'b0;
      in_valid = 1'b0;
-@@ -196,6 +269,14 @@
+@@ -196,6 +275,14 @@
        send(values, 63, 0, 5, 1'b0);
      end
  
@@ -762,7 +870,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
      // random blocks
      for (int n = 0; n < 30000; n++) begin
        for (int i = 0; i < LANES; i++) begin
-@@ -213,7 +294,16 @@
+@@ -213,7 +300,16 @@
          $error("space %0d: %0d beats never came out", space, expected[space].size());
        end
      end
@@ -780,6 +888,58 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
      if (errors == 0) begin
        $display("PASS tb_act_quantizer");
      end else begin
+diff -ruN a/tb/unit/tb_act_rate.sv b/tb/unit/tb_act_rate.sv
+--- a/tb/unit/tb_act_rate.sv
++++ b/tb/unit/tb_act_rate.sv
+@@ -12,6 +12,7 @@
+   logic                   in_last;
+   logic                   table_select;
+   logic [LANES-1:0][15:0] level;
++  logic [LANES-1:0]       outside;
+   logic [1:0][15:0][7:0]  table_entries;
+   logic [19:0]            sum;
+   logic                   sum_valid;
+@@ -27,11 +28,12 @@
+   int cycle = 0;
+ 
+   // Ibisbill-ACT numerics, rate
+-  function automatic longint beat_rate(input logic [LANES-1:0][15:0] values, input logic select,
+-                                       input logic [1:0][15:0][7:0] entries);
++  // A saturated lane counts as a level of 32,767.
++  function automatic longint beat_rate(input logic [LANES-1:0][15:0] values, input logic [LANES-1:0] saturated,
++                                       input logic select, input logic [1:0][15:0][7:0] entries);
+     longint total = 0;
+     for (int i = 0; i < LANES; i++) begin
+-      longint value = longint'($signed(values[i]));
++      longint value = saturated[i] ? 32767 : longint'($signed(values[i]));
+       longint magnitude = value < 0 ? -value : value;
+       total += longint'(entries[select][magnitude > 15 ? 15 : magnitude]);
+     end
+@@ -43,7 +45,7 @@
+     cycle++;
+     if (!rst) begin
+       if (in_valid) begin
+-        running += beat_rate(level, table_select, table_entries);
++        running += beat_rate(level, outside, table_select, table_entries);
+         if (in_last) begin
+           expected.push_back(running);
+           running = 0;
+@@ -108,6 +110,7 @@
+     for (int n = 0; n < beats; n++) begin
+       for (int i = 0; i < LANES; i++) begin
+         level[i] <= sample($urandom_range(0, 15));
++        outside[i] <= $urandom_range(0, 7) == 0;
+       end
+       table_select <= 1'($urandom());
+       clear <= (n == 0) && !early_clear;
+@@ -130,6 +133,7 @@
+     in_last = 1'b0;
+     table_select = 1'b0;
+     level = '0;
++    outside = '0;
+     table_entries = '0;
+     repeat (3) @(posedge clk);
+     rst <= 1'b0;
 diff -ruN a/tb/unit/tb_act_register_side.sv b/tb/unit/tb_act_register_side.sv
 --- a/tb/unit/tb_act_register_side.sv
 +++ b/tb/unit/tb_act_register_side.sv
