@@ -9,11 +9,21 @@ inputs. Buffers pass their input's name on, and drive strength and threshold vol
 out, because synthesis sizes the same logic differently from run to run. An endpoint (a data or
 enable pin of a register, macro or clock gate, or an output port) whose inputs are named alike in
 both netlists has an unchanged cone.
+
+An endpoint whose inputs are named differently is compared on random patterns first. Patterns find
+a change that shows often, but not one that needs many bits at once, such as a register file's
+read of one address in one state of its handshake. So an endpoint that the patterns leave equal
+counts as changed where its new cone reads a register that only the patched netlist has, and
+otherwise, where both cones are small enough, its equality is proved with the SAT solver z3. A
+counterexample, or no answer within the time limit, makes it changed. Larger cones (products and
+sums) are left to the patterns and to the proof of the ECO's netlist against the patched RTL.
 """
+import ast
 import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -22,6 +32,9 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 # Inputs held at 0 in the functional mode
 FUNCTIONAL_ZEROS = {"scan_en", "scan_mode"}
+# Largest cone, in gates of either netlist, whose equality is proved, and the solver's time for one
+PROOF_GATES = 400
+PROOF_TIMEOUT_MS = 2000
 
 
 def read_liberty(paths):
@@ -296,6 +309,96 @@ class Netlist:
         return gates
 
 
+def smt_function(text, pins):
+    """A Liberty function as an SMT-LIB Boolean term over the given pin terms."""
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+    def term(node):
+        if isinstance(node, ast.BinOp):
+            operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+            return f"({operator} {term(node.left)} {term(node.right)})"
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return f"(not {term(node.operand)})"
+        if isinstance(node, ast.Name):
+            return pins[node.id]
+        if isinstance(node, ast.Constant):
+            return "true" if node.value else "false"
+        sys.exit(f"eco_diff: function {text!r} has a form that the proof does not read")
+
+    return term(ast.parse(expression.strip(), mode="eval").body)
+
+
+class Proof:
+    """Equality of endpoint pairs of two netlists, over shared register outputs and ports, by z3."""
+
+    def __init__(self, first, second):
+        self.netlists = (first, second)
+        self.defined = [{}, {}]
+        self.leaves = {}
+        self.lines = []
+        self.queries = []
+
+    def leaf(self, name):
+        if name not in self.leaves:
+            self.leaves[name] = f"l{len(self.leaves)}"
+            self.lines.append(f"(declare-const {self.leaves[name]} Bool)")
+        return self.leaves[name]
+
+    def net(self, side, net):
+        """The term of a net, defining the gates behind it first."""
+        netlist = self.netlists[side]
+        defined = self.defined[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in defined:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                defined[current] = "false"
+            elif driver[0] == "port":
+                defined[current] = "false" if driver[1] in FUNCTIONAL_ZEROS else self.leaf(("port", driver[1]))
+            elif netlist.is_state(driver[0]):
+                defined[current] = self.leaf(("state", driver[0], driver[1]))
+            else:
+                pending = [source for _, source in netlist.inputs(driver[0]) if source not in defined]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                master = netlist.instances[driver[0]][0]
+                text = netlist.functions.get(master, {}).get(driver[1])
+                if text is None:
+                    sys.exit(f"eco_diff: no function for {master}/{driver[1]}")
+                pins = {bit: defined[source] for bit, source in netlist.inputs(driver[0])}
+                name = f"n{side}_{len(defined)}"
+                self.lines.append(f"(define-fun {name} () Bool {smt_function(text, pins)})")
+                defined[current] = name
+            stack.pop()
+        return defined[net]
+
+    def add(self, key, first_net, second_net):
+        self.queries.append((key, self.net(0, first_net), self.net(1, second_net)))
+
+    def run(self):
+        """Each query's answer: unsat (equal), sat (a counterexample) or unknown."""
+        if not self.queries:
+            return {}
+        script = [f"(set-option :timeout {PROOF_TIMEOUT_MS})"] + self.lines
+        for _, first, second in self.queries:
+            script.append(f"(push 1) (assert (xor {first} {second})) (check-sat) (pop 1)")
+        try:
+            result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(script) + "\n", capture_output=True,
+                                    text=True, check=False)
+        except FileNotFoundError:
+            sys.exit("eco_diff: the SAT solver z3 is not installed")
+        answers = result.stdout.split()
+        if len(answers) != len(self.queries) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+            sys.exit(f"eco_diff: z3 gave {len(answers)} answers to {len(self.queries)} queries: "
+                     f"{result.stdout[:200]!r} {result.stderr[:200]!r}")
+        return {key: answer for (key, _, _), answer in zip(self.queries, answers)}
+
+
 def tcl(item, top=False):
     """A Tcl word, or a list of them."""
     if isinstance(item, list):
@@ -325,12 +428,35 @@ def main():
     def word(key):
         return (key[0] if key[0] != "port" else "port", re.sub(r"\[\d+\]($|\$)", r"\1", key[1] if key[0] == "port" else key[0]), key[1] if key[0] != "port" else "")
 
+    # Endpoints that the patterns leave equal: one that reads a register of the patched netlist alone
+    # has changed, and the rest are proved where their cones are small.
+    base_states_all = {name for name in base.instances if base.is_state(name)}
+    unsettled = [key for key in restructured if key in base_ends and key not in set(differing)]
+    reading_new = []
+    proof = Proof(base, patched)
+    unproved = []
+    for key in unsettled:
+        patched_cone = patched.cone([patched.endpoint_net(*key)])
+        sources = {patched.driver.get(net) for gate in patched_cone for _, net in patched.inputs(gate)}
+        sources.add(patched.driver.get(patched.endpoint_net(*key)))
+        if any(source and source[0] != "port" and patched.is_state(source[0]) and source[0] not in base_states_all
+               for source in sources):
+            reading_new.append(key)
+            continue
+        if max(len(patched_cone), len(base.cone([base.endpoint_net(*key)]))) > PROOF_GATES:
+            unproved.append(key)
+            continue
+        proof.add(key, base.endpoint_net(*key), patched.endpoint_net(*key))
+    answers = proof.run()
+    disproved = sorted(key for key, answer in answers.items() if answer == "sat")
+    undecided = sorted(key for key, answer in answers.items() if answer == "unknown")
+    differing = sorted(set(differing) | set(reading_new) | set(disproved) | set(undecided))
+
     changed_words = {word(key) for key in differing}
     changed = sorted(key for key in restructured if key in base_ends and word(key) in changed_words)
 
     # Registers that only the patched netlist has join the edit where a changed cone reads them, and then
     # their own cones too.
-    base_states_all = {name for name in base.instances if base.is_state(name)}
     while True:
         cone_gates = patched.cone([patched.endpoint_net(*key) for key in changed])
         needed = set()
@@ -377,6 +503,28 @@ def main():
 
     dead = dead_cone(start, changed + gone)
 
+    # A net of the start database stands in for a net of the new cone, and an old gate's input is left
+    # as it is, only where the two are equal. Patterns show that for large cones; small ones are proved,
+    # because a change that the patterns miss would otherwise pass through here unseen.
+    proved = {}
+    proof_counts = defaultdict(int)
+
+    def equal(start_net, patched_net):
+        if (start_net, patched_net) in proved:
+            return proved[(start_net, patched_net)]
+        if start.value_of(start_net) != patched.value_of(patched_net):
+            answer = False
+        elif max(len(start.cone([start_net])), len(patched.cone([patched_net]))) > PROOF_GATES:
+            answer = True
+            proof_counts["large"] += 1
+        else:
+            pair = Proof(start, patched)
+            pair.add("pair", start_net, patched_net)
+            answer = pair.run()["pair"] == "unsat"
+            proof_counts["proved" if answer else "refused"] += 1
+        proved[(start_net, patched_net)] = answer
+        return answer
+
     # Nets of the start database by their values. A net of the new cone whose values a gate of the old
     # cone gives, or an inverter or buffer right behind one of the new cone's registers, is taken from
     # that gate, and only the rest is copied. Gates elsewhere are not taken, because their nets would
@@ -422,7 +570,7 @@ def main():
         if instance != "port" and patched.is_state(instance):
             return ["pin", instance, pin]
         value = patched.value_of(net)
-        if value in existing:
+        if value in existing and equal(start.instances[existing[value][0]][1][existing[value][1]][0], net):
             reused.add(existing[value])
             return ["pin", *existing[value]]
         if instance == "port":
@@ -484,7 +632,7 @@ def main():
                 continue
             old_input = old_pins[pin][0]
             new_input = new_pins[pin][0]
-            if start.value_of(old_input) == patched.value_of(new_input):
+            if equal(old_input, new_input):
                 continue
             plan.append((pin, old_input, new_input))
         inputs = [pin for pin in old_pins if directions[old_master][pin] != "output"]
@@ -494,6 +642,41 @@ def main():
             if not rewire(old_input, new_input, (old[0], pin), depth + 1):
                 rewires.append(["rewire", old[0], pin, reference(new_input)])
         return True
+
+    # The pairs that the cone's build will ask about, proved in one run of the solver: nets of the new
+    # cone against the start database's nets of the same values, and the inputs of the changed
+    # endpoints' old and new gates, pin by pin
+    pairs = []
+    for gate in patched.cone([patched.endpoint_net(*key) for key in changed]):
+        for _, nets in patched.instances[gate][1].items():
+            for net in nets:
+                if net in patched.driver and patched.value_of(net) in existing:
+                    instance, pin = existing[patched.value_of(net)]
+                    pairs.append((start.instances[instance][1][pin][0], net))
+    for key in changed:
+        if key[0] not in start.instances:
+            continue
+        old = behind_buffers(start, start.endpoint_net(*key))
+        new = behind_buffers(patched, patched.endpoint_net(*key))
+        if old is None or new is None or set(start.instances[old[0]][1]) != set(patched.instances[new[0]][1]):
+            continue
+        for pin, nets in start.instances[old[0]][1].items():
+            if pin != old[1]:
+                pairs.append((nets[0], patched.instances[new[0]][1][pin][0]))
+    batch = Proof(start, patched)
+    for start_net, patched_net in sorted(set(pairs)):
+        if (start_net, patched_net) in proved:
+            continue
+        if start.value_of(start_net) != patched.value_of(patched_net):
+            proved[(start_net, patched_net)] = False
+        elif max(len(start.cone([start_net])), len(patched.cone([patched_net]))) > PROOF_GATES:
+            proved[(start_net, patched_net)] = True
+            proof_counts["large"] += 1
+        else:
+            batch.add((start_net, patched_net), start_net, patched_net)
+    for pair, answer in batch.run().items():
+        proved[pair] = answer == "unsat"
+        proof_counts["proved" if answer == "unsat" else "refused"] += 1
 
     # Endpoints first, then each copied gate's inputs, which may copy further gates
     lines = []
@@ -541,6 +724,11 @@ def main():
         report.write("# generated by scripts/eco_diff.py\n")
         report.write(f"endpoints_compared {len(patched_ends)}\n")
         report.write(f"endpoints_restructured {len(restructured)}\n")
+        report.write(f"endpoints_reading_new_registers {len(reading_new)}\n")
+        report.write(f"endpoints_proved_equal {sum(1 for answer in answers.values() if answer == 'unsat')}\n")
+        report.write(f"endpoints_disproved {len(disproved)}\n")
+        report.write(f"endpoints_undecided {len(undecided)}\n")
+        report.write(f"endpoints_unproved_large {len(unproved)}\n")
         report.write(f"endpoints_differing {len(differing)}\n")
         report.write(f"endpoints_changed {len(changed)}\n")
         report.write(f"endpoints_removed {len(gone)}\n")
@@ -550,6 +738,9 @@ def main():
         report.write(f"cone_cells_new {len(gates)}\n")
         report.write(f"cone_nets_taken_from_start {len(reused)}\n")
         report.write(f"pins_rewired {len(rewires)}\n")
+        report.write(f"pairs_proved_equal {proof_counts['proved']}\n")
+        report.write(f"pairs_refused {proof_counts['refused']}\n")
+        report.write(f"pairs_large_by_patterns {proof_counts['large']}\n")
         report.write(f"cone_cells_old {len(dead)}\n")
         for instance, bit in changed:
             report.write(f"changed {instance}/{bit}\n")
