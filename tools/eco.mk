@@ -163,7 +163,7 @@ build/eco$(1)/design.json: build/eco$(1)/src/.applied design.json scripts/eco_de
 .PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv eco$(1)-design
 eco$(1)-synth: build/eco$(1)/synth/ibisbill_act.v
 eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
-eco$(1)-diff: build/eco$(1)/diff/cone.txt
+eco$(1)-diff: build/eco$(1)/diff/cone.txt eco-diff-bad-case
 eco$(1)-layout: build/eco$(1)/layout/10_final.odb build/eco$(1)/layout/10_final.gds
 eco$(1)-count: build/eco$(1)/layout/reports/eco_count.txt eco-count-bad-case
 eco$(1)-equiv: build/eco$(1)/synth/equiv.pass build/eco$(1)/synth/equiv_netlist.pass build/eco$(1)/synth/equiv_final.pass
@@ -184,7 +184,24 @@ eco-count-bad-case: $(LAYOUT_DIR)/10_final.def scripts/eco_count.py tests/cases/
 	  && grep -q '^FAIL instances_moved' build/eco_count_bad/eco_count.log && grep -qx 'eco_count: 0 passed, 2 failed' build/eco_count_bad/eco_count.log
 	rm -f build/eco_count_bad/bad.def
 
-.PHONY: eco-count-bad-case
+# Bad case of the netlist difference: a register file's read decode whose change shows on one
+# address in one handshake state, which random patterns alone miss. Both reads and the new flag must
+# be found, and the start netlist with the cone applied must equal the patched one.
+ECO_DIFF_CASE := tests/cases/eco_diff_decode
+eco-diff-bad-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_diff_decode.py $(ECO_DIFF_CASE)/base.v $(ECO_DIFF_CASE)/patched.v
+	rm -rf build/eco_diff_bad && mkdir -p build/eco_diff_bad/case build/eco_diff_bad/diff build/eco_diff_bad/check
+	$(ECO_PYTHON) tests/cases/eco_diff_decode.py build/eco_diff_bad/case
+	cmp build/eco_diff_bad/case/base.v $(ECO_DIFF_CASE)/base.v && cmp build/eco_diff_bad/case/patched.v $(ECO_DIFF_CASE)/patched.v
+	$(ECO_PYTHON) scripts/eco_diff.py $(ECO_DIFF_CASE)/base.v $(ECO_DIFF_CASE)/patched.v $(ECO_DIFF_CASE)/base.v bad_ \
+	  build/eco_diff_bad/diff $(SYNTH_LIBS)
+	grep -qx 'changed response\[0\]/D' build/eco_diff_bad/diff/diff.txt && grep -qx 'changed response\[1\]/D' build/eco_diff_bad/diff/diff.txt \
+	  && grep -qx 'new_register flag' build/eco_diff_bad/diff/diff.txt
+	$(ECO_PYTHON) scripts/eco_netlist.py $(ECO_DIFF_CASE)/base.v build/eco_diff_bad/diff/cone.txt build/eco_diff_bad/eco.v $(SYNTH_LIBS)
+	$(ECO_PYTHON) scripts/eco_diff.py build/eco_diff_bad/eco.v $(ECO_DIFF_CASE)/patched.v build/eco_diff_bad/eco.v check_ \
+	  build/eco_diff_bad/check $(SYNTH_LIBS)
+	grep -qx 'endpoints_changed 0' build/eco_diff_bad/check/diff.txt && grep -qx 'registers_new 0' build/eco_diff_bad/check/diff.txt
+
+.PHONY: eco-count-bad-case eco-diff-bad-case
 
 # Sign-off of the ECO revision, on ECO-2's layout
 ECO_SIGNOFF_CONFIG := signoff/ibisbill_act_eco.toml
