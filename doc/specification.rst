@@ -1264,6 +1264,27 @@ unit of constant G = 1023 at QP 0 from Quantizer now sends 32,767 in place of
 what the dequantizer scales, so a saturated level also changes the
 reconstruction and the cost of its color space.
 
+The base netlist keeps only bits 15:0 of level_full, because nothing reads the
+upper bits. The ECO-2 quantizer therefore finds a level outside 16 bits from
+registers instead of from level_full[18:16]. With s = qbits - 13 the register
+holds rounded[28 + s : 13 + s], where rounded is the product plus the bias.
+The bias is below 2^27, so rounded[31:28] is the product's bits 31:28 plus the
+carry into bit 28, and that carry is rounded[28] XOR product[28]. Two small
+registers beside level_full hold the product's bits 31:28 of each lane and
+whether s is 0, 1 or 2, and rounded[28] is level_full[15 - s]. A level leaves
+16 bits only when s is 0, 1 or 2 and rounded[31:28 + s] are not all equal, and
+then its sign is rounded[31]. For example, at s = 0 a product of 0x1998_A000
+with a rounded[28] of 1 gives rounded[31:28] = 0001, a positive overflow. A
+level of exactly -32,768 is found from level_full[15:0] = 0x8000.
+
+The saturated level is formed with AND and OR on the register's outputs rather
+than with a choice of three values: a positive overflow sets bits 14:0 and
+clears bit 15, a negative one sets bits 15 and 0 and clears bits 14:1, and
+-32,768 only sets bit 0. The rate estimate takes the level before saturation
+and one flag a lane, and a flagged lane reads table entry 15, which is the
+entry of ±32,767, so its table lookup is the base revision's and only its
+result is replaced.
+
 STATUS bit 1 (SATURATED) is set when either quantizer gives out a level whose
 level_full lies outside ±32,767, in either color space and whichever color
 space the decision then takes. It stays set until firmware writes 1 to it or
@@ -1287,7 +1308,9 @@ The reference model saturates in the same way. In the ECO-2 revision the unit
 testbench of the quantizers drives coefficients whose level_full is exactly
 32,767, 32,768, -32,767, -32,768 and the largest magnitudes (52,426 and
 -52,428 in RGB, 104,853 and -104,856 in YCgCo-R), at every QP from 0 to 23,
-shape and size that gives them, and checks each quantizer's flag beat by beat. The unit
+shape and size that gives them, and checks each quantizer's flag beat by beat
+and each lane's saturation flag. The unit testbench of the rate estimate flags
+one lane in eight as saturated and expects entry 15 for it. The unit
 testbench of the register side checks the bit across accesses and units, its
 clear, a saturation in the cycle of a clear and in the cycle after, a read in
 the cycle of a saturation, and the first read after each reset. The top-level
