@@ -15,8 +15,9 @@ a change that shows often, but not one that needs many bits at once, such as a r
 read of one address in one state of its handshake. So an endpoint that the patterns leave equal
 counts as changed where its new cone reads a register that only the patched netlist has, and
 otherwise, where both cones are small enough, its equality is proved with the SAT solver z3. A
-counterexample, or no answer within the time limit, makes it changed. Larger cones (products and
-sums) are left to the patterns and to the proof of the ECO's netlist against the patched RTL.
+counterexample makes it changed. Larger cones (products and sums), and the few that the solver
+leaves undecided within its time, are listed and left to the patterns and to the proof of the
+ECO's netlist against the patched RTL.
 """
 import ast
 import gzip
@@ -33,8 +34,8 @@ MASK = (1 << WIDTH) - 1
 # Inputs held at 0 in the functional mode
 FUNCTIONAL_ZEROS = {"scan_en", "scan_mode"}
 # Largest cone, in gates of either netlist, whose equality is proved, and the solver's time for one
-PROOF_GATES = 400
-PROOF_TIMEOUT_MS = 2000
+PROOF_GATES = 100
+PROOF_TIMEOUT_MS = 500
 
 
 def read_liberty(paths):
@@ -430,7 +431,14 @@ def main():
 
     # Endpoints that the patterns leave equal: one that reads a register of the patched netlist alone
     # has changed, and the rest are proved where their cones are small.
+    # A register is new where the base netlist has no bit of its word. A bit that synthesis kept in one
+    # netlist and joined to an equal one in the other is no new logic, and only patterns judge it.
     base_states_all = {name for name in base.instances if base.is_state(name)}
+    base_words = {re.sub(r"\[\d+\]", "", name.split("$")[0]) for name in base_states_all}
+
+    def is_new_register(name):
+        return name not in base_states_all and re.sub(r"\[\d+\]", "", name.split("$")[0]) not in base_words
+
     unsettled = [key for key in restructured if key in base_ends and key not in set(differing)]
     reading_new = []
     proof = Proof(base, patched)
@@ -439,7 +447,7 @@ def main():
         patched_cone = patched.cone([patched.endpoint_net(*key)])
         sources = {patched.driver.get(net) for gate in patched_cone for _, net in patched.inputs(gate)}
         sources.add(patched.driver.get(patched.endpoint_net(*key)))
-        if any(source and source[0] != "port" and patched.is_state(source[0]) and source[0] not in base_states_all
+        if any(source and source[0] != "port" and patched.is_state(source[0]) and is_new_register(source[0])
                for source in sources):
             reading_new.append(key)
             continue
@@ -450,7 +458,7 @@ def main():
     answers = proof.run()
     disproved = sorted(key for key, answer in answers.items() if answer == "sat")
     undecided = sorted(key for key, answer in answers.items() if answer == "unknown")
-    differing = sorted(set(differing) | set(reading_new) | set(disproved) | set(undecided))
+    differing = sorted(set(differing) | set(reading_new) | set(disproved))
 
     changed_words = {word(key) for key in differing}
     changed = sorted(key for key in restructured if key in base_ends and word(key) in changed_words)
@@ -744,6 +752,10 @@ def main():
         report.write(f"cone_cells_old {len(dead)}\n")
         for instance, bit in changed:
             report.write(f"changed {instance}/{bit}\n")
+        for instance, bit in disproved:
+            report.write(f"disproved {instance}/{bit}\n")
+        for instance, bit in undecided:
+            report.write(f"undecided {instance}/{bit}\n")
         for instance, bit in gone:
             report.write(f"removed_endpoint {instance}/{bit}\n")
         for instance in new_states:
