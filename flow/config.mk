@@ -36,7 +36,7 @@ export IO_PLACER_V = M5
 
 # Power grid
 export PDN_TOP_LAYER = M9
-export PDN_STRAP_WIDTH = 1.6
+export PDN_STRAP_WIDTH = 1.8
 export PDN_STRAP_PITCH = 8.0
 export PDN_FEED_COLUMNS = 5
 export PDN_FEED_ROWS = 3
