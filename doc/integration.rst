@@ -76,15 +76,16 @@ of the chip grid up to the feed points is the chip's own share and must be
 budgeted there, on top of the block's. The reasoning is in Ibisbill-ACT design
 review, R6.
 
-The power estimate is about 175 mW for each instance: 88 mW of SRAMs (3 mW for
-each 256x64 and 2 mW for each other macro, themselves estimates) and about
-85 mW of logic. The logic figure is the plan's estimate for 80,000 cells, and
-the netlist has about 1.5 times as many, so it is low. The power of the
-workload run has not been measured yet.
+The plan's power estimate was about 175 mW for each instance: 88 mW of SRAMs
+(3 mW for each 256x64 and 2 mW for each other macro) and about 85 mW of logic.
+Sign-off's power check on the workload run of layout I read 341 mW, of which
+256 mW are the SRAMs by their typical-only timing views, so that split is an
+estimate.
 
-With these estimates, the grid on the floorplan drops 0.99% on VDD and 0.98%
-on VSS from the 6 x 4 feeds (the run record "Grid static drop on the floorplan"). The drop of the routed
-layout has not been checked yet.
+With that power, sign-off's static drop of the routed layout J is 1.72% on VDD
+and 1.81% on VSS from the 6 x 4 feeds (run record "Closure of the base
+revision"). The worst points are the SRAMs at the west edge of the block,
+which lie farthest from a feed column.
 
 
 Clocks and resets
@@ -214,11 +215,11 @@ Sign-off state
    * - Item
      - State
    * - base revision, layout
-     - layout H (run record "Closure of the base revision"), setup +3.2 ps
-       and hold +5.4 ps at worst in sign-off's timing
+     - layout J (run record "Closure of the base revision"), setup +2.3 ps
+       and hold +6.2 ps at worst in sign-off's timing
    * - base revision, whole sign-off run
-     - on layout H, 21 checks passed and none failed when this was
-       written; ir, rtl, routing, drc, mutants and antenna had not ended
+     - SIGNOFF PASS on layout I (commit 06cc831, before the top straps
+       were widened); the whole run on layout J is recorded in the README
    * - ECO revision
      - ECO-1 routed on run D's database within its limits, its proof
        against the patched RTL open; ECO-2 patch and tests only; no

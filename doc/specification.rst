@@ -945,15 +945,15 @@ core area                                  65,293.3 um²
 die                                        327.618 x 206.280 um
 die area                                   67,581.0 um²
 utilization at sizing                      56.0%
-utilization after layout                   59.5%
+utilization after layout                   59.8%
 margin from die to core                    2.16 um (8 rows, 40 sites)
 =========================================  ===============================
 
 Utilization at sizing counts the synthesized cells with every flop at its scan
 twin's size. The layout adds the clock trees, the port buffers, the timing
-repair's buffers and resized cells, and the hold cells (4,850 at the clock tree
-stage), which took the routed layout I (run record "Closure of the base
-revision", 142,065 cells) to 59.5%. Layout H, with 144,145 cells, had 59.7%.
+repair's buffers and resized cells, and the hold cells (4,848 at the clock tree
+stage), which took the routed layout J (run record "Closure of the base
+revision", 144,463 cells) to 59.8%. Layout I, with 142,065 cells, had 59.5%.
 
 Placement
 ---------
@@ -1034,9 +1034,10 @@ Signals route on M2 to M7, and reach the cells' pins on M1 from M2. The grid
 uses M1 and M2 rails, M5 and M6 straps (over the macros too, to reach their M4
 supply pins), and M8 and M9 straps, with the block's supply pins on M9. The M5
 straps are at 2.7 um, half the platform's pitch. The M8 and M9 straps are
-1.6 um wide on an 8 um pitch for each net, alternating every 4 um, and each
-pair of M6 straps stands in the middle of a gap between M8 straps, so that the
-stacked vias from M5 to M8 are not blocked. M7 carries no strap. Each stacked
+1.8 um wide on an 8 um pitch for each net, alternating every 4 um, and each
+pair of M6 straps is centred in a gap between M8 straps, so that the stacked
+vias from M5 to M8 are not blocked. Wider M8 straps come too near the M6 pairs
+and lose those vias, and M8 may not be wider than 2.0 um. M7 carries no strap. Each stacked
 via holds 8 rows of cuts at a pitch of 78 nm, because its M6 pad must stay
 under the 640 nm width limit of M6, and its M7 pads stand on M7 tracks.
 
@@ -1073,8 +1074,20 @@ M5 at 2.7 um, fixed      6 x 4            53.9 x 50.5      1.04%     1.17%
 =======================  ===============  ===============  ========  ========
 
 The logic figure is the plan's estimate for 80,000 cells, and the netlist at
-LANES = 2 has about 1.5 times as many, so the drop must be judged again from
-the workload's power. The drop of the routed layout has not been checked yet.
+LANES = 2 has about 1.5 times as many, so the drop is judged again on the
+routed layout with the workload's power, in sign-off's ir check (341 mW in all
+on layout I, macros included). The worst points are the SRAMs of the west
+column, which lie 28 um from the first column of feeds and draw their current
+along M8. With 1.6 um top straps (layout I) VSS kept only 0.04 points under the
+limit, so the top straps were widened and the M6 pairs centred (layout J, run
+record "Closure of the base revision").
+
+=======================  ==========================  ========  ========
+Routed layout            Top straps                  VDD drop  VSS drop
+=======================  ==========================  ========  ========
+layout I                 1.6 um, M6 pairs 0.8 um off  1.89%     1.96%
+layout J                 1.8 um, M6 pairs centred     1.72%     1.81%
+=======================  ==========================  ========  ========
 
 
 Timing budgets
@@ -1102,17 +1115,17 @@ that need them. The own clock check holds every SRAM within 60 ps ahead of and
 ==============================  ==================  ====================
 Item (SS)                       One level up        Two levels up
 ==============================  ==================  ====================
-SRAMs against the flops' mean   8.4 ahead to 21.1   52.1 ahead to 10.6
+SRAMs against the flops' mean   8.5 ahead to 24.2   52.1 ahead to 10.6
                                 behind (ps)         behind (ps)
-flop skew                       35.9 ps             58.5 ps
-hold cells at SRAM inputs       393 at 374 of       288
+flop skew                       42.3 ps             58.5 ps
+hold cells at SRAM inputs       386 at 368 of       288
                                 1,968 pins
 ==============================  ==================  ====================
 
-The first column is the built tree (layout I of the run record "Closure of the
+The first column is the built tree (layout J of the run record "Closure of the
 base revision") and the second the trial from two levels up on run C's
 placement (run record "Routed layout for the whole sign-off run"), which broke
-the flop skew bound. The 393 hold cells are 0.3% of the block's cells.
+the flop skew bound. The 386 hold cells are 0.3% of the block's cells.
 
 .. list-table:: Port budgets in func mode
    :header-rows: 1
@@ -1189,9 +1202,9 @@ both stages, which covers a repaired cone, and the own check
 wires. Setup repair in every stage of the flow sees this margin, and 5 ps more
 for the gap between its wire estimates and extraction, as extra setup
 uncertainty at the clock pins of the cost registers and the select queues'
-entries. Layout I keeps 29.1 ps on the cost stage and 45.1 ps on the select
-cycle in the flow's extraction at SS, where layout H, built without it, kept
-9.2 and 2.9 ps. A cone within 300 cells needs a cheaper form of the bias than a third
+entries. Layout J keeps 32.9 ps on the cost stage and 39.8 ps on the select
+cycle in the flow's extraction at SS (layout I 29.1 and 45.1 ps), where layout
+H, built without it, kept 9.2 and 2.9 ps. A cone within 300 cells needs a cheaper form of the bias than a third
 operand of the 40-bit add, for example the YCgCo-R distortion sum starting from
 λ >> 4, and that is part of the ECO-1 work.
 

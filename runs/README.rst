@@ -23,6 +23,7 @@ port rows F           fill and GDS             +6.3      0         +6.8       2,
 port nets G           fill and GDS             +1.2      0         +6.3       n/a         0    142,426              "Closure of the base revision"
 LVT at global route H fill and GDS             -0.6      -0.001    +6.8       2,357**     0    144,145              "Closure of the base revision"
 decision margin I     fill and GDS             0.0       0         +5.5       2,419**     0    142,065              "Closure of the base revision"
+top straps J          fill and GDS             0.0       0         +6.2       2,443**     0    144,463              "Closure of the base revision"
 ECO-1 on run D        fill and GDS             -8.4      -0.45     +3.5       n/a         0    144,307              "Closure of the base revision"
 ====================  =======================  ========  ========  =========  ==========  ===  ===================  ==============================================
 
@@ -31,6 +32,6 @@ derated capacity with tracks still free. From the run "two lanes" on (**) M6 kee
 capacity over the macros for the detailed route. That put 2,825 edges of the run "two lanes" over
 the adjusted capacity and none over the tracks that exist, and the later rows give their count of
 edges over the adjusted capacity, which the detailed route closed each time with no violation. Run
-D is the layout of the whole sign-off run, whose own figures are in its record, and I the base
+D is the layout of the whole sign-off run, whose own figures are in its record, and J the base
 revision's layout after closure; the ECO-1 row starts from run D's routed database. A placed run gives
 the area of its cells, taps and macros, and a routed run its number of cells.

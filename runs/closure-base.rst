@@ -163,8 +163,8 @@ hold cells, clock tree stage    6,666                4,850
 hold cells at SRAM inputs       455 at 429 pins      393 at 374 pins
 global route overflow edges     2,357                2,419
 router violations               0                    0
-flop skew at SS                 35.2 ps              35.9 ps
-SRAMs against the flop mean     12.7 ahead to 26.0   8.4 ahead to 21.1
+flop skew at SS                 35.2 ps              44.8 ps
+SRAMs against the flop mean     12.7 ahead to 26.0   8.9 ahead to 24.9
                                 behind               behind
 utilization after layout        59.68%               59.49%
 sign-off setup at SS func       +3.2 ps              +3.2 ps
@@ -242,3 +242,66 @@ figures went to runs/signoff.csv. signoff/pending was empty.
 
 The static drop passed, but VSS kept only 0.04 points below the 2% limit, at the SRAMs of the west
 column, which lie 28 um from the first column of feeds and draw their current along M8.
+
+Static drop and layout J
+------------------------
+
+In the whole run on layout I the worst drop on both rails was at the four SRAMs of the west column
+(x = 2 to 11 um), 1 to 3 mV worse than the logic around them. The first column of feeds stands at
+x = 28 to 36 um, so the west edge is fed from one side only and its current runs west along the M8
+straps. The 16 x 16 um feeds are the chip's, so the fix went into the block's top straps.
+
+The grid script placed each M6 pair 0.8 um off the middle of the gap between M8 straps, because it
+took pdngen's offsets for strap edges where they are centres. Wider M8 straps then came near the
+pairs, and from 1.75 um on the VDD stacks from M5 to M8 were all lost (a scratch grid at 2.0 um had
+25 VDD shapes on M6 where the grid has 3,025). With the pairs centred, straps up to 2.0 um keep all
+3,000 stacks of each net. The floorplan drop (``make layout-grid-drop``, the plan's power) gave:
+
+=========================================  ========  ========
+Top straps                                 VDD drop  VSS drop
+=========================================  ========  ========
+1.6 um, pairs off centre (layout I)        0.99%     1.19%
+1.7 um, pairs off centre                   0.97%     1.16%
+1.7 um, pairs centred                      0.91%     1.18%
+1.8 um, pairs centred (layout J)           0.88%     1.13%
+2.0 um, pairs centred                      0.82%     1.07%
+=========================================  ========  ========
+
+A trial with 1.7 um straps placed 50 nm lower fitted one more VSS strap at the top edge of the core
+and read 0.93% on VSS, but it moves every strap off the feed points, so it was not taken. 1.8 um
+stays clear of the 2.0 um width limit of M8 and keeps the 1.0 um wide-metal spacing. The
+straps' centres and the feed points are unchanged (signoff/ibisbill_act.sources.toml is written
+again unchanged). Layout J is the flow of commit ``30fbebf``. Sign-off's slack, electrical and ir
+checks on it (``--only slack,electrical,ir``, six jobs) passed::
+
+  PASS  electrical   13 of 13 items passed, 917 s
+  PASS  slack        36 of 36 items passed, 919 s
+  PASS  ir           2 of 2 items passed, 1501 s
+  drop/VDD 1.7249 % (at most 2), 12.1 mV at u_core.u_original_store.gen_bank[1].gen_macro[1].u_sram.macro (6.625, 66.528)
+  drop/VSS 1.8106 % (at most 2), 12.7 mV at u_core.u_original_store.gen_bank[1].gen_macro[0].u_sram.macro (6.625, 22.944)
+  setup/func/SS 0.002309 ns, u_core.u_forward_ycgco.compute_odd[3][0]$_DFF_P_/QN to u_core.u_forward_ycgco.g_two_phase_lanes.u_lane_1.group_sum[1][13]$_DFF_P_/D
+  hold/func/FF 0.006163 ns, apb_pstrb[0] to u_apb_slave.req_strb[0]$_DFFE_PP_/D
+
+The new M7 pads of the stacks moved the routing, and the repair came out a little differently:
+
+==============================  ===================  ===================
+Item                            Layout I             Layout J
+==============================  ===================  ===================
+static drop VDD / VSS           1.89 / 1.96%         1.72 / 1.81%
+sign-off setup at SS func       +3.2 ps              +2.3 ps
+sign-off hold (worst, FF)       +5.1 ps              +6.2 ps
+flow setup WNS / TNS at SS      0.0 / 0 ps           0.0 / 0 ps
+flow hold WNS at FF             +5.5 ps              +6.2 ps
+cost stage / select cycle       29.1 / 45.1 ps       32.9 / 39.8 ps
+cells after layout              142,065              144,463
+SLVT share                      17.36%               16.91%
+hold cells, clock tree stage    4,850                4,848
+hold cells at SRAM inputs       393 at 374 pins      386 at 368 pins
+global route overflow edges     2,419                2,443
+router violations               0                    0
+flop skew at SS                 44.8 ps              42.3 ps
+SRAMs against the flop mean     8.9 ahead to 24.9    8.5 ahead to 24.2
+                                behind               behind
+utilization after layout        59.49%               59.75%
+==============================  ===================  ===================
+

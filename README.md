@@ -9,7 +9,7 @@ the chosen reconstructed residual back to the intra predictor. It is one flat AS
 
 <img src="doc/images/routed.png" width="480" alt="Routed block: 40 SRAMs in columns, logic and wires between them">
 
-The picture is the routed block at LANES = 2 (layout I of the run record "Closure of the base
+The picture is the routed block at LANES = 2 (layout J of the run record "Closure of the base
 revision"): the YCgCo-R path along the north half, RGB along the south, data flowing west to east.
 
 ## State
@@ -18,22 +18,22 @@ The design is **not signed off**. RTL freeze was declared at commit `ecce5e2`; t
 after it only where the sign-off timing report of run D called for it (registered ready behind the
 rec_ and lvl_ ports, the lane sums on one clock gate). The outline is fixed (core 323.3 x 202.0 um,
 die 327.6 x 206.3 um; the specification, Floorplan), and the locked limits hold it. The figures
-come from layout I, which the flow of commit `e5e5aaa` builds, and from the runs named beside them.
+come from layout J, which the flow of commit `30fbebf` builds, and from the runs named beside them.
 
 | Target (Ibisbill-ACT requirements) | Measured | Run |
 |---|---|---|
 | 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | testbench test=workload, Verilator |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | met, setup +3.2 ps at SS | sign-off's slack on layout I, build of `e5e5aaa` |
-| hold at SS and FF, both modes | met, +5.1 ps at worst (FF) | sign-off's slack on layout I, build of `e5e5aaa` |
-| about 80,000 cells | 122,029 cells after synthesis, 142,065 after layout | synthesis and layout I |
-| SLVT at most 32% of cells | 17.36% of the routed cells | own check `layout-check-route`, layout I |
-| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.5% after layout, 1.6008:1, fixed at RTL freeze | floorplan check, layout I |
-| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | layout I |
-| static IR drop 2% per rail | 1.90% on VDD, 1.98% on VSS on run D; layout I in the whole run | sign-off's ir on run D |
-| full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout I |
-| clock skew | 35.9 ps at SS (own bound 50 ps), SRAMs 8.4 ps ahead to 21.1 ps behind the flop mean | own check `layout-check-route`, layout I |
-| ECO-1 decision margin, 20 ps at SS | cost stage 29.1 ps, select cycle 45.1 ps | own check `check_decision_margin`, layout I |
+| core clock 1.5 GHz at SS with 5% OCV | met, setup +2.3 ps at SS | sign-off's slack on layout J, build of `30fbebf` |
+| hold at SS and FF, both modes | met, +6.2 ps at worst (FF) | sign-off's slack on layout J, build of `30fbebf` |
+| about 80,000 cells | 122,029 cells after synthesis, 144,463 after layout | synthesis and layout J |
+| SLVT at most 32% of cells | 16.91% of the routed cells | own check `layout-check-route`, layout J |
+| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.8% after layout, 1.6008:1, fixed at RTL freeze | floorplan check, layout J |
+| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | layout J |
+| static IR drop 2% per rail | 1.72% on VDD, 1.81% on VSS | sign-off's ir on layout J, build of `30fbebf` |
+| full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout J |
+| clock skew | 42.3 ps at SS (own bound 50 ps), SRAMs 8.5 ps ahead to 24.2 ps behind the flop mean | own check `layout-check-route`, layout J |
+| ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 39.8 ps | own check `check_decision_margin`, layout J |
 | ECO-1 and ECO-2 | patches, tests and ECO stages written; ECO-1 routed within its limits on run D's database, ECO-2 not yet run | run record "Closure of the base revision" |
 
 Open items, each with its record:
