@@ -218,8 +218,8 @@ Sign-off state
      - layout J (run record "Closure of the base revision"), setup +2.3 ps
        and hold +6.2 ps at worst in sign-off's timing
    * - base revision, whole sign-off run
-     - SIGNOFF PASS on layout I (commit 06cc831, before the top straps
-       were widened); the whole run on layout J is recorded in the README
+     - SIGNOFF PASS on layout J (make signoff from a clean checkout of
+       commit 6a5d774); also on layout I (commit 06cc831)
    * - ECO revision
      - ECO-1 routed on run D's database within its limits, its proof
        against the patched RTL open; ECO-2 patch and tests only; no

@@ -305,3 +305,21 @@ SRAMs against the flop mean     8.9 ahead to 24.9    8.5 ahead to 24.2
 utilization after layout        59.49%               59.75%
 ==============================  ===================  ===================
 
+``make signoff`` from a clean clone of commit ``6a5d774`` (same settings as above) rebuilt layout J,
+ran the own checks and the whole sign-off in 50 minutes, and passed again::
+
+  PASS  slack        36 of 36 items passed, 1061 s
+  PASS  ir           2 of 2 items passed, 1668 s
+  PASS  routing      6 of 6 items passed, 2505 s
+  PASS  drc          3 of 3 items passed, 2600 s
+  PASS  rtl          7 of 7 items passed, 2614 s
+  PASS  mutants      2 of 2 items passed, 2674 s
+  SIGNOFF PASS ibisbill_act: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  drop/VDD 1.7249 % (at most 2), 12.1 mV at u_core.u_original_store.gen_bank[1].gen_macro[1].u_sram.macro
+  drop/VSS 1.8106 % (at most 2), 12.7 mV at u_core.u_original_store.gen_bank[1].gen_macro[0].u_sram.macro
+
+Its figures are those of the checks on the flow's build above (setup +2.3 ps, hold +6.2 ps, 144,463
+cells, 0 router and 0 DRC violations, 341.5 mW on the workload run), and runs/signoff.csv holds them.
+This is the base revision's sign-off.
+

@@ -14,7 +14,10 @@ revision"): the YCgCo-R path along the north half, RGB along the south, data flo
 
 ## State
 
-The design is **not signed off**. RTL freeze was declared at commit `ecce5e2`; the RTL changed
+The base revision is **signed off**: `make signoff` from a clean checkout of commit `6a5d774`
+rebuilt layout J and gave SIGNOFF PASS at ibisbill_act, with every own check passing and
+signoff/pending empty (run record "Closure of the base revision", Whole sign-off runs). The ECO
+revision is not signed off (see below). RTL freeze was declared at commit `ecce5e2`; the RTL changed
 after it only where the sign-off timing report of run D called for it (registered ready behind the
 rec_ and lvl_ ports, the lane sums on one clock gate). The outline is fixed (core 323.3 x 202.0 um,
 die 327.6 x 206.3 um; the specification, Floorplan), and the locked limits hold it. The figures
@@ -24,13 +27,13 @@ come from layout J, which the flow of commit `30fbebf` builds, and from the runs
 |---|---|---|
 | 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | testbench test=workload, Verilator |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | met, setup +2.3 ps at SS | sign-off's slack on layout J, build of `30fbebf` |
-| hold at SS and FF, both modes | met, +6.2 ps at worst (FF) | sign-off's slack on layout J, build of `30fbebf` |
+| core clock 1.5 GHz at SS with 5% OCV | met, setup +2.3 ps at SS | whole sign-off run on layout J, `6a5d774` |
+| hold at SS and FF, both modes | met, +6.2 ps at worst (FF) | whole sign-off run on layout J, `6a5d774` |
 | about 80,000 cells | 122,029 cells after synthesis, 144,463 after layout | synthesis and layout J |
 | SLVT at most 32% of cells | 16.91% of the routed cells | own check `layout-check-route`, layout J |
 | utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.8% after layout, 1.6008:1, fixed at RTL freeze | floorplan check, layout J |
 | signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | layout J |
-| static IR drop 2% per rail | 1.72% on VDD, 1.81% on VSS | sign-off's ir on layout J, build of `30fbebf` |
+| static IR drop 2% per rail | 1.72% on VDD, 1.81% on VSS | whole sign-off run on layout J, `6a5d774` |
 | full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout J |
 | clock skew | 42.3 ps at SS (own bound 50 ps), SRAMs 8.5 ps ahead to 24.2 ps behind the flop mean | own check `layout-check-route`, layout J |
 | ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 39.8 ps | own check `check_decision_margin`, layout J |
@@ -38,10 +41,6 @@ come from layout J, which the flow of commit `30fbebf` builds, and from the runs
 
 Open items, each with its record:
 
-- **Whole sign-off run.** A whole `signoff run` of layout I, from a clean checkout of commit
-  `06cc831` (`make signoff`, six jobs), is running as this state is written; its verdict will be
-  recorded here. The earlier whole run on layout H passed 21 checks with none failed before it was
-  stopped, and gave no verdict.
 - **ECO revision.** ECO-1 on run D's routed database added 286 cells and moved 13 instances (limits
   300 and 2%), with setup at SS equal to the base's, but its routed netlist is not yet proved equal
   to the patched RTL (the proof ran out of time) and leaves the decision's stages under 1 ps. ECO-2's
