@@ -205,6 +205,11 @@ the chain took the neighbour's new value. With 10 ps at every flop output of the
 the random-start runs samples at 50 ps (commit ``84be5f0``). ``make -k equiv-final own-checks`` on
 that commit, on the build of the rehearsal, passed every own check and bad case in 252 s.
 
+A rehearsal of ``.ci/run`` on a clean clone of commit ``eb41d10`` (layout J, empty HOME) passed
+in 1,148 s, 19 minutes. Its layout stages took 231 s in all, where the rehearsal of ``d7e664e`` had
+spent about 12 minutes on the flow, so most of the gain is the speed of the machine, not a change to
+CI. The routed timing run took 623 s, the wire check 874 s and the mutants 930 s.
+
 What was not run
 ----------------
 

@@ -74,14 +74,12 @@ GDS (floorplan, grid, scan, placement, clock trees, global and detailed routing,
 netlist's equivalence with the synthesized one, the own checks with their bad cases (floorplan and
 scan targets, clock tree, SLVT share, decision margin, the scan shift through every chain, the
 four-state check after reset and the gate-level runs from random starts), `signoff run --early` on
-the placed DEF, and four sign-off runs side by side on the routed layout: slack; the constraint,
-constrained and exceptions checks; macros and grid; and routing. They fail on anything that
-signoff/pending doesn't list. `make signoff` rebuilds everything and runs the whole sign-off; it
-runs outside CI. A rehearsal of `.ci/run` on a clean clone of commit
-`d7e664e` with an empty HOME had every check but two done about 41 minutes after its start, against
-the aim of 30; the routed constraint audits ran 50 minutes more and were stopped, and CI now leaves
-them to the whole run, while the scan shift failed and was fixed in the simulation models (run
-record "Closure of the base revision"). No whole rehearsal of the final commit was made.
+the placed DEF, which also audits the constraints (sdc, constrained and exceptions), and three
+sign-off runs side by side on the routed layout: slack; macros and grid; and routing. They fail on
+anything that signoff/pending doesn't list. The routed layout's constraint audits run in the whole
+sign-off. `make signoff` rebuilds everything and runs the whole sign-off; it runs outside CI. A
+rehearsal of `.ci/run` on a clean clone of commit `eb41d10` with an empty HOME passed in 19 minutes
+(1,148 s), within the aim of 30 (run record "Closure of the base revision", CI).
 `make help` lists the single stages.
 
 | Folder | Contents |
