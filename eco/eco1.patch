@@ -23,39 +23,92 @@ diff -ruN a/model/act_model_pkg.sv b/model/act_model_pkg.sv
      level_full_max = full_rgb > full_ycgco ? full_rgb : full_ycgco;
  
      // Chosen outputs
-diff -ruN a/rtl/act_decision.sv b/rtl/act_decision.sv
---- a/rtl/act_decision.sv
-+++ b/rtl/act_decision.sv
-@@ -3,7 +3,8 @@
- // The weighted rates are formed when a unit's rate sums are complete, long before its
- // distortion, with one multiplier that takes the RGB sum and then the YCgCo-R sum. When
- // the distortion sums arrive the costs are registered in one step, and the select is
--// the borrow of their difference.
-+// the borrow of their difference. The YCgCo-R cost carries a bias of lambda >> 4, so
-+// YCgCo-R wins only when it is cheaper by more than that.
- module act_decision (
-   input  logic        clk,
-   input  logic        rst,
-@@ -60,12 +61,12 @@
-   always_ff @(posedge clk) begin
-     if (start) begin
-       cost_rgb <= dist_rgb + 40'(product_rgb);
--      cost_ycgco <= dist_ycgco + 40'(product_ycgco);
-+      cost_ycgco <= dist_ycgco + 40'(product_ycgco) + 40'(lambda[15:4]);
+diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
+--- a/rtl/act_core.sv
++++ b/rtl/act_core.sv
+@@ -922,6 +922,7 @@
+     .clk      (clk),
+     .rst      (rst),
+     .clear    (pair_clear),
++    .bias     (12'd0),
+     .in_valid (pair_valid),
+     .in_last  (pair_last),
+     .orig_g   (pair_orig_g),
+@@ -934,12 +935,18 @@
+     .sum_valid(dist_valid_rgb)
+   );
+ 
++  // The YCgCo-R sum starts from lambda >> 4, so the YCgCo-R cost carries the bias of the
++  // select and the cost add keeps two operands. rate_lambda is loaded only at a unit's last
++  // level of component 2. That level goes into the inverse engine's column pass ahead of the
++  // unit's last inverse row pass, whose output the sums add, and the next unit's comes from a
++  // column pass that the engine takes after it. The assertion lambda_held checks the rest.
+   act_sse #(
+     .LANES(LANES)
+   ) u_sse_ycgco (
+     .clk      (clk),
+     .rst      (rst),
+     .clear    (pair_clear),
++    .bias     (rate_lambda[15:4]),
+     .in_valid (pair_valid),
+     .in_last  (pair_last),
+     .orig_g   (pair_orig_g),
+@@ -1065,6 +1072,25 @@
+     (!deq_valid_rgb || deq_last_rgb == deq_last_ycgco) &&
+     (!inv_valid_rgb || inv_last_rgb == inv_last_ycgco));
+ 
++  // The bias that the YCgCo-R sum starts from is the lambda of the unit's decision, because
++  // rate_lambda holds from the unit's clear to its decision start.
++`ifndef SYNTHESIS
++  logic distortion_open;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      distortion_open <= 1'b0;
++    end else if (pair_clear) begin
++      distortion_open <= 1'b1;
++    end else if (decision_start) begin
++      distortion_open <= 1'b0;
++    end
++  end
++
++  lambda_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
++    distortion_open |-> $stable(rate_lambda));
++`endif
++
+   // The decision loop: a unit's first chosen word is on rec_ at most 8 cycles after its
+   // last reconstructed sample enters the distortion sums. A stall of the link by the
+   // predictor in between is the predictor's own delay and cancels the check.
+diff -ruN a/rtl/act_sse.sv b/rtl/act_sse.sv
+--- a/rtl/act_sse.sv
++++ b/rtl/act_sse.sv
+@@ -5,6 +5,8 @@
+   input  logic                   clk,
+   input  logic                   rst,
+   input  logic                   clear,
++  // Start value of the next unit's sum
++  input  logic [11:0]            bias,
+   input  logic                   in_valid,
+   input  logic                   in_last,
+   input  logic [LANES-1:0][10:0] orig_g,
+@@ -101,9 +103,10 @@
      end
    end
  
--  // The select is only the borrow of cost_ycgco - cost_rgb, so that the path
--  // from the cost registers to the two select queues keeps its margin for ECO-1.
-+  // The select is only the borrow of cost_ycgco - cost_rgb, so that the bias
-+  // stays out of the cycle from the cost registers to the two select queues.
-   // Ties go to RGB.
-   assign select_ycgco = cost_ycgco < cost_rgb;
+-  // The clear travels with the beats, so it zeroes the sum just before the
+-  // first beat of the next unit is added.
+-  assign sum_base = clear_pipe[1] ? 40'd0 : sum;
++  // The clear travels with the beats, so it loads the bias into the sum just
++  // before the first beat of the next unit is added. The bias is read two
++  // cycles after the clear and must hold until the sum is taken.
++  assign sum_base = clear_pipe[1] ? 40'(bias) : sum;
  
+   always_ff @(posedge clk) begin
+     if (clear_pipe[1] || valid_pipe[1]) begin
 diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
 --- a/tb/ibisbill_act_tests.svh
 +++ b/tb/ibisbill_act_tests.svh
-@@ -355,6 +355,7 @@
+@@ -386,6 +386,7 @@
      wait_commit_done();
      for (int i = 0; i < 4; i++) send(make_request(i, 3 - i, 1'b1, 1 + 20 * i, 0, 1'b0, P_NATURAL, 200));
      drain(26 * UNIT_PERIOD);
@@ -63,7 +116,7 @@ diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
  
      // QP clamp: qp + offset at 61, 62 and 63 and past 63 in every component of one color space,
      // while the other space sits near QP 28 and the largest lambda with the reset tables makes
-@@ -383,6 +384,74 @@
+@@ -414,6 +415,74 @@
      if (pending_confirmed == 0) fail("no commit was seen pending");
    endtask
  
@@ -138,6 +191,34 @@ diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
    // A commit made pending on purpose: the unit that uses the inactive bank stops in its input
    task automatic pending_sequence(int id);
      wait_commit_done();
+diff -ruN a/tb/unit/Makefile b/tb/unit/Makefile
+--- a/tb/unit/Makefile
++++ b/tb/unit/Makefile
+@@ -8,8 +8,8 @@
+ RTL    := $(ROOT)/rtl
+ MODELS := $(wildcard $(ROOT)/tb/models/*.sv)
+ 
+-BENCHES := wrappers lift_forward lift_inverse quantizer dequantizer rate sse decision register_side \
+-           quantizer_pairs dequantizer_pairs rate_pairs sse_pairs
++BENCHES := wrappers lift_forward lift_inverse quantizer dequantizer rate sse decision sse_decision register_side \
++           quantizer_pairs dequantizer_pairs rate_pairs sse_pairs sse_decision_pairs
+ 
+ wrappers_FILES      := $(RTL)/act_sram_256x32.sv $(RTL)/act_sram_256x34.sv $(RTL)/act_sram_256x64.sv \
+                        $(RTL)/act_clock_gate.sv $(RTL)/act_sync2.sv $(RTL)/act_reset_sync.sv $(MODELS)
+@@ -20,11 +20,12 @@
+ rate_FILES          := $(RTL)/act_rate.sv
+ sse_FILES           := $(RTL)/act_sse.sv
+ decision_FILES      := $(RTL)/act_decision.sv
++sse_decision_FILES  := $(RTL)/act_sse.sv $(RTL)/act_decision.sv
+ register_side_FILES := $(RTL)/act_apb_slave.sv $(RTL)/act_regfile.sv $(RTL)/act_sync2.sv \
+                        $(RTL)/act_reset_sync.sv
+ 
+ # The same units at two lanes
+-$(foreach unit,quantizer dequantizer rate sse,\
++$(foreach unit,quantizer dequantizer rate sse sse_decision,\
+   $(eval $(unit)_pairs_FILES := $($(unit)_FILES))\
+   $(eval $(unit)_pairs_TOP := $(unit))\
+   $(eval $(unit)_pairs_PARAMS := -GLANES=2))
 diff -ruN a/tb/unit/act_model_tb.sv b/tb/unit/act_model_tb.sv
 --- a/tb/unit/act_model_tb.sv
 +++ b/tb/unit/act_model_tb.sv
@@ -162,145 +243,390 @@ diff -ruN a/tb/unit/act_model_tb.sv b/tb/unit/act_model_tb.sv
      return failed;
    endfunction
  
-diff -ruN a/tb/unit/tb_act_decision.sv b/tb/unit/tb_act_decision.sv
---- a/tb/unit/tb_act_decision.sv
-+++ b/tb/unit/tb_act_decision.sv
-@@ -23,6 +23,7 @@
-   int checked = 0;
-   int ties = 0;
-   int chose_ycgco = 0;
-+  int bias_cases = 0;
+diff -ruN a/tb/unit/tb_act_sse.sv b/tb/unit/tb_act_sse.sv
+--- a/tb/unit/tb_act_sse.sv
++++ b/tb/unit/tb_act_sse.sv
+@@ -8,6 +8,7 @@
  
-   typedef struct {
-     longint cost_rgb;
-@@ -34,15 +35,20 @@
-   result_t expected [$];
-   int cycle = 0;
+   logic                   rst;
+   logic                   clear;
++  logic [11:0]            bias;
+   logic                   in_valid;
+   logic                   in_last;
+   logic [LANES-1:0][10:0] orig_g;
+@@ -34,10 +35,14 @@
+     return difference * difference;
+   endfunction
  
--  // Ibisbill-ACT numerics, cost and select
-+  // Ibisbill-ACT numerics, cost and select. The YCgCo-R cost register holds the bias
-+  // lambda >> 4 on top of D + lambda * R.
++  // The sum starts from the bias, which the bench holds from the clear to the next clear
    always @(posedge clk) begin
-     result_t want;
-+    longint bias;
+     longint want;
      cycle++;
      if (!rst) begin
-       if (start) begin
-+        bias = longint'(lambda >> 4);
-         want.cost_rgb = longint'(dist_rgb) + longint'(lambda) * longint'(rate_rgb);
-         want.cost_ycgco = longint'(dist_ycgco) + longint'(lambda) * longint'(rate_ycgco);
--        want.ycgco = want.cost_ycgco < want.cost_rgb;
-+        want.ycgco = want.cost_rgb - want.cost_ycgco > bias;
-+        bias_cases += (want.cost_rgb > want.cost_ycgco) && (want.cost_rgb - want.cost_ycgco <= bias);
-+        want.cost_ycgco += bias;
-         want.cycle = cycle;
-         expected.push_back(want);
-       end
-@@ -55,14 +61,14 @@
-           if (longint'(cost_rgb) != want.cost_rgb || longint'(cost_ycgco) != want.cost_ycgco ||
-               select_ycgco != want.ycgco) begin
-             errors++;
--            $error("costs %0d %0d select %0d, expected %0d %0d %0d", cost_rgb, cost_ycgco,
-+            $error("lambda %0d dist %0d %0d rate %0d %0d: costs %0d %0d select %0d, expected %0d %0d %0d", lambda, dist_rgb, dist_ycgco, rate_rgb, rate_ycgco, cost_rgb, cost_ycgco,
-                    select_ycgco, want.cost_rgb, want.cost_ycgco, want.ycgco);
-           end
-           if (cycle - want.cycle != 1) begin
-             errors++;
-             $error("select_valid %0d cycles after start", cycle - want.cycle);
-           end
--          ties += (want.cost_rgb == want.cost_ycgco);
-+          ties += (want.cost_rgb + longint'(lambda >> 4) == want.cost_ycgco);
-           chose_ycgco += want.ycgco;
-           checked++;
++      if (clear) begin
++        running = longint'(bias);
++      end
+       if (in_valid) begin
+         for (int i = 0; i < LANES; i++) begin
+           running += squared_error(orig_g[i], recon_g[i]);
+@@ -46,7 +51,6 @@
          end
-@@ -79,6 +85,56 @@
+         if (in_last) begin
+           expected.push_back(running);
+-          running = 0;
+           last_cycle = cycle;
+         end
+       end
+@@ -80,7 +84,8 @@
      endcase
    endfunction
  
-+  // One decision with the rates and lambda first and the distortion sums at least two cycles later
-+  task automatic decide(input logic [15:0] unit_lambda, input logic [39:0] unit_dist_rgb, input logic [19:0] unit_rate_rgb,
-+                        input logic [39:0] unit_dist_ycgco, input logic [19:0] unit_rate_ycgco);
-+    dist_rgb <= unit_dist_rgb;
-+    dist_ycgco <= unit_dist_ycgco;
+-  task automatic send_unit(input int beats, input bit early_clear, input bit extreme);
++  task automatic send_unit(input int beats, input bit early_clear, input bit extreme, input logic [11:0] unit_bias);
++    bias <= unit_bias;
+     if (early_clear) begin
+       clear <= 1'b1;
+       in_valid <= 1'b0;
+@@ -113,6 +118,7 @@
+   initial begin
+     rst = 1'b1;
+     clear = 1'b0;
++    bias = '0;
+     in_valid = 1'b0;
+     in_last = 1'b0;
+     orig_g = '0;
+@@ -124,10 +130,11 @@
+     repeat (3) @(posedge clk);
+     rst <= 1'b0;
+ 
+-    // a 32x32 unit at the largest error, then random units
+-    send_unit(256, 1'b0, 1'b1);
++    // a 32x32 unit at the largest error and bias, then random units, a quarter of them
++    // with no bias
++    send_unit(256, 1'b0, 1'b1, 12'hfff);
+     for (int u = 0; u < 400; u++) begin
+-      send_unit(1 << $urandom_range(2, 8), 1'($urandom()), 1'b0);
++      send_unit(1 << $urandom_range(2, 8), 1'($urandom()), 1'b0, ($urandom_range(0, 3) == 0) ? 12'd0 : 12'($urandom()));
+     end
+ 
+     repeat (5) @(posedge clk);
+diff -ruN a/tb/unit/tb_act_sse_decision.sv b/tb/unit/tb_act_sse_decision.sv
+--- a/tb/unit/tb_act_sse_decision.sv
++++ b/tb/unit/tb_act_sse_decision.sv
+@@ -0,0 +1,313 @@
++// Unit testbench of the two distortion sums and the decision, wired as in the core
++module tb_act_sse_decision #(
++  parameter int LANES = 4
++);
++
++  logic clk = 1'b0;
++  always #333 clk = ~clk;
++
++  logic                   rst;
++  logic                   clear;
++  logic                   in_valid;
++  logic                   in_last;
++  logic [LANES-1:0][10:0] orig_rgb_g;
++  logic [LANES-1:0][10:0] orig_rgb_b;
++  logic [LANES-1:0][10:0] orig_rgb_r;
++  logic [LANES-1:0][10:0] recon_rgb_g;
++  logic [LANES-1:0][10:0] recon_rgb_b;
++  logic [LANES-1:0][10:0] recon_rgb_r;
++  logic [LANES-1:0][10:0] orig_ycgco_g;
++  logic [LANES-1:0][10:0] orig_ycgco_b;
++  logic [LANES-1:0][10:0] orig_ycgco_r;
++  logic [LANES-1:0][10:0] recon_ycgco_g;
++  logic [LANES-1:0][10:0] recon_ycgco_b;
++  logic [LANES-1:0][10:0] recon_ycgco_r;
++  logic [39:0]            dist_rgb;
++  logic [39:0]            dist_ycgco;
++  logic                   dist_valid_rgb;
++  logic                   dist_valid_ycgco;
++  logic                   rate_valid;
++  logic [19:0]            rate_rgb;
++  logic [19:0]            rate_ycgco;
++  logic [15:0]            lambda;
++  logic [39:0]            cost_rgb;
++  logic [39:0]            cost_ycgco;
++  logic                   select_ycgco;
++  logic                   select_valid;
++
++  // Each sum gets its own original samples here, because only the two totals matter.
++  act_sse #(
++    .LANES(LANES)
++  ) u_sse_rgb (
++    .clk      (clk),
++    .rst      (rst),
++    .clear    (clear),
++    .bias     (12'd0),
++    .in_valid (in_valid),
++    .in_last  (in_last),
++    .orig_g   (orig_rgb_g),
++    .orig_b   (orig_rgb_b),
++    .orig_r   (orig_rgb_r),
++    .recon_g  (recon_rgb_g),
++    .recon_b  (recon_rgb_b),
++    .recon_r  (recon_rgb_r),
++    .sum      (dist_rgb),
++    .sum_valid(dist_valid_rgb)
++  );
++
++  act_sse #(
++    .LANES(LANES)
++  ) u_sse_ycgco (
++    .clk      (clk),
++    .rst      (rst),
++    .clear    (clear),
++    .bias     (lambda[15:4]),
++    .in_valid (in_valid),
++    .in_last  (in_last),
++    .orig_g   (orig_ycgco_g),
++    .orig_b   (orig_ycgco_b),
++    .orig_r   (orig_ycgco_r),
++    .recon_g  (recon_ycgco_g),
++    .recon_b  (recon_ycgco_b),
++    .recon_r  (recon_ycgco_r),
++    .sum      (dist_ycgco),
++    .sum_valid(dist_valid_ycgco)
++  );
++
++  act_decision u_decision (
++    .clk         (clk),
++    .rst         (rst),
++    .rate_valid  (rate_valid),
++    .rate_rgb    (rate_rgb),
++    .rate_ycgco  (rate_ycgco),
++    .lambda      (lambda),
++    .start       (dist_valid_rgb),
++    .dist_rgb    (dist_rgb),
++    .dist_ycgco  (dist_ycgco),
++    .cost_rgb    (cost_rgb),
++    .cost_ycgco  (cost_ycgco),
++    .select_ycgco(select_ycgco),
++    .select_valid(select_valid)
++  );
++
++  int errors = 0;
++  int checked = 0;
++  int below_bias = 0;
++  int at_bias = 0;
++  int above_bias = 0;
++
++  typedef struct {
++    longint cost_rgb;
++    longint cost_ycgco;
++    bit     ycgco;
++  } result_t;
++
++  result_t expected [$];
++
++  // Ibisbill-ACT specification, ECO-1: the YCgCo-R cost register holds D + lambda * R + (lambda >> 4)
++  always @(posedge clk) begin
++    result_t want;
++    if (!rst && dist_valid_ycgco != dist_valid_rgb) begin
++      errors++;
++      $error("the two sums are valid in different cycles");
++    end
++    if (!rst && select_valid) begin
++      if (expected.size() == 0) begin
++        errors++;
++        $error("select_valid without a unit");
++      end else begin
++        want = expected.pop_front();
++        if (longint'(cost_rgb) != want.cost_rgb || longint'(cost_ycgco) != want.cost_ycgco ||
++            select_ycgco != want.ycgco) begin
++          errors++;
++          $error("lambda %0d: costs %0d %0d select %0d, expected %0d %0d %0d", lambda, cost_rgb,
++                 cost_ycgco, select_ycgco, want.cost_rgb, want.cost_ycgco, want.ycgco);
++        end
++        checked++;
++      end
++    end
++  end
++
++  // Differences of at most 2,047 whose squares add up to the total
++  function automatic void split_squares(input longint total, ref int values [$]);
++    longint rest;
++    longint root;
++    values.delete();
++    rest = total;
++    while (rest > 0) begin
++      root = longint'($sqrt(real'(rest)));
++      while (root * root > rest) root--;
++      while ((root + 1) * (root + 1) <= rest) root++;
++      if (root > 2047) root = 2047;
++      values.push_back(int'(root));
++      rest -= root * root;
++    end
++  endfunction
++
++  // One sample pair with the difference, with the sign at random where it fits 11 bits
++  function automatic void sample_pair(input int difference, output logic [10:0] original,
++                                      output logic [10:0] recon);
++    if (difference <= 1023) begin
++      original = ($urandom_range(0, 1) == 1) ? 11'(difference) : 11'(-difference);
++      recon = 11'd0;
++    end else begin
++      original = 11'd1023;
++      recon = 11'(1023 - difference);
++    end
++  endfunction
++
++  // One unit: the rates and lambda first, then the distortion beats of both sums, whose
++  // clear comes with the first beat or alone before it
++  task automatic decide(input logic [15:0] unit_lambda, input longint unit_dist_rgb, input logic [19:0] unit_rate_rgb,
++                        input longint unit_dist_ycgco, input logic [19:0] unit_rate_ycgco);
++    int rgb_values [$];
++    int ycgco_values [$];
++    int beats;
++    int index;
++    bit early_clear;
++    result_t want;
++    longint bias;
++    longint difference;
++
++    bias = longint'(unit_lambda) >> 4;
++    want.cost_rgb = unit_dist_rgb + longint'(unit_lambda) * longint'(unit_rate_rgb);
++    want.cost_ycgco = unit_dist_ycgco + longint'(unit_lambda) * longint'(unit_rate_ycgco);
++    difference = want.cost_rgb - want.cost_ycgco;
++    want.ycgco = difference > bias;
++    want.cost_ycgco += bias;
++    expected.push_back(want);
++    below_bias += difference == bias - 1;
++    at_bias += difference == bias;
++    above_bias += difference == bias + 1;
++
++    lambda <= unit_lambda;
 +    rate_rgb <= unit_rate_rgb;
 +    rate_ycgco <= unit_rate_ycgco;
-+    lambda <= unit_lambda;
 +    rate_valid <= 1'b1;
 +    @(posedge clk);
 +    rate_valid <= 1'b0;
 +    repeat ($urandom_range(2, 4)) @(posedge clk);
-+    start <= 1'b1;
++
++    split_squares(unit_dist_rgb, rgb_values);
++    split_squares(unit_dist_ycgco, ycgco_values);
++    beats = (rgb_values.size() > ycgco_values.size() ? rgb_values.size() : ycgco_values.size());
++    beats = (beats + 3 * LANES - 1) / (3 * LANES);
++    if (beats == 0) beats = 1;
++    early_clear = 1'($urandom());
++    if (early_clear) begin
++      clear <= 1'b1;
++      @(posedge clk);
++      clear <= 1'b0;
++      repeat ($urandom_range(0, 2)) @(posedge clk);
++    end
++
++    index = 0;
++    for (int n = 0; n < beats; n++) begin
++      for (int i = 0; i < LANES; i++) begin
++        sample_pair(index < rgb_values.size() ? rgb_values[index] : 0, orig_rgb_g[i], recon_rgb_g[i]);
++        sample_pair(index < ycgco_values.size() ? ycgco_values[index] : 0, orig_ycgco_g[i], recon_ycgco_g[i]);
++        sample_pair(index + 1 < rgb_values.size() ? rgb_values[index + 1] : 0, orig_rgb_b[i], recon_rgb_b[i]);
++        sample_pair(index + 1 < ycgco_values.size() ? ycgco_values[index + 1] : 0, orig_ycgco_b[i], recon_ycgco_b[i]);
++        sample_pair(index + 2 < rgb_values.size() ? rgb_values[index + 2] : 0, orig_rgb_r[i], recon_rgb_r[i]);
++        sample_pair(index + 2 < ycgco_values.size() ? ycgco_values[index + 2] : 0, orig_ycgco_r[i], recon_ycgco_r[i]);
++        index += 3;
++      end
++      clear <= (n == 0) && !early_clear;
++      in_last <= (n == beats - 1);
++      in_valid <= 1'b1;
++      @(posedge clk);
++      clear <= 1'b0;
++      in_valid <= 1'b0;
++      in_last <= 1'b0;
++      if ($urandom_range(0, 7) == 0) begin
++        repeat ($urandom_range(1, 3)) @(posedge clk);
++      end
++    end
++
++    // lambda holds until the select, as rate_lambda does in the core
++    wait (select_valid);
 +    @(posedge clk);
-+    start <= 1'b0;
-+    repeat ($urandom_range(0, 2)) @(posedge clk);
 +  endtask
 +
 +  // J_rgb - J_ycgco at lambda/16 - 1, lambda/16 and lambda/16 + 1, from small costs up to the
-+  // largest, with both lambda * R and D carrying the difference
++  // largest, with the difference in D alone or made up across one rate step
 +  task automatic bias_edges(input logic [15:0] unit_lambda);
 +    longint bias;
 +    longint difference;
 +    longint base_dist;
 +    logic [19:0] rate;
-+    logic [19:0] other_rate;
-+    bias = longint'(unit_lambda >> 4);
++    bias = longint'(unit_lambda) >> 4;
 +    for (int step = -1; step <= 1; step++) begin
-+      difference = bias + step;
++      difference = bias + longint'(step);
 +      for (int size = 0; size < 4; size++) begin
 +        case (size)
 +          0: base_dist = bias + 1;
-+          1: base_dist = bias + 64'd1000;
-+          2: base_dist = 64'd5000000;
-+          default: base_dist = 64'd12872322048;
++          1: base_dist = bias + 1000;
++          2: base_dist = 5000000;
++          default: base_dist = 64'd12872322048 - 65535 - 4097;
 +        endcase
 +        rate = size == 3 ? 20'd783360 : 20'($urandom_range(0, 783360));
-+        // the difference in D alone, taken from either cost
-+        decide(unit_lambda, 40'(base_dist), rate, 40'(base_dist - difference), rate);
-+        decide(unit_lambda, 40'(base_dist + difference), rate, 40'(base_dist), rate);
-+
-+        // one rate step of lambda, made up in D
++        decide(unit_lambda, base_dist, rate, base_dist - difference, rate);
++        decide(unit_lambda, base_dist + difference, rate, base_dist, rate);
 +        if (rate > 0) begin
-+          other_rate = rate - 20'd1;
-+          decide(unit_lambda, 40'(base_dist + longint'(unit_lambda) + difference), other_rate, 40'(base_dist), rate);
++          decide(unit_lambda, base_dist + longint'(unit_lambda) + difference, rate - 20'd1, base_dist, rate);
 +        end
 +      end
 +    end
 +  endtask
 +
-   initial begin
-     int mode;
-     rst = 1'b1;
-@@ -93,6 +149,15 @@
-     rst <= 1'b0;
-     @(posedge clk);
- 
-+    // ECO-1 edges at lambda 0, 65,535 and mid values
++  initial begin
++    rst = 1'b1;
++    clear = 1'b0;
++    in_valid = 1'b0;
++    in_last = 1'b0;
++    rate_valid = 1'b0;
++    rate_rgb = '0;
++    rate_ycgco = '0;
++    lambda = '0;
++    orig_rgb_g = '0;
++    orig_rgb_b = '0;
++    orig_rgb_r = '0;
++    recon_rgb_g = '0;
++    recon_rgb_b = '0;
++    recon_rgb_r = '0;
++    orig_ycgco_g = '0;
++    orig_ycgco_b = '0;
++    orig_ycgco_r = '0;
++    recon_ycgco_g = '0;
++    recon_ycgco_b = '0;
++    recon_ycgco_r = '0;
++    repeat (3) @(posedge clk);
++    rst <= 1'b0;
++    @(posedge clk);
++
++    // lambda at its smallest, at the first biases, in the middle and at its largest
 +    bias_edges(16'd0);
 +    bias_edges(16'd15);
 +    bias_edges(16'd16);
++    bias_edges(16'd31);
 +    bias_edges(16'd30000);
 +    bias_edges(16'h8765);
 +    bias_edges(16'hffff);
-+    for (int n = 0; n < 200; n++) bias_edges(16'($urandom()));
++    for (int n = 0; n < 50; n++) bias_edges(16'($urandom()));
 +
-     for (int n = 0; n < 200000; n++) begin
-       mode = $urandom_range(0, 9);
-       dist_rgb <= distortion($urandom_range(0, 5));
-@@ -144,8 +209,12 @@
-       errors++;
-       $error("%0d decisions never came out", expected.size());
-     end
--    $display("tb_act_decision: %0d decisions checked, %0d ties, %0d chose YCgCo-R", checked, ties,
--             chose_ycgco);
-+    $display("tb_act_decision: %0d decisions checked, %0d ties, %0d chose YCgCo-R, %0d YCgCo-R cheaper within the bias",
-+             checked, ties, chose_ycgco, bias_cases);
-+    if (bias_cases == 0) begin
++    repeat (4) @(posedge clk);
++    if (expected.size() != 0) begin
 +      errors++;
-+      $error("no decision had YCgCo-R cheaper by lambda >> 4 or less");
++      $error("%0d decisions never came out", expected.size());
 +    end
-     if (errors == 0) begin
-       $display("PASS tb_act_decision");
-     end else begin
++    if (below_bias == 0 || at_bias == 0 || above_bias == 0) begin
++      errors++;
++      $error("bias edges missed: %0d below, %0d at, %0d above", below_bias, at_bias, above_bias);
++    end
++    $display("tb_act_sse_decision: %0d decisions checked, %0d at lambda/16 - 1, %0d at lambda/16, %0d at lambda/16 + 1",
++             checked, below_bias, at_bias, above_bias);
++    if (errors == 0) begin
++      $display("PASS tb_act_sse_decision");
++    end else begin
++      $fatal(1, "FAIL tb_act_sse_decision: %0d errors", errors);
++    end
++    $finish;
++  end
++
++endmodule
 diff -ruN a/tests/cases/model/reference_cases.py b/tests/cases/model/reference_cases.py
 --- a/tests/cases/model/reference_cases.py
 +++ b/tests/cases/model/reference_cases.py
