@@ -1172,13 +1172,15 @@ D + λ · R, because the products are formed and registered when the rate sums
 finish. The select cycle holds the two registered 40-bit costs, the sign of
 their 41-bit difference, and the fanout to the two select queues.
 
-ECO-1 adds λ >> 4 to the YCgCo-R cost as a third operand of that add, before
-the cost register, so the select stays the sign of the difference of two
-registered values and its logic is unchanged. The plan kept 80 ps on the select
-cycle for a compare that would take the bias itself, and that rule is dropped.
+ECO-1 puts the bias λ >> 4 into the YCgCo-R cost by starting the YCgCo-R
+distortion sum from it (see ECO revisions), so the cost add keeps its two
+operands, the select stays the sign of the difference of two registered
+values, and neither stage gains logic. The plan kept 80 ps on the select cycle
+for a compare that would take the bias itself, and that rule is dropped.
 
-What ECO-1 costs the two stages was measured by trials on the routed database
-of run D (run record "Closure of the base revision"). With the new cone sized
+What the first form of ECO-1, the bias as a third operand of the cost add,
+costs the two stages was measured by trials on the routed database of run D
+(run record "Closure of the base revision"). With the new cone sized
 and buffered by repair it took 6.8 ps from the cost stage and 10.7 ps from the
 select cycle, the latter through the new cells' load on the cost registers'
 outputs, but the repair added 110 cells and the ECO 410, over its limit of 300.
@@ -1191,9 +1193,9 @@ for the gap between its wire estimates and extraction, as extra setup
 uncertainty at the clock pins of the cost registers and the select queues'
 entries. Layout I keeps 29.1 ps on the cost stage and 45.1 ps on the select
 cycle in the flow's extraction at SS, where layout H, built without it, kept
-9.2 and 2.9 ps. A cone within 300 cells needs a cheaper form of the bias than a third
-operand of the 40-bit add, for example the YCgCo-R distortion sum starting from
-λ >> 4, and that is part of the ECO-1 work.
+9.2 and 2.9 ps. A cone within 300 cells needs a cheaper form of the bias than
+a third operand of the 40-bit add, which is why the ECO-1 revision starts the
+YCgCo-R distortion sum from λ >> 4 instead.
 
 
 ECO provisions
@@ -1204,8 +1206,8 @@ decision. ECO-2 (saturation at ±32,767 and a sticky status bit) lands on the
 quantizers' output stage and STATUS bit 1, which reads 0 in the base revision.
 The base keeps timing margin and free area at both places and keeps the
 quantizers' full value on a register boundary. The decision holds each unit's
-λ from its rate sums to its select, so ECO-1 finds λ next to the cost
-registers. Each ECO is a script on the routed database that adds at most 300
+λ from its rate sums to its select, so ECO-1 finds the unit's λ in one
+register. Each ECO is a script on the routed database that adds at most 300
 cells and moves at most 2% of instances, with any new flop on an existing
 clock leaf and in an existing scan chain.
 
@@ -1233,27 +1235,45 @@ J_rgb = 1,000, a unit with J_ycgco = 993 goes to YCgCo-R, while at 994 the
 difference equals the bias and the unit goes to RGB. Equality and ties
 therefore still go to RGB, and below λ = 16 the rule is that of the base.
 
-The decision adds the bias to the YCgCo-R cost before its register::
+The YCgCo-R distortion sum starts from the bias instead of 0. The clear that
+travels with a unit's first distortion beat loads λ >> 4 into the sum register
+of u_sse_ycgco, while u_sse_rgb still starts from 0, and the decision is that
+of the base::
 
-    cost_ycgco = D_ycgco + λ · R_ycgco + (λ >> 4)
+    dist_ycgco = (λ >> 4) + sum of (original - reconstructed)²
+    cost_ycgco = dist_ycgco + λ · R_ycgco = D_ycgco + λ · R_ycgco + (λ >> 4)
     select     = cost_ycgco < cost_rgb
 
-The registers keep their names, and the select is still the sign of the
-difference of the two registered costs, fanned out to both select queues, so
-the select cycle and the decision loop are unchanged. The largest biased cost
-is 12,872,322,048 + 51,337,497,600 + 4,095 = 64,209,823,743, below 2^36, so
-the 40-bit register still can't overflow. The unit's λ is the one held for
-its select (see Order and the queued select), which is the λ that it took at
-its first beat.
+So the registered costs, the select and the model are the same as with the bias
+added in the cost add. The registers keep their names, and the select is still
+the sign of the difference of the two registered costs, fanned out to both
+select queues, so the select cycle and the decision loop are unchanged. The
+largest biased sum is 12,872,322,048 + 4,095 = 12,872,326,143 and the largest
+biased cost 12,872,322,048 + 51,337,497,600 + 4,095 = 64,209,823,743, below
+2^36, so neither 40-bit register can overflow.
+
+The bias is λ of the decision's register (see Order and the queued select),
+which is the λ that the unit took at its first beat. The sum reads it two
+cycles after the clear, so that register must hold from the unit's clear to
+its decision start. It is loaded only at a unit's last level of component 2.
+The unit's own last level goes into the inverse engine's column pass ahead of
+its last inverse row pass, whose output the sums add, so it comes before the
+clear. The next unit's comes after both passes of that unit's components 0 and
+1 in the same engine. The assertion lambda_held checks in every testbench run
+that the register does not change between a unit's clear and its decision
+start.
 
 The reference model applies the same rule. In the ECO-1 revision the unit
-testbench of the decision puts J_rgb - J_ycgco at λ/16 - 1, λ/16 and
-λ/16 + 1 with λ at 0, 65,535 and values between, with the difference in the
-distortion or made up across one rate step. The top-level settings run codes
-4x4 units with every rate table entry equal, so that J_rgb - J_ycgco is the
-distortion difference alone, at λ >> 4 one below, at and one above that
-difference. Every other unit of every run is checked against the patched
-model.
+testbench of the distortion sums starts each unit from a bias (0, 4,095 and
+random values). A unit testbench of both sums and the decision, wired as in
+the core, puts J_rgb - J_ycgco at λ/16 - 1, λ/16 and λ/16 + 1 with λ at 0, 15,
+16, 31, 30,000, 34,661, 65,535 and random values, from small costs up to the
+largest, with the difference in the distortion or made up across one rate
+step. The unit testbench of the decision keeps its random units of the base.
+The top-level settings run codes 4x4 units with every rate table entry equal,
+so that J_rgb - J_ycgco is the distortion difference alone, at λ >> 4 one
+below, at and one above that difference. Every other unit of every run is
+checked against the patched model.
 
 ECO-2, saturated levels and the sticky status bit
 -------------------------------------------------
