@@ -18,7 +18,7 @@ gds = "build/eco1/layout/10_final.gds"
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO-1 changes only the YCgCo-R cost's adder in front of existing registers"
+reason = "ECO-1 changes only the start value of the YCgCo-R distortion sum, in front of existing registers"
 
 # One ECO adds at most 300 cells and moves at most 2% of the instances, half of what the ECO
 # revision's configuration allows for both ECOs together.
