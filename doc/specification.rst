@@ -945,15 +945,15 @@ core area                                  65,293.3 um²
 die                                        327.618 x 206.280 um
 die area                                   67,581.0 um²
 utilization at sizing                      56.0%
-utilization after layout                   59.5%
+utilization after layout                   59.8%
 margin from die to core                    2.16 um (8 rows, 40 sites)
 =========================================  ===============================
 
 Utilization at sizing counts the synthesized cells with every flop at its scan
 twin's size. The layout adds the clock trees, the port buffers, the timing
-repair's buffers and resized cells, and the hold cells (4,850 at the clock tree
-stage), which took the routed layout I (run record "Closure of the base
-revision", 142,065 cells) to 59.5%. Layout H, with 144,145 cells, had 59.7%.
+repair's buffers and resized cells, and the hold cells (4,848 at the clock tree
+stage), which took the routed layout J (run record "Closure of the base
+revision", 144,463 cells) to 59.8%. Layout I, with 142,065 cells, had 59.5%.
 
 Placement
 ---------
@@ -1034,9 +1034,10 @@ Signals route on M2 to M7, and reach the cells' pins on M1 from M2. The grid
 uses M1 and M2 rails, M5 and M6 straps (over the macros too, to reach their M4
 supply pins), and M8 and M9 straps, with the block's supply pins on M9. The M5
 straps are at 2.7 um, half the platform's pitch. The M8 and M9 straps are
-1.6 um wide on an 8 um pitch for each net, alternating every 4 um, and each
-pair of M6 straps stands in the middle of a gap between M8 straps, so that the
-stacked vias from M5 to M8 are not blocked. M7 carries no strap. Each stacked
+1.8 um wide on an 8 um pitch for each net, alternating every 4 um, and each
+pair of M6 straps is centred in a gap between M8 straps, so that the stacked
+vias from M5 to M8 are not blocked. Wider M8 straps come too near the M6 pairs
+and lose those vias, and M8 may not be wider than 2.0 um. M7 carries no strap. Each stacked
 via holds 8 rows of cuts at a pitch of 78 nm, because its M6 pad must stay
 under the 640 nm width limit of M6, and its M7 pads stand on M7 tracks.
 
@@ -1073,8 +1074,20 @@ M5 at 2.7 um, fixed      6 x 4            53.9 x 50.5      1.04%     1.17%
 =======================  ===============  ===============  ========  ========
 
 The logic figure is the plan's estimate for 80,000 cells, and the netlist at
-LANES = 2 has about 1.5 times as many, so the drop must be judged again from
-the workload's power. The drop of the routed layout has not been checked yet.
+LANES = 2 has about 1.5 times as many, so the drop is judged again on the
+routed layout with the workload's power, in sign-off's ir check (341 mW in all
+on layout I, macros included). The worst points are the SRAMs of the west
+column, which lie 28 um from the first column of feeds and draw their current
+along M8. With 1.6 um top straps (layout I) VSS kept only 0.04 points under the
+limit, so the top straps were widened and the M6 pairs centred (layout J, run
+record "Closure of the base revision").
+
+=======================  ==========================  ========  ========
+Routed layout            Top straps                  VDD drop  VSS drop
+=======================  ==========================  ========  ========
+layout I                 1.6 um, M6 pairs 0.8 um off  1.89%     1.96%
+layout J                 1.8 um, M6 pairs centred     1.72%     1.81%
+=======================  ==========================  ========  ========
 
 
 Timing budgets
@@ -1102,17 +1115,17 @@ that need them. The own clock check holds every SRAM within 60 ps ahead of and
 ==============================  ==================  ====================
 Item (SS)                       One level up        Two levels up
 ==============================  ==================  ====================
-SRAMs against the flops' mean   8.4 ahead to 21.1   52.1 ahead to 10.6
+SRAMs against the flops' mean   8.5 ahead to 24.2   52.1 ahead to 10.6
                                 behind (ps)         behind (ps)
-flop skew                       35.9 ps             58.5 ps
-hold cells at SRAM inputs       393 at 374 of       288
+flop skew                       42.3 ps             58.5 ps
+hold cells at SRAM inputs       386 at 368 of       288
                                 1,968 pins
 ==============================  ==================  ====================
 
-The first column is the built tree (layout I of the run record "Closure of the
+The first column is the built tree (layout J of the run record "Closure of the
 base revision") and the second the trial from two levels up on run C's
 placement (run record "Routed layout for the whole sign-off run"), which broke
-the flop skew bound. The 393 hold cells are 0.3% of the block's cells.
+the flop skew bound. The 386 hold cells are 0.3% of the block's cells.
 
 .. list-table:: Port budgets in func mode
    :header-rows: 1
@@ -1191,11 +1204,11 @@ both stages, which covers a repaired cone, and the own check
 wires. Setup repair in every stage of the flow sees this margin, and 5 ps more
 for the gap between its wire estimates and extraction, as extra setup
 uncertainty at the clock pins of the cost registers and the select queues'
-entries. Layout I keeps 29.1 ps on the cost stage and 45.1 ps on the select
-cycle in the flow's extraction at SS, where layout H, built without it, kept
-9.2 and 2.9 ps. A cone within 300 cells needs a cheaper form of the bias than
-a third operand of the 40-bit add, which is why the ECO-1 revision starts the
-YCgCo-R distortion sum from λ >> 4 instead.
+entries. Layout J keeps 32.9 ps on the cost stage and 39.8 ps on the select
+cycle in the flow's extraction at SS (layout I 29.1 and 45.1 ps), where layout
+H, built without it, kept 9.2 and 2.9 ps. A cone within 300 cells needs a
+cheaper form of the bias than a third operand of the 40-bit add, which is why
+the ECO-1 revision starts the YCgCo-R distortion sum from λ >> 4 instead.
 
 
 ECO provisions
@@ -1289,6 +1302,27 @@ unit of constant G = 1023 at QP 0 from Quantizer now sends 32,767 in place of
 what the dequantizer scales, so a saturated level also changes the
 reconstruction and the cost of its color space.
 
+The base netlist keeps only bits 15:0 of level_full, because nothing reads the
+upper bits. The ECO-2 quantizer therefore finds a level outside 16 bits from
+registers instead of from level_full[18:16]. With s = qbits - 13 the register
+holds rounded[28 + s : 13 + s], where rounded is the product plus the bias.
+The bias is below 2^27, so rounded[31:28] is the product's bits 31:28 plus the
+carry into bit 28, and that carry is rounded[28] XOR product[28]. Two small
+registers beside level_full hold the product's bits 31:28 of each lane and
+whether s is 0, 1 or 2, and rounded[28] is level_full[15 - s]. A level leaves
+16 bits only when s is 0, 1 or 2 and rounded[31:28 + s] are not all equal, and
+then its sign is rounded[31]. For example, at s = 0 a product of 0x1998_A000
+with a rounded[28] of 1 gives rounded[31:28] = 0001, a positive overflow. A
+level of exactly -32,768 is found from level_full[15:0] = 0x8000.
+
+The saturated level is formed with AND and OR on the register's outputs rather
+than with a choice of three values: a positive overflow sets bits 14:0 and
+clears bit 15, a negative one sets bits 15 and 0 and clears bits 14:1, and
+-32,768 only sets bit 0. The rate estimate takes the level before saturation
+and one flag a lane, and a flagged lane reads table entry 15, which is the
+entry of ±32,767, so its table lookup is the base revision's and only its
+result is replaced.
+
 STATUS bit 1 (SATURATED) is set when either quantizer gives out a level whose
 level_full lies outside ±32,767, in either color space and whichever color
 space the decision then takes. It stays set until firmware writes 1 to it or
@@ -1312,7 +1346,9 @@ The reference model saturates in the same way. In the ECO-2 revision the unit
 testbench of the quantizers drives coefficients whose level_full is exactly
 32,767, 32,768, -32,767, -32,768 and the largest magnitudes (52,426 and
 -52,428 in RGB, 104,853 and -104,856 in YCgCo-R), at every QP from 0 to 23,
-shape and size that gives them, and checks each quantizer's flag beat by beat. The unit
+shape and size that gives them, and checks each quantizer's flag beat by beat
+and each lane's saturation flag. The unit testbench of the rate estimate flags
+one lane in eight as saturated and expects entry 15 for it. The unit
 testbench of the register side checks the bit across accesses and units, its
 clear, a saturation in the cycle of a clear and in the cycle after, a read in
 the cycle of a saturation, and the first read after each reset. The top-level
