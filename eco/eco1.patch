@@ -23,88 +23,76 @@ diff -ruN a/model/act_model_pkg.sv b/model/act_model_pkg.sv
      level_full_max = full_rgb > full_ycgco ? full_rgb : full_ycgco;
  
      // Chosen outputs
-diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
---- a/rtl/act_core.sv
-+++ b/rtl/act_core.sv
-@@ -922,6 +922,7 @@
-     .clk      (clk),
-     .rst      (rst),
-     .clear    (pair_clear),
-+    .bias     (12'd0),
-     .in_valid (pair_valid),
-     .in_last  (pair_last),
-     .orig_g   (pair_orig_g),
-@@ -934,12 +935,18 @@
-     .sum_valid(dist_valid_rgb)
-   );
+diff -ruN a/rtl/act_decision.sv b/rtl/act_decision.sv
+--- a/rtl/act_decision.sv
++++ b/rtl/act_decision.sv
+@@ -3,7 +3,8 @@
+ // The weighted rates are formed when a unit's rate sums are complete, long before its
+ // distortion, with one multiplier that takes the RGB sum and then the YCgCo-R sum. When
+ // the distortion sums arrive the costs are registered in one step, and the select is
+-// the borrow of their difference.
++// the borrow of their difference. In the cycle after the YCgCo-R product is loaded it
++// takes a bias of lambda >> 4, so YCgCo-R wins only when it is cheaper by more than that.
+ module act_decision (
+   input  logic        clk,
+   input  logic        rst,
+@@ -23,28 +24,38 @@
  
-+  // The YCgCo-R sum starts from lambda >> 4, so the YCgCo-R cost carries the bias of the
-+  // select and the cost add keeps two operands. rate_lambda is loaded only at a unit's last
-+  // level of component 2. That level goes into the inverse engine's column pass ahead of the
-+  // unit's last inverse row pass, whose output the sums add, and the next unit's comes from a
-+  // column pass that the engine takes after it. The assertion lambda_held checks the rest.
-   act_sse #(
-     .LANES(LANES)
-   ) u_sse_ycgco (
-     .clk      (clk),
-     .rst      (rst),
-     .clear    (pair_clear),
-+    .bias     (rate_lambda[15:4]),
-     .in_valid (pair_valid),
-     .in_last  (pair_last),
-     .orig_g   (pair_orig_g),
-@@ -1065,6 +1072,25 @@
-     (!deq_valid_rgb || deq_last_rgb == deq_last_ycgco) &&
-     (!inv_valid_rgb || inv_last_rgb == inv_last_ycgco));
+   // weighted rates
+   logic        weigh_second;
++  logic        weigh_third;
+   logic [19:0] weighed_rate;
+   logic [35:0] product;
+   logic [35:0] product_rgb;
+   logic [35:0] product_ycgco;
++  logic [35:0] biased_ycgco;
  
-+  // The bias that the YCgCo-R sum starts from is the lambda of the unit's decision, because
-+  // rate_lambda holds from the unit's clear to its decision start.
-+`ifndef SYNTHESIS
-+  logic distortion_open;
-+
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      distortion_open <= 1'b0;
-+    end else if (pair_clear) begin
-+      distortion_open <= 1'b1;
-+    end else if (decision_start) begin
-+      distortion_open <= 1'b0;
-+    end
-+  end
-+
-+  lambda_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-+    distortion_open |-> $stable(rate_lambda));
-+`endif
-+
-   // The decision loop: a unit's first chosen word is on rec_ at most 8 cycles after its
-   // last reconstructed sample enters the distortion sums. A stall of the link by the
-   // predictor in between is the predictor's own delay and cancels the check.
-diff -ruN a/rtl/act_sse.sv b/rtl/act_sse.sv
---- a/rtl/act_sse.sv
-+++ b/rtl/act_sse.sv
-@@ -5,6 +5,8 @@
-   input  logic                   clk,
-   input  logic                   rst,
-   input  logic                   clear,
-+  // Start value of the next unit's sum
-+  input  logic [11:0]            bias,
-   input  logic                   in_valid,
-   input  logic                   in_last,
-   input  logic [LANES-1:0][10:0] orig_g,
-@@ -101,9 +103,10 @@
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       weigh_second <= 1'b0;
++      weigh_third <= 1'b0;
+     end else begin
+       weigh_second <= rate_valid;
++      weigh_third <= weigh_second;
      end
    end
  
--  // The clear travels with the beats, so it zeroes the sum just before the
--  // first beat of the next unit is added.
--  assign sum_base = clear_pipe[1] ? 40'd0 : sum;
-+  // The clear travels with the beats, so it loads the bias into the sum just
-+  // before the first beat of the next unit is added. The bias is read two
-+  // cycles after the clear and must hold until the sum is taken.
-+  assign sum_base = clear_pipe[1] ? 40'(bias) : sum;
+   assign weighed_rate = weigh_second ? rate_ycgco : rate_rgb;
+   assign product = lambda * weighed_rate;
  
++  // The bias is added to the YCgCo-R product on the register's own output, a cycle after
++  // the load, so the multiplier's path keeps only the load select in front of the register.
++  // The product is never larger than 65,535 * (2^20 - 1), which leaves room for the bias in
++  // 36 bits.
++  assign biased_ycgco = product_ycgco + 36'(lambda[15:4]);
++
    always_ff @(posedge clk) begin
-     if (clear_pipe[1] || valid_pipe[1]) begin
+     if (rate_valid) begin
+       product_rgb <= product;
+     end
+-    if (weigh_second) begin
+-      product_ycgco <= product;
++    if (weigh_second || weigh_third) begin
++      product_ycgco <= weigh_second ? product : biased_ycgco;
+     end
+   end
+ 
+@@ -69,6 +80,14 @@
+   // Ties go to RGB.
+   assign select_ycgco = cost_ycgco < cost_rgb;
+ 
+-  weighed_first: assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !rate_valid && !weigh_second);
++  // The YCgCo-R cost reads the product after its bias, so no start comes while the
++  // products or the bias are formed.
++  weighed_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
++    start |-> !rate_valid && !weigh_second && !weigh_third);
++
++  // The bias is taken from the lambda of the product
++`ifndef SYNTHESIS
++  bias_lambda: assert property (@(posedge clk) disable iff (rst !== 1'b0) weigh_third |-> $stable(lambda));
++`endif
+ 
+ endmodule
 diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
 --- a/tb/ibisbill_act_tests.svh
 +++ b/tb/ibisbill_act_tests.svh
@@ -243,77 +231,162 @@ diff -ruN a/tb/unit/act_model_tb.sv b/tb/unit/act_model_tb.sv
      return failed;
    endfunction
  
-diff -ruN a/tb/unit/tb_act_sse.sv b/tb/unit/tb_act_sse.sv
---- a/tb/unit/tb_act_sse.sv
-+++ b/tb/unit/tb_act_sse.sv
-@@ -8,6 +8,7 @@
+diff -ruN a/tb/unit/tb_act_decision.sv b/tb/unit/tb_act_decision.sv
+--- a/tb/unit/tb_act_decision.sv
++++ b/tb/unit/tb_act_decision.sv
+@@ -23,6 +23,10 @@
+   int checked = 0;
+   int ties = 0;
+   int chose_ycgco = 0;
++  int bias_cases = 0;
++  int below_bias = 0;
++  int at_bias = 0;
++  int above_bias = 0;
  
-   logic                   rst;
-   logic                   clear;
-+  logic [11:0]            bias;
-   logic                   in_valid;
-   logic                   in_last;
-   logic [LANES-1:0][10:0] orig_g;
-@@ -34,10 +35,14 @@
-     return difference * difference;
-   endfunction
+   typedef struct {
+     longint cost_rgb;
+@@ -34,15 +38,23 @@
+   result_t expected [$];
+   int cycle = 0;
  
-+  // The sum starts from the bias, which the bench holds from the clear to the next clear
+-  // Ibisbill-ACT numerics, cost and select
++  // Ibisbill-ACT numerics, cost and select. The YCgCo-R cost register holds the bias
++  // lambda >> 4 on top of D + lambda * R.
    always @(posedge clk) begin
-     longint want;
+     result_t want;
++    longint bias;
      cycle++;
      if (!rst) begin
-+      if (clear) begin
-+        running = longint'(bias);
-+      end
-       if (in_valid) begin
-         for (int i = 0; i < LANES; i++) begin
-           running += squared_error(orig_g[i], recon_g[i]);
-@@ -46,7 +51,6 @@
-         end
-         if (in_last) begin
-           expected.push_back(running);
--          running = 0;
-           last_cycle = cycle;
-         end
+       if (start) begin
++        bias = longint'(lambda >> 4);
+         want.cost_rgb = longint'(dist_rgb) + longint'(lambda) * longint'(rate_rgb);
+         want.cost_ycgco = longint'(dist_ycgco) + longint'(lambda) * longint'(rate_ycgco);
+-        want.ycgco = want.cost_ycgco < want.cost_rgb;
++        want.ycgco = want.cost_rgb - want.cost_ycgco > bias;
++        bias_cases += (want.cost_rgb > want.cost_ycgco) && (want.cost_rgb - want.cost_ycgco <= bias);
++        below_bias += (want.cost_rgb - want.cost_ycgco == bias - 1);
++        at_bias += (want.cost_rgb - want.cost_ycgco == bias);
++        above_bias += (want.cost_rgb - want.cost_ycgco == bias + 1);
++        want.cost_ycgco += bias;
+         want.cycle = cycle;
+         expected.push_back(want);
        end
-@@ -80,7 +84,8 @@
+@@ -55,14 +67,14 @@
+           if (longint'(cost_rgb) != want.cost_rgb || longint'(cost_ycgco) != want.cost_ycgco ||
+               select_ycgco != want.ycgco) begin
+             errors++;
+-            $error("costs %0d %0d select %0d, expected %0d %0d %0d", cost_rgb, cost_ycgco,
++            $error("lambda %0d: costs %0d %0d select %0d, expected %0d %0d %0d", lambda, cost_rgb, cost_ycgco,
+                    select_ycgco, want.cost_rgb, want.cost_ycgco, want.ycgco);
+           end
+           if (cycle - want.cycle != 1) begin
+             errors++;
+             $error("select_valid %0d cycles after start", cycle - want.cycle);
+           end
+-          ties += (want.cost_rgb == want.cost_ycgco);
++          ties += (want.cost_rgb + longint'(lambda >> 4) == want.cost_ycgco);
+           chose_ycgco += want.ycgco;
+           checked++;
+         end
+@@ -79,6 +91,60 @@
      endcase
    endfunction
  
--  task automatic send_unit(input int beats, input bit early_clear, input bit extreme);
-+  task automatic send_unit(input int beats, input bit early_clear, input bit extreme, input logic [11:0] unit_bias);
-+    bias <= unit_bias;
-     if (early_clear) begin
-       clear <= 1'b1;
-       in_valid <= 1'b0;
-@@ -113,6 +118,7 @@
++  // One decision with the rates and lambda first. The distortion sums come three to five cycles
++  // later, the earliest in the cycle right after the bias is added.
++  task automatic decide(input logic [15:0] unit_lambda, input logic [39:0] unit_dist_rgb, input logic [19:0] unit_rate_rgb,
++                        input logic [39:0] unit_dist_ycgco, input logic [19:0] unit_rate_ycgco);
++    dist_rgb <= unit_dist_rgb;
++    dist_ycgco <= unit_dist_ycgco;
++    rate_rgb <= unit_rate_rgb;
++    rate_ycgco <= unit_rate_ycgco;
++    lambda <= unit_lambda;
++    rate_valid <= 1'b1;
++    @(posedge clk);
++    rate_valid <= 1'b0;
++    repeat ($urandom_range(2, 4)) @(posedge clk);
++    start <= 1'b1;
++    @(posedge clk);
++    start <= 1'b0;
++    repeat ($urandom_range(0, 2)) @(posedge clk);
++  endtask
++
++  // J_rgb - J_ycgco at lambda/16 - 1, lambda/16 and lambda/16 + 1, from small costs up to the
++  // largest, with both lambda * R and D carrying the difference
++  task automatic bias_edges(input logic [15:0] unit_lambda);
++    longint bias;
++    longint difference;
++    longint base_dist;
++    logic [19:0] rate;
++    logic [19:0] other_rate;
++    bias = longint'(unit_lambda >> 4);
++    for (int step = -1; step <= 1; step++) begin
++      difference = bias + step;
++      for (int size = 0; size < 4; size++) begin
++        case (size)
++          0: base_dist = bias + 1;
++          1: base_dist = bias + 64'd1000;
++          2: base_dist = 64'd5000000;
++          default: base_dist = 64'd12872322048;
++        endcase
++        rate = size == 3 ? 20'd783360 : 20'($urandom_range(0, 783360));
++        // the difference in D alone, taken from either cost
++        decide(unit_lambda, 40'(base_dist), rate, 40'(base_dist - difference), rate);
++        decide(unit_lambda, 40'(base_dist + difference), rate, 40'(base_dist), rate);
++
++        // one rate step of lambda, made up in D
++        if (rate > 0) begin
++          other_rate = rate - 20'd1;
++          decide(unit_lambda, 40'(base_dist + longint'(unit_lambda) + difference), other_rate, 40'(base_dist), rate);
++        end
++      end
++
++      // the largest product that the rate's 20 bits allow, with the bias on top
++      decide(unit_lambda, 40'(64'd12872322048 + difference), 20'hfffff, 40'd12872322048, 20'hfffff);
++    end
++  endtask
++
    initial begin
+     int mode;
      rst = 1'b1;
-     clear = 1'b0;
-+    bias = '0;
-     in_valid = 1'b0;
-     in_last = 1'b0;
-     orig_g = '0;
-@@ -124,10 +130,11 @@
-     repeat (3) @(posedge clk);
+@@ -93,6 +159,16 @@
      rst <= 1'b0;
+     @(posedge clk);
  
--    // a 32x32 unit at the largest error, then random units
--    send_unit(256, 1'b0, 1'b1);
-+    // a 32x32 unit at the largest error and bias, then random units, a quarter of them
-+    // with no bias
-+    send_unit(256, 1'b0, 1'b1, 12'hfff);
-     for (int u = 0; u < 400; u++) begin
--      send_unit(1 << $urandom_range(2, 8), 1'($urandom()), 1'b0);
-+      send_unit(1 << $urandom_range(2, 8), 1'($urandom()), 1'b0, ($urandom_range(0, 3) == 0) ? 12'd0 : 12'($urandom()));
++    // ECO-1 edges with lambda at its smallest, at the first biases, in the middle and at its largest
++    bias_edges(16'd0);
++    bias_edges(16'd15);
++    bias_edges(16'd16);
++    bias_edges(16'd31);
++    bias_edges(16'd30000);
++    bias_edges(16'h8765);
++    bias_edges(16'hffff);
++    for (int n = 0; n < 200; n++) bias_edges(16'($urandom()));
++
+     for (int n = 0; n < 200000; n++) begin
+       mode = $urandom_range(0, 9);
+       dist_rgb <= distortion($urandom_range(0, 5));
+@@ -144,8 +220,14 @@
+       errors++;
+       $error("%0d decisions never came out", expected.size());
      end
- 
-     repeat (5) @(posedge clk);
+-    $display("tb_act_decision: %0d decisions checked, %0d ties, %0d chose YCgCo-R", checked, ties,
+-             chose_ycgco);
++    $display("tb_act_decision: %0d decisions checked, %0d ties, %0d chose YCgCo-R, %0d YCgCo-R cheaper within the bias",
++             checked, ties, chose_ycgco, bias_cases);
++    $display("tb_act_decision: %0d at lambda/16 - 1, %0d at lambda/16, %0d at lambda/16 + 1", below_bias, at_bias,
++             above_bias);
++    if (bias_cases == 0 || below_bias == 0 || at_bias == 0 || above_bias == 0) begin
++      errors++;
++      $error("a bias edge was never hit");
++    end
+     if (errors == 0) begin
+       $display("PASS tb_act_decision");
+     end else begin
 diff -ruN a/tb/unit/tb_act_sse_decision.sv b/tb/unit/tb_act_sse_decision.sv
 --- a/tb/unit/tb_act_sse_decision.sv
 +++ b/tb/unit/tb_act_sse_decision.sv
-@@ -0,0 +1,313 @@
+@@ -0,0 +1,311 @@
 +// Unit testbench of the two distortion sums and the decision, wired as in the core
 +module tb_act_sse_decision #(
 +  parameter int LANES = 4
@@ -358,7 +431,6 @@ diff -ruN a/tb/unit/tb_act_sse_decision.sv b/tb/unit/tb_act_sse_decision.sv
 +    .clk      (clk),
 +    .rst      (rst),
 +    .clear    (clear),
-+    .bias     (12'd0),
 +    .in_valid (in_valid),
 +    .in_last  (in_last),
 +    .orig_g   (orig_rgb_g),
@@ -377,7 +449,6 @@ diff -ruN a/tb/unit/tb_act_sse_decision.sv b/tb/unit/tb_act_sse_decision.sv
 +    .clk      (clk),
 +    .rst      (rst),
 +    .clear    (clear),
-+    .bias     (lambda[15:4]),
 +    .in_valid (in_valid),
 +    .in_last  (in_last),
 +    .orig_g   (orig_ycgco_g),
