@@ -1185,10 +1185,10 @@ D + λ · R, because the products are formed and registered when the rate sums
 finish. The select cycle holds the two registered 40-bit costs, the sign of
 their 41-bit difference, and the fanout to the two select queues.
 
-ECO-1 puts the bias λ >> 4 into the YCgCo-R cost by starting the YCgCo-R
-distortion sum from it (see ECO revisions), so the cost add keeps its two
-operands, the select stays the sign of the difference of two registered
-values, and neither stage gains logic. The plan kept 80 ps on the select cycle
+ECO-1 puts the bias λ >> 4 into the YCgCo-R cost by adding it to the
+registered YCgCo-R product in the cycle after that product is formed (see ECO
+revisions), so the cost add keeps its two operands, the select stays the sign
+of the difference of two registered values, and neither stage gains logic. The plan kept 80 ps on the select cycle
 for a compare that would take the bias itself, and that rule is dropped.
 
 What the first form of ECO-1, the bias as a third operand of the cost add,
@@ -1208,7 +1208,7 @@ entries. Layout J keeps 32.9 ps on the cost stage and 39.8 ps on the select
 cycle in the flow's extraction at SS (layout I 29.1 and 45.1 ps), where layout
 H, built without it, kept 9.2 and 2.9 ps. A cone within 300 cells needs a
 cheaper form of the bias than a third operand of the 40-bit add, which is why
-the ECO-1 revision starts the YCgCo-R distortion sum from λ >> 4 instead.
+the ECO-1 revision adds λ >> 4 to the registered YCgCo-R product instead.
 
 
 ECO provisions
@@ -1248,45 +1248,54 @@ J_rgb = 1,000, a unit with J_ycgco = 993 goes to YCgCo-R, while at 994 the
 difference equals the bias and the unit goes to RGB. Equality and ties
 therefore still go to RGB, and below λ = 16 the rule is that of the base.
 
-The YCgCo-R distortion sum starts from the bias instead of 0. The clear that
-travels with a unit's first distortion beat loads λ >> 4 into the sum register
-of u_sse_ycgco, while u_sse_rgb still starts from 0, and the decision is that
-of the base::
+The bias goes into the registered YCgCo-R product. The decision forms the two
+products λ · R with one multiplier, the RGB product in the cycle of the rate
+sums' valid and the YCgCo-R product in the next (weigh_second). In the cycle
+after that (weigh_third), product_ycgco loads its own value plus λ >> 4. The
+distortion sums, the cost add and the select are those of the base::
 
-    dist_ycgco = (λ >> 4) + sum of (original - reconstructed)²
-    cost_ycgco = dist_ycgco + λ · R_ycgco = D_ycgco + λ · R_ycgco + (λ >> 4)
-    select     = cost_ycgco < cost_rgb
+    product_ycgco = λ · R_ycgco + (λ >> 4)
+    cost_ycgco    = D_ycgco + product_ycgco = D_ycgco + λ · R_ycgco + (λ >> 4)
+    select        = cost_ycgco < cost_rgb
 
 So the registered costs, the select and the model are the same as with the bias
-added in the cost add. The registers keep their names, and the select is still
-the sign of the difference of the two registered costs, fanned out to both
-select queues, so the select cycle and the decision loop are unchanged. The
-largest biased sum is 12,872,322,048 + 4,095 = 12,872,326,143 and the largest
-biased cost 12,872,322,048 + 51,337,497,600 + 4,095 = 64,209,823,743, below
-2^36, so neither 40-bit register can overflow.
+added in the cost add. The registers keep their names, one flop (weigh_third)
+is added, and the select is still the sign of the difference of the two
+registered costs, fanned out to both select queues, so the select cycle and the
+decision loop are unchanged. The bias is added on the register's own output, and the multiplier's output still
+passes only the load select in front of product_ycgco. The largest biased
+product is 51,337,497,600 + 4,095 = 51,337,501,695, and even with all 20 rate
+bits set it stays below 2^36 (65,535 · 1,048,575 + 4,095 = 68,718,366,720).
+The largest biased cost is 12,872,322,048 + 51,337,501,695 = 64,209,823,743,
+so neither register can overflow.
 
-The bias is λ of the decision's register (see Order and the queued select),
-which is the λ that the unit took at its first beat. The sum reads it two
-cycles after the clear, so that register must hold from the unit's clear to
-its decision start. It is loaded only at a unit's last level of component 2.
-The unit's own last level goes into the inverse engine's column pass ahead of
-its last inverse row pass, whose output the sums add, so it comes before the
-clear. The next unit's comes after both passes of that unit's components 0 and
-1 in the same engine. The assertion lambda_held checks in every testbench run
-that the register does not change between a unit's clear and its decision
-start.
+Two conditions make this exact, and the decision asserts both in every
+testbench run. First, the cost registers must read the product after its bias.
+A unit's decision start comes when its distortion sums are complete, long after
+its rate sums, and the next unit's rate sums come after that start, so the
+assertion weighed_first now keeps the start out of the weigh_third cycle as well
+as out of the two product cycles. Second, the bias must be taken from the λ of
+the products. λ is the decision's register (see Order and the queued select),
+which is loaded only at a unit's last level of component 2. The rate sums are
+valid two cycles later, so weigh_third comes four cycles after the load, and
+the next load needs all the levels of the next unit, at least two beats for
+each of its three components. The assertion bias_lambda checks that λ in the
+weigh_third cycle equals λ in the weigh_second cycle.
 
 The reference model applies the same rule. In the ECO-1 revision the unit
-testbench of the distortion sums starts each unit from a bias (0, 4,095 and
-random values). A unit testbench of both sums and the decision, wired as in
-the core, puts J_rgb - J_ycgco at λ/16 - 1, λ/16 and λ/16 + 1 with λ at 0, 15,
-16, 31, 30,000, 34,661, 65,535 and random values, from small costs up to the
-largest, with the difference in the distortion or made up across one rate
-step. The unit testbench of the decision keeps its random units of the base.
-The top-level settings run codes 4x4 units with every rate table entry equal,
-so that J_rgb - J_ycgco is the distortion difference alone, at λ >> 4 one
-below, at and one above that difference. Every other unit of every run is
-checked against the patched model.
+testbench of the decision puts J_rgb - J_ycgco at λ/16 - 1, λ/16 and λ/16 + 1
+with λ at 0, 15, 16, 31, 30,000, 34,661, 65,535 and random values, from small
+costs up to the largest, with the difference in the distortion or made up
+across one rate step, and at the largest product that 20 rate bits allow. Its
+decision start comes three to five cycles after the rate sums, the earliest in
+the cycle right after the bias. It keeps its random units of the base, now
+with the biased rule. A unit testbench of both distortion sums and the
+decision, wired as in the core, checks the same edges with the distortion
+driven as real beats of squared differences. The top-level settings run codes
+4x4 units with every rate table entry equal, so that J_rgb - J_ycgco is the
+distortion difference alone, at λ >> 4 one below, at and one above that
+difference. Every other unit of every run is checked against the patched
+model.
 
 ECO-2, saturated levels and the sticky status bit
 -------------------------------------------------
