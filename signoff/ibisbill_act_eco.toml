@@ -19,8 +19,8 @@ gds = "build/eco2/layout/10_final.gds"
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_core.u_quantizer_rgb.level_full*", "u_core.u_quantizer_ycgco.level_full*", "u_regfile.saturated*"]
-reason = "ECO-2's new flops (the quantizers' upper level bits, which the base synthesis dropped as unread, and the sticky saturation bit) hang on existing clock leaves"
+except = ["u_core.u_decision.weigh_third*", "u_core.u_quantizer_rgb.level_full*", "u_core.u_quantizer_ycgco.level_full*", "u_regfile.saturated*"]
+reason = "the new flops of ECO-1 (weigh_third, which adds the bias to the YCgCo-R product) and of ECO-2 (the quantizers' upper level bits, which the base synthesis dropped as unread, and the sticky saturation bit) hang on existing clock leaves"
 
 # Each ECO adds at most 300 cells and moves at most 2% of the instances, which the project's own count
 # holds for each ECO against the database it started from. Against the base the two add up.

@@ -14,11 +14,13 @@ def = "build/eco1/layout/10_final.def"
 gds = "build/eco1/layout/10_final.gds"
 
 # Frozen against the base routed layout
-# ECO-1 adds no register, so the pins, the outline and the clock tree stay exactly as they were.
+# ECO-1 adds one flop, which hangs on an existing clock leaf, so the pins, the outline and the rest of
+# the clock tree stay exactly as they were.
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO-1 changes only the start value of the YCgCo-R distortion sum, in front of existing registers"
+except = ["u_core.u_decision.weigh_third*"]
+reason = "ECO-1's new flop (weigh_third, which adds the bias to the YCgCo-R product a cycle after its load) hangs on an existing clock leaf"
 
 # One ECO adds at most 300 cells and moves at most 2% of the instances, half of what the ECO
 # revision's configuration allows for both ECOs together.
