@@ -51,10 +51,14 @@ include tools/eco.mk
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/6_placed.odb ;
 $(LAYOUT_DIR)/reports/scan_chains.txt: $(LAYOUT_DIR)/6_placed.odb ;
 
-# Hand-off views of each revision, built and never committed
-HANDOFF_REVISIONS := base
+# Hand-off views of each revision, built and never committed. The ECO revision's views come from
+# ECO-2's routed database, so make handoff runs both ECO stages first; make handoff-base builds the base's
+# alone.
+HANDOFF_REVISIONS := base eco
 HANDOFF_DB_base := $(LAYOUT_DIR)/10_final.odb
 HANDOFF_GDS_base := $(FINAL_GDS)
+HANDOFF_DB_eco := build/eco2/layout/10_final.odb
+HANDOFF_GDS_eco := build/eco2/layout/10_final.gds
 include tools/handoff.mk
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -93,10 +97,18 @@ signoff-early: $(PLACED_DEF)
 signoff-early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
 
-# The whole run, from a clean checkout: every stage to GDS, the own checks, then
-# every sign-off check. It takes about an hour and most of the machine's memory.
-signoff: $(FINAL_DEF) $(FINAL_GDS) equiv-final own-checks
+# The whole run, from a clean checkout: every stage of the base to GDS, the own checks and every
+# sign-off check, then the ECO revision's stages, counts, proofs, sign-off and the hand-off views of
+# both revisions. The base takes about an hour and most of the machine's memory.
+signoff: signoff-base signoff-eco
+
+signoff-base: $(FINAL_DEF) $(FINAL_GDS) equiv-final own-checks
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG)
+
+signoff-eco: | signoff-base
+	$(MAKE) eco1-count eco1-equiv eco2-count eco2-equiv eco-signoff handoff
+
+.PHONY: signoff signoff-base signoff-eco
 
 # Continuous integration
 # Sign-off's function checks run beside the flow, and every check of the placed
@@ -138,8 +150,11 @@ help:
 	@echo "signoff-routed       sign-off's $(SIGNOFF_ROUTED_TIMING),$(SIGNOFF_ROUTED_CONSTRAINTS),$(SIGNOFF_ROUTED_LAYOUT),$(SIGNOFF_ROUTED_WIRES) on the routed layout"
 	@echo "signoff-early        constraints and taps of the placed DEF"
 	@echo "signoff-early-synth  constraints of the synthesized netlist"
-	@echo "signoff              every sign-off check"
+	@echo "signoff              signoff-base, then signoff-eco"
+	@echo "signoff-base         the base revision to GDS, the own checks and every sign-off check"
+	@echo "signoff-eco          ECO-1 and ECO-2 stages, counts and proofs, the ECO revision's sign-off and both hand-offs"
 	@echo "handoff              GDS, LEF, netlists, SDC, Liberty and SPEF of each revision (build/handoff)"
+	@echo "handoff-base         the same views of the base revision alone"
 	@echo "ci                   what .ci/run runs"
 
 .PHONY: FORCE help handoff ci ci-layout own-checks signoff signoff-function signoff-routed signoff-routed-timing signoff-routed-constraints signoff-routed-layout \
