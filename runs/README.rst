@@ -25,6 +25,9 @@ LVT at global route H fill and GDS             -0.6      -0.001    +6.8       2,
 decision margin I     fill and GDS             0.0       0         +5.5       2,419**     0    142,065              "Closure of the base revision"
 top straps J          fill and GDS             0.0       0         +6.2       2,443**     0    144,463              "Closure of the base revision"
 ECO-1 on run D        fill and GDS             -8.4      -0.45     +3.5       n/a         0    144,307              "Closure of the base revision"
+ECO-1 form 1, I       fill and GDS             -32.8     -0.78     +5.5       n/a         0    142,176              "ECO trials on the closed layouts"
+ECO-1 form 2, I       fill and GDS             -24.4     -0.73     +5.5       n/a         0    142,437              "ECO trials on the closed layouts"
+ECO-1 form 3, J       database edit, stopped   n/a       n/a       n/a        n/a         n/a  n/a                  "ECO trials on the closed layouts"
 ====================  =======================  ========  ========  =========  ==========  ===  ===================  ==============================================
 
 Hold is at FF from the clock tree on, and at SS before it. An edge (*) is a gcell edge over its
@@ -33,5 +36,6 @@ capacity over the macros for the detailed route. That put 2,825 edges of the run
 the adjusted capacity and none over the tracks that exist, and the later rows give their count of
 edges over the adjusted capacity, which the detailed route closed each time with no violation. Run
 D is the layout of the whole sign-off run, whose own figures are in its record, and J the base
-revision's layout after closure; the ECO-1 row starts from run D's routed database. A placed run gives
+revision's layout after closure; the row "ECO-1 on run D" starts from run D's routed database, and the
+ECO-1 forms from layouts I and J. A placed run gives
 the area of its cells, taps and macros, and a routed run its number of cells.

@@ -1,0 +1,114 @@
+ECO trials on the closed layouts
+================================
+
+Each ECO must add at most 300 cells and move at most 2% of the instances of the routed database it
+starts from. The ECO stages synthesize the patched RTL, take the difference of the patched netlist
+against the start netlist (scripts/eco_diff.py), copy the changed registers' cones into the routed
+database, sweep the dead gates and route incrementally. None of the trials here met both limits and
+setup at SS, so the ECO revision has no routed layout that could be signed off yet. All runs used four
+threads.
+
+ECO-1: three forms of the bias
+------------------------------
+
+ECO-1 makes YCgCo-R win only when its cost is lower by more than λ >> 4. Three forms of the patch were
+built, each with the same reference model and top-level tests.
+
+Form 1 adds λ >> 4 as a third operand of the 40-bit YCgCo-R cost add. On layout I it stayed within the
+cell limit but took 75 ps from the cost stage, because synthesis puts a row of full adders in front of
+the carry tree::
+
+  PASS cells_added: 280 cells added, limit 300
+  PASS instances_moved: 5 of 156102 instances moved (0.003%), limit 2%
+  fail setup/func/SS: -0.021503 ns (at least 0), u_core.u_sse_ycgco.sum[7]$_DFFE_PP_/QN to u_core.u_decision.cost_ycgco[39]$_DFFE_PP_/D; 49 of 48138 endpoints miss, by 0.4925 ns in all
+
+Sizing of the cone and of the cells ahead of it, remapping and a third repair round without buffers
+all left the stage at -32.8 ps or worse in the flow. A third round with buffers reached -3.3 ps with 55
+buffers, 336 cells in all.
+
+Form 2 starts the YCgCo-R distortion sum from λ >> 4 at its clear, so the cost add keeps two operands.
+The assertion lambda_held checks that the decision's λ holds from a unit's clear to its decision start,
+and failed on a copy that loads λ at the unit's first level. On layout I the cost stage kept +7.4 ps,
+but the cone grew to 460 cells. The logic that changes is 12 gating points at the input of the sum's
+carry-save tree, where synthesis folds the clear into the tree's first gates, and the netlist
+difference names nets by their structure, so the low 26 bits of the tree came out new. The new load on
+λ also cost the λ·R multiplier path 37 ps::
+
+  FAIL cells_added: 460 cells added, limit 300
+  fail setup/func/SS: -0.017289 ns (at least 0), u_core.rate_lambda[13]$_DFFE_PP_/QN to u_core.u_decision.product_rgb[27]$_DFFE_PP_/D; 43 of 48138 endpoints miss, by 0.3688 ns in all
+
+Form 3, which eco/eco1.patch now holds, adds λ >> 4 to the registered YCgCo-R product in the cycle
+after it is loaded (a new flop, weigh_third), so the distortion sums, the cost add and the select stay
+as in the base. The assertions weighed_first (no decision start in the weigh_third cycle) and
+bias_lambda (λ stable in that cycle) held in every run and failed on broken copies. The changed
+endpoints are exactly product_ycgco[35:0] and the new flop, but the stage on layout J stopped in the
+database edit::
+
+  eco_diff: 17757 restructured and 37 changed endpoints of 26263, 1314 gates in the new cone, 77 in the old one, 1 new and 0 removed registers
+  [ERROR ODB-0373] Attempt to connect iterm to dont_touch net scan_mode
+
+Synthesis merges the load select and the new enable into one gate per bit of another kind than the
+base's, the multiplier's nets also feed product_rgb and so lay outside the old cone, and the reset
+gating of the new flop was copied back to the scan_mode port. A trial difference that also takes equal
+nets from the changed endpoints' old cones gave 322 cells.
+
+==================================  ==================  ==================  ==================
+Item                                Form 1, layout I    Form 2, layout I    Form 3, layout J
+==================================  ==================  ==================  ==================
+cells added / swept                 280 / 169           460 / 88            cone 1,314 / 77,
+                                                                            edit stopped
+instances moved                     5 (0.003%)          11 (0.007%)         not reached
+cost stage, flow SS (base +42.4)    -32.8 ps            +7.4 ps             not reached
+select cycle, flow SS (base +45.1)  +43.5 ps            +45.0 ps            not reached
+sign-off setup at SS (base +3.2)    -21.5 ps            -17.3 ps            not run
+sign-off hold at FF                 +5.2 ps             +5.9 ps             not run
+patched netlist = patched RTL       exit 0, 54 s        exit 0, 53 s        exit 0, 41 s
+ECO netlist = patched netlist       exit 0, 72 s        exit 2 after 618 s  not run
+routed = ECO netlist, paired        exit 0, 4 s         exit 0, 3.5 s       not run
+function checks on the patched RTL  not run             pass                pass
+==================================  ==================  ==================  ==================
+
+The function checks are sign-off's design, bench, coverage and mutants on the patched copy (``make
+eco1-bench``). Its lock check has nothing to compare there and reports N/A. Three mutants survived in
+base RTL lines that no ECO touches (a coefficient row bit, read_done of a transpose bank, and the
+output state of the reconstruction control); they are listed for better tests in the base testbench.
+
+The proof of the routed ECO netlist runs in three links: the patched netlist against the patched RTL,
+the ECO's netlist (the start netlist with the cone applied) against the patched netlist with free
+registers from both resets, and the routed netlist against the ECO's netlist register by register. The
+middle link replaced a direct proof of the ECO's netlist against the RTL, which ran out of 30 minutes.
+A copy of form 1's ECO netlist with one cone gate changed was not proved (exit 2, with that gate named),
+so the rule fails on it. For form 2 the middle link found no register relation within 53 minutes.
+
+ECO-2: saturation and the status bit
+------------------------------------
+
+The first ECO-2 patch saturated the quantizer's level from bits of level_full that the base netlist
+had pruned as unread, and its difference added 1,400 gates and 12 registers. It also missed the
+STATUS read decode, because the difference judged restructured endpoints only by 4,096 random
+patterns, and the read differs only on one address in one handshake state. The difference now counts
+an endpoint as changed when it reads a register that the base lacks, proves cones of up to 100 gates
+with z3, and proves every reused net; ``make eco-diff-bad-case`` runs a small read decode on which the
+old script found no change. The patch now rebuilds the saturation test from registers the base keeps
+(the product's top bits, the shift and bit 28 of the sum), forces the saturated level with AND and OR
+gates after the level register, and lets the rate estimate read entry 15 for a flagged lane, which
+keeps the base's table lookup:
+
+==========================================  ===========  ===========
+Unit (new gates)                            First patch  Patch now
+==========================================  ===========  ===========
+quantizers (detection and flag)             732          66 and 26
+                                                         registers
+forcing and detection shared by readers     in the 226   192
+readers' enable muxes, copied               in the 226   72
+rate estimates                              442          52
+register file and read decode               0 (missed)   58
+total new / old swept                       1,400 /      440 / 1,048
+                                            1,031
+==========================================  ===========  ===========
+
+The patched RTL passed the function checks (design, bench 16 of 16, coverage and mutants, with no
+survivor in the ECO logic) and the patched netlist was proved equal to it (exit 0, 1 minute). The
+proof of the ECO's netlist had no verdict when it was stopped, so it is open. The 466 cells are over
+the limit; about 72 of them are enable muxes whose old and new gates differ only in the order of their
+inputs, and about 40 are register-file gates copied because the difference reused only swept nets.
