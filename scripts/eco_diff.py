@@ -16,12 +16,20 @@ read of one address in one state of its handshake. So an endpoint that the patte
 counts as changed where its new cone reads a register that only the patched netlist has, and
 otherwise, where both cones are small enough, its equality is proved with the SAT solver z3. A
 counterexample makes it changed. Larger cones (products and sums), and the few that the solver
-leaves undecided within its time, are listed and left to the patterns and to the proof of the
-ECO's netlist against the patched RTL.
+leaves undecided within its time, are tried once more over the nets that both netlists name alike
+(cut points), and those still open are listed and left to the patterns and to the proof of the ECO's
+netlist against the patched RTL.
+
+The cone keeps as much of the start database as it can. A changed endpoint's old gate stays where it
+computes the new gate's function with its inputs in some order, or where one input of its own small
+cone can take a net of the new cone. Each net of the new cone is then taken from the start
+database where a net there has the same structural name, or the same values and a z3 proof of
+equality, and only the rest is copied. Nothing rests on the patterns alone.
 """
 import ast
 import gzip
 import hashlib
+import itertools
 import random
 import re
 import subprocess
@@ -36,6 +44,13 @@ FUNCTIONAL_ZEROS = {"scan_en", "scan_mode"}
 # Largest cone, in gates of either netlist, whose equality is proved, and the solver's time for one
 PROOF_GATES = 100
 PROOF_TIMEOUT_MS = 500
+# Largest cone behind the cut points that is proved, and the nets of the start database of the same
+# values that are tried for each net of the new cone
+CUT_PROOF_GATES = 400
+REUSE_CANDIDATES = 6
+# Largest cone of a net of the start database, or of the new cone, whose equality is proved. Such pairs
+# have far fewer arithmetic cones than endpoints, and the solver settles most within milliseconds.
+PAIR_PROOF_GATES = 2000
 
 
 def read_liberty(paths):
@@ -291,6 +306,26 @@ class Netlist:
                 result[("port", port)] = self.name_of(port) if port in self.driver else ("undriven", port)
         return result
 
+    def names_all(self):
+        """Structural names of every gate output."""
+        return {self.name_of(net) for net, driver in self.driver.items()
+                if driver[0] != "port" and not self.is_state(driver[0])}
+
+    def cone_size(self, nets, limit, stop=None):
+        """Gates behind the given nets, counted to just past the limit, not behind nets that stop says."""
+        seen = set()
+        stack = list(nets)
+        while stack and len(seen) <= limit:
+            net = stack.pop()
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "port" or self.is_state(driver[0]) or driver[0] in seen:
+                continue
+            if stop is not None and stop(net):
+                continue
+            seen.add(driver[0])
+            stack.extend(source for _, source in self.inputs(driver[0]))
+        return len(seen)
+
     def cone(self, nets):
         """Gates behind the given nets, back to state outputs and ports."""
         gates = []
@@ -308,6 +343,34 @@ class Netlist:
             gates.append(instance)
             stack.extend(source for _, source in self.inputs(instance))
         return gates
+
+
+PIN_MAPS = {}
+
+
+def pin_maps(netlist, old_master, old_pin, old_inputs, new_master, new_pin, new_inputs):
+    """Orders of the new gate's inputs on the old gate's pins under which the old cell computes the new one.
+
+    Each is a dict from an old input pin to the new input pin whose net it takes.
+    """
+    key = (old_master, old_pin, tuple(old_inputs), new_master, new_pin, tuple(new_inputs))
+    if key not in PIN_MAPS:
+        result = []
+        if len(old_inputs) == len(new_inputs) and len(old_inputs) <= 6:
+            count = len(new_inputs)
+            rows = 1 << count
+            full = (1 << rows) - 1
+            variables = [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(count)]
+
+            def table(master, pin, scope):
+                return eval(netlist.function(master, pin), {}, dict(scope, MASK=full)) & full
+
+            target = table(new_master, new_pin, {pin: variables[index] for index, pin in enumerate(new_inputs)})
+            for order in itertools.permutations(range(count)):
+                if table(old_master, old_pin, {pin: variables[order[index]] for index, pin in enumerate(old_inputs)}) == target:
+                    result.append({pin: new_inputs[order[index]] for index, pin in enumerate(old_inputs)})
+        PIN_MAPS[key] = result
+    return [dict(mapping) for mapping in PIN_MAPS[key]]
 
 
 def smt_function(text, pins):
@@ -330,11 +393,18 @@ def smt_function(text, pins):
 
 
 class Proof:
-    """Equality of endpoint pairs of two netlists, over shared register outputs and ports, by z3."""
+    """Equality of net pairs of two netlists, over shared register outputs and ports, by z3.
 
-    def __init__(self, first, second):
+    With cut points, a gate net whose structural name both netlists hold is a free leaf, named by
+    that structure. Such nets are the same function of the same registers on both sides, so a pair
+    proved equal over them is equal, while a counterexample over them may not be a real one.
+    """
+
+    def __init__(self, first, second, shared=None):
         self.netlists = (first, second)
+        self.shared = shared
         self.defined = [{}, {}]
+        self.tops = [{}, {}]
         self.leaves = {}
         self.lines = []
         self.queries = []
@@ -344,6 +414,20 @@ class Proof:
             self.leaves[name] = f"l{len(self.leaves)}"
             self.lines.append(f"(declare-const {self.leaves[name]} Bool)")
         return self.leaves[name]
+
+    def cut(self, side, net):
+        if self.shared is None:
+            return False
+        name = self.netlists[side].name_of(net)
+        return name[0] == "gate" and name in self.shared
+
+    def gate_term(self, side, instance, pin, inputs):
+        netlist = self.netlists[side]
+        master = netlist.instances[instance][0]
+        text = netlist.functions.get(master, {}).get(pin)
+        if text is None:
+            sys.exit(f"eco_diff: no function for {master}/{pin}")
+        return smt_function(text, inputs)
 
     def net(self, side, net):
         """The term of a net, defining the gates behind it first."""
@@ -362,24 +446,55 @@ class Proof:
                 defined[current] = "false" if driver[1] in FUNCTIONAL_ZEROS else self.leaf(("port", driver[1]))
             elif netlist.is_state(driver[0]):
                 defined[current] = self.leaf(("state", driver[0], driver[1]))
+            elif self.cut(side, current):
+                defined[current] = self.leaf(netlist.name_of(current))
             else:
                 pending = [source for _, source in netlist.inputs(driver[0]) if source not in defined]
                 if pending:
                     stack.extend(pending)
                     continue
-                master = netlist.instances[driver[0]][0]
-                text = netlist.functions.get(master, {}).get(driver[1])
-                if text is None:
-                    sys.exit(f"eco_diff: no function for {master}/{driver[1]}")
                 pins = {bit: defined[source] for bit, source in netlist.inputs(driver[0])}
                 name = f"n{side}_{len(defined)}"
-                self.lines.append(f"(define-fun {name} () Bool {smt_function(text, pins)})")
+                self.lines.append(f"(define-fun {name} () Bool {self.gate_term(side, driver[0], driver[1], pins)})")
                 defined[current] = name
             stack.pop()
         return defined[net]
 
+    def top(self, side, net):
+        """The term of a compared net: its own gate is never a cut point, the gates behind it may be."""
+        netlist = self.netlists[side]
+        if net in self.tops[side]:
+            return self.tops[side][net]
+        driver = netlist.driver.get(net)
+        if self.shared is None or driver is None or driver[0] == "port" or netlist.is_state(driver[0]):
+            term = self.net(side, net)
+        else:
+            sources = [source for _, source in netlist.inputs(driver[0])]
+            if netlist.is_buffer(netlist.instances[driver[0]][0]) and len(sources) == 1:
+                term = self.top(side, sources[0])
+            else:
+                pins = {bit: self.net(side, source) for bit, source in netlist.inputs(driver[0])}
+                term = f"t{side}_{len(self.tops[side])}"
+                self.lines.append(f"(define-fun {term} () Bool {self.gate_term(side, driver[0], driver[1], pins)})")
+        self.tops[side][net] = term
+        return term
+
+    def size(self, side, net, limit):
+        """Gates behind a compared net, up to the cut points, counted to just past the limit."""
+        netlist = self.netlists[side]
+        driver = netlist.driver.get(net)
+        while driver is not None and driver[0] != "port" and not netlist.is_state(driver[0]):
+            sources = [source for _, source in netlist.inputs(driver[0])]
+            if not (netlist.is_buffer(netlist.instances[driver[0]][0]) and len(sources) == 1):
+                break
+            driver = netlist.driver.get(sources[0])
+        if driver is None or driver[0] == "port" or netlist.is_state(driver[0]):
+            return 0
+        stop = (lambda current: self.cut(side, current)) if self.shared is not None else None
+        return netlist.cone_size([source for _, source in netlist.inputs(driver[0])], limit, stop) + 1
+
     def add(self, key, first_net, second_net):
-        self.queries.append((key, self.net(0, first_net), self.net(1, second_net)))
+        self.queries.append((key, self.top(0, first_net), self.top(1, second_net)))
 
     def run(self):
         """Each query's answer: unsat (equal), sat (a counterexample) or unknown."""
@@ -398,6 +513,32 @@ class Proof:
             sys.exit(f"eco_diff: z3 gave {len(answers)} answers to {len(self.queries)} queries: "
                      f"{result.stdout[:200]!r} {result.stderr[:200]!r}")
         return {key: answer for (key, _, _), answer in zip(self.queries, answers)}
+
+
+def prove_pairs(first, second, pairs, shared, whole_limit=PROOF_GATES):
+    """Answers for pairs of nets (first's, second's): unsat, sat, unknown or large.
+
+    Each pair is tried over the cut points first, where its cones are small enough there. A pair
+    left open is tried again over whole cones where those are small, and only that run can refute.
+    """
+    answers = {}
+    cut = Proof(first, second, shared)
+    for pair in pairs:
+        if max(cut.size(0, pair[0], CUT_PROOF_GATES), cut.size(1, pair[1], CUT_PROOF_GATES)) <= CUT_PROOF_GATES:
+            cut.add(pair, *pair)
+    for pair, answer in cut.run().items():
+        if answer == "unsat":
+            answers[pair] = "unsat"
+    whole = Proof(first, second)
+    for pair in pairs:
+        if pair in answers:
+            continue
+        if max(first.cone_size([pair[0]], whole_limit), second.cone_size([pair[1]], whole_limit)) > whole_limit:
+            answers[pair] = "large"
+        else:
+            whole.add(pair, *pair)
+    answers.update(whole.run())
+    return answers
 
 
 def tcl(item, top=False):
@@ -451,11 +592,19 @@ def main():
                for source in sources):
             reading_new.append(key)
             continue
-        if max(len(patched_cone), len(base.cone([base.endpoint_net(*key)]))) > PROOF_GATES:
+        if max(len(patched_cone), base.cone_size([base.endpoint_net(*key)], PROOF_GATES)) > PROOF_GATES:
             unproved.append(key)
             continue
         proof.add(key, base.endpoint_net(*key), patched.endpoint_net(*key))
     answers = proof.run()
+
+    # Larger cones are proved over the nets that both netlists name alike, where what lies between is
+    # small. A counterexample there is not a real one, so those left open stay with the patterns.
+    cut_answers = prove_pairs(base, patched, [(base.endpoint_net(*key), patched.endpoint_net(*key)) for key in unproved],
+                              base.names_all() & patched.names_all())
+    proved_over_cuts = [key for key in unproved
+                        if cut_answers.get((base.endpoint_net(*key), patched.endpoint_net(*key))) == "unsat"]
+    unproved = sorted(set(unproved) - set(proved_over_cuts))
     disproved = sorted(key for key, answer in answers.items() if answer == "sat")
     undecided = sorted(key for key, answer in answers.items() if answer == "unknown")
     differing = sorted(set(differing) | set(reading_new) | set(disproved))
@@ -511,88 +660,41 @@ def main():
 
     dead = dead_cone(start, changed + gone)
 
+    # Equal nets
     # A net of the start database stands in for a net of the new cone, and an old gate's input is left
-    # as it is, only where the two are equal. Patterns show that for large cones; small ones are proved,
-    # because a change that the patterns miss would otherwise pass through here unseen.
+    # as it is, only where the two are proved equal: by the same structural name, or by z3. Nets that
+    # only the patterns find equal are never taken, because a rare difference could hide in them.
+    shared = start.names_all() & patched.names_all()
     proved = {}
     proof_counts = defaultdict(int)
 
-    def equal(start_net, patched_net):
-        if (start_net, patched_net) in proved:
-            return proved[(start_net, patched_net)]
-        if start.value_of(start_net) != patched.value_of(patched_net):
-            answer = False
-        elif max(len(start.cone([start_net])), len(patched.cone([patched_net]))) > PROOF_GATES:
-            answer = True
-            proof_counts["large"] += 1
-        else:
-            pair = Proof(start, patched)
-            pair.add("pair", start_net, patched_net)
-            answer = pair.run()["pair"] == "unsat"
-            proof_counts["proved" if answer else "refused"] += 1
-        proved[(start_net, patched_net)] = answer
-        return answer
-
-    # Nets of the start database by their values. A net of the new cone whose values a gate of the old
-    # cone gives, or an inverter or buffer right behind one of the new cone's registers, is taken from
-    # that gate, and only the rest is copied. Gates elsewhere are not taken, because their nets would
-    # then run across the block to the decision. Nets that are nearly constant on the patterns are never
-    # taken, since a rare difference could hide in them.
-    leaves = set()
-    for gate in patched.cone([patched.endpoint_net(*key) for key in changed]):
-        for _, net in patched.inputs(gate):
-            driver = patched.driver.get(net)
-            if driver and driver[0] != "port" and patched.is_state(driver[0]):
-                leaves.add(driver[0])
-    local = set(dead)
-    for instance, (master, pins) in start.instances.items():
-        if start.is_state(instance) or family(master) not in ("INV", "BUF"):
-            continue
-        sources = [net for _, net in start.inputs(instance)]
-        driver = start.driver.get(sources[0]) if len(sources) == 1 else None
-        if driver and driver[0] in leaves:
-            local.add(instance)
-    existing = {}
-    least = WIDTH // 64
-    for instance in sorted(local):
-        master, pins = start.instances[instance]
-        for pin, nets in sorted(pins.items()):
-            if directions[master][pin] != "output" or len(nets) != 1 or nets[0] not in start.driver:
+    def settle(pairs):
+        """Proves the pairs not yet settled, in one run of the solver."""
+        open_pairs = []
+        for start_net, patched_net in sorted(set(pairs)):
+            if (start_net, patched_net) in proved:
                 continue
-            value = start.value_of(nets[0])
-            if least <= bin(value).count("1") <= WIDTH - least:
-                existing.setdefault(value, (instance, pin))
+            if start.value_of(start_net) != patched.value_of(patched_net):
+                proved[(start_net, patched_net)] = False
+            elif start.name_of(start_net) == patched.name_of(patched_net) and start.name_of(start_net)[0] != "undriven":
+                proved[(start_net, patched_net)] = True
+                proof_counts["named"] += 1
+            else:
+                open_pairs.append((start_net, patched_net))
+        for pair, answer in prove_pairs(start, patched, open_pairs, shared, PAIR_PROOF_GATES).items():
+            proved[pair] = answer == "unsat"
+            proof_counts[{"unsat": "proved", "large": "large"}.get(answer, "refused")] += 1
 
-    gates = []
-    copies = {}
-    net_names = {}
-    reused = set()
-
-    def reference(net):
-        driver = patched.driver.get(net)
-        if driver is None:
-            sys.exit(f"eco_diff: net {net} of the cone has no driver")
-        if net in net_names:
-            return ["new", net_names[net]]
-        instance, pin = driver
-        if instance != "port" and patched.is_state(instance):
-            return ["pin", instance, pin]
-        value = patched.value_of(net)
-        if value in existing and equal(start.instances[existing[value][0]][1][existing[value][1]][0], net):
-            reused.add(existing[value])
-            return ["pin", *existing[value]]
-        if instance == "port":
-            return ["port", pin]
-        net_names[net] = f"{prefix}n{len(net_names) + 1}"
-        if instance not in copies:
-            copies[instance] = f"{prefix}c{len(copies) + 1}"
-            gates.append(instance)
-        return ["new", net_names[net]]
+    def equal(start_net, patched_net):
+        settle([(start_net, patched_net)])
+        return proved[(start_net, patched_net)]
 
     # Rewiring
-    # Where a changed endpoint's old gate, in the start database, is the same function as its new gate
-    # and feeds nothing else, the old gate stays and only its inputs whose values differ are wired to
-    # the new cone. The same is tried on those inputs' own gates, a few levels down.
+    # Where a changed endpoint's old gate, in the start database, computes its new gate's function
+    # with the inputs in some order, and feeds nothing else, the old gate stays and only its inputs
+    # that are not proved equal are wired to the new cone. The same is tried on those inputs' own
+    # gates, a few levels down. Symmetric pins (the two legs of an AO22, say) are matched whichever
+    # way synthesis wrote them.
     def behind_buffers(netlist, net):
         while True:
             driver = netlist.driver.get(net)
@@ -620,77 +722,215 @@ def main():
                     reached.append((instance, pin))
         return reached == [load]
 
-    rewires = []
+    def other_outputs_free(netlist, instance, pin):
+        master, pins = netlist.instances[instance]
+        return all(not netlist.loads[net] for name, nets in pins.items()
+                   if name != pin and directions[master][name] == "output" for net in nets)
 
-    def rewire(old_net, new_net, load, depth):
-        """Rewire the old gate behind old_net to compute new_net's values, or return False."""
+    def input_pins(netlist, instance):
+        master, pins = netlist.instances[instance]
+        return sorted(pin for pin in pins if directions[master][pin] != "output")
+
+    rewired = {}
+    plans = []
+
+    def rewire(old_net, new_net, load, depth, endpoint):
+        """Plans the old gate behind old_net to compute new_net's values, or returns False."""
         old = behind_buffers(start, old_net)
         new = behind_buffers(patched, new_net)
-        if old is None or new is None or depth > 4 or old[0] not in dead:
+        if old is None or new is None or depth > 4 or old[0] not in dead or old[0] in rewired:
             return False
         old_master, old_pins = start.instances[old[0]]
         new_master, new_pins = patched.instances[new[0]]
-        if family(old_master) != family(new_master) or old[1] != new[1] or set(old_pins) != set(new_pins):
+        if not other_outputs_free(start, old[0], old[1]) or not sole_load(start, old_pins[old[1]][0], load):
             return False
-        if not sole_load(start, start.instances[old[0]][1][old[1]][0], load):
-            return False
-        plan = []
-        for pin in sorted(old_pins):
-            if directions[old_master][pin] == "output":
-                continue
+        maps = pin_maps(start, old_master, old[1], input_pins(start, old[0]), new_master, new[1],
+                        input_pins(patched, new[0]))
+        if not maps:
+            return substitute(old, old_net, new_net, depth, endpoint)
+
+        # The order that leaves most inputs in place, judged by values and then proved
+        def kept(mapping):
+            return [pin for pin, other in mapping.items()
+                    if start.value_of(old_pins[pin][0]) == patched.value_of(new_pins[other][0])]
+
+        maps.sort(key=lambda mapping: -len(kept(mapping)))
+        settle([(old_pins[pin][0], new_pins[other][0]) for mapping in maps[:4] for pin, other in mapping.items()])
+        best = max(maps[:4], key=lambda mapping: sum(equal(old_pins[pin][0], new_pins[other][0]) for pin, other in mapping.items()))
+        rewired[old[0]] = endpoint
+        for pin in sorted(best):
             old_input = old_pins[pin][0]
-            new_input = new_pins[pin][0]
+            new_input = new_pins[best[pin]][0]
             if equal(old_input, new_input):
                 continue
-            plan.append((pin, old_input, new_input))
-        inputs = [pin for pin in old_pins if directions[old_master][pin] != "output"]
-        if len(plan) == len(inputs):
-            return False
-        for pin, old_input, new_input in plan:
-            if not rewire(old_input, new_input, (old[0], pin), depth + 1):
-                rewires.append(["rewire", old[0], pin, reference(new_input)])
+            if not rewire(old_input, new_input, (old[0], pin), depth + 1, endpoint):
+                plans.append((old[0], pin, new_input, endpoint))
         return True
 
-    # The pairs that the cone's build will ask about, proved in one run of the solver: nets of the new
-    # cone against the start database's nets of the same values, and the inputs of the changed
-    # endpoints' old and new gates, pin by pin
-    pairs = []
-    for gate in patched.cone([patched.endpoint_net(*key) for key in changed]):
-        for _, nets in patched.instances[gate][1].items():
-            for net in nets:
-                if net in patched.driver and patched.value_of(net) in existing:
-                    instance, pin = existing[patched.value_of(net)]
-                    pairs.append((start.instances[instance][1][pin][0], net))
-    for key in changed:
-        if key[0] not in start.instances:
-            continue
-        old = behind_buffers(start, start.endpoint_net(*key))
-        new = behind_buffers(patched, patched.endpoint_net(*key))
-        if old is None or new is None or set(start.instances[old[0]][1]) != set(patched.instances[new[0]][1]):
-            continue
-        for pin, nets in start.instances[old[0]][1].items():
-            if pin != old[1]:
-                pairs.append((nets[0], patched.instances[new[0]][1][pin][0]))
-    batch = Proof(start, patched)
-    for start_net, patched_net in sorted(set(pairs)):
-        if (start_net, patched_net) in proved:
-            continue
-        if start.value_of(start_net) != patched.value_of(patched_net):
-            proved[(start_net, patched_net)] = False
-        elif max(len(start.cone([start_net])), len(patched.cone([patched_net]))) > PROOF_GATES:
-            proved[(start_net, patched_net)] = True
-            proof_counts["large"] += 1
-        else:
-            batch.add((start_net, patched_net), start_net, patched_net)
-    for pair, answer in batch.run().items():
-        proved[pair] = answer == "unsat"
-        proof_counts["proved" if answer == "unsat" else "refused"] += 1
+    # Where no order of inputs fits, one input of a gate in the old gate's own cone (up to two levels
+    # down, through gates that feed nothing else) may take a net of the new gate's cone, one of its
+    # inputs or theirs, so that the old gate then gives the new function. An example is a register's
+    # hold mux that keeps its hold leg while only the AND of its load leg reads the saturated level.
+    # Values pick the candidates, and z3 proves the one taken.
+    def own_cone(root):
+        depths = {root: 0}
+        frontier = [root]
+        for depth in (1, 2):
+            following = []
+            for gate in frontier:
+                for pin, net in start.inputs(gate):
+                    driver = behind_buffers(start, net)
+                    if driver is None or driver[0] in depths or driver[0] not in dead or driver[0] in rewired:
+                        continue
+                    if not other_outputs_free(start, *driver) or not sole_load(start, start.instances[driver[0]][1][driver[1]][0], (gate, pin)):
+                        continue
+                    depths[driver[0]] = depth
+                    following.append(driver[0])
+            frontier = following
+        return depths
 
-    # Endpoints first, then each copied gate's inputs, which may copy further gates
-    lines = []
+    def value_with(net, own, change):
+        driver = behind_buffers(start, net)
+        if driver is None or driver[0] not in own:
+            return start.value_of(net)
+        scope = {pin: change[2] if (driver[0], pin) == change[:2] else value_with(source, own, change)
+                 for pin, source in start.inputs(driver[0])}
+        return eval(start.function(start.instances[driver[0]][0], driver[1]), {}, dict(scope, MASK=MASK)) & MASK
+
+    def substitute(old, old_net, new_net, depth, endpoint):
+        new = behind_buffers(patched, new_net)
+        nearby = []
+        for _, net in patched.inputs(new[0]):
+            nearby.append(net)
+            driver = behind_buffers(patched, net)
+            if driver is not None:
+                nearby.extend(source for _, source in patched.inputs(driver[0]))
+        nearby = [net for net in dict.fromkeys(nearby) if net in patched.driver]
+        own = own_cone(old[0])
+        target = patched.value_of(new_net)
+        trials = []
+        for gate in sorted(own, key=lambda name: own[name]):
+            for pin, source in start.inputs(gate):
+                for net in nearby:
+                    value = patched.value_of(net)
+                    if value != start.value_of(source) and value_with(old_net, own, (gate, pin, value)) == target:
+                        trials.append((gate, pin, net))
+        if not trials or patched.cone_size([new_net], PAIR_PROOF_GATES) > PAIR_PROOF_GATES:
+            return False
+        proof = Proof(start, patched)
+
+        def term(net, change):
+            driver = behind_buffers(start, net)
+            if driver is None or driver[0] not in own:
+                return proof.net(0, net)
+            inputs = {pin: proof.net(1, change[2]) if (driver[0], pin) == change[:2] else term(source, change)
+                      for pin, source in start.inputs(driver[0])}
+            return proof.gate_term(0, driver[0], driver[1], inputs)
+
+        for trial in trials[:8]:
+            proof.queries.append((trial, term(old_net, trial), proof.top(1, new_net)))
+        answers = proof.run()
+        chosen = [trial for trial in trials[:8] if answers.get(trial) == "unsat"]
+        if not chosen:
+            return False
+        proof_counts["substituted"] += 1
+        gate, pin, net = chosen[0]
+        for name in own:
+            rewired[name] = endpoint
+        source = dict(start.inputs(gate))[pin]
+        if not rewire(source, net, (gate, pin), depth + 1, endpoint):
+            plans.append((gate, pin, net, endpoint))
+        return True
+
+    endpoint_plans = []
     for key in changed:
-        if key[0] not in start.instances or not rewire(start.endpoint_net(*key), patched.endpoint_net(*key), key, 0):
-            lines.append(["endpoint", key[0], key[1], reference(patched.endpoint_net(*key))])
+        if key[0] not in start.instances or not rewire(start.endpoint_net(*key), patched.endpoint_net(*key), key, 0, key):
+            endpoint_plans.append(key)
+
+    # Candidates of the start database for each net of the new cone: the net of the same structural
+    # name, else nets of the same values, gates of the old cone first. A rewired gate computes a new
+    # function, so it stands in for nothing.
+    by_name = {}
+    by_value = defaultdict(list)
+    leaves = set()
+    for gate in patched.cone([patched.endpoint_net(*key) for key in changed]):
+        for _, net in patched.inputs(gate):
+            driver = patched.driver.get(net)
+            if driver and driver[0] != "port" and patched.is_state(driver[0]):
+                leaves.add(driver[0])
+
+    def rank(instance):
+        if instance in dead:
+            return 0
+        sources = [net for _, net in start.inputs(instance)]
+        driver = start.driver.get(sources[0]) if len(sources) == 1 else None
+        return 1 if driver and driver[0] in leaves else 2
+
+    for instance in sorted(start.instances, key=lambda name: (rank(name), name) if not start.is_state(name) else (3, name)):
+        if start.is_state(instance) or instance in rewired:
+            continue
+        master, pins = start.instances[instance]
+        for pin, nets in sorted(pins.items()):
+            if directions[master][pin] != "output" or len(nets) != 1 or nets[0] not in start.driver:
+                continue
+            name = start.name_of(nets[0])
+            if name[0] == "gate":
+                by_name.setdefault(name, (instance, pin))
+            value = start.value_of(nets[0])
+            if value not in (0, MASK) and len(by_value[value]) < REUSE_CANDIDATES:
+                by_value[value].append((instance, pin))
+
+    def candidates(net):
+        name = patched.name_of(net)
+        if name in by_name:
+            return [by_name[name]]
+        return by_value.get(patched.value_of(net), [])
+
+    targets = [patched.endpoint_net(*key) for key in endpoint_plans] + [net for _, _, net, _ in plans]
+    settle([(start.instances[instance][1][pin][0], net) for gate in patched.cone(targets)
+            for _, nets in patched.instances[gate][1].items() for net in nets if net in patched.driver
+            for instance, pin in candidates(net)] +
+           [(start.instances[instance][1][pin][0], net) for net in targets if net in patched.driver
+            for instance, pin in candidates(net)])
+
+    gates = []
+    copies = {}
+    net_names = {}
+    reused = set()
+    references = {}
+
+    def reference(net):
+        if net in references:
+            return references[net]
+        driver = patched.driver.get(net)
+        if driver is None:
+            sys.exit(f"eco_diff: net {net} of the cone has no driver")
+        instance, pin = driver
+        if instance == "port":
+            result = ["port", pin]
+        elif patched.is_state(instance):
+            result = ["pin", instance, pin]
+        else:
+            result = None
+            for candidate in candidates(net):
+                if equal(start.instances[candidate[0]][1][candidate[1]][0], net):
+                    reused.add(candidate)
+                    result = ["pin", *candidate]
+                    break
+            if result is None:
+                net_names[net] = f"{prefix}n{len(net_names) + 1}"
+                if instance not in copies:
+                    copies[instance] = f"{prefix}c{len(copies) + 1}"
+                    gates.append(instance)
+                result = ["new", net_names[net]]
+        references[net] = result
+        return result
+
+    # Endpoints and rewired pins first, then each copied gate's inputs, which may copy further gates
+    lines = []
+    for key in endpoint_plans:
+        lines.append(["endpoint", key[0], key[1], reference(patched.endpoint_net(*key))])
+    rewires = [["rewire", instance, pin, reference(net)] for instance, pin, net, _ in plans]
     inputs = {}
     done = 0
     while done < len(gates):
@@ -728,6 +968,32 @@ def main():
     usage = defaultdict(int)
     for gate in gates:
         usage[patched.instances[gate][0]] += 1
+
+    # New cells by the units whose endpoints they feed: a unit is an endpoint's instance path without
+    # its last name. A cell that feeds several units is counted once, under all of them joined by +.
+    def unit(instance):
+        return instance.rsplit(".", 1)[0] if "." in instance else "top"
+
+    new_drivers = {name: patched.driver[net][0] for net, name in net_names.items()}
+    served = defaultdict(set)
+    roots = [(key, reference(patched.endpoint_net(*key))) for key in endpoint_plans]
+    roots += [(endpoint, references[net]) for _, _, net, endpoint in plans]
+    for endpoint, target in roots:
+        stack = [target]
+        while stack:
+            current = stack.pop()
+            if current[0] != "new":
+                continue
+            gate = new_drivers[current[1]]
+            if unit(endpoint[0]) in served[gate]:
+                continue
+            served[gate].add(unit(endpoint[0]))
+            stack.extend(connection[1:] for connection in inputs[gate])
+    by_unit = defaultdict(int)
+    for gate in gates:
+        by_unit["+".join(sorted(served[gate])) or "none"] += 1
+    for instance in new_states:
+        by_unit[unit(instance) + " registers"] += 1
     with open(f"{out_dir}/diff.txt", "w") as report:
         report.write("# generated by scripts/eco_diff.py\n")
         report.write(f"endpoints_compared {len(patched_ends)}\n")
@@ -736,6 +1002,7 @@ def main():
         report.write(f"endpoints_proved_equal {sum(1 for answer in answers.values() if answer == 'unsat')}\n")
         report.write(f"endpoints_disproved {len(disproved)}\n")
         report.write(f"endpoints_undecided {len(undecided)}\n")
+        report.write(f"endpoints_proved_over_cuts {len(proved_over_cuts)}\n")
         report.write(f"endpoints_unproved_large {len(unproved)}\n")
         report.write(f"endpoints_differing {len(differing)}\n")
         report.write(f"endpoints_changed {len(changed)}\n")
@@ -748,7 +1015,10 @@ def main():
         report.write(f"pins_rewired {len(rewires)}\n")
         report.write(f"pairs_proved_equal {proof_counts['proved']}\n")
         report.write(f"pairs_refused {proof_counts['refused']}\n")
-        report.write(f"pairs_large_by_patterns {proof_counts['large']}\n")
+        report.write(f"pairs_named_alike {proof_counts['named']}\n")
+        report.write(f"pairs_large_not_taken {proof_counts['large']}\n")
+        report.write(f"old_gates_rewired {len(rewired)}\n")
+        report.write(f"old_cones_with_one_input_substituted {proof_counts['substituted']}\n")
         report.write(f"cone_cells_old {len(dead)}\n")
         for instance, bit in changed:
             report.write(f"changed {instance}/{bit}\n")
@@ -764,6 +1034,8 @@ def main():
             report.write(f"left_out_register {instance}\n")
         for master in sorted(usage):
             report.write(f"new_cell_master {master} {usage[master]}\n")
+        for name in sorted(by_unit):
+            report.write(f"new_cells_unit {name} {by_unit[name]}\n")
     print(f"eco_diff: {len(restructured)} restructured and {len(changed)} changed endpoints of {len(patched_ends)}, {len(gates)} gates in the new cone, "
           f"{len(dead)} in the old one, {len(new_states)} new and {len(removed_states)} removed registers")
 
