@@ -165,7 +165,7 @@ build/eco$(1)/design.json: build/eco$(1)/src/.applied design.json scripts/eco_de
 .PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv eco$(1)-design
 eco$(1)-synth: build/eco$(1)/synth/ibisbill_act.v
 eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
-eco$(1)-diff: build/eco$(1)/diff/cone.txt eco-diff-bad-case
+eco$(1)-diff: build/eco$(1)/diff/cone.txt eco-diff-bad-case eco-diff-reuse-case
 eco$(1)-layout: build/eco$(1)/layout/10_final.odb build/eco$(1)/layout/10_final.gds
 eco$(1)-count: build/eco$(1)/layout/reports/eco_count.txt eco-count-bad-case
 eco$(1)-equiv: build/eco$(1)/synth/equiv.pass build/eco$(1)/synth/equiv_netlist.pass build/eco$(1)/synth/equiv_final.pass
@@ -203,7 +203,25 @@ eco-diff-bad-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_di
 	  build/eco_diff_bad/check $(SYNTH_LIBS)
 	grep -qx 'endpoints_changed 0' build/eco_diff_bad/check/diff.txt && grep -qx 'registers_new 0' build/eco_diff_bad/check/diff.txt
 
-.PHONY: eco-count-bad-case eco-diff-bad-case
+# Bad case of the reuse of start nets and of the rewiring: a start net that differs from a net of the new
+# cone on two addresses only must not stand in for it, nor may an old gate that is rewired. An old
+# gate whose new form has its inputs in another order keeps its place. The cone must hold exactly the
+# 4 cells that this needs, and the start netlist with it applied must equal the patched one.
+ECO_REUSE_CASE := tests/cases/eco_diff_reuse
+eco-diff-reuse-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_diff_reuse.py $(ECO_REUSE_CASE)/base.v $(ECO_REUSE_CASE)/patched.v
+	rm -rf build/eco_diff_reuse && mkdir -p build/eco_diff_reuse/case build/eco_diff_reuse/diff build/eco_diff_reuse/check
+	$(ECO_PYTHON) tests/cases/eco_diff_reuse.py build/eco_diff_reuse/case
+	cmp build/eco_diff_reuse/case/base.v $(ECO_REUSE_CASE)/base.v && cmp build/eco_diff_reuse/case/patched.v $(ECO_REUSE_CASE)/patched.v
+	$(ECO_PYTHON) scripts/eco_diff.py $(ECO_REUSE_CASE)/base.v $(ECO_REUSE_CASE)/patched.v $(ECO_REUSE_CASE)/base.v reuse_ \
+	  build/eco_diff_reuse/diff $(SYNTH_LIBS)
+	for endpoint in kept twin near legs; do grep -qx "changed $$endpoint/D" build/eco_diff_reuse/diff/diff.txt || exit 1; done
+	grep -qx 'cone_cells_new 4' build/eco_diff_reuse/diff/diff.txt
+	$(ECO_PYTHON) scripts/eco_netlist.py $(ECO_REUSE_CASE)/base.v build/eco_diff_reuse/diff/cone.txt build/eco_diff_reuse/eco.v $(SYNTH_LIBS)
+	$(ECO_PYTHON) scripts/eco_diff.py build/eco_diff_reuse/eco.v $(ECO_REUSE_CASE)/patched.v build/eco_diff_reuse/eco.v check_ \
+	  build/eco_diff_reuse/check $(SYNTH_LIBS)
+	grep -qx 'endpoints_changed 0' build/eco_diff_reuse/check/diff.txt && grep -qx 'registers_new 0' build/eco_diff_reuse/check/diff.txt
+
+.PHONY: eco-count-bad-case eco-diff-bad-case eco-diff-reuse-case
 
 # Sign-off of the ECO revision, on ECO-2's layout
 ECO_SIGNOFF_CONFIG := signoff/ibisbill_act_eco.toml
