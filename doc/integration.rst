@@ -221,17 +221,18 @@ Sign-off state
      - SIGNOFF PASS on layout J (make signoff from a clean checkout of
        commit 6a5d774); also on layout I (commit 06cc831)
    * - ECO revision
-     - ECO-1 routed on run D's database within its limits, its proof
-       against the patched RTL open; ECO-2 patch and tests only; no
-       sign-off run
+     - not signed off: no ECO has reached a routed layout on layout J
+       within 300 cells and setup at SS (run record "ECO trials on the
+       closed layouts"); patches and function checks pass, and each
+       patched netlist is proved equal to its patched RTL
    * - open items
      - signoff/pending
 
 Firmware tells the revisions apart by the ID register: the base and the
 ECO-1 revision read 0x41435401, and the ECO-2 revision reads 0x41435402
-(Ibisbill-ACT interface). ECO-1 changes no register, so the base and ECO-1
+(Ibisbill-ACT interface). ECO-1 changes no APB register, so the base and ECO-1
 can't be told apart by a read. The hand-off views are built for the base
-revision only so far.
+revision only so far (make handoff-base).
 
 The sign-off command checks the testbench on the RTL and the netlists, coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both modes

@@ -457,7 +457,7 @@ ECO-1       0x41435401  YCgCo-R only when cheaper by more than λ >> 4
 ECO-2       0x41435402  ECO-1, and saturated levels with STATUS.SATURATED
 ==========  ==========  =================================================
 
-ECO-1 changes no register, so the base and ECO-1 revisions read the same ID.
+ECO-1 changes no APB register, so the base and ECO-1 revisions read the same ID.
 In both, STATUS[1] reads 0.
 
 Saturation flag

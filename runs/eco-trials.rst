@@ -71,7 +71,7 @@ function checks on the patched RTL  not run             pass                pass
 The function checks are sign-off's design, bench, coverage and mutants on the patched copy (``make
 eco1-bench``). Its lock check has nothing to compare there and reports N/A. Three mutants survived in
 base RTL lines that no ECO touches (a coefficient row bit, read_done of a transpose bank, and the
-output state of the reconstruction control); they are listed for better tests in the base testbench.
+output state of the reconstruction control). They are listed for better tests in the base testbench.
 
 The proof of the routed ECO netlist runs in three links: the patched netlist against the patched RTL,
 the ECO's netlist (the start netlist with the cone applied) against the patched netlist with free
@@ -88,7 +88,7 @@ had pruned as unread, and its difference added 1,400 gates and 12 registers. It 
 STATUS read decode, because the difference judged restructured endpoints only by 4,096 random
 patterns, and the read differs only on one address in one handshake state. The difference now counts
 an endpoint as changed when it reads a register that the base lacks, proves cones of up to 100 gates
-with z3, and proves every reused net; ``make eco-diff-bad-case`` runs a small read decode on which the
+with z3, and proves every reused net. ``make eco-diff-bad-case`` runs a small read decode on which the
 old script found no change. The patch now rebuilds the saturation test from registers the base keeps
 (the product's top bits, the shift and bit 28 of the sum), forces the saturated level with AND and OR
 gates after the level register, and lets the rate estimate read entry 15 for a flagged lane, which
@@ -108,7 +108,48 @@ total new / old swept                       1,400 /      440 / 1,048
 ==========================================  ===========  ===========
 
 The patched RTL passed the function checks (design, bench 16 of 16, coverage and mutants, with no
-survivor in the ECO logic) and the patched netlist was proved equal to it (exit 0, 1 minute). The
-proof of the ECO's netlist had no verdict when it was stopped, so it is open. The 466 cells are over
-the limit; about 72 of them are enable muxes whose old and new gates differ only in the order of their
-inputs, and about 40 are register-file gates copied because the difference reused only swept nets.
+survivor in the ECO logic) and the patched netlist was proved equal to it (exit 0, 1 minute). At 466
+cells the cone was over the limit. About 76 of its gates were hold muxes of the level readers whose old
+and new gates differed only in the order of their inputs, and the register file's gates were copied
+because the difference reused only nets that the edit swept.
+
+The difference now tries every order of a gate's inputs before it copies the gate, may substitute one
+input of a gate in the old gate's own two-level cone where z3 proves the result, and takes any live
+net of the start netlist that has the same structural name or is proved equal by z3, never one that
+only matched on the random patterns. ``make eco-diff-reuse-case`` builds a small case of each, and
+fails on a copy of the script that takes nets on the patterns alone, on one that lets a rewired gate
+stand in for its old value, and on the script before the change. The cone shrank to 321 cells
+(``scripts/eco_cone_units.py`` on the cone files):
+
+=======================================================  ======  =====
+Unit (registers fed), new gates                          Before  After
+=======================================================  ======  =====
+level readers alone (hold muxes)                         76      0
+readers mixed with quantizers                            9       0
+forcing, shared by the three readers                     84      84
+detection shared by readers, rate and register file      95      95
+quantizers alone                                         66      39
+rate estimates                                           52      52
+register file                                            58      25
+gates / new registers / cells                            440 /   295 /
+                                                         26 /    26 /
+                                                         466     321
+=======================================================  ======  =====
+
+Of the 295 gates, 292 have no start net with the same values, so what remains follows from the patch's
+RTL form (one forcing gate per level bit, the detection of an overflow, the rate's choice of entry 15
+and inverters on the new registers' outputs), and the next place to look is the form of the overflow
+detection. With this cone the proof of the ECO's netlist against the patched netlist closed (exit 0 in
+480 s, and the patched netlist against the patched RTL in 52 s). The cone was taken against ECO-1's netlist in
+form 1. The ECO-2 layout stage was not run, because the cone is over the limit and ECO-1 has no routed
+layout on layout J. The same script takes ECO-1's form 1 cone from 275 to 266 gates.
+
+What was not run or not met
+---------------------------
+
+Neither ECO has a routed layout within its limits on layout J, so the ECO revision has had no
+sign-off run and no hand-off views, and release 1.0 is not made. ECO-1 misses the cell limit or setup
+at SS in each form, ECO-2 is 21 cells over its limit before repair, and the last link of each proof
+chain (the routed netlist) exists only for ECO-1's forms 1 and 2 on layout I. The difference still
+leaves 3,571 large endpoint cones to the random patterns and the proofs that follow it. Its z3 time-out
+is wall-clock time, so the count of undecided endpoints moves with the machine's load (7 to 12).

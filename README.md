@@ -37,15 +37,21 @@ come from layout J, which the flow of commit `30fbebf` builds, and from the runs
 | full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout J |
 | clock skew | 42.3 ps at SS (own bound 50 ps), SRAMs 8.5 ps ahead to 24.2 ps behind the flop mean | own check `layout-check-route`, layout J |
 | ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 39.8 ps | own check `check_decision_margin`, layout J |
-| ECO-1 and ECO-2 | patches, tests and ECO stages written; ECO-1 routed within its limits on run D's database, ECO-2 not yet run | run record "Closure of the base revision" |
+| ECO-1 and ECO-2, at most 300 cells and 2% moved each | not met: ECO-1 280 cells but setup -21.5 ps at SS (first form), 460 cells (second), edit stopped (third, now in eco/); ECO-2 cone 321 cells | run record "ECO trials on the closed layouts" |
 
 Open items, each with its record:
 
-- **ECO revision.** ECO-1 on run D's routed database added 286 cells and moved 13 instances (limits
-  300 and 2%), with setup at SS equal to the base's, but its routed netlist is not yet proved equal
-  to the patched RTL (the proof ran out of time) and leaves the decision's stages under 1 ps. ECO-2's
-  patch and tests pass sign-off's function checks; its layout stage has not run, and the ECO
-  revision has had no sign-off run. The hand-off views (`make handoff`) are built for the base only.
+- **ECO revision.** Not signed off, and release 1.0 is not made. Both patches pass sign-off's
+  function checks on the patched copy and both patched netlists are proved equal to their patched RTL,
+  but no ECO has yet reached a routed layout on layout J within 300 cells and setup at SS. ECO-1 was
+  tried in three forms (run record "ECO trials on the closed layouts"), and eco/eco1.patch holds the
+  third, which adds the bias to the registered YCgCo-R product one cycle after its load and whose
+  database edit stopped at a 1,314-cell cone. ECO-2's cone is 321 cells after the netlist difference
+  learned to rewire permuted pins and reuse proved-equal nets. `make signoff` runs the base's whole
+  sign-off first and then the ECO stages, which stop at ECO-1's edit, so it ends with a failure after
+  the base's SIGNOFF PASS. `make handoff-base` builds the base's hand-off views, which were built on
+  layout J with a timing model per corner, each in a session of its own. `make handoff` also needs
+  the ECO revision and stops with it.
 - **Size.** The block synthesizes to 122,029 cells, 1.5 times the planned 80,000, at LANES = 2, the
   nearer of the two accepted lane counts (the specification, Size). At LANES = 2 a 32x32 unit takes
   3,072 cycles, which is half the rate of the planned four lanes.
