@@ -50,7 +50,10 @@ database edit::
 Synthesis merges the load select and the new enable into one gate per bit of another kind than the
 base's, the multiplier's nets also feed product_rgb and so lay outside the old cone, and the reset
 gating of the new flop was copied back to the scan_mode port. A trial difference that also takes equal
-nets from the changed endpoints' old cones gave 322 cells.
+nets from the changed endpoints' old cones gave 322 cells. The rewritten difference of the ECO-2 work
+below (``make build/eco1/diff/cone.txt`` on layout J) halved the cone but no more::
+
+  eco_diff: 17757 restructured and 37 changed endpoints of 26263, 635 gates in the new cone, 77 in the old one, 1 new and 0 removed registers
 
 ==================================  ==================  ==================  ==================
 Item                                Form 1, layout I    Form 2, layout I    Form 3, layout J

@@ -46,7 +46,7 @@ Open items, each with its record:
   but no ECO has yet reached a routed layout on layout J within 300 cells and setup at SS. ECO-1 was
   tried in three forms (run record "ECO trials on the closed layouts"), and eco/eco1.patch holds the
   third, which adds the bias to the registered YCgCo-R product one cycle after its load and whose
-  database edit stopped at a 1,314-cell cone. ECO-2's cone is 321 cells after the netlist difference
+  database edit stopped at a 1,314-cell cone (635 gates with the rewritten netlist difference). ECO-2's cone is 321 cells after the netlist difference
   learned to rewire permuted pins and reuse proved-equal nets. `make signoff` runs the base's whole
   sign-off first and then the ECO stages, which stop at ECO-1's edit, so it ends with a failure after
   the base's SIGNOFF PASS. `make handoff-base` builds the base's hand-off views, which were built on
