@@ -45,13 +45,13 @@ Open items, each with its record:
   function checks on the patched copy and both patched netlists are proved equal to their patched RTL,
   but no ECO has yet reached a routed layout on layout J within 300 cells and setup at SS. ECO-1 was
   tried in three forms (run record "ECO trials on the closed layouts"), and eco/eco1.patch holds the
-  third, which adds the bias to the registered YCgCo-R product one cycle after its load and whose
-  database edit stopped at a 1,314-cell cone (635 gates with the rewritten netlist difference). ECO-2's cone is 321 cells after the netlist difference
-  learned to rewire permuted pins and reuse proved-equal nets. `make signoff` runs the base's whole
-  sign-off first and then the ECO stages, which stop at ECO-1's edit, so it ends with a failure after
-  the base's SIGNOFF PASS. `make handoff-base` builds the base's hand-off views, which were built on
-  layout J with a timing model per corner, each in a session of its own. `make handoff` also needs
-  the ECO revision and stops with it.
+  third, which adds the bias to the registered YCgCo-R product one cycle after its load. Its database
+  edit stopped at a 1,314-gate cone, which the rewritten netlist difference takes to 635 gates. ECO-2's
+  cone is 321 cells after the difference learned to rewire permuted pins and reuse proved-equal nets.
+  `make signoff` runs the base's whole sign-off first and then the ECO stages, which stop at ECO-1, so
+  it ends with a failure after the base's SIGNOFF PASS. `make handoff-base` builds the base's hand-off
+  views, which were built on layout J with a timing model per corner, each in a session of its own.
+  `make handoff` also needs the ECO revision and stops with it.
 - **Size.** The block synthesizes to 122,029 cells, 1.5 times the planned 80,000, at LANES = 2, the
   nearer of the two accepted lane counts (the specification, Size). At LANES = 2 a 32x32 unit takes
   3,072 cycles, which is half the rate of the planned four lanes.
@@ -61,7 +61,9 @@ Open items, each with its record:
 - **Weaknesses found.** The output buffers' unit_sent rests on every unit having at least four
   reconstruction beats, which no assertion checks; the new backpressure patterns were written with
   the output buffer's RTL, not independently of it; the gate-level runs have no delays; mutants drew
-  none in the ECO logic. The gate-level runs from random starts are in the run record "Gate-level
+  none in the ECO logic, and in the ECO copies' runs three mutants survived in base RTL lines (run
+  record "ECO trials on the closed layouts"); the decision's unit testbench can't fire ECO-1's two
+  new assertions from its task-driven inputs, so there it relies on its cost check. The gate-level runs from random starts are in the run record "Gate-level
   runs from random start states".
 
 ## Building
