@@ -40,7 +40,9 @@ difference names nets by their structure, so the low 26 bits of the tree came ou
 Form 3, which eco/eco1.patch now holds, adds λ >> 4 to the registered YCgCo-R product in the cycle
 after it is loaded (a new flop, weigh_third), so the distortion sums, the cost add and the select stay
 as in the base. The assertions weighed_first (no decision start in the weigh_third cycle) and
-bias_lambda (λ stable in that cycle) held in every run and failed on broken copies. The changed
+bias_lambda (λ stable in that cycle) held in every run and failed on broken copies whose start and λ
+come from registers. In the decision's unit testbench, whose inputs are driven from tasks, Verilator
+does not fire them, so that testbench relies on its cost check, which fails on both broken copies. The changed
 endpoints are exactly product_ycgco[35:0] and the new flop, but the stage on layout J stopped in the
 database edit::
 
