@@ -209,6 +209,7 @@ A rehearsal of ``.ci/run`` on a clean clone of commit ``eb41d10`` (layout J, emp
 in 1,148 s, 19 minutes. Its layout stages took 231 s in all, where the rehearsal of ``d7e664e`` had
 spent about 12 minutes on the flow, so most of the gain is the speed of the machine, not a change to
 CI. The routed timing run took 623 s, the wire check 874 s and the mutants 930 s.
+A rehearsal of commit ``fecc3f9``, after the ECO merges, passed in 1,231 s with ECO runs beside it.
 
 What was not run
 ----------------
