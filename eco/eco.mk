@@ -40,5 +40,13 @@ eco2-bench: build/eco2/src/.applied
 	cd build/eco2/src && signoff run -j $(ECO_JOBS) signoff/ibisbill_act.toml --only $(ECO_CHECKS) \
 	  --out $(abspath build/eco2/function)
 
-.PHONY: FORCE eco1-src eco2-src eco1-bench eco2-bench
+# ECO-2's overflow flags against the level they stand for, proved with z3. The same proof
+# with a bias that may reach bit 28 must find a counterexample, so a solver that answers
+# sat to everything is caught.
+eco2-detection: tests/cases/eco2_detection.smt2
+	z3 $< | tee build/eco2_detection.txt | grep -qx unsat
+	sed 's/(bvult bias #x10000000)/(bvult bias #x20000000)/' $< | z3 -in | grep -qx sat
+	@echo "eco2-detection: flags equal to the level's bounds; the wider bias is caught"
+
+.PHONY: FORCE eco1-src eco2-src eco1-bench eco2-bench eco2-detection
 FORCE:
