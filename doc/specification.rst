@@ -1314,15 +1314,27 @@ reconstruction and the cost of its color space.
 The base netlist keeps only bits 15:0 of level_full, because nothing reads the
 upper bits. The ECO-2 quantizer therefore finds a level outside 16 bits from
 registers instead of from level_full[18:16]. With s = qbits - 13 the register
-holds rounded[28 + s : 13 + s], where rounded is the product plus the bias.
-The bias is below 2^27, so rounded[31:28] is the product's bits 31:28 plus the
-carry into bit 28, and that carry is rounded[28] XOR product[28]. Two small
-registers beside level_full hold the product's bits 31:28 of each lane and
-whether s is 0, 1 or 2, and rounded[28] is level_full[15 - s]. A level leaves
-16 bits only when s is 0, 1 or 2 and rounded[31:28 + s] are not all equal, and
-then its sign is rounded[31]. For example, at s = 0 a product of 0x1998_A000
-with a rounded[28] of 1 gives rounded[31:28] = 0001, a positive overflow. A
-level of exactly -32,768 is found from level_full[15:0] = 0x8000.
+holds rounded[28 + s : 13 + s], where rounded is the product plus the bias, and
+a level leaves 16 bits only when s is 0, 1 or 2. The bias has 28 bits, so the
+top four bits T = rounded[31:28] are the product's top four bits P plus the
+carry into bit 28, and the level is beyond 16 bits when T >= 2^s or T < -2^s.
+Three flags a lane are registered beside the product's stage from P and s:
+
+* surely beyond, when P >= 2^s or P < -2^s - 1, whatever the carry
+* carry decides, when P = 2^s - 1 or P = -2^s - 1
+* the sign, which is the product's bit 31
+
+A register of the quantizer holds whether s is 0, 1 or 2. In both deciding
+cases the carry is 1 exactly when level_full[15] is 1 at s = 0, level_full[14]
+is 0 at s = 1 and level_full[13] is 0 at s = 2, because those bits are the low
+bits of T. For example, at s = 1 a product with P = 1 gives T = 1 or 2. T's
+bits 1:0 sit in level_full[15:14], so a level_full[14] of 0 means T = 2, a
+positive overflow, and a 1 means T = 1, a level that fits. The
+product of a 16-bit coefficient and a scale of at most 36,792 keeps rounded
+within 31 bits. Under that bound z3 proves, for every product, 28-bit bias and
+shift, that the flags give exactly level_full > 32,767 and level_full <
+-32,768 (make eco2-detection). A level of exactly -32,768 is found from
+level_full[15:0] = 0x8000.
 
 The saturated level is formed with AND and OR on the register's outputs rather
 than with a choice of three values: a positive overflow sets bits 14:0 and
@@ -1336,9 +1348,10 @@ STATUS bit 1 (SATURATED) is set when either quantizer gives out a level whose
 level_full lies outside ±32,767, in either color space and whichever color
 space the decision then takes. It stays set until firmware writes 1 to it or
 the core is reset. The bit is one flop in the register file, in the clk
-domain, set from the OR of one flag from each quantizer, so it adds no
-crossing. A quantizer raises its flag in the cycle in which it hands on a beat
-with a saturated lane, which is the cycle after level_full is registered. In
+domain, set from the OR of every lane's flag of both quantizers, so it adds no
+crossing. It is set in the cycle in which the quantizers hand on a beat with a
+saturated lane, which is the cycle after level_full is registered. The two
+quantizers run in step, so the RGB quantizer's handshake stands for both. In
 the layout ECO the new flop goes onto an existing clock leaf of the register
 file and into an existing scan chain. The
 rules for clearing, for resets and for accesses that meet a saturation are in
@@ -1355,8 +1368,8 @@ The reference model saturates in the same way. In the ECO-2 revision the unit
 testbench of the quantizers drives coefficients whose level_full is exactly
 32,767, 32,768, -32,767, -32,768 and the largest magnitudes (52,426 and
 -52,428 in RGB, 104,853 and -104,856 in YCgCo-R), at every QP from 0 to 23,
-shape and size that gives them, and checks each quantizer's flag beat by beat
-and each lane's saturation flag. The unit testbench of the rate estimate flags
+shape and size that gives them, and checks each lane's saturation flag beat by
+beat. The unit testbench of the rate estimate flags
 one lane in eight as saturated and expects entry 15 for it. The unit
 testbench of the register side checks the bit across accesses and units, its
 clear, a saturation in the cycle of a clear and in the cycle after, a read in

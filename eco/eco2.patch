@@ -53,7 +53,7 @@ diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
    // Committed settings and rate tables
    input  logic [15:0]           lambda,
    input  logic [2:0][5:0]       qpoff_rgb,
-@@ -320,14 +323,21 @@
+@@ -320,12 +323,17 @@
    logic                   quant_valid_ycgco;
    logic                   quant_last_rgb;
    logic                   quant_last_ycgco;
@@ -72,32 +72,28 @@ diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
 +  logic [LANES-1:0]       outside_ycgco;
    logic [LANES-1:0][15:0] level_rgb;
    logic [LANES-1:0][15:0] level_ycgco;
-+  logic                   saturated_rgb;
-+  logic                   saturated_ycgco;
    logic [5:0]             deq_qp_rgb;
-   logic [5:0]             deq_qp_ycgco;
-   logic                   deq_rect_rgb;
-@@ -352,6 +362,8 @@
+@@ -352,6 +360,7 @@
      .out_last    (quant_last_rgb),
      .level_full  (level_full_rgb),
      .level       (level_rgb),
 +    .outside     (outside_rgb),
-+    .saturated   (saturated_rgb),
      .out_qp      (deq_qp_rgb),
      .out_rect    (deq_rect_rgb),
      .out_half_sum(deq_half_sum_rgb)
-@@ -374,11 +386,20 @@
+@@ -374,11 +383,21 @@
      .out_last    (quant_last_ycgco),
      .level_full  (level_full_ycgco),
      .level       (level_ycgco),
 +    .outside     (outside_ycgco),
-+    .saturated   (saturated_ycgco),
      .out_qp      (deq_qp_ycgco),
      .out_rect    (deq_rect_ycgco),
      .out_half_sum(deq_half_sum_ycgco)
    );
  
-+  assign level_saturated = saturated_rgb | saturated_ycgco;
++  // The quantizers run in step, so a beat of either counts as saturated when the RGB
++  // one is taken.
++  assign level_saturated = level_fire && |{outside_rgb, outside_ycgco};
 +
 +  for (genvar i = 0; i < LANES; i++) begin : gen_unsaturated
 +    assign level_unsaturated_rgb[i] = level_full_rgb[i][15:0];
@@ -107,7 +103,7 @@ diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
    // Levels ring: one write a beat in both stores, at the same address
    logic [10:0] level_count;
    logic [10:0] level_read_count;
-@@ -517,7 +538,8 @@
+@@ -517,7 +536,8 @@
      .in_valid     (level_fire),
      .in_last      (rate_last),
      .table_select (level_component != 2'd0),
@@ -117,7 +113,7 @@ diff -ruN a/rtl/act_core.sv b/rtl/act_core.sv
      .table_entries(table_entries),
      .sum          (rate_rgb),
      .sum_valid    (rate_valid_rgb)
-@@ -532,7 +554,8 @@
+@@ -532,7 +552,8 @@
      .in_valid     (level_fire),
      .in_last      (rate_last),
      .table_select (level_component != 2'd0),
@@ -139,57 +135,72 @@ diff -ruN a/rtl/act_quantizer.sv b/rtl/act_quantizer.sv
  module act_quantizer #(
    parameter int LANES = 4,
    parameter bit YCGCO = 1'b0
-@@ -21,6 +21,8 @@
+@@ -21,6 +21,7 @@
    output logic                   out_last,
    output logic [LANES-1:0][18:0] level_full,
    output logic [LANES-1:0][15:0] level,
 +  output logic [LANES-1:0]       outside,
-+  output logic                   saturated,
    output logic [5:0]             out_qp,
    output logic                   out_rect,
    output logic [2:0]             out_half_sum
-@@ -164,10 +166,60 @@
+@@ -164,10 +165,73 @@
      end
    end
  
-+  // Saturation to +-32,767 at the output of the level register. The base netlist
-+  // keeps only bits 15:0 of level_full, so the bits above them are rebuilt from the
-+  // top four bits of the product and the sum's bit 28. The bias is below 2^27, so
-+  // bits 31:28 of the sum are the product's plus the carry into bit 28, and that
-+  // carry is bit 28 of the sum, which level_full holds at 15 - shift, against the
-+  // product's bit 28. Only a shift of 0, 1 or 2 can give a level beyond 16 bits.
-+  logic [LANES-1:0][3:0] product_top;
-+  logic [2:0]            shift_small;
++  // Saturation to +-32,767. The base netlist keeps only bits 15:0 of level_full, so
++  // the bits above them are rebuilt from registers. With s = qbits - 13 the level is
++  // the sum's bits 31:13 + s with their sign, and it leaves 16 bits only for s of 0,
++  // 1 or 2. The bias is below 2^28, so the sum's top four bits T are the product's P
++  // plus the carry into bit 28, and the level is beyond 16 bits when T >= 2^s or
++  // T < -2^s. Three flags a lane, taken from P beside the product, say that it
++  // surely is (P >= 2^s or P < -2^s - 1), that the carry decides (P = 2^s - 1 or
++  // P = -2^s - 1), and the sign. In both of the deciding cases the carry is 1 exactly
++  // when level_full[15] is 1 at s = 0, level_full[14] is 0 at s = 1 and
++  // level_full[13] is 0 at s = 2.
++  logic [LANES-1:0] surely_beyond;
++  logic [LANES-1:0] carry_decides;
++  logic [LANES-1:0] sign;
++  logic [2:0]       shift_small;
 +
 +  always_ff @(posedge clk) begin
 +    if (en) begin
 +      for (int i = 0; i < LANES; i++) begin
-+        product_top[i] <= product_2[i][31:28];
++        surely_beyond[i] <= (shift_2 == 4'd0 && ($signed(product_2[i][31:28]) >= 4'sd1
++                                                || $signed(product_2[i][31:28]) < -4'sd2))
++                            || (shift_2 == 4'd1 && ($signed(product_2[i][31:28]) >= 4'sd2
++                                                   || $signed(product_2[i][31:28]) < -4'sd3))
++                            || (shift_2 == 4'd2 && ($signed(product_2[i][31:28]) >= 4'sd4
++                                                   || $signed(product_2[i][31:28]) < -4'sd5));
++        carry_decides[i] <= (shift_2 == 4'd0 && (product_2[i][31:28] == 4'd0 || product_2[i][31:28] == 4'hE))
++                            || (shift_2 == 4'd1 && (product_2[i][31:28] == 4'd1 || product_2[i][31:28] == 4'hD))
++                            || (shift_2 == 4'd2 && (product_2[i][31:28] == 4'd3 || product_2[i][31:28] == 4'hB));
++        sign[i] <= product_2[i][31];
 +      end
 +      shift_small <= {shift_2 == 4'd2, shift_2 == 4'd1, shift_2 == 4'd0};
 +    end
 +  end
 +
-+  logic [LANES-1:0]       sum_bit_28;
-+  logic [LANES-1:0][3:0]  sum_top;
-+  logic [LANES-1:0]       wide;
-+  logic [LANES-1:0]       positive;
-+  logic [LANES-1:0]       negative;
++  logic [LANES-1:0] carry_28;
++  logic [LANES-1:0] above;
++  logic [LANES-1:0] below;
 +
    always_comb begin
      for (int i = 0; i < LANES; i++) begin
 -      level[i] = level_full[i][15:0];
-+      sum_bit_28[i] = |(shift_small & {level_full[i][13], level_full[i][14], level_full[i][15]});
-+      sum_top[i] = product_top[i] + 4'(sum_bit_28[i] ^ product_top[i][0]);
-+      wide[i] = (shift_small[0] && sum_top[i] != {4{sum_top[i][3]}})
-+                || (shift_small[1] && sum_top[i][3:1] != {3{sum_top[i][3]}})
-+                || (shift_small[2] && sum_top[i][3:2] != {2{sum_top[i][3]}});
-+      positive[i] = wide[i] & ~sum_top[i][3];
-+      negative[i] = wide[i] & sum_top[i][3];
-+      outside[i] = wide[i] | (level_full[i][15:0] == 16'h8000);
++      carry_28[i] = (shift_small[0] & level_full[i][15]) | (shift_small[1] & ~level_full[i][14])
++                    | (shift_small[2] & ~level_full[i][13]);
++      above[i] = ~sign[i] & (surely_beyond[i] | (carry_decides[i] & carry_28[i]));
++      below[i] = sign[i] & (surely_beyond[i] | (carry_decides[i] & ~carry_28[i]));
      end
    end
  
++  // -32,768 fits in 16 bits and is found there
++  always_comb begin
++    for (int i = 0; i < LANES; i++) begin
++      outside[i] = above[i] | below[i] | (level_full[i][15:0] == 16'h8000);
++    end
++  end
++
 +  // Forcing with AND and OR rather than a choice: a positive overflow sets bits
 +  // 14:0, a negative one clears bits 14:1 and sets bit 0, and bit 15 takes the
 +  // sign. -32,768 only needs bit 0. The forced level is kept as a net of its own,
@@ -198,16 +209,13 @@ diff -ruN a/rtl/act_quantizer.sv b/rtl/act_quantizer.sv
 +
 +  always_comb begin
 +    for (int i = 0; i < LANES; i++) begin
-+      level_forced[i][15] = (level_full[i][15] & ~positive[i]) | negative[i];
-+      level_forced[i][14:1] = (level_full[i][14:1] | {14{positive[i]}}) & ~{14{negative[i]}};
++      level_forced[i][15] = (level_full[i][15] & ~above[i]) | below[i];
++      level_forced[i][14:1] = (level_full[i][14:1] | {14{above[i]}}) & ~{14{below[i]}};
 +      level_forced[i][0] = level_full[i][0] | outside[i];
 +    end
 +  end
 +
 +  assign level = level_forced;
-+
-+  // A beat counts as saturated in the cycle in which it is taken.
-+  assign saturated = out_valid && en && |outside;
 +
  endmodule
 diff -ruN a/rtl/act_rate.sv b/rtl/act_rate.sv
@@ -707,25 +715,23 @@ diff -ruN a/tb/unit/act_model_tb.sv b/tb/unit/act_model_tb.sv
 diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
 --- a/tb/unit/tb_act_quantizer.sv
 +++ b/tb/unit/tb_act_quantizer.sv
-@@ -19,6 +19,8 @@
+@@ -19,6 +19,7 @@
    logic                   out_last [2];
    logic [LANES-1:0][18:0] level_full [2];
    logic [LANES-1:0][15:0] level [2];
 +  logic [LANES-1:0]       outside [2];
-+  logic                   saturated [2];
    logic [5:0]             out_qp [2];
    logic                   out_rect [2];
    logic [2:0]             out_half_sum [2];
-@@ -38,6 +40,8 @@
+@@ -38,6 +39,7 @@
        .out_last    (out_last[space]),
        .level_full  (level_full[space]),
        .level       (level[space]),
 +      .outside     (outside[space]),
-+      .saturated   (saturated[space]),
        .out_qp      (out_qp[space]),
        .out_rect    (out_rect[space]),
        .out_half_sum(out_half_sum[space])
-@@ -49,7 +53,8 @@
+@@ -49,7 +51,8 @@
    int errors = 0;
    int advances = 0;
    int checked = 0;
@@ -735,7 +741,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
  
    typedef struct {
      longint     level [LANES];
-@@ -62,6 +67,19 @@
+@@ -62,6 +65,19 @@
  
    result_t expected [2][$];
  
@@ -755,7 +761,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
    // Ibisbill-ACT numerics, quantizer
    function automatic longint quantize(input longint value, input int qp_value, input int rect_value,
                                        input int half_sum_value, input int ycgco);
-@@ -82,8 +100,24 @@
+@@ -82,6 +98,11 @@
      end
    end
  
@@ -764,27 +770,11 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
 +    return value > 32767 ? 32767 : value < -32767 ? -32767 : value;
 +  endfunction
 +
-+  // The flag marks only a beat that is taken
-+  always @(posedge clk) begin
-+    for (int space = 0; space < 2; space++) begin
-+      if (!rst && saturated[space] !== 1'b0 && !(out_valid[space] && en)) begin
-+        errors++;
-+        $error("space %0d: saturated %b without a beat taken", space, saturated[space]);
-+      end
-+    end
-+  end
-+
    always @(posedge clk) begin
      result_t want;
-+    bit any_saturated;
      if (!rst && en) begin
-       for (int space = 0; space < 2; space++) begin
-         if (in_valid) begin
-@@ -103,17 +137,30 @@
-             errors++;
-             $error("beat came out after %0d advances, expected %0d", advances - want.stamp, DEPTH);
+@@ -105,13 +126,20 @@
            end
-+          any_saturated = 1'b0;
            for (int i = 0; i < LANES; i++) begin
              if (longint'($signed(level_full[space][i])) != want.level[i] ||
 -                level[space][i] != 16'(want.level[i])) begin
@@ -801,20 +791,13 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
 +            end
 +            if (want.level[i] > 32767 || want.level[i] < -32767) begin
 +              saturated_lanes++;
-+              any_saturated = 1'b1;
 +            end
 +            for (int b = 0; b < 6; b++) begin
 +              bound_hits[space][b] += want.level[i] == bound(space, b);
              end
            end
-+          if (saturated[space] !== any_saturated) begin
-+            errors++;
-+            $error("space %0d: saturated %b, expected %b", space, saturated[space], any_saturated);
-+          end
            if (out_last[space] != want.last || out_qp[space] != want.qp ||
-               out_rect[space] != want.rect || out_half_sum[space] != want.half_sum) begin
-             errors++;
-@@ -160,8 +207,40 @@
+@@ -160,8 +188,40 @@
      end
    endtask
  
@@ -855,7 +838,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
      rst = 1'b1;
      en = 1'b0;
      in_valid = 1'b0;
-@@ -196,6 +275,14 @@
+@@ -196,6 +256,14 @@
        send(values, 63, 0, 5, 1'b0);
      end
  
@@ -870,7 +853,7 @@ diff -ruN a/tb/unit/tb_act_quantizer.sv b/tb/unit/tb_act_quantizer.sv
      // random blocks
      for (int n = 0; n < 30000; n++) begin
        for (int i = 0; i < LANES; i++) begin
-@@ -213,7 +300,16 @@
+@@ -213,7 +281,16 @@
          $error("space %0d: %0d beats never came out", space, expected[space].size());
        end
      end
