@@ -149,12 +149,31 @@ detection. With this cone the proof of the ECO's netlist against the patched net
 form 1. The ECO-2 layout stage was not run, because the cone is over the limit and ECO-1 has no routed
 layout on layout J. The same script takes ECO-1's form 1 cone from 275 to 266 gates.
 
+The next place was the detection. The patch now registers three flags a lane beside the product
+(surely beyond the range, carry decides, sign) from the product's top four bits and the shift, and
+after the register the carry rule reads one bit of level_full. The sticky bit is set from the RGB
+handshake, since the two quantizers run in step, which drops the YCgCo-R valid pipe from the cone.
+``make eco2-detection`` checks the flags against level_full's bounds in z3 over every product the scale
+table allows, every 28-bit rounding term and every shift (unsat), and the same run widens the rounding
+term to 29 bits and requires a counterexample. Forms that read the third stage's adder or shifter
+before a register made synthesis rebuild them (449 to 1,247 cells) and were dropped. Against ECO-1's
+third-form netlist::
+
+  eco_diff: 16652 restructured and 245 changed endpoints of 26285, 257 gates in the new cone, 1048 in the old one, 19 new and 0 removed registers
+
+That is 276 cells before repair. The function checks passed (design, bench 16 of 16, coverage, mutants)
+and both proofs closed (patched netlist against patched RTL in 1 minute 52 seconds, ECO netlist against
+patched netlist in 9 minutes 38 seconds). One mutant in the new logic survived the top-level testbench,
+shift_2[3] inverted in the YCgCo-R quantizer's carry_decides term, because no top-level unit codes a
+YCgCo-R level just outside the range at a shift of 2. The quantizer's unit testbench kills it. It is a
+listed miss until the top-level saturation test gets that unit.
+
 What was not run or not met
 ---------------------------
 
 Neither ECO has a routed layout within its limits on layout J, so the ECO revision has had no
 sign-off run and no hand-off views, and release 1.0 is not made. ECO-1 misses the cell limit or setup
-at SS in each form, ECO-2 is 21 cells over its limit before repair, and the last link of each proof
+at SS in each form, ECO-2 is at 276 cells before repair but has no layout, and the last link of each proof
 chain (the routed netlist) exists only for ECO-1's forms 1 and 2 on layout I. The difference still
 leaves 3,571 large endpoint cones to the random patterns and the proofs that follow it. Its z3 time-out
 is wall-clock time, so the count of undecided endpoints moves with the machine's load (7 to 12).
