@@ -62,9 +62,9 @@ Open items, each with its record:
   LANES/6 pixels a cycle. The specification gives the rate of each size.
 - **Weaknesses found.** The output buffers' unit_sent rests on every unit having at least four
   reconstruction beats, which no assertion checks; the new backpressure patterns were written with
-  the output buffer's RTL, not independently of it; the gate-level runs have no delays; mutants drew
-  none in the ECO logic, and in the ECO copies' runs three mutants survived in base RTL lines (run
-  record "ECO trials on the closed layouts"); the decision's unit testbench can't fire ECO-1's two
+  the output buffer's RTL, not independently of it; the gate-level runs have no delays; in the ECO
+  copies' runs three mutants survived in base RTL lines and one in ECO-2's overflow flags (run record
+  "ECO trials on the closed layouts"); the decision's unit testbench can't fire ECO-1's two
   new assertions from its task-driven inputs, so there it relies on its cost check. The gate-level runs from random starts are in the run record "Gate-level
   runs from random start states".
 
