@@ -23,8 +23,10 @@ netlist against the patched RTL.
 The cone keeps as much of the start database as it can. A changed endpoint's old gate stays where it
 computes the new gate's function with its inputs in some order, or where one input of its own small
 cone can take a net of the new cone. Each net of the new cone is then taken from the start
-database where a net there has the same structural name, or the same values and a z3 proof of
-equality, and only the rest is copied. Nothing rests on the patterns alone.
+database where a net there has the same structural name, or the same values and a proof of
+equality, and only the rest is copied. Nothing rests on the patterns alone. The proof is z3's, and
+for the larger cones that it leaves open (a multiplier that synthesis built anew, say) ABC's
+fraiging prover on a miter of the two cones, run through yosys.
 """
 import ast
 import gzip
@@ -32,8 +34,10 @@ import hashlib
 import itertools
 import random
 import re
+import os
 import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 # Patterns of the random simulation, one bit each
@@ -50,7 +54,12 @@ CUT_PROOF_GATES = 400
 REUSE_CANDIDATES = 6
 # Largest cone of a net of the start database, or of the new cone, whose equality is proved. Such pairs
 # have far fewer arithmetic cones than endpoints, and the solver settles most within milliseconds.
-PAIR_PROOF_GATES = 2000
+# The bad cases set it to 0 once, so that every pair goes to the miter proof below.
+PAIR_PROOF_GATES = int(os.environ.get("ECO_DIFF_PAIR_PROOF_GATES", "2000"))
+# Largest cone of a pair, in gates of either netlist, that goes to ABC's fraiging prover where z3
+# leaves it open, and ABC's time for one run in seconds
+SWEEP_GATES = 5000
+SWEEP_TIMEOUT_S = 300
 
 
 def read_liberty(paths):
@@ -541,6 +550,93 @@ def prove_pairs(first, second, pairs, shared, whole_limit=PROOF_GATES):
     return answers
 
 
+def verilog_function(text, pins):
+    """A Liberty function as a Verilog expression over the given wire names."""
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    return re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: pins[match.group(1)], expression)
+
+
+def miter_proof(first, second, pairs, folder):
+    """Whether every pair is equal, by ABC's fraiging prover on one miter of whole cones.
+
+    Two syntheses of one multiplier differ in part of their partial sums, and z3 can't compare them
+    within its time, where fraiging finds the inner nets that are equal and proves the rest over them.
+    Returns unsat (all equal), sat (some pair differs) or unknown.
+    """
+    leaves = {}
+    lines = []
+    defined = [{}, {}]
+
+    def leaf(key):
+        if key not in leaves:
+            leaves[key] = f"leaf_{len(leaves)}"
+        return leaves[key]
+
+    def term(side, net):
+        netlist = (first, second)[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in defined[side]:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                defined[side][current] = "1'b0"
+            elif driver[0] == "port":
+                defined[side][current] = "1'b0" if driver[1] in FUNCTIONAL_ZEROS else leaf(("port", driver[1]))
+            elif netlist.is_state(driver[0]):
+                defined[side][current] = leaf(("state", driver[0], driver[1]))
+            else:
+                pending = [source for _, source in netlist.inputs(driver[0]) if source not in defined[side]]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                pins = {bit: defined[side][source] for bit, source in netlist.inputs(driver[0])}
+                text = netlist.functions[netlist.instances[driver[0]][0]][driver[1]]
+                name = f"net_{side}_{len(defined[side])}"
+                lines.append(f"  wire {name} = {verilog_function(text, pins)};")
+                defined[side][current] = name
+            stack.pop()
+        return defined[side][net]
+
+    differences = [f"({term(0, pair[0])} ^ {term(1, pair[1])})" for pair in pairs]
+    ports = [f"input {name}" for name in leaves.values()] + ["output differ"]
+    with open(f"{folder}/miter.v", "w") as text:
+        text.write("module miter (" + ", ".join(ports) + ");\n" + "\n".join(lines) + "\n")
+        text.write("  assign differ = " + " | ".join(differences) + ";\nendmodule\n")
+    try:
+        subprocess.run(["yosys", "-q", "-p", f"read_verilog {folder}/miter.v; proc; flatten; aigmap; write_aiger -zinit {folder}/miter.aig"],
+                       check=True, capture_output=True, timeout=SWEEP_TIMEOUT_S)
+        result = subprocess.run(["yosys-abc", "-c", f"read {folder}/miter.aig; strash; dprove"], capture_output=True,
+                                text=True, timeout=SWEEP_TIMEOUT_S, check=False)
+    except FileNotFoundError:
+        sys.exit("eco_diff: yosys and yosys-abc are needed for the larger proofs")
+    except (subprocess.TimeoutExpired, subprocess.CalledProcessError):
+        return "unknown"
+    verdicts = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)\b", result.stdout, re.M)
+    if result.returncode != 0 or len(verdicts) != 1:
+        return "unknown"
+    return {"UNSATISFIABLE": "unsat", "SATISFIABLE": "sat"}.get(verdicts[0], "unknown")
+
+
+def miter_pairs(first, second, pairs, parent):
+    """Answers for pairs by the miter proof, in groups: a group that differs or stays open is split
+    until each part is settled."""
+    answers = {}
+    pairs = sorted(pairs)
+    with tempfile.TemporaryDirectory(dir=parent) as folder:
+        groups = [pairs[index:index + 64] for index in range(0, len(pairs), 64)]
+        while groups:
+            group = groups.pop()
+            verdict = miter_proof(first, second, group, folder)
+            if verdict != "unsat" and len(group) > 1:
+                groups += [group[:len(group) // 2], group[len(group) // 2:]]
+            else:
+                answers.update({pair: verdict for pair in group})
+    return answers
+
+
 def tcl(item, top=False):
     """A Tcl word, or a list of them."""
     if isinstance(item, list):
@@ -681,7 +777,13 @@ def main():
                 proof_counts["named"] += 1
             else:
                 open_pairs.append((start_net, patched_net))
-        for pair, answer in prove_pairs(start, patched, open_pairs, shared, PAIR_PROOF_GATES).items():
+        answers = prove_pairs(start, patched, open_pairs, shared, PAIR_PROOF_GATES)
+        hard = [pair for pair, answer in answers.items() if answer in ("unknown", "large")
+                and max(start.cone_size([pair[0]], SWEEP_GATES), patched.cone_size([pair[1]], SWEEP_GATES)) <= SWEEP_GATES]
+        for pair, answer in miter_pairs(start, patched, hard, out_dir).items():
+            answers[pair] = answer
+            proof_counts["fraiged"] += answer == "unsat"
+        for pair, answer in answers.items():
             proved[pair] = answer == "unsat"
             proof_counts[{"unsat": "proved", "large": "large"}.get(answer, "refused")] += 1
 
@@ -1017,6 +1119,7 @@ def main():
         report.write(f"pairs_refused {proof_counts['refused']}\n")
         report.write(f"pairs_named_alike {proof_counts['named']}\n")
         report.write(f"pairs_large_not_taken {proof_counts['large']}\n")
+        report.write(f"pairs_proved_by_fraiging {proof_counts['fraiged']}\n")
         report.write(f"old_gates_rewired {len(rewired)}\n")
         report.write(f"old_cones_with_one_input_substituted {proof_counts['substituted']}\n")
         report.write(f"cone_cells_old {len(dead)}\n")
