@@ -206,7 +206,9 @@ eco-diff-bad-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_di
 # Bad case of the reuse of start nets and of the rewiring: a start net that differs from a net of the new
 # cone on two addresses only must not stand in for it, nor may an old gate that is rewired. An old
 # gate whose new form has its inputs in another order keeps its place. The cone must hold exactly the
-# 4 cells that this needs, and the start netlist with it applied must equal the patched one.
+# 4 cells that this needs, and the start netlist with it applied must equal the patched one. The case
+# runs twice, the second time with every pair sent to the miter proof, which z3 otherwise leaves
+# to the large arithmetic cones alone.
 ECO_REUSE_CASE := tests/cases/eco_diff_reuse
 eco-diff-reuse-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_diff_reuse.py $(ECO_REUSE_CASE)/base.v $(ECO_REUSE_CASE)/patched.v
 	rm -rf build/eco_diff_reuse && mkdir -p build/eco_diff_reuse/case build/eco_diff_reuse/diff build/eco_diff_reuse/check
@@ -220,6 +222,14 @@ eco-diff-reuse-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_
 	$(ECO_PYTHON) scripts/eco_diff.py build/eco_diff_reuse/eco.v $(ECO_REUSE_CASE)/patched.v build/eco_diff_reuse/eco.v check_ \
 	  build/eco_diff_reuse/check $(SYNTH_LIBS)
 	grep -qx 'endpoints_changed 0' build/eco_diff_reuse/check/diff.txt && grep -qx 'registers_new 0' build/eco_diff_reuse/check/diff.txt
+	mkdir -p build/eco_diff_reuse/miter build/eco_diff_reuse/miter_check
+	ECO_DIFF_PAIR_PROOF_GATES=0 $(ECO_PYTHON) scripts/eco_diff.py $(ECO_REUSE_CASE)/base.v $(ECO_REUSE_CASE)/patched.v $(ECO_REUSE_CASE)/base.v reuse_ \
+	  build/eco_diff_reuse/miter $(SYNTH_LIBS)
+	grep -qx 'cone_cells_new 4' build/eco_diff_reuse/miter/diff.txt && ! grep -qx 'pairs_proved_by_fraiging 0' build/eco_diff_reuse/miter/diff.txt
+	$(ECO_PYTHON) scripts/eco_netlist.py $(ECO_REUSE_CASE)/base.v build/eco_diff_reuse/miter/cone.txt build/eco_diff_reuse/miter.v $(SYNTH_LIBS)
+	$(ECO_PYTHON) scripts/eco_diff.py build/eco_diff_reuse/miter.v $(ECO_REUSE_CASE)/patched.v build/eco_diff_reuse/miter.v check_ \
+	  build/eco_diff_reuse/miter_check $(SYNTH_LIBS)
+	grep -qx 'endpoints_changed 0' build/eco_diff_reuse/miter_check/diff.txt && grep -qx 'registers_new 0' build/eco_diff_reuse/miter_check/diff.txt
 
 .PHONY: eco-count-bad-case eco-diff-bad-case eco-diff-reuse-case
 
