@@ -207,8 +207,8 @@ eco-diff-bad-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_di
 # cone on two addresses only must not stand in for it, nor may an old gate that is rewired. An old
 # gate whose new form has its inputs in another order keeps its place. The cone must hold exactly the
 # 4 cells that this needs, and the start netlist with it applied must equal the patched one. The case
-# runs twice, the second time with every pair sent to the miter proof, which z3 otherwise leaves
-# to the large arithmetic cones alone.
+# runs twice, the second time with every pair sent to the miter proof, which otherwise sees only the
+# large arithmetic cones that z3 leaves open.
 ECO_REUSE_CASE := tests/cases/eco_diff_reuse
 eco-diff-reuse-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_diff_reuse.py $(ECO_REUSE_CASE)/base.v $(ECO_REUSE_CASE)/patched.v
 	rm -rf build/eco_diff_reuse && mkdir -p build/eco_diff_reuse/case build/eco_diff_reuse/diff build/eco_diff_reuse/check
