@@ -53,15 +53,30 @@ Synthesis merges the load select and the new enable into one gate per bit of ano
 base's, the multiplier's nets also feed product_rgb and so lay outside the old cone, and the reset
 gating of the new flop was copied back to the scan_mode port. A trial difference that also takes equal
 nets from the changed endpoints' old cones gave 322 cells. The rewritten difference of the ECO-2 work
-below (``make build/eco1/diff/cone.txt`` on layout J) halved the cone but no more::
+below (``make build/eco1/diff/cone.txt`` on layout J) halved the cone and already took the new flop's
+reset from the start netlist, proved equal::
 
   eco_diff: 17757 restructured and 37 changed endpoints of 26263, 635 gates in the new cone, 77 in the old one, 1 new and 0 removed registers
+
+Of those gates, 445 were the λ·R multiplier, which the patched synthesis rebuilt and z3 could not prove
+equal to the start's within its 500 ms a query. The difference now sends the pairs that z3 leaves open,
+up to 5,000 gates a cone, to a miter of the two whole cones proved by ABC's fraiging (only UNSATISFIABLE
+counts, a missing tool stops the script, and a time-out refuses the pair). The reuse case runs a second
+time with every pair sent to the miter, and fails on a copy that trusts the miter's answer. The cone
+fell to 314 gates and the new flop, 315 cells::
+
+  eco_diff: 17757 restructured and 37 changed endpoints of 26263, 314 gates in the new cone, 77 in the old one, 1 new and 0 removed registers
+
+Against the base synthesis netlist the cone is 331 gates, and that ECO netlist was proved equal to the
+patched netlist (exit 0, about 10 minutes). Of the 123 multiplier gates still copied, most sit behind
+start nets that hold the product bit inverted, so taking a start net through one new inverter, proved
+complementary, is the next step. The layout stage was not run at 315 cells.
 
 ==================================  ==================  ==================  ==================
 Item                                Form 1, layout I    Form 2, layout I    Form 3, layout J
 ==================================  ==================  ==================  ==================
-cells added / swept                 280 / 169           460 / 88            cone 1,314 / 77,
-                                                                            edit stopped
+cells added / swept                 280 / 169           460 / 88            cone 1,314, then
+                                                                            315, not routed
 instances moved                     5 (0.003%)          11 (0.007%)         not reached
 cost stage, flow SS (base +42.4)    -32.8 ps            +7.4 ps             not reached
 select cycle, flow SS (base +45.1)  +43.5 ps            +45.0 ps            not reached
@@ -173,7 +188,7 @@ What was not run or not met
 
 Neither ECO has a routed layout within its limits on layout J, so the ECO revision has had no
 sign-off run and no hand-off views, and release 1.0 is not made. ECO-1 misses the cell limit or setup
-at SS in each form, ECO-2 is at 276 cells before repair but has no layout, and the last link of each proof
+at SS in each form (the third at 315 cells before repair), ECO-2 is at 276 cells before repair but has no layout, and the last link of each proof
 chain (the routed netlist) exists only for ECO-1's forms 1 and 2 on layout I. The difference still
 leaves 3,571 large endpoint cones to the random patterns and the proofs that follow it. Its z3 time-out
 is wall-clock time, so the count of undecided endpoints moves with the machine's load (7 to 12).

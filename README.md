@@ -37,7 +37,7 @@ come from layout J, which the flow of commit `30fbebf` builds, and from the runs
 | full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout J |
 | clock skew | 42.3 ps at SS (own bound 50 ps), SRAMs 8.5 ps ahead to 24.2 ps behind the flop mean | own check `layout-check-route`, layout J |
 | ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 39.8 ps | own check `check_decision_margin`, layout J |
-| ECO-1 and ECO-2, at most 300 cells and 2% moved each | not met: ECO-1 280 cells but setup -21.5 ps at SS (first form), 460 cells (second), edit stopped (third, now in eco/); ECO-2 cone 276 cells, not yet routed | run record "ECO trials on the closed layouts" |
+| ECO-1 and ECO-2, at most 300 cells and 2% moved each | not met: ECO-1 280 cells but setup -21.5 ps at SS (first form), 460 cells (second), 315 cells, not routed (third, now in eco/); ECO-2 cone 276 cells, not yet routed | run record "ECO trials on the closed layouts" |
 
 Open items, each with its record:
 
@@ -46,7 +46,8 @@ Open items, each with its record:
   but no ECO has yet reached a routed layout on layout J within 300 cells and setup at SS. ECO-1 was
   tried in three forms (run record "ECO trials on the closed layouts"), and eco/eco1.patch holds the
   third, which adds the bias to the registered YCgCo-R product one cycle after its load. Its database
-  edit stopped at a 1,314-gate cone, which the rewritten netlist difference takes to 635 gates. ECO-2's
+  edit stopped at a 1,314-gate cone, which the rewritten netlist difference, with miter proofs of the
+  multiplier's nets, takes to 315 cells, still over the limit and not routed. ECO-2's
   cone is 276 cells before repair (registered overflow flags, proved in z3 by make eco2-detection),
   but it has no layout, because it starts from ECO-1's, and one mutant in its logic survives the
   top-level testbench.
