@@ -69,8 +69,10 @@ fell to 314 gates and the new flop, 315 cells::
 
 Against the base synthesis netlist the cone is 331 gates, and that ECO netlist was proved equal to the
 patched netlist (exit 0, about 10 minutes). Of the 123 multiplier gates still copied, most sit behind
-start nets that hold the product bit inverted, so taking a start net through one new inverter, proved
-complementary, is the next step. The layout stage was not run at 315 cells.
+start nets that hold the product bit inverted. A scratch copy of the difference that takes such a net
+through one new inverter, once proved complementary, gave 211 gates and 16 inverters on ECO-1 in
+1,111 s. It has no committed bad case and its cone was neither proved nor laid out, so it is only the
+next step. The layout stage was not run at 315 cells.
 
 ==================================  ==================  ==================  ==================
 Item                                Form 1, layout I    Form 2, layout I    Form 3, layout J
