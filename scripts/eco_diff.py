@@ -556,7 +556,7 @@ def verilog_function(text, pins):
     return re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: pins[match.group(1)], expression)
 
 
-def miter_proof(first, second, pairs, folder):
+def miter_proof(first, second, pairs, folder, inverted=False):
     """Whether every pair is equal, by ABC's fraiging prover on one miter of whole cones.
 
     Two syntheses of one multiplier differ in part of their partial sums, and z3 can't compare them
@@ -600,7 +600,7 @@ def miter_proof(first, second, pairs, folder):
             stack.pop()
         return defined[side][net]
 
-    differences = [f"({term(0, pair[0])} ^ {term(1, pair[1])})" for pair in pairs]
+    differences = [f"({term(0, pair[0])} ^ {'~' if inverted else ''}{term(1, pair[1])})" for pair in pairs]
     ports = [f"input {name}" for name in leaves.values()] + ["output differ"]
     with open(f"{folder}/miter.v", "w") as text:
         text.write("module miter (" + ", ".join(ports) + ");\n" + "\n".join(lines) + "\n")
@@ -620,7 +620,7 @@ def miter_proof(first, second, pairs, folder):
     return {"UNSATISFIABLE": "unsat", "SATISFIABLE": "sat"}.get(verdicts[0], "unknown")
 
 
-def miter_pairs(first, second, pairs, parent):
+def miter_pairs(first, second, pairs, parent, inverted=False):
     """Answers for pairs by the miter proof, in groups: a group that differs or stays open is split
     until each part is settled."""
     answers = {}
@@ -629,7 +629,7 @@ def miter_pairs(first, second, pairs, parent):
         groups = [pairs[index:index + 64] for index in range(0, len(pairs), 64)]
         while groups:
             group = groups.pop()
-            verdict = miter_proof(first, second, group, folder)
+            verdict = miter_proof(first, second, group, folder, inverted)
             if verdict != "unsat" and len(group) > 1:
                 groups += [group[:len(group) // 2], group[len(group) // 2:]]
             else:
@@ -1001,6 +1001,27 @@ def main():
     reused = set()
     references = {}
 
+    inverter_master = max((master for master, _ in start.instances.values() if family(master) == "INV"),
+                          key=lambda master: sum(1 for other, _ in start.instances.values() if other == master))
+    inverters = {}
+    complements = {}
+
+    def complement(start_net, patched_net):
+        """Whether a start net is proved the complement of a net of the new cone."""
+        key = (start_net, patched_net)
+        if key not in complements:
+            answer = "large"
+            if max(start.cone_size([start_net], PAIR_PROOF_GATES), patched.cone_size([patched_net], PAIR_PROOF_GATES)) <= PAIR_PROOF_GATES:
+                proof = Proof(start, patched)
+                proof.queries.append((key, proof.top(0, start_net), f"(not {proof.top(1, patched_net)})"))
+                answer = proof.run()[key]
+            if answer in ("unknown", "large") and max(start.cone_size([start_net], SWEEP_GATES),
+                                                     patched.cone_size([patched_net], SWEEP_GATES)) <= SWEEP_GATES:
+                answer = miter_pairs(start, patched, [key], out_dir, inverted=True)[key]
+                proof_counts["fraiged"] += answer == "unsat"
+            complements[key] = answer == "unsat"
+        return complements[key]
+
     def reference(net):
         if net in references:
             return references[net]
@@ -1019,6 +1040,16 @@ def main():
                     reused.add(candidate)
                     result = ["pin", *candidate]
                     break
+            if result is None:
+                # A start net of the complementary values, proved so, is taken through a new inverter
+                for candidate in by_value.get(~patched.value_of(net) & MASK, []):
+                    if complement(start.instances[candidate[0]][1][candidate[1]][0], net):
+                        reused.add(candidate)
+                        net_names[net] = f"{prefix}n{len(net_names) + 1}"
+                        name = f"{prefix}i{len(inverters) + 1}"
+                        inverters[name] = (candidate, net_names[net])
+                        result = ["new", net_names[net]]
+                        break
             if result is None:
                 net_names[net] = f"{prefix}n{len(net_names) + 1}"
                 if instance not in copies:
@@ -1051,6 +1082,8 @@ def main():
         outputs = [[pin, "new", net_names[nets[0]]] for pin, nets in sorted(pins.items())
                    if directions[master][pin] == "output" and nets[0] in net_names]
         cell_lines.append(["cell", copies[gate], master] + inputs[gate] + outputs)
+    for name, (candidate, output) in inverters.items():
+        cell_lines.append(["cell", name, inverter_master, ["A", "pin", *candidate], ["Y", "new", output]])
     lines = cell_lines + rewires + lines
     for instance in new_states:
         master, pins = patched.instances[instance]
@@ -1070,6 +1103,7 @@ def main():
     usage = defaultdict(int)
     for gate in gates:
         usage[patched.instances[gate][0]] += 1
+    usage[inverter_master] += len(inverters)
 
     # New cells by the units whose endpoints they feed: a unit is an endpoint's instance path without
     # its last name. A cell that feeds several units is counted once, under all of them joined by +.
@@ -1077,6 +1111,9 @@ def main():
         return instance.rsplit(".", 1)[0] if "." in instance else "top"
 
     new_drivers = {name: patched.driver[net][0] for net, name in net_names.items()}
+    for name, (candidate, output) in inverters.items():
+        new_drivers[output] = name
+        inputs[name] = [["A", "pin", *candidate]]
     served = defaultdict(set)
     roots = [(key, reference(patched.endpoint_net(*key))) for key in endpoint_plans]
     roots += [(endpoint, references[net]) for _, _, net, endpoint in plans]
@@ -1092,7 +1129,7 @@ def main():
             served[gate].add(unit(endpoint[0]))
             stack.extend(connection[1:] for connection in inputs[gate])
     by_unit = defaultdict(int)
-    for gate in gates:
+    for gate in gates + list(inverters):
         by_unit["+".join(sorted(served[gate])) or "none"] += 1
     for instance in new_states:
         by_unit[unit(instance) + " registers"] += 1
@@ -1112,7 +1149,8 @@ def main():
         report.write(f"registers_new {len(new_states)}\n")
         report.write(f"registers_removed {len(removed_states)}\n")
         report.write(f"registers_left_out {len(unpaired_states)}\n")
-        report.write(f"cone_cells_new {len(gates)}\n")
+        report.write(f"cone_cells_new {len(gates) + len(inverters)}\n")
+        report.write(f"cone_inverters_on_start_nets {len(inverters)}\n")
         report.write(f"cone_nets_taken_from_start {len(reused)}\n")
         report.write(f"pins_rewired {len(rewires)}\n")
         report.write(f"pairs_proved_equal {proof_counts['proved']}\n")
@@ -1139,7 +1177,7 @@ def main():
             report.write(f"new_cell_master {master} {usage[master]}\n")
         for name in sorted(by_unit):
             report.write(f"new_cells_unit {name} {by_unit[name]}\n")
-    print(f"eco_diff: {len(restructured)} restructured and {len(changed)} changed endpoints of {len(patched_ends)}, {len(gates)} gates in the new cone, "
+    print(f"eco_diff: {len(restructured)} restructured and {len(changed)} changed endpoints of {len(patched_ends)}, {len(gates) + len(inverters)} gates in the new cone, "
           f"{len(dead)} in the old one, {len(new_states)} new and {len(removed_states)} removed registers")
 
 
