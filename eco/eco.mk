@@ -5,13 +5,14 @@ ECO_CHECKS ?= lock,design,bench,mutants,coverage
 ECO_JOBS ?= 2
 
 # design.json names the specification and the flow settings, so doc/ and flow/ come along.
-# Each revision's copy is rebuilt from the committed tree whenever HEAD, this file or a patch
-# changes.
+# Each revision's copy is rebuilt from the committed tree whenever the committed content of those
+# folders, this file or a patch changes (git ls-tree gives each file's content hash), so a commit
+# that touches none of them leaves the copy and every stage after it alone.
 # patch runs with --forward and no fuzz, so a hunk that does not apply exactly stops make.
-ECO_HEAD := $(shell git rev-parse HEAD 2>/dev/null)
+ECO_TREE := $(shell git ls-tree -r HEAD -- $(ECO_SOURCES) 2>/dev/null | sha256sum | cut -c1-64)
 
 build/eco1/src/.applied: eco/eco1.patch FORCE
-	@set -e; stamp="$(ECO_HEAD) $$(cat eco/eco.mk eco/eco1.patch | sha256sum)"; \
+	@set -e; stamp="$(ECO_TREE) $$(cat eco/eco.mk eco/eco1.patch | sha256sum)"; \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$stamp" ]; then exit 0; fi; \
 	rm -rf $(@D); mkdir -p $(@D); \
 	git archive --format=tar HEAD $(ECO_SOURCES) | tar -x -C $(@D); \
@@ -19,7 +20,7 @@ build/eco1/src/.applied: eco/eco1.patch FORCE
 	echo "$$stamp" > $@
 
 build/eco2/src/.applied: eco/eco1.patch eco/eco2.patch FORCE
-	@set -e; stamp="$(ECO_HEAD) $$(cat eco/eco.mk eco/eco1.patch eco/eco2.patch | sha256sum)"; \
+	@set -e; stamp="$(ECO_TREE) $$(cat eco/eco.mk eco/eco1.patch eco/eco2.patch | sha256sum)"; \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$stamp" ]; then exit 0; fi; \
 	rm -rf $(@D); mkdir -p $(@D); \
 	git archive --format=tar HEAD $(ECO_SOURCES) | tar -x -C $(@D); \
