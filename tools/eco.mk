@@ -34,7 +34,10 @@ $(ECO1_FROM_CHOICES): $(SYNTH_NETLIST) tools/eco_synth.tcl tools/synth.tcl
 eco_pnr = cd $(1) && mkdir -p reports logs && STAGE_INPUT=$(abspath $(2)) RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
   $(3) nice /usr/bin/time -v -o logs/$(4).time $(ECO_PNR) -threads $(ECO_THREADS) -no_splash -exit -log logs/$(4).log $(FLOW_DIR)/$(5)
 
-# $(call eco_rules,N) gives the stages of ECO-N.
+# $(call eco_rules,N) gives the stages of ECO-N. Each stage depends on a content stamp of its inputs in
+# build/ecoN/stamps (content_stamp of the top Makefile), so a stage is redone when what it reads
+# changes, not when a file is only written again, such as the patched copy after a commit that leaves
+# it alone.
 define eco_rules
 ECO$(1)_RTL := $$(addprefix build/eco$(1)/src/,$$(RTL_FILES))
 ECO$(1)_SYNTH := build/eco$(1)/synth
@@ -59,7 +62,10 @@ build/eco$(1)/src/.applied: build/eco$(1)/src/patches.sha256
 endif
 
 # Synthesis of the patched RTL, built like the revision before it
-build/eco$(1)/synth/ibisbill_act.v: build/eco$(1)/src/.applied $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) tools/eco_synth.tcl tools/synth.tcl
+build/eco$(1)/stamps/synth.sha256: build/eco$(1)/src/.applied $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) FORCE
+	@$$(call content_stamp,$$(ECO$(1)_RTL) $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) tools/eco_synth.tcl tools/synth.tcl,$$(SYNTH_TOOL_VERSIONS))
+
+build/eco$(1)/synth/ibisbill_act.v: build/eco$(1)/stamps/synth.sha256
 	rm -rf $$(ECO$(1)_SYNTH) && mkdir -p $$(ECO$(1)_SYNTH)
 	nice gatesyn --run-record $$(ECO$(1)_SYNTH)/run.json tools/eco_synth.tcl $$(ECO$(1)_SYNTH)/choices.txt \
 	  $$(ECO$(1)_FROM_CHOICES) $$(ECO$(1)_FROM_SYNTH) flat $$(ECO$(1)_SYNTH) $$(SYNTH_SDC) $$(ECO$(1)_RTL) \
@@ -69,7 +75,10 @@ build/eco$(1)/synth/ibisbill_act.v: build/eco$(1)/src/.applied $$(ECO$(1)_FROM_C
 build/eco$(1)/synth/choices.txt: build/eco$(1)/synth/ibisbill_act.v ;
 
 # Equivalence of the patched netlist with the patched RTL
-build/eco$(1)/synth/equiv.pass: build/eco$(1)/synth/ibisbill_act.v tools/eqcheck_job.sh
+build/eco$(1)/stamps/equiv.sha256: build/eco$(1)/synth/ibisbill_act.v FORCE
+	@$$(call content_stamp,build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_RTL) tools/eqcheck_job.sh,$$(SYNTH_TOOL_VERSIONS))
+
+build/eco$(1)/synth/equiv.pass: build/eco$(1)/stamps/equiv.sha256
 	rm -f $$@
 	rm -rf $$(ECO$(1)_EQUIV) && mkdir -p $$(ECO$(1)_EQUIV)/in
 	gatesyn ref --top ibisbill_act $$(addprefix --lib ,$$(SYNTH_LIBS)) -o $$(ECO$(1)_EQUIV)/in/ref.v \
@@ -84,30 +93,46 @@ build/eco$(1)/synth/equiv.pass: build/eco$(1)/synth/ibisbill_act.v tools/eqcheck
 	touch $$@
 
 # Netlist difference and the cone to insert
-build/eco$(1)/diff/cone.txt: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_LAYOUT)/10_final.v scripts/eco_diff.py
+build/eco$(1)/stamps/diff.sha256: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_LAYOUT)/10_final.v FORCE
+	@$$(call content_stamp,build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_LAYOUT)/10_final.v scripts/eco_diff.py)
+
+build/eco$(1)/diff/cone.txt: build/eco$(1)/stamps/diff.sha256
 	mkdir -p $$(@D)
 	$$(ECO_PYTHON) scripts/eco_diff.py $$(ECO$(1)_FROM_SYNTH) build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_LAYOUT)/10_final.v \
 	  eco$(1)_ $$(@D) $$(SYNTH_LIBS)
 
 # Database edit, placement, repair and detailed route, then fill and the final views as the base
-build/eco$(1)/layout/9_detail_route.odb: build/eco$(1)/diff/cone.txt $$(ECO$(1)_FROM_LAYOUT)/10_final.odb flow/eco_edit.tcl $$(LAYOUT_SETTINGS)
+build/eco$(1)/stamps/edit.sha256: build/eco$(1)/diff/cone.txt $$(ECO$(1)_FROM_LAYOUT)/10_final.odb FORCE
+	@$$(call content_stamp,build/eco$(1)/diff/cone.txt $$(ECO$(1)_FROM_LAYOUT)/10_final.odb $$(ECO$(1)_FROM_LAYOUT)/10_final.spef \
+	  $$(ECO$(1)_FROM_LAYOUT)/reports/scan_chains.txt flow/eco_edit.tcl $$(LAYOUT_SETTINGS))
+
+build/eco$(1)/layout/9_detail_route.odb: build/eco$(1)/stamps/edit.sha256
 	mkdir -p $$(ECO$(1)_LAYOUT)
 	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,ECO_PREFIX=eco$(1)_ ECO_CONE=$$(abspath $$<) ECO_START_SPEF=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/10_final.spef) \
 	  ECO_START_CHAINS=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/reports/scan_chains.txt),9_eco_edit,eco_edit.tcl)
 
-build/eco$(1)/layout/10_final.odb: build/eco$(1)/layout/9_detail_route.odb flow/final.tcl flow/report_stage.tcl flow/eco_paths.tcl
+build/eco$(1)/stamps/final.sha256: build/eco$(1)/layout/9_detail_route.odb FORCE
+	@$$(call content_stamp,build/eco$(1)/layout/9_detail_route.odb flow/final.tcl flow/report_stage.tcl flow/eco_paths.tcl $$(LAYOUT_SETTINGS))
+
+build/eco$(1)/layout/10_final.odb: build/eco$(1)/stamps/final.sha256
 	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$<,,10_final,final.tcl)
 	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_LAYOUT)/10_final.odb,PATHS_SPEF=10_final.spef,eco_paths,eco_paths.tcl)
 
 build/eco$(1)/layout/10_final.def build/eco$(1)/layout/10_final.v: build/eco$(1)/layout/10_final.odb ;
 
-build/eco$(1)/layout/10_final.gds: build/eco$(1)/layout/10_final.def flow/merge_gds.py
+build/eco$(1)/stamps/gds.sha256: build/eco$(1)/layout/10_final.def FORCE
+	@$$(call content_stamp,build/eco$(1)/layout/10_final.def flow/merge_gds.py)
+
+build/eco$(1)/layout/10_final.gds: build/eco$(1)/stamps/gds.sha256
 	cd $$(ECO$(1)_LAYOUT) && nice /usr/bin/time -v -o logs/11_gds.time $$(LAYOUT_PYTHON) $$(FLOW_DIR)/merge_gds.py \
 	  --def 10_final.def --out 10_final.gds > logs/11_gds.log 2>&1 || { tail -20 logs/11_gds.log; exit 1; }
 	tail -3 $$(ECO$(1)_LAYOUT)/logs/11_gds.log
 
 # Cells added and instances moved against the start database
-build/eco$(1)/layout/reports/eco_count.txt: $$(ECO$(1)_FROM_LAYOUT)/10_final.def build/eco$(1)/layout/10_final.def scripts/eco_count.py
+build/eco$(1)/stamps/count.sha256: $$(ECO$(1)_FROM_LAYOUT)/10_final.def build/eco$(1)/layout/10_final.def FORCE
+	@$$(call content_stamp,$$(ECO$(1)_FROM_LAYOUT)/10_final.def build/eco$(1)/layout/10_final.def scripts/eco_count.py)
+
+build/eco$(1)/layout/reports/eco_count.txt: build/eco$(1)/stamps/count.sha256
 	$$(ECO_PYTHON) scripts/eco_count.py $$(ECO$(1)_FROM_LAYOUT)/10_final.def build/eco$(1)/layout/10_final.def \
 	  $$(ECO_MAX_CELLS) $$(ECO_MAX_MOVED_PCT) $$@.new > $$(@D)/eco_count.log; status=$$$$?; cat $$(@D)/eco_count.log; \
 	  test $$$$status -eq 0
@@ -118,12 +143,18 @@ build/eco$(1)/layout/reports/eco_count.txt: $$(ECO$(1)_FROM_LAYOUT)/10_final.def
 # a few more that the base synthesis had dropped as unread, so a paired proof of the routed netlist
 # against the patched netlist stays open (exit 2) on them, and the routed netlist is proved against
 # the ECO's netlist instead.
-build/eco$(1)/netlist/cone.txt: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_NETLIST) scripts/eco_diff.py
+build/eco$(1)/stamps/netlist_diff.sha256: build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_NETLIST) FORCE
+	@$$(call content_stamp,build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_SYNTH) $$(ECO$(1)_FROM_NETLIST) scripts/eco_diff.py)
+
+build/eco$(1)/netlist/cone.txt: build/eco$(1)/stamps/netlist_diff.sha256
 	mkdir -p $$(@D)
 	$$(ECO_PYTHON) scripts/eco_diff.py $$(ECO$(1)_FROM_SYNTH) build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_NETLIST) \
 	  eco$(1)_ $$(@D) $$(SYNTH_LIBS)
 
-build/eco$(1)/netlist/ibisbill_act.v: build/eco$(1)/netlist/cone.txt $$(ECO$(1)_FROM_NETLIST) scripts/eco_netlist.py
+build/eco$(1)/stamps/netlist.sha256: build/eco$(1)/netlist/cone.txt $$(ECO$(1)_FROM_NETLIST) FORCE
+	@$$(call content_stamp,build/eco$(1)/netlist/cone.txt $$(ECO$(1)_FROM_NETLIST) scripts/eco_netlist.py)
+
+build/eco$(1)/netlist/ibisbill_act.v: build/eco$(1)/stamps/netlist.sha256
 	$$(ECO_PYTHON) scripts/eco_netlist.py $$(ECO$(1)_FROM_NETLIST) $$< $$@ $$(SYNTH_LIBS)
 
 # The ECO's netlist against the patched netlist, which the first proof ties to the patched RTL. The
@@ -131,8 +162,10 @@ build/eco$(1)/netlist/ibisbill_act.v: build/eco$(1)/netlist/cone.txt $$(ECO$(1)_
 # them itself from the reset and lets the golden's extra ones power up as it needs, as in the proof
 # against the RTL. A direct proof of the ECO's netlist against the patched RTL, with the base
 # synthesis's stages as hints, ran out of 30 minutes, where this one takes about a minute.
-build/eco$(1)/synth/equiv_netlist.pass: build/eco$(1)/netlist/ibisbill_act.v build/eco$(1)/synth/ibisbill_act.v tools/eqcheck_job.sh \
-  | build/eco$(1)/synth/equiv.pass
+build/eco$(1)/stamps/equiv_netlist.sha256: build/eco$(1)/netlist/ibisbill_act.v build/eco$(1)/synth/ibisbill_act.v FORCE
+	@$$(call content_stamp,build/eco$(1)/netlist/ibisbill_act.v build/eco$(1)/synth/ibisbill_act.v tools/eqcheck_job.sh,$$(SYNTH_TOOL_VERSIONS))
+
+build/eco$(1)/synth/equiv_netlist.pass: build/eco$(1)/stamps/equiv_netlist.sha256 | build/eco$(1)/synth/equiv.pass
 	rm -f $$@
 	rm -rf $$(ECO$(1)_EQUIV_NETLIST) && mkdir -p $$(ECO$(1)_EQUIV_NETLIST)/in
 	cp $$(ECO$(1)_SYNTH)/ibisbill_act.v $$(ECO$(1)_EQUIV_NETLIST)/in/golden.v
@@ -146,8 +179,10 @@ build/eco$(1)/synth/equiv_netlist.pass: build/eco$(1)/netlist/ibisbill_act.v bui
 # The routed netlist against the ECO's netlist, register by register, as for the base. With the two
 # proofs above this shows the ECO's routed netlist equal to its patched RTL. scan_out is taken off
 # copies of both, since the ECO's netlist has no chains.
-build/eco$(1)/synth/equiv_final.pass: build/eco$(1)/layout/10_final.v build/eco$(1)/netlist/ibisbill_act.v tools/eqcheck_job.sh \
-  tools/remove_output.py | build/eco$(1)/synth/equiv_netlist.pass
+build/eco$(1)/stamps/equiv_final.sha256: build/eco$(1)/layout/10_final.v build/eco$(1)/netlist/ibisbill_act.v FORCE
+	@$$(call content_stamp,build/eco$(1)/layout/10_final.v build/eco$(1)/netlist/ibisbill_act.v tools/eqcheck_job.sh tools/remove_output.py,$$(SYNTH_TOOL_VERSIONS))
+
+build/eco$(1)/synth/equiv_final.pass: build/eco$(1)/stamps/equiv_final.sha256 | build/eco$(1)/synth/equiv_netlist.pass
 	rm -f $$@
 	rm -rf $$(ECO$(1)_EQUIV_FINAL) && mkdir -p $$(ECO$(1)_EQUIV_FINAL)/in
 	tools/remove_output.py scan_out ibisbill_act build/eco$(1)/netlist/ibisbill_act.v $$(ECO$(1)_EQUIV_FINAL)/in/golden.v
@@ -159,13 +194,16 @@ build/eco$(1)/synth/equiv_final.pass: build/eco$(1)/layout/10_final.v build/eco$
 	touch $$@
 
 # Design description of the revision, for its sign-off configuration
-build/eco$(1)/design.json: build/eco$(1)/src/.applied design.json scripts/eco_design.py
+build/eco$(1)/stamps/design.sha256: build/eco$(1)/src/.applied FORCE
+	@$$(call content_stamp,$$(shell find build/eco$(1)/src -type f ! -name .applied 2>/dev/null | sort) design.json scripts/eco_design.py)
+
+build/eco$(1)/design.json: build/eco$(1)/stamps/design.sha256
 	$$(ECO_PYTHON) scripts/eco_design.py design.json build/eco$(1)/src $$@
 
 .PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv eco$(1)-design
 eco$(1)-synth: build/eco$(1)/synth/ibisbill_act.v
 eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
-eco$(1)-diff: build/eco$(1)/diff/cone.txt eco-diff-bad-case eco-diff-reuse-case
+eco$(1)-diff: build/eco$(1)/diff/cone.txt eco-diff-bad-case eco-diff-reuse-case eco-diff-complement-case
 eco$(1)-layout: build/eco$(1)/layout/10_final.odb build/eco$(1)/layout/10_final.gds
 eco$(1)-count: build/eco$(1)/layout/reports/eco_count.txt eco-count-bad-case
 eco$(1)-equiv: build/eco$(1)/synth/equiv.pass build/eco$(1)/synth/equiv_netlist.pass build/eco$(1)/synth/equiv_final.pass
@@ -231,7 +269,31 @@ eco-diff-reuse-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_
 	  build/eco_diff_reuse/miter_check $(SYNTH_LIBS)
 	grep -qx 'endpoints_changed 0' build/eco_diff_reuse/miter_check/diff.txt && grep -qx 'registers_new 0' build/eco_diff_reuse/miter_check/diff.txt
 
-.PHONY: eco-count-bad-case eco-diff-bad-case eco-diff-reuse-case
+# Bad case of complementary start nets: a start net proved the complement of a net of the new cone is
+# taken through one new inverter, and one that is the complement on the random patterns only must not
+# be. The cone must hold that inverter and the 3 gates of the near register, and the start netlist with
+# it applied must equal the patched one. It runs a second time with every pair sent to the miter proof.
+ECO_COMPLEMENT_CASE := tests/cases/eco_diff_complement
+eco-diff-complement-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases/eco_diff_complement.py \
+  $(ECO_COMPLEMENT_CASE)/base.v $(ECO_COMPLEMENT_CASE)/patched.v
+	rm -rf build/eco_diff_complement && mkdir -p build/eco_diff_complement/case
+	$(ECO_PYTHON) tests/cases/eco_diff_complement.py build/eco_diff_complement/case
+	cmp build/eco_diff_complement/case/base.v $(ECO_COMPLEMENT_CASE)/base.v
+	cmp build/eco_diff_complement/case/patched.v $(ECO_COMPLEMENT_CASE)/patched.v
+	for proof in z3 miter; do \
+	  folder=build/eco_diff_complement/$$proof; mkdir -p $$folder/diff $$folder/check; \
+	  gates=$$([ $$proof = miter ] && echo 0 || echo 100); \
+	  ECO_DIFF_PAIR_PROOF_GATES=$$gates $(ECO_PYTHON) scripts/eco_diff.py $(ECO_COMPLEMENT_CASE)/base.v $(ECO_COMPLEMENT_CASE)/patched.v \
+	    $(ECO_COMPLEMENT_CASE)/base.v complement_ $$folder/diff $(SYNTH_LIBS) || exit 1; \
+	  grep -qx 'changed flip/D' $$folder/diff/diff.txt && grep -qx 'changed near/D' $$folder/diff/diff.txt \
+	    && grep -qx 'cone_cells_new 4' $$folder/diff/diff.txt && grep -qx 'cone_inverters_on_start_nets 1' $$folder/diff/diff.txt || exit 1; \
+	  $(ECO_PYTHON) scripts/eco_netlist.py $(ECO_COMPLEMENT_CASE)/base.v $$folder/diff/cone.txt $$folder/eco.v $(SYNTH_LIBS) || exit 1; \
+	  $(ECO_PYTHON) scripts/eco_diff.py $$folder/eco.v $(ECO_COMPLEMENT_CASE)/patched.v $$folder/eco.v check_ $$folder/check $(SYNTH_LIBS) || exit 1; \
+	  grep -qx 'endpoints_changed 0' $$folder/check/diff.txt && grep -qx 'registers_new 0' $$folder/check/diff.txt || exit 1; \
+	done
+	! grep -qx 'pairs_proved_by_fraiging 0' build/eco_diff_complement/miter/diff/diff.txt
+
+.PHONY: eco-count-bad-case eco-diff-bad-case eco-diff-reuse-case eco-diff-complement-case
 
 # Sign-off of the ECO revision, on ECO-2's layout
 ECO_SIGNOFF_CONFIG := signoff/ibisbill_act_eco.toml
