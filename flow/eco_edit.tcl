@@ -402,6 +402,16 @@ foreach entry $new_flops {
     foreach iterm [$leaf getITerms] {
       set other [$iterm getInst]
       if {$other eq $flop || [$other findITerm SI] eq "NULL"} continue
+      # The new flop goes right behind a neighbour whose output reaches the next scan input or the
+      # scan output without a buffer between.
+      set other_out [[$other findITerm QN] getNet]
+      set direct [llength [$other_out getBTerms]]
+      foreach load [$other_out getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+          set direct 1
+        }
+      }
+      if {!$direct} continue
       set gap [distance $flop $other]
       if {$best_flop eq "NULL" || $gap < $best} {
         set best $gap
@@ -452,16 +462,37 @@ foreach entry $new_flops {
       if {[regexp "^$::env(SCAN_OUT)\\\[(\\d+)\\\]\$" [$port getName] -> chain]} break
     }
     if {$chain ne ""} break
+    # Hold buffers of the shift mode and the inverter at a chain's scan output can sit between two
+    # flops, so the next one is searched through repeaters, breadth first. A scan input is only ever
+    # driven from the chain, so the first one found is the next flop.
     set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
+    set level [list $net]
+    for {set depth 0} {$depth < 8 && $next eq "NULL" && [llength $level]} {incr depth} {
+      set following {}
+      foreach candidate $level {
+        foreach port [$candidate getBTerms] {
+          if {[string match "$::env(SCAN_OUT)*" [$port getName]]} {
+            set next $candidate
+          }
+        }
+        foreach iterm [$candidate getITerms] {
+          if {$next ne "NULL" || ![$iterm isInputSignal]} continue
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next [[[$iterm getInst] findITerm QN] getNet]
+          } else {
+            set output [repeater_output [$iterm getInst]]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+              lappend following [$output getNet]
+            }
+          }
+        }
       }
+      set level $following
     }
     if {$next eq "NULL"} {
       error "eco_edit: the chain behind [$flop getName] ends without a scan output"
     }
-    set net [[$next findITerm QN] getNet]
+    set net $next
   }
   set updated {}
   foreach line $chain_lines {
@@ -599,6 +630,30 @@ proc repair_touched {} {
   }
   unset_dont_use $scan_flops
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_remap
+
+  # Where the new cone lengthens an old path past the clock, the start gates on the worst path of each
+  # missing endpoint may be sized too. They keep their places and nets, so only their wires' ends change.
+  set path_cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      set odb_inst [$block findInst $name]
+      if {$odb_inst eq "NULL" || ![dict exists $start_instances $name]} continue
+      set master [$odb_inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      dict set path_cells $name 1
+    }
+  }
+  foreach name [dict keys $path_cells] {
+    unset_dont_touch [get_cells [string map {[ \[ ] \]} $name]]
+  }
+  puts "eco_edit: [dict size $path_cells] start gates on missing paths may be sized"
+  if {[dict size $path_cells]} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_remap \
+      -skip_buffering -skip_buffer_removal -skip_pin_swap
+  }
   set_dont_use $scan_flops
   set_dont_use $::env(REPAIR_DONT_USE)
   set_opt_config -keep_sizing_vt 1
