@@ -19,8 +19,8 @@ gds = "build/eco2/layout/10_final.gds"
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_core.u_decision.weigh_third*", "u_core.u_quantizer_rgb.level_full*", "u_core.u_quantizer_ycgco.level_full*", "u_regfile.saturated*"]
-reason = "the new flops of ECO-1 (weigh_third, which adds the bias to the YCgCo-R product) and of ECO-2 (the quantizers' upper level bits, which the base synthesis dropped as unread, and the sticky saturation bit) hang on existing clock leaves"
+except = ["u_core.u_decision.weigh_third*", "u_core.u_quantizer_*.surely_beyond*", "u_core.u_quantizer_*.carry_decides*", "u_core.u_quantizer_*.sign*", "u_core.u_quantizer_*.shift_small*", "u_regfile.saturation_seen*"]
+reason = "the new flops hang on existing clock leaves: ECO-1's weigh_third, which adds the bias to the YCgCo-R product a cycle after its load, and ECO-2's overflow flags of each quantizer lane (surely_beyond, carry_decides, sign), the registered small shift and the sticky saturation bit"
 
 # Each ECO adds at most 300 cells and moves at most 2% of the instances, which the project's own count
 # holds for each ECO against the database it started from. Against the base the two add up.
