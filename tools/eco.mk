@@ -3,7 +3,7 @@
 # changed cones, and edits the routed database of the revision before it in laypnr: ECO-1 starts from
 # the base layout, ECO-2 from ECO-1's.
 
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO1_PATCHES ?= eco/eco1.patch
 ECO2_PATCHES ?= $(ECO1_PATCHES) eco/eco2.patch
 ECO_PYTHON ?= python3
@@ -108,14 +108,14 @@ build/eco$(1)/stamps/edit.sha256: build/eco$(1)/diff/cone.txt $$(ECO$(1)_FROM_LA
 
 build/eco$(1)/layout/9_detail_route.odb: build/eco$(1)/stamps/edit.sha256
 	mkdir -p $$(ECO$(1)_LAYOUT)
-	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,ECO_PREFIX=eco$(1)_ ECO_CONE=$$(abspath $$<) ECO_START_SPEF=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/10_final.spef) \
+	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,ECO_PREFIX=eco$(1)_ ECO_CONE=$$(abspath build/eco$(1)/diff/cone.txt) ECO_START_SPEF=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/10_final.spef) \
 	  ECO_START_CHAINS=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/reports/scan_chains.txt),9_eco_edit,eco_edit.tcl)
 
 build/eco$(1)/stamps/final.sha256: build/eco$(1)/layout/9_detail_route.odb FORCE
 	@$$(call content_stamp,build/eco$(1)/layout/9_detail_route.odb flow/final.tcl flow/report_stage.tcl flow/eco_paths.tcl $$(LAYOUT_SETTINGS))
 
 build/eco$(1)/layout/10_final.odb: build/eco$(1)/stamps/final.sha256
-	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$<,,10_final,final.tcl)
+	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_LAYOUT)/9_detail_route.odb,,10_final,final.tcl)
 	$$(call eco_pnr,$$(ECO$(1)_LAYOUT),$$(ECO$(1)_LAYOUT)/10_final.odb,PATHS_SPEF=10_final.spef,eco_paths,eco_paths.tcl)
 
 build/eco$(1)/layout/10_final.def build/eco$(1)/layout/10_final.v: build/eco$(1)/layout/10_final.odb ;
@@ -155,7 +155,7 @@ build/eco$(1)/stamps/netlist.sha256: build/eco$(1)/netlist/cone.txt $$(ECO$(1)_F
 	@$$(call content_stamp,build/eco$(1)/netlist/cone.txt $$(ECO$(1)_FROM_NETLIST) scripts/eco_netlist.py)
 
 build/eco$(1)/netlist/ibisbill_act.v: build/eco$(1)/stamps/netlist.sha256
-	$$(ECO_PYTHON) scripts/eco_netlist.py $$(ECO$(1)_FROM_NETLIST) $$< $$@ $$(SYNTH_LIBS)
+	$$(ECO_PYTHON) scripts/eco_netlist.py $$(ECO$(1)_FROM_NETLIST) build/eco$(1)/netlist/cone.txt $$@ $$(SYNTH_LIBS)
 
 # The ECO's netlist against the patched netlist, which the first proof ties to the patched RTL. The
 # patched netlist's extra registers have no partner, so the registers are left free: eqcheck matches
