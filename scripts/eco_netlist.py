@@ -113,6 +113,10 @@ def main():
             blocks[instance]["pins"][pin] = ("ref", target)
         elif kind == "removed":
             dropped.append(words[1])
+        elif kind != "state":
+            sys.exit(f"eco_netlist: unknown line in the cone file: {line.strip()}")
+    if not added and not dropped and not any(line.startswith(("endpoint ", "rewire ")) for line in open(cone_path)):
+        sys.exit(f"eco_netlist: the cone file {cone_path} changes nothing")
 
     for name, master, pins in added:
         blocks[name] = {"master": master, "raw": None, "pins": {pin: ("ref", target) for pin, target in pins.items()},
