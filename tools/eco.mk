@@ -200,7 +200,12 @@ build/eco$(1)/stamps/design.sha256: build/eco$(1)/src/.applied FORCE
 build/eco$(1)/design.json: build/eco$(1)/stamps/design.sha256
 	$$(ECO_PYTHON) scripts/eco_design.py design.json build/eco$(1)/src $$@
 
-.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv eco$(1)-design
+# Scan shift through every chain of the routed ECO netlist, the chain with the new flops included
+eco$(1)-scan-shift: build/eco$(1)/layout/10_final.odb
+	$$(MAKE) SIM_DIR=build/eco$(1)/sim SCAN_NETLIST=build/eco$(1)/layout/10_final.v \
+	  SCAN_CHAIN_REPORT=build/eco$(1)/layout/reports/scan_chains.txt scan-shift
+
+.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv eco$(1)-design eco$(1)-scan-shift
 eco$(1)-synth: build/eco$(1)/synth/ibisbill_act.v
 eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
 eco$(1)-diff: build/eco$(1)/diff/cone.txt eco-diff-bad-case eco-diff-reuse-case eco-diff-complement-case
