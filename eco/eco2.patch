@@ -561,7 +561,7 @@ diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
      send(const_unit(3, 3, 0, 1023, 1023, 1023));
      send(const_unit(3, 2, 0, -1024, -1024, -1024));
      send(const_unit(2, 3, 63, 1023, -1024, 1023));
-@@ -154,9 +154,85 @@
+@@ -154,9 +154,93 @@
        send(request);
      end
      drain(35 * UNIT_PERIOD);
@@ -579,6 +579,12 @@ diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
 +  // rounded, and a DC of 29,184 gives a level of 32,768. RGB takes G = 912 and YCgCo-R takes Co =
 +  // 1,824 (R = 912, B = -912), with a few pixels one step nearer zero for 29,183 and 32,767. The
 +  // other color space stays below the bounds.
++  //
++  // Those units shift the level by s = qbits - 13 = 2 in RGB but only 1 in YCgCo-R. A last unit
++  // codes Co at qp_c 6 in a 32x16 unit (QP 3), where YCgCo-R has s = 2 as well. Co = -1,826 gives a
++  // DC of -29,216 and a level of -32,804. Its product lies just below -2^30 (P = -5), where the
++  // carry into bit 28 decides the overflow. RGB wins this unit, so the YCgCo-R level never reaches
++  // the link, and its overflow shows only in STATUS.SATURATED and in the rate.
 +  task automatic saturation_bounds();
 +    unit_request_t request;
 +    int qpoff_rgb[3];
@@ -606,16 +612,18 @@ diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
 +      table0[e] = 2 + 6 * e;
 +      table1[e] = 2 + 6 * e;
 +    end
-+    for (int n = 0; n < 8; n++) begin
++    for (int n = 0; n < 9; n++) begin
 +      if (n < 4) begin
 +        request = const_unit(3, 2, 0, n % 2 == 0 ? 912 : -912, 0, 0);
 +        request.amplitude = n < 2 ? 0 : 16;
-+      end else begin
++      end else if (n < 8) begin
 +        request = const_unit(2, 2, 0, 0, n % 2 == 0 ? -912 : 912, n % 2 == 0 ? 912 : -912);
 +        request.amplitude = n < 6 ? 0 : 8;
++      end else begin
++        request = const_unit(3, 2, 3, 0, 913, -913);
 +      end
 +      request.kind = P_DC_STEP;
-+      target = n % 4 < 2 ? 32768 : 32767;
++      target = n == 8 ? 32804 : n % 4 < 2 ? 32768 : 32767;
 +
 +      // The model must put the level exactly there
 +      for (int y = 0; y < 32; y++)
@@ -636,7 +644,7 @@ diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
 +      send(request);
 +      drain(8 * UNIT_PERIOD);
 +      reg_read(REG_STATUS);
-+      if (target == 32768) begin
++      if (target > 32767) begin
 +        send(natural_unit(0, 0, 0, 1'b0));
 +        drain(8 * UNIT_PERIOD);
 +        reg_read(REG_STATUS);
@@ -649,7 +657,7 @@ diff -ruN a/tb/ibisbill_act_tests.svh b/tb/ibisbill_act_tests.svh
    endtask
  
    function automatic unit_request_t r3_unit(int wlog, int hlog, int qp, bit dst);
-@@ -619,6 +695,22 @@
+@@ -619,6 +703,22 @@
      length = int'(pcycle - start);
      $display("one APB access takes %0d pclk cycles", length);
  
