@@ -106,7 +106,8 @@ signoff-base: $(FINAL_DEF) $(FINAL_GDS) equiv-final own-checks
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG)
 
 signoff-eco: | signoff-base
-	$(MAKE) eco1-count eco1-equiv eco1-scan-shift eco2-count eco2-equiv eco2-scan-shift eco2-detection eco-signoff handoff
+	$(MAKE) eco-diff-bad-case eco-diff-reuse-case eco-diff-complement-case eco1-count eco1-equiv eco1-scan-shift \
+	  eco2-count eco2-equiv eco2-scan-shift eco2-detection eco-signoff handoff
 
 .PHONY: signoff signoff-base signoff-eco
 
