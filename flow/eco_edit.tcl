@@ -65,8 +65,21 @@ while {[gets $source line] >= 0} {
 }
 close $source
 
+# The database keeps the brackets of a flattened name escaped (rdata\[34\]), as the netlist reader
+# wrote them, so that they are not taken for a bus bit. A new register gets its name in the same form,
+# or the DEF and the extracted parasitics name its pins differently.
+proc database_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_instance {name} {
   set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [database_name $name]]
+  }
   if {$inst eq "NULL"} {
     error "eco_edit: no instance $name in the database"
   }
@@ -87,13 +100,14 @@ proc reference_net {reference} {
       return [dict get $new_nets $name]
     }
     pin {
-      set iterm [[find_instance [lindex $reference 1]] findITerm [lindex $reference 2]]
+      set inst [find_instance [lindex $reference 1]]
+      set iterm [$inst findITerm [lindex $reference 2]]
       if {$iterm eq "NULL"} {
         error "eco_edit: no pin [lindex $reference 2] on [lindex $reference 1]"
       }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[lindex $reference 1]_[lindex $reference 2]_eco"]
+        set net [odb::dbNet_create $block "[$inst getName]_[lindex $reference 2]_eco"]
         $iterm connect $net
       }
       dict set touched [$net getName] $net
@@ -132,7 +146,7 @@ foreach entry $new_registers {
   if {![dict exists $scan_twins $master_name]} {
     error "eco_edit: new register $name is a $master_name, which has no scan twin"
   }
-  set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+  set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] [database_name $name]]
   lappend added $flop
   lappend new_flops [list $flop $clock]
 }
