@@ -9,7 +9,12 @@ design = "build/eco2/design.json"
 patience = 8
 
 [files]
-synth = "build/eco2/synth/ibisbill_act.v"
+# The ECO netlist: the start netlist with the patched synthesis's changed cones, which is what the
+# layout carries. Against the patched synthesis itself the equivalence check left 12 registers of
+# the forward transform's phase sums undecided, which that synthesis rebuilt although their RTL is
+# unchanged. The ECO netlist is proved equal to the patched synthesis, and that to the patched RTL,
+# by make eco2-equiv, and the rtl check compares the layout with the patched RTL directly.
+synth = "build/eco2/netlist/ibisbill_act.v"
 def = "build/eco2/layout/10_final.def"
 gds = "build/eco2/layout/10_final.gds"
 
