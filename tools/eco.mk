@@ -302,7 +302,7 @@ eco-diff-complement-case: scripts/eco_diff.py scripts/eco_netlist.py tests/cases
 
 # Sign-off of the ECO revision, on ECO-2's layout
 ECO_SIGNOFF_CONFIG := signoff/ibisbill_act_eco.toml
-eco-signoff: build/eco2/design.json build/eco2/layout/10_final.def build/eco2/layout/10_final.gds
+eco-signoff: build/eco2/design.json build/eco2/netlist/ibisbill_act.v build/eco2/layout/10_final.def build/eco2/layout/10_final.gds
 	signoff run $(SIGNOFF_ARGS) $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco
 
 .PHONY: eco-signoff
