@@ -1374,8 +1374,12 @@ one lane in eight as saturated and expects entry 15 for it. The unit
 testbench of the register side checks the bit across accesses and units, its
 clear, a saturation in the cycle of a clear and in the cycle after, a read in
 the cycle of a saturation, and the first read after each reset. The top-level
-extremes run codes 32x32 units whose largest level is just inside and just
-outside each bound in each color space, each after a clear, and the resets run
+extremes run codes units whose largest level is just inside and just outside
+each bound in each color space, each after a clear: 32x16 units at QP 0 in RGB
+(shift 2) and 16x16 units whose Co takes QP 3 in YCgCo-R (shift 1). One more
+32x16 unit at QP 3 (G = 0, B = 913, R = -913) gives Co a level of -32,804 at
+shift 2, where the carry decides the overflow in YCgCo-R. RGB wins that unit,
+so the saturation shows only in STATUS and the YCgCo-R rate. The resets run
 reads STATUS in the first pclk cycle after each reset with the bit set. The
 testbench judges the bit at every read of STATUS, except where a clear and the
 coding of a saturating unit overlap and either value is correct. A clear that
