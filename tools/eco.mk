@@ -205,7 +205,14 @@ eco$(1)-scan-shift: build/eco$(1)/layout/10_final.odb
 	$$(MAKE) SIM_DIR=build/eco$(1)/sim SCAN_NETLIST=build/eco$(1)/layout/10_final.v \
 	  SCAN_CHAIN_REPORT=build/eco$(1)/layout/reports/scan_chains.txt scan-shift
 
-.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv eco$(1)-design eco$(1)-scan-shift
+# The base's own checks of the routed layout (clock tree, SLVT share, outline and scan, decision margin)
+# on the ECO's layout. -o keeps the base rules from remaking the ECO's database.
+eco$(1)-layout-checks: build/eco$(1)/layout/10_final.odb
+	$$(MAKE) -o build/eco$(1)/layout/10_final.odb LAYOUT_DIR=build/eco$(1)/layout \
+	  $$(addprefix build/eco$(1)/layout/reports/,check_clock_tree.txt check_vt_share.txt check_floorplan_final.txt check_decision_margin.txt)
+
+.PHONY: eco$(1)-synth eco$(1)-synth-equiv eco$(1)-diff eco$(1)-layout eco$(1)-count eco$(1)-equiv eco$(1)-design eco$(1)-scan-shift \
+  eco$(1)-layout-checks
 eco$(1)-synth: build/eco$(1)/synth/ibisbill_act.v
 eco$(1)-synth-equiv: build/eco$(1)/synth/equiv.pass
 eco$(1)-diff: build/eco$(1)/diff/cone.txt eco-diff-bad-case eco-diff-reuse-case eco-diff-complement-case
