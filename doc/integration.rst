@@ -165,7 +165,10 @@ lengths follow the netlist. In the first placement (the run record "First
 placement of the full netlist"), 15 chains of 2,108 or 2,121 flops were on clk
 and one of 90 flops on pclk. The layout run of the netlist at two lanes an
 engine, with 22,964 scan flops against 32,744 at four lanes, stitched 14 chains
-of 1,525 flops and one of 1,524 on clk, and one of 90 flops on pclk.
+of 1,525 flops and one of 1,524 on clk, and one of 90 flops on pclk. Layout J,
+the base revision, has 15 chains of 1,526 flops on clk and one of 90 on pclk.
+The ECOs put each new flop into an existing chain, so in the ECO revision
+chains 3 and 4 have 1,535 flops and chains 5 and 10 have 1,527.
 
 
 Programming
@@ -220,19 +223,28 @@ Sign-off state
    * - base revision, whole sign-off run
      - SIGNOFF PASS on layout J (make signoff from a clean checkout of
        commit 6a5d774); also on layout I (commit 06cc831)
-   * - ECO revision
-     - not signed off: no ECO has reached a routed layout on layout J
-       within 300 cells and setup at SS (run record "ECO trials on the
-       closed layouts"); patches and function checks pass, and each
-       patched netlist is proved equal to its patched RTL
+   * - ECO revision, layout
+     - ECO-1 and then ECO-2 on layout J (run record "ECO-1 and ECO-2 on
+       layout J"): 237 and 273 cells added, 8 and 19 instances moved,
+       setup 0.0 ps at SS in the flow after each
+   * - ECO revision, whole sign-off run
+     - see the README, State, for the run and its verdict
    * - open items
      - signoff/pending
 
-Firmware tells the revisions apart by the ID register: the base and the
-ECO-1 revision read 0x41435401, and the ECO-2 revision reads 0x41435402
-(Ibisbill-ACT interface). ECO-1 changes no APB register, so the base and ECO-1
-can't be told apart by a read. The hand-off views are built for the base
-revision only so far (make handoff-base).
+Two revisions are delivered. The base revision is the frozen RTL and layout J.
+The ECO revision is the base with ECO-1 (YCgCo-R only when cheaper by more
+than λ/16) and ECO-2 (levels saturated at ±32,767, STATUS bit 1 SATURATED)
+applied as scripted edits of the routed database, with the same outline, pins,
+power grid and clock tree. The hand-off views of each come from its own routed
+database into build/handoff/base and build/handoff/eco (make handoff, or make
+handoff-base and make handoff-eco). The pin map, port budgets and feed array
+are the same for both, and the scan chains differ only in length (see Scan).
+
+Firmware tells the revisions apart by the ID register: the base reads
+0x41435401 and the ECO revision 0x41435402 (Ibisbill-ACT interface). ECO-1
+alone changes no APB register, so a build with ECO-1 only would read as the
+base. In the base revision STATUS bit 1 reads 0.
 
 The sign-off command checks the testbench on the RTL and the netlists, coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both modes

@@ -1230,6 +1230,10 @@ top of it), and ``eco/eco.mk`` applies them to copies of the sources in
 build/eco1/src and build/eco2/src. The ECO-1 revision is the base with
 eco1.patch, and the ECO-2 revision has both patches.
 
+On layout J, ECO-1 added 237 cells and moved 8 instances, and ECO-2 then added
+273 cells and moved 19, each with setup met at SS and the decision's two stages
+at 33.3 and 39.2 ps (run record "ECO-1 and ECO-2 on layout J").
+
 
 ECO revisions
 =============
