@@ -15,3 +15,19 @@ ibisbill_act,synth_cells,122029
 ibisbill_act,timed_endpoints,96816
 ibisbill_act,unit_lane_cycles,6144
 ibisbill_act,wire_length_um,1.07778e+06
+ibisbill_act_eco,bench_lanes,2
+ibisbill_act_eco,bench_unit_cycles,3072
+ibisbill_act_eco,cell_area_um2,21416.9
+ibisbill_act_eco,core_area_um2,65293.3
+ibisbill_act_eco,die_area_um2,67581
+ibisbill_act_eco,excepted_endpoints,3780
+ibisbill_act_eco,exceptions,16
+ibisbill_act_eco,hold_slack_ns,0.006159
+ibisbill_act_eco,max_delays_ns,10.6667
+ibisbill_act_eco,period_ns,0.6667
+ibisbill_act_eco,power_mw,341.655
+ibisbill_act_eco,setup_slack_ns,0.002309
+ibisbill_act_eco,synth_cells,122467
+ibisbill_act_eco,timed_endpoints,96896
+ibisbill_act_eco,unit_lane_cycles,6144
+ibisbill_act_eco,wire_length_um,1.08747e+06
