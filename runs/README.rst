@@ -28,6 +28,8 @@ ECO-1 on run D        fill and GDS             -8.4      -0.45     +3.5       n/
 ECO-1 form 1, I       fill and GDS             -32.8     -0.78     +5.5       n/a         0    142,176              "ECO trials on the closed layouts"
 ECO-1 form 2, I       fill and GDS             -24.4     -0.73     +5.5       n/a         0    142,437              "ECO trials on the closed layouts"
 ECO-1 form 3, J       database edit, stopped   n/a       n/a       n/a        n/a         n/a  n/a                  "ECO trials on the closed layouts"
+ECO-1 on J            fill and GDS             0.0       0         +6.2       n/a         0    144,655              "ECO-1 and ECO-2 on layout J"
+ECO-2 on ECO-1        fill and GDS             0.0       0         +6.3       n/a         0    144,883              "ECO-1 and ECO-2 on layout J"
 ====================  =======================  ========  ========  =========  ==========  ===  ===================  ==============================================
 
 Hold is at FF from the clock tree on, and at SS before it. An edge (*) is a gcell edge over its
