@@ -14,60 +14,71 @@ revision"): the YCgCo-R path along the north half, RGB along the south, data flo
 
 ## State
 
-The base revision is **signed off**: `make signoff` from a clean checkout of commit `6a5d774`
-rebuilt layout J and gave SIGNOFF PASS at ibisbill_act, with every own check passing and
-signoff/pending empty (run record "Closure of the base revision", Whole sign-off runs). The ECO
-revision is not signed off (see below). RTL freeze was declared at commit `ecce5e2`; the RTL changed
-after it only where the sign-off timing report of run D called for it (registered ready behind the
-rec_ and lvl_ ports, the lane sums on one clock gate). The outline is fixed (core 323.3 x 202.0 um,
-die 327.6 x 206.3 um; the specification, Floorplan), and the locked limits hold it. The figures
-come from layout J, which the flow of commit `30fbebf` builds, and from the runs named beside them.
+Release 1.0 is the commit tagged `release-1.0`. It holds two revisions, and both ship.
 
-| Target (Ibisbill-ACT requirements) | Measured | Run |
-|---|---|---|
-| 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | testbench test=workload, Verilator |
-| first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | met, setup +2.3 ps at SS | whole sign-off run on layout J, `6a5d774` |
-| hold at SS and FF, both modes | met, +6.2 ps at worst (FF) | whole sign-off run on layout J, `6a5d774` |
-| about 80,000 cells | 122,029 cells after synthesis, 144,463 after layout | synthesis and layout J |
-| SLVT at most 32% of cells | 16.91% of the routed cells | own check `layout-check-route`, layout J |
-| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.8% after layout, 1.6008:1, fixed at RTL freeze | floorplan check, layout J |
-| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | layout J |
-| static IR drop 2% per rail | 1.72% on VDD, 1.81% on VSS | whole sign-off run on layout J, `6a5d774` |
-| full scan, 16 chains | 16 chains, every chain shifts in both clocks | own check `scan-shift`, layout J |
-| clock skew | 42.3 ps at SS (own bound 50 ps), SRAMs 8.5 ps ahead to 24.2 ps behind the flop mean | own check `layout-check-route`, layout J |
-| ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 39.8 ps | own check `check_decision_margin`, layout J |
-| ECO-1 and ECO-2, at most 300 cells and 2% moved each | not met: ECO-1 280 cells but setup -21.5 ps at SS (first form), 460 cells (second), 315 cells, not routed (third, now in eco/); ECO-2 cone 276 cells, not yet routed | run record "ECO trials on the closed layouts" |
+- The **base revision** (the frozen RTL and layout J) is **signed off**.
+- The **ECO revision** (the base with ECO-1 and then ECO-2, each a scripted edit of the routed
+  database) is **signed off** as well.
 
-Open items, each with its record:
+`make signoff` on a clean clone of commit `626b12b` (SIGNOFF_ARGS "-j 6 --record", make -j 4,
+empty HOME) ended with exit 0 after 2 hours 24 minutes (8,664 s). It rebuilt layout J and gave
+SIGNOFF PASS at ibisbill_act (28 passed), ran ECO-1 and ECO-2 on the routed database with every own
+count, proof, scan shift and bad case passing, gave SIGNOFF PASS at ibisbill_act_eco (29 passed) and
+built the hand-off views of both revisions. signoff/pending is empty. The commits after `626b12b` change
+documents, `make help` and add the target `ecoN-layout-checks`, none of which `make signoff` runs,
+and runs/signoff.csv holds the figures that run recorded for both revisions.
 
-- **ECO revision.** Not signed off, and release 1.0 is not made. Both patches pass sign-off's
-  function checks on the patched copy and both patched netlists are proved equal to their patched RTL,
-  but no ECO has yet reached a routed layout on layout J within 300 cells and setup at SS. ECO-1 was
-  tried in three forms (run record "ECO trials on the closed layouts"), and eco/eco1.patch holds the
-  third, which adds the bias to the registered YCgCo-R product one cycle after its load. Its database
-  edit stopped at a 1,314-gate cone, which the rewritten netlist difference, with miter proofs of the
-  multiplier's nets, takes to 315 cells, still over the limit and not routed. ECO-2's
-  cone is 276 cells before repair (registered overflow flags, proved in z3 by make eco2-detection),
-  but it has no layout, because it starts from ECO-1's, and one mutant in its logic survives the
-  top-level testbench.
-  `make signoff` runs the base's whole sign-off first and then the ECO stages, which stop at ECO-1, so
-  it ends with a failure after the base's SIGNOFF PASS. `make handoff-base` builds the base's hand-off
-  views, which were built on layout J with a timing model per corner, each in a session of its own.
-  `make handoff` also needs the ECO revision and stops with it.
+RTL freeze was declared at commit `ecce5e2`. The RTL changed after it only where the sign-off timing
+report of run D called for it (registered ready behind the rec_ and lvl_ ports, the lane sums on one
+clock gate). The outline is fixed (core 323.3 x 202.0 um, die 327.6 x 206.3 um; the specification,
+Floorplan), and the locked limits hold it. Layout J is built by the flow of commit `30fbebf` and
+rebuilt unchanged by every later commit. The ECO figures come from the run record "ECO-1 and ECO-2
+on layout J".
+
+| Target (Ibisbill-ACT requirements) | Base revision | ECO revision | Run |
+|---|---|---|---|
+| 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | 3,072 cycles, LANES = 2 | testbench test=workload, Verilator, in each whole sign-off run |
+| first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | 7 cycles | RTL assertion decision_loop, every testbench run |
+| core clock 1.5 GHz at SS with 5% OCV | met, setup +2.3 ps at SS | met, setup +2.3 ps at SS | whole sign-off runs of `626b12b` |
+| hold at SS and FF, both modes | met, +6.2 ps at worst (FF) | met, +6.2 ps at worst | whole sign-off runs of `626b12b` |
+| about 80,000 cells | 122,029 cells after synthesis, 144,463 after layout | 144,883 after layout | synthesis, layout J, ECO-2 stage |
+| SLVT at most 32% of cells | 16.91% of the routed cells | 17.05% | own checks `layout-check-route` on layout J, `eco2-layout-checks` |
+| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.8% after layout, 1.6008:1, fixed at RTL freeze | 59.8% after both ECOs, same outline | floorplan check, layout J and `eco2-layout-checks` |
+| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | 0 router violations after each ECO | layout J, ECO stages |
+| static IR drop 2% per rail | 1.72% on VDD, 1.81% on VSS | 1.72% on VDD, 1.81% on VSS, 341.7 mW (base 341.5) | whole sign-off runs of `626b12b` |
+| full scan, 16 chains | 16 chains, every chain shifts in both clocks | 16 chains, 20 new flops in chains 3, 4, 5 and 10 | own check `scan-shift`, and `eco1-scan-shift`, `eco2-scan-shift` |
+| clock skew | 42.3 ps at SS (own bound 50 ps), SRAMs 8.5 ps ahead to 24.2 ps behind the flop mean | 42.3 ps at SS, SRAMs as the base; tree frozen, each new flop on an existing leaf | own checks `layout-check-route`, `eco2-layout-checks`; sign-off's frozen check |
+| ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 39.8 ps | after ECO-2: 33.3 ps and 39.2 ps | own check `check_decision_margin`; ECO stages' path report |
+| each ECO at most 300 cells and 2% of instances moved | n/a | ECO-1 237 cells, 8 moved (0.005%); ECO-2 273 cells, 19 moved (0.012%) | own count `eco1-count`, `eco2-count` |
+| each ECO's netlist proved equal to its patched RTL | n/a | ECO-1 and ECO-2, three links each, all exit 0 | `eco1-equiv`, `eco2-equiv` |
+
+Open items and weaknesses, each with its record:
+
 - **Size.** The block synthesizes to 122,029 cells, 1.5 times the planned 80,000, at LANES = 2, the
   nearer of the two accepted lane counts (the specification, Size). At LANES = 2 a 32x32 unit takes
   3,072 cycles, which is half the rate of the planned four lanes.
 - **Rates of small units.** At LANES = 2 an engine loses up to 8 cycles at each switch from a short
   first pass to the second pass (design review V1), so rectangular and small units run below
   LANES/6 pixels a cycle. The specification gives the rate of each size.
+- **ECO sign-off reference.** The ECO configuration compares the layout with the ECO netlist, not
+  with the patched synthesis, against which sign-off's equivalence check left 12 unchanged
+  phase-sum registers undecided. eqcheck proves the ECO netlist equal to the patched synthesis, and
+  sign-off's rtl check compares the layout with the patched RTL (run record "ECO-1 and ECO-2 on
+  layout J").
+- **ECO function checks.** `make eco1-bench` and `make eco2-bench` run sign-off's function checks on
+  the patched copies, whose lock check has no locked files beside it and reports N/A, which is not a
+  pass. The ECO revision's whole run does check the lock.
 - **Weaknesses found.** The output buffers' unit_sent rests on every unit having at least four
   reconstruction beats, which no assertion checks; the new backpressure patterns were written with
-  the output buffer's RTL, not independently of it; the gate-level runs have no delays; in the ECO
-  copies' runs three mutants survived in base RTL lines and one in ECO-2's overflow flags (run record
-  "ECO trials on the closed layouts"); the decision's unit testbench can't fire ECO-1's two
-  new assertions from its task-driven inputs, so there it relies on its cost check. The gate-level runs from random starts are in the run record "Gate-level
-  runs from random start states".
+  the output buffer's RTL, not independently of it; the gate-level runs have no delays; three
+  mutants survive in base RTL lines (a coefficient row bit, read_done of an SRAM wrapper, the output
+  state of the reconstruction control); the decision's unit testbench can't fire ECO-1's two new
+  assertions from its task-driven inputs, so there it relies on its cost check; a YCgCo-R level of
+  exactly +32,768 at shift 2 is tested only in the quantizer's unit testbench; the netlist
+  difference's z3 and miter time-outs are wall-clock time, so its cone can move by a gate or two
+  between runs on a loaded machine; the ECO-1 patched synthesis gave 122,511 and 122,471 cells in
+  two runs of the same patch. The gate-level runs from random starts are in the run record
+  "Gate-level runs from random start states".
 
 ## Building
 
@@ -88,9 +99,13 @@ four-state check after reset and the gate-level runs from random starts), `signo
 the placed DEF, which also audits the constraints (sdc, constrained and exceptions), and three
 sign-off runs side by side on the routed layout: slack; macros and grid; and routing. They fail on
 anything that signoff/pending doesn't list. The routed layout's constraint audits run in the whole
-sign-off. `make signoff` rebuilds everything and runs the whole sign-off; it runs outside CI. A
-rehearsal of `.ci/run` on a clean clone of commit `eb41d10` with an empty HOME passed in 19 minutes
-(1,148 s), within the aim of 30 (run record "Closure of the base revision", CI).
+sign-off. `make signoff` rebuilds both revisions from a clean checkout and runs every check: the
+base to GDS, its own checks and its whole sign-off run, then ECO-1 and ECO-2 on the routed database,
+their counts, proofs, scan shift and the netlist difference's bad cases, the ECO revision's whole
+sign-off run and the hand-off views of both revisions. It runs outside CI and takes about three
+hours. A rehearsal of `.ci/run` on a clean clone of commit `8a3b840` with an empty HOME passed in 20
+minutes (1,223 s), within the aim of 30. `make eco2-layout-checks` runs the routed-layout own checks
+on the ECO revision's layout.
 `make help` lists the single stages.
 
 | Folder | Contents |
