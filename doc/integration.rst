@@ -221,14 +221,16 @@ Sign-off state
      - layout J (run record "Closure of the base revision"), setup +2.3 ps
        and hold +6.2 ps at worst in sign-off's timing
    * - base revision, whole sign-off run
-     - SIGNOFF PASS on layout J (make signoff from a clean checkout of
-       commit 6a5d774); also on layout I (commit 06cc831)
+     - SIGNOFF PASS on layout J (make signoff from clean checkouts of
+       commits 6a5d774 and 626b12b); also on layout I (commit 06cc831)
    * - ECO revision, layout
      - ECO-1 and then ECO-2 on layout J (run record "ECO-1 and ECO-2 on
        layout J"): 237 and 273 cells added, 8 and 19 instances moved,
        setup 0.0 ps at SS in the flow after each
    * - ECO revision, whole sign-off run
-     - see the README, State, for the run and its verdict
+     - SIGNOFF PASS (make signoff from a clean checkout of commit 626b12b,
+       which also gave the base revision SIGNOFF PASS); setup +2.3 ps,
+       hold +6.2 ps, static drop 1.72% on VDD and 1.81% on VSS
    * - open items
      - signoff/pending
 
