@@ -43,8 +43,10 @@ from collections import defaultdict
 # Patterns of the random simulation, one bit each
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
-# Inputs held at 0 in the functional mode
-FUNCTIONAL_ZEROS = {"scan_en", "scan_mode"}
+# Inputs held at 0 in the functional mode. Sign-off compares the layout with scan_en = 0 alone, so
+# scan_mode stays free here too: a start net that equals a new cone's net only with scan_mode = 0
+# (the reset synchronizer's output ahead of its scan bypass) is never taken for it.
+FUNCTIONAL_ZEROS = {"scan_en"}
 # Largest cone, in gates of either netlist, whose equality is proved, and the solver's time for one
 PROOF_GATES = 100
 PROOF_TIMEOUT_MS = 500
