@@ -643,7 +643,10 @@ proc repair_touched {} {
     lappend scan_flops "[lindex [split $pair :] 1]_ASAP7_75t_*"
   }
   unset_dont_use $scan_flops
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_remap
+  # The decision's stages keep their margin here too: ECO-1's bias adder loads the product register's
+  # outputs that the cost add reads.
+  with_decision_margin {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp \
+    -skip_gate_cloning -skip_remap}
 
   # Where the new cone lengthens an old path past the clock, the start gates on the worst path of each
   # missing endpoint may be sized too. They keep their places and nets, so only their wires' ends change.
@@ -665,8 +668,8 @@ proc repair_touched {} {
   }
   puts "eco_edit: [dict size $path_cells] start gates on missing paths may be sized"
   if {[dict size $path_cells]} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_remap \
-      -skip_buffering -skip_buffer_removal -skip_pin_swap
+    with_decision_margin {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp \
+      -skip_gate_cloning -skip_remap -skip_buffering -skip_buffer_removal -skip_pin_swap}
   }
   set_dont_use $scan_flops
   set_dont_use $::env(REPAIR_DONT_USE)
