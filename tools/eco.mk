@@ -27,6 +27,13 @@ ECO1_CONE_GOAL := speed
 ECO1_CONE_PERIOD := 300
 ECO2_CONE_GOAL := area
 ECO2_CONE_PERIOD := 500
+# ECO-1's cone for the routed database is built against the arrival of each start net and the required
+# time of each pin that it drives, at SS on the start database's extracted wires (flow/eco_cone_timing.tcl),
+# less ECO_CONE_MARGIN_PS for the new wires. Against a flat 300 ps the multiplier's late result entered the
+# bias mux through two gates (80 ps), where the product register missed setup at SS.
+ECO1_CONE_TIMED := yes
+ECO1_TIMED_PERIOD := 667
+ECO_CONE_MARGIN_PS := 40
 # The logic that each start database holds, for the ECO's own netlist
 ECO1_FROM_NETLIST := $(SYNTH_NETLIST)
 ECO2_FROM_NETLIST := build/eco1/netlist/ibisbill_act.v
@@ -39,11 +46,17 @@ $(ECO1_FROM_CHOICES): $(SYNTH_NETLIST) tools/eco_synth.tcl tools/synth.tcl
 	cmp $(@D)/ibisbill_act.v $(SYNTH_NETLIST)
 	mv $@.new $@
 
-# $(call eco_cone,GOAL,PERIOD,FOLDER,PREFIX): the cone of FOLDER/cone.txt built again by synthesis on its own
-eco_cone = mkdir -p $(3)/cone && $(ECO_PYTHON) scripts/eco_cone.py module $(3)/cone.txt $(3)/cone/cone.v $(3)/cone/ports.txt \
-  $(SYNTH_LIBS) && gatesyn --run-record $(3)/cone/run.json tools/eco_cone.tcl $(1) $(2) $(3)/cone $(3)/cone/cone.v \
+# $(call eco_cone_module,FOLDER): the cone of FOLDER/cone.txt as a module of its own
+eco_cone_module = mkdir -p $(1)/cone && $(ECO_PYTHON) scripts/eco_cone.py module $(1)/cone.txt $(1)/cone/cone.v $(1)/cone/ports.txt \
+  $(SYNTH_LIBS)
+
+# $(call eco_cone_build,GOAL,PERIOD,FOLDER,PREFIX,TIMING): that module built again by synthesis, with the
+# port delays of TIMING (- for none), and merged back
+eco_cone_build = gatesyn --run-record $(3)/cone/run.json tools/eco_cone.tcl $(1) $(2) $(3)/cone $(3)/cone/cone.v $(5) \
   > $(3)/cone/synth.log 2>&1 || { tail -20 $(3)/cone/synth.log; exit 1; }; \
   $(ECO_PYTHON) scripts/eco_cone.py merge $(3)/cone.txt $(3)/cone/cone_mapped.v $(3)/cone/ports.txt $(4) $(3)/cone_built.txt $(SYNTH_LIBS)
+
+eco_cone = $(call eco_cone_module,$(3)) && $(call eco_cone_build,$(1),$(2),$(3),$(4),-)
 
 eco_pnr = cd $(1) && mkdir -p reports logs && STAGE_INPUT=$(abspath $(2)) RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
   $(3) nice /usr/bin/time -v -o logs/$(4).time $(ECO_PNR) -threads $(ECO_THREADS) -no_splash -exit -log logs/$(4).log $(FLOW_DIR)/$(5)
@@ -115,8 +128,23 @@ build/eco$(1)/diff/cone.txt: build/eco$(1)/stamps/diff.sha256
 	$$(ECO_PYTHON) scripts/eco_diff.py $$(ECO$(1)_FROM_SYNTH) build/eco$(1)/synth/ibisbill_act.v $$(ECO$(1)_FROM_LAYOUT)/10_final.v \
 	  eco$(1)_ $$(@D) $$(SYNTH_LIBS)
 
-build/eco$(1)/diff/cone_built.txt: build/eco$(1)/diff/cone.txt scripts/eco_cone.py tools/eco_cone.tcl
-	$$(call eco_cone,$$(ECO$(1)_CONE_GOAL),$$(ECO$(1)_CONE_PERIOD),build/eco$(1)/diff,eco$(1)_)
+build/eco$(1)/stamps/cone.sha256: build/eco$(1)/diff/cone.txt $$(ECO$(1)_FROM_LAYOUT)/10_final.odb FORCE
+	@$$(call content_stamp,build/eco$(1)/diff/cone.txt scripts/eco_cone.py tools/eco_cone.tcl \
+	  $$(if $$(ECO$(1)_CONE_TIMED),$$(ECO$(1)_FROM_LAYOUT)/10_final.odb $$(ECO$(1)_FROM_LAYOUT)/10_final.spef flow/eco_cone_timing.tcl $$(LAYOUT_SETTINGS)),\
+	  echo "cone $$(ECO$(1)_CONE_GOAL) $$(ECO$(1)_CONE_PERIOD) $$(ECO$(1)_CONE_TIMED) $$(ECO$(1)_TIMED_PERIOD) $$(ECO_CONE_MARGIN_PS)")
+
+build/eco$(1)/diff/cone_built.txt: build/eco$(1)/stamps/cone.sha256
+	$$(call eco_cone_module,build/eco$(1)/diff)
+ifneq ($$(ECO$(1)_CONE_TIMED),)
+	$$(call eco_pnr,build/eco$(1)/diff/cone,$$(ECO$(1)_FROM_LAYOUT)/10_final.odb,PATHS_SPEF=$$(abspath $$(ECO$(1)_FROM_LAYOUT)/10_final.spef) \
+	  ECO_CONE_TXT=$$(abspath build/eco$(1)/diff/cone.txt) ECO_CONE_PORTS=$$(abspath build/eco$(1)/diff/cone/ports.txt) \
+	  ECO_CONE_TIMING=$$(abspath build/eco$(1)/diff/cone/timing.sdc) ECO_CONE_PERIOD=$$(ECO$(1)_TIMED_PERIOD) \
+	  ECO_CONE_MARGIN_PS=$$(ECO_CONE_MARGIN_PS),cone_timing,eco_cone_timing.tcl)
+	tail -1 build/eco$(1)/diff/cone/logs/cone_timing.log
+	$$(call eco_cone_build,$$(ECO$(1)_CONE_GOAL),$$(ECO$(1)_TIMED_PERIOD),build/eco$(1)/diff,eco$(1)_,$$(abspath build/eco$(1)/diff/cone/timing.sdc))
+else
+	$$(call eco_cone_build,$$(ECO$(1)_CONE_GOAL),$$(ECO$(1)_CONE_PERIOD),build/eco$(1)/diff,eco$(1)_,-)
+endif
 
 # Database edit, placement, repair and detailed route, then fill and the final views as the base
 build/eco$(1)/stamps/edit.sha256: build/eco$(1)/diff/cone_built.txt $$(ECO$(1)_FROM_LAYOUT)/10_final.odb FORCE

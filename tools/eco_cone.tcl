@@ -1,7 +1,7 @@
 # gatesyn script: an ECO's cone built again on its own, from the equations that scripts/eco_cone.py writes
-# Usage: gatesyn tools/eco_cone.tcl speed|area PERIOD_PS OUT_DIR CONE.v
+# Usage: gatesyn tools/eco_cone.tcl speed|area PERIOD_PS OUT_DIR CONE.v TIMING|-
 
-lassign $argv goal period out_dir cone_file
+lassign $argv goal period out_dir cone_file timing_file
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -27,6 +27,11 @@ read_rtl -top eco_cone $cone_file
 create_clock -name cone -period $period
 set_input_delay 0 -clock cone [all_inputs]
 set_output_delay 0 -clock cone [all_outputs]
+
+# Start nets' arrivals and driven pins' required times on the routed database, where given
+if {$timing_file ne "-"} {
+  source $timing_file
+}
 
 synthesize -goal $goal
 
