@@ -587,7 +587,7 @@ set scan_enable [get_ports $::env(SCAN_ENABLE)]
 set lock_repair [expr {[info exists ::env(ECO_LOCK_REPAIR)] && $::env(ECO_LOCK_REPAIR)}]
 
 # Repair of the touched nets, with the start cells and the other nets held by dont_touch
-proc repair_touched {} {
+proc repair_touched {setup_margin} {
   global block prefix free_nets start_instances scan_enable lock_repair
   foreach inst [$block getInsts] {
     if {[dict exists $start_instances [$inst getName]] || [[$inst getMaster] isFiller]} continue
@@ -645,8 +645,8 @@ proc repair_touched {} {
   unset_dont_use $scan_flops
   # The decision's stages keep their margin here too: ECO-1's bias adder loads the product register's
   # outputs that the cost add reads.
-  with_decision_margin {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp \
-    -skip_gate_cloning -skip_remap}
+  with_decision_margin [list repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp \
+    -skip_gate_cloning -skip_remap]
 
   # Where the new cone lengthens an old path past the clock, the start gates on the worst path of each
   # missing endpoint may be sized too. They keep their places and nets, so only their wires' ends change.
@@ -668,8 +668,8 @@ proc repair_touched {} {
   }
   puts "eco_edit: [dict size $path_cells] start gates on missing paths may be sized"
   if {[dict size $path_cells]} {
-    with_decision_margin {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_last_gasp \
-      -skip_gate_cloning -skip_remap -skip_buffering -skip_buffer_removal -skip_pin_swap}
+    with_decision_margin [list repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp \
+      -skip_gate_cloning -skip_remap -skip_buffering -skip_buffer_removal -skip_pin_swap]
   }
   set_dont_use $scan_flops
   set_dont_use $::env(REPAIR_DONT_USE)
@@ -698,7 +698,7 @@ proc repair_touched {} {
   report_moved "second placement"
 }
 
-repair_touched
+repair_touched $::env(SETUP_MARGIN)
 
 
 # Wires of every net whose pins changed are drawn again.
@@ -743,7 +743,8 @@ set violations [violation_count $drc_file]
 # Repair on extracted wires
 # The global routes' estimate of the new nets ran about 35 ps short of their extraction on ECO-1's
 # cone, so the touched nets get one more round on the extracted wires, as the base's detailed route
-# does, and are routed again.
+# does, and are routed again. That round aims ROUTED_SETUP_MARGIN past zero, as the base's does,
+# because ECO-2's second route took 0.8 ps from a path that the round had left at +0.03 ps.
 if {$violations == 0} {
   set extracted $::env(RESULTS_DIR)/9_eco_first.spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -751,7 +752,7 @@ if {$violations == 0} {
   read_spef $extracted
   puts [format "eco_edit: after the first route, setup %.1f ps, hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  repair_touched
+  repair_touched $::env(ROUTED_SETUP_MARGIN)
   detailed_route -bottom_routing_layer $::env(DRT_BOTTOM_LAYER) -top_routing_layer $::env(DRT_TOP_LAYER) \
     -output_drc $drc_file -verbose 1
   set violations [violation_count $drc_file]
