@@ -37,6 +37,8 @@ margin in tree L      fill and GDS             -1.2      -0.02     +6.1       4,
 routed margin M       fill and GDS             +2.8      0         +6.2       4,928**     0    143,934              "Power recovery"
 ECO-1 on K, copied    fill and GDS             -55.9     -1.06     +6.2       n/a         0    n/a                  "Power recovery"
 ECO-1 on K, rebuilt   fill and GDS             -22.8     -0.16     +6.2       n/a         0    n/a                  "Power recovery"
+ECO-1 on M, timed     fill and GDS             +2.0      0         +6.2       n/a         0    144,079              "Power recovery"
+ECO-2 on timed ECO-1  fill and GDS             +1.8      0         +6.4       n/a         0    144,352              "Power recovery"
 ====================  =======================  ========  ========  =========  ==========  ===  ===================  ==============================================
 
 Hold is at FF from the clock tree on, and at SS before it. An edge (*) is a gcell edge over its

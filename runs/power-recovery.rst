@@ -4,7 +4,7 @@ Power recovery
 Release 1.0 drew 341.5 mW on sign-off's workload run, and the locked limits now ask for 260 mW at
 most. We gated the SRAM clocks, which brought the base revision to 221.7 mW, and built layouts K
 to M to keep the clock tree and sign-off's timing where they were. ECO-1 and ECO-2 then ran again on
-the new base. The power figures rest on the kit's abstract SRAM views and on the stated macro powers
+the new base, and both revisions were signed off in the release run of commit ``a25ea00``. The power figures rest on the kit's abstract SRAM views and on the stated macro powers
 (power.macro_mw), so they are estimates.
 
 Where the power was
@@ -149,7 +149,8 @@ the worst path where it was, and was taken out again. The cone is now written as
 own (``scripts/eco_cone.py``) and synthesized again, ECO-1's for speed and ECO-2's for area
 (commits ``ae45f72`` and ``7ecc2ef``). The rebuilt cone's deepest path is 12 gates (215 ps by the synthesis's estimate), and ECO-1's worst paths
 are the multiplier's into the product register, through the new load select, and the cost stage,
-whose product bits now drive the add as well. Both stay open and are listed in signoff/pending.
+whose product bits now drive the add as well. Both stayed open in the release run of ``bee6afd``
+below and were closed by the cone built against the routed timing.
 ECO-2's cone fell from 277 to 269 gates; with the cone as the patched synthesis built it, ECO-2 had
 added 304 cells, over the 300 allowed.
 
@@ -169,7 +170,7 @@ proofs (patched RTL, ECO netlist, routed)    exit 0 each           exit 0 each
 scan shift, both reset states                32 passed             32 passed
 ===========================================  ====================  ====================
 
-After ECO-2 the own routed-layout checks passed but the decision margin, which is listed in
+After ECO-2 the own routed-layout checks passed but the decision margin, which was then listed in
 signoff/pending: flop skew 39.6 ps, SRAMs 7.8 ps ahead to 24.9 ps behind the flops' mean, SLVT
 18.30%, utilization 59.70%, and the 20 new flops in chains 4, 5 and 7.
 
@@ -191,17 +192,108 @@ The whole run ended with exit 2 after 10,046 s.
 Hold was +5.5 ps at FF, the static drop 1.22% on VDD and 1.05% on VSS, and the workload power
 221.8 mW (133.8 mW from Liberty). The hand-off views of both revisions were built.
 
+The ECO revision's equiv and rtl misses
+---------------------------------------
+
+Both misses came from one start net in each ECO. The netlist difference (``scripts/eco_diff.py``)
+takes a net of the start database for a net of the new cone only where the two are proved equal,
+and it proved them with scan_en and scan_mode held at 0. ECO-1's weigh_third and ECO-2's
+saturation_seen read the core reset, which is the reset synchronizer's stage_second in functional
+mode and the reset pin in scan mode. The rebuilt cones picked a buffer of stage_second
+(``rebuffer14545``) for it, which equals the reset only with scan_mode at 0. Sign-off's equiv and
+rtl checks hold scan_en alone, so they read the two registers' next states as different, and in
+the rtl check's random runs the difference spread far enough that 5,295 renamed registers found no
+partner. Our paired proof of the routed netlist held scan_mode at 0 as well and passed.
+
+Both now hold scan_en alone (commits ``971502d`` and ``63238ce``). Run again with scan_mode free on
+the release run's ECO-2 layout and ECO netlist, the paired proof failed as sign-off had::
+
+  Found difference for PO: u_core.u_decision.weigh_third$_DFF_P_:data (index 0)
+  Found difference for PO: u_regfile.saturation_seen$_DFFE_PP_:data (index 1)
+  diagnosis: suspect: rebuffer14545 (BUFx2_ASAP7_75t_L) net net14545; a change here can mend all
+  diagnosis: suspect: u_reset_core.stage_second$_DFF_P_ (SDFHx1_ASAP7_75t_SL) net _022717_
+  Verdict: NOT-EQUIVALENT (exit 1)
+
+With the fixed difference, ``signoff run signoff/ibisbill_act_eco1.toml --only equiv,rtl`` on the
+working build's first ECO-1 layout with the timed cone below (before its routed repair margin)
+passed both checks, where the ECO revision had failed them after 775 s and 3,997 s::
+
+  PASS  equiv        6 of 6 items passed, 75 s
+  PASS  rtl          7 of 7 items passed, 2223 s
+        registers pass 20343 of 23185 registers' next states proved equal to the RTL
+        random pass 0 differences from the RTL in 64 random runs of 20000 cycles
+        note not a full proof: 2858 of 71733 compare points rest on 20000 random cycles
+
+``signoff run signoff/ibisbill_act_eco.toml --only slack,equiv`` on the working build's ECO-2 layout
+(the table below) passed both, setup +3.6 ps and hold +5.5 ps::
+
+  PASS  equiv        6 of 6 items passed, 88 s
+  PASS  slack        36 of 36 items passed, 1135 s
+  figures: period_ns=0.6667 setup_slack_ns=0.003578 hold_slack_ns=0.005487
+
+ECO-1's cone against the routed timing
+--------------------------------------
+
+The rebuilt ECO-1 cone had been synthesized against a flat 300 ps on every port, so the
+multiplier's result, which reaches the cone about 510 ps after the earliest start net, entered the new
+load select through an AO32 and an AO21 (80 ps). ``flow/eco_cone_timing.tcl`` now reads the start
+database at SS on its extracted wires and gives the cone's synthesis each start net's arrival and
+each driven pin's required time, less 40 ps for the new wires (commits ``66b2fae`` and
+``fdb0ac1``). The latest inputs now pass a single gate (7 ps by the synthesis's estimate), and the
+cone fell from 225 to 179 gates. The ECO's setup repair also keeps the decision's margin, as
+the base's repair does, and its round on extracted wires aims 2 ps past zero (commit ``c7bece2``).
+ECO-2's cone is built as before.
+
+=======================================  ======================  ======================
+Working build, layout M                  ECO-1                   ECO-2 on ECO-1
+=======================================  ======================  ======================
+cells added, instances moved             226, 5 -> 181, 8        293, 18 -> 295, 20
+flow setup at SS                         -22.8 -> +2.0 ps        -13.2 -> +1.8 ps
+cost stage / select cycle at SS          -7.6 / 37.0 ->          0.6 / 37.0 ->
+                                         31.7 / 36.6 ps          31.7 / 36.6 ps
+hold at FF                               +6.2 ps                 +6.4 ps
+router violations                        0                       0
+proofs (patched RTL, ECO netlist,        exit 0 each             exit 0 each
+routed with scan_mode free)
+=======================================  ======================  ======================
+
+Release run of ``a25ea00``
+--------------------------
+
+``make signoff`` on a clean clone of commit ``a25ea00`` (SIGNOFF_ARGS "-j 6 --record", make -j 4,
+empty HOME, signoff/pending empty) ended with exit 0 after 9,526 s. It rebuilt layout M, with the
+same base figures as the run of ``bee6afd`` (setup +4.0 ps, hold +4.8 ps, 221.65 mW, drop 1.22% and
+1.05%), and ECO-1 and ECO-2 as in the working build's table above::
+
+  SIGNOFF PASS ibisbill_act: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  equiv        6 of 6 items passed, 1066 s
+  PASS  slack        36 of 36 items passed, 2232 s
+        setup/func/SS pass 0.003578 ns (at least 0), rec_ready to u_core.u_output_recon.rec_last$_DFFE_PP_/D
+  PASS  ir           2 of 2 items passed, 2973 s
+  PASS  rtl          7 of 7 items passed, 3363 s
+        registers pass 20370 of 23203 registers' next states proved equal to the RTL
+        note not a full proof: 2849 of 71787 compare points rest on 20000 random cycles
+  SIGNOFF PASS ibisbill_act_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO revision's worst setup path at SS is now rec_ready into the output buffer (+3.6 ps), no
+longer one of ECO-1's. Its hold is +5.5 ps, the static drop 1.22% on VDD and 1.05% on VSS, and the
+workload power 221.8 mW (133.8 mW from Liberty, flops 30.39 mW with the 20 new ones). ECO-1 added
+181 cells and moved 8 instances, ECO-2 added 295 and moved 20, and each ended with 0 router
+violations and its three proofs at exit 0. The own checks on ECO-2's layout passed: flop skew
+39.6 ps at SS, SRAMs 7.8 ps ahead to 24.8 ps behind the flops' mean, SLVT 18.25%, utilization
+59.69%, decision margins 31.7 and 36.6 ps, and the 20 new flops in chains 4, 5 and 7 (1,535, 1,536
+and 1,527 flops), each of which shifts in both reset states (32 passed for each ECO). The hand-off
+views of both revisions were built. runs/signoff.csv holds both revisions' figures from this run.
+
 Not run or still open
 ---------------------
 
-- ECO-1 on the new base misses setup at SS and the cost stage's 20 ps margin, as above, so the ECO
-  revision is not signed off.
-- The flops were not gated further.
-- Sign-off's equiv on the ECO revision reads the next states of the two new registers
-  (u_core.u_decision.weigh_third and u_regfile.saturation_seen) as different from the ECO
-  netlist, while the equivalence checker proves the routed netlist equal to it register by register
-  (exit 0). Its rtl check reads 3,082 registers and 502 SRAM inputs as different from the patched
-  RTL and pairs 5,295 RTL registers with nothing, where release 1.0's ECO revision passed. Both were
-  first seen with the rebuilt cones, and their cause was not found.
-- A rehearsal of ``.ci/run`` on a clean clone of ``bc17275`` (layout M) passed in 1,490 s.
-- The ECO-1-alone configuration was not run.
+- The flops were not gated further (8,090 flops on the free clock, 15.8 mW).
+- Sign-off's rtl check rests 2,849 of 71,787 compare points of the ECO revision (2,852 of 71,730
+  of the base), among them the SRAMs' ce pins, on 20,000 random cycles rather than a proof.
+- The ECO netlist gets ECO-1's cone built without the routed timing, so its gates differ from the
+  layout's. The equivalence checker's paired proof and sign-off's equiv check both compare the two.
+- The ECO-1-alone configuration (signoff/ibisbill_act_eco1.toml) was run only for equiv and rtl,
+  on the working build's first timed ECO-1 layout, not as a whole run on the final one.
+- The release run of ``bee6afd`` above, with its failing ECO revision, stays the record of the
+  earlier cones.
