@@ -222,19 +222,18 @@ Sign-off state
        +4.8 ps at worst in sign-off's timing, 221.7 mW on the workload run
    * - base revision, whole sign-off run
      - SIGNOFF PASS on layout M (make signoff from a clean checkout of
-       commit bee6afd); release 1.0 passed on layout J (commit 626b12b)
+       commit a25ea00); release 1.0 passed on layout J (commit 626b12b)
    * - ECO revision, layout
      - ECO-1 and then ECO-2 on layout M (run record "Power recovery"):
-       226 and 293 cells added, 5 and 18 instances moved;
-       setup at SS -13.2 ps in the flow after ECO-2, listed as pending
+       181 and 295 cells added, 8 and 20 instances moved;
+       setup at SS +1.8 ps in the flow after ECO-2
    * - ECO revision, whole sign-off run
-     - not signed off (make signoff from a clean checkout of commit bee6afd):
-       equiv and rtl failed, setup at SS missed by 5.7 ps
-       (listed as pending); hold +5.5 ps, static drop 1.22% on VDD and
-       1.05% on VSS, 221.8 mW. Release 1.0's ECO revision passed (commit
-       626b12b)
+     - SIGNOFF PASS (make signoff from a clean checkout of commit a25ea00):
+       setup +3.6 ps and hold +5.5 ps, static drop 1.22% on VDD and
+       1.05% on VSS, 221.8 mW. Release 1.0's ECO revision passed too
+       (commit 626b12b)
    * - open items
-     - signoff/pending
+     - none in signoff/pending
 
 Two revisions are delivered. The base revision is the RTL of release 1.1, whose
 SRAM clocks are gated, and layout M.

@@ -1253,10 +1253,11 @@ eco1.patch, and the ECO-2 revision has both patches.
 On layout J, ECO-1 added 237 cells and moved 8 instances, and ECO-2 then added
 273 cells and moved 19, each with setup met at SS and the decision's two stages
 at 33.3 and 39.2 ps (run record "ECO-1 and ECO-2 on layout J"). On layout M,
-whose SRAM clocks are gated, ECO-1 added 226 cells and moved 5 instances, and
-ECO-2 added 293 and moved 18, with each cone built again by synthesis. There
-ECO-1's bias adder leaves the ECO revision 13.2 ps short of setup at SS and the
-cost stage 0.6 ps against its 20 ps margin (run record "Power recovery").
+whose SRAM clocks are gated, ECO-1 added 181 cells and moved 8 instances, and
+ECO-2 added 295 and moved 20, with each cone built again by synthesis and
+ECO-1's against the start database's timing at SS. Setup at SS is met with
+1.8 ps in the flow's extraction after ECO-2, and the decision's two stages keep
+31.7 and 36.6 ps (run record "Power recovery").
 
 
 ECO revisions
