@@ -18,22 +18,26 @@ the south.
 
 ## State
 
-Release 1.1 is commit `bee6afd`. It recovers power on the same outline: each SRAM is now clocked
+Release 1.1 is commit `a25ea00`. It recovers power on the same outline: each SRAM is now clocked
 through its own clock gate, only in the cycles that access it, which took sign-off's workload power
 from 341.5 mW to 221.7 mW against the goal of 260 mW (run record "Power recovery"). It holds two
-revisions.
+revisions, and both are **signed off**.
 
-- The **base revision** (the RTL with gated SRAM clocks, layout M) is **signed off**.
-- The **ECO revision** (the base with ECO-1 and then ECO-2, each a scripted edit of the routed
-  database) is **not signed off**. Its whole sign-off run failed
-  sign-off's equiv and rtl checks and left setup at SS open, as listed under Open items.
+- The **base revision** is the RTL with gated SRAM clocks on layout M.
+- The **ECO revision** is the base with ECO-1 and then ECO-2, each a scripted edit of the routed
+  database.
 
-`make signoff` on a clean clone of commit `bee6afd` (SIGNOFF_ARGS "-j 6 --record", make -j 4, empty
-HOME) ended with exit 2 after 2 hours 47 minutes (10,046 s). It rebuilt layout M and gave SIGNOFF
-PASS at ibisbill_act (28 passed), ran ECO-1 and ECO-2 with every own count, proof, scan shift and bad
-case passing, built the hand-off views of both revisions, and gave SIGNOFF FAIL at ibisbill_act_eco
-(26 passed; failed equiv and rtl; open slack). runs/signoff.csv holds the figures of both
-revisions from that run. The commits after `bee6afd` change documents, pictures and the tools notes only.
+`make signoff` on a clean clone of commit `a25ea00` (SIGNOFF_ARGS "-j 6 --record", make -j 4, empty
+HOME, signoff/pending empty) ended with exit 0 after 2 hours 39 minutes (9,526 s). It rebuilt layout
+M and gave SIGNOFF PASS at ibisbill_act (28 passed), ran ECO-1 and ECO-2 with every own count, proof,
+scan shift and bad case passing, gave SIGNOFF PASS at ibisbill_act_eco (29 passed) and built the
+hand-off views of both revisions. runs/signoff.csv holds the figures of both revisions from that
+run. The commits after `a25ea00` change documents and the tools notes only.
+
+An earlier candidate, commit `bee6afd`, signed off the base revision only. Its ECO revision failed
+sign-off's equiv and rtl checks, because the netlist difference had taken a start net that equals
+the reset only with scan_mode at 0, and missed setup at SS by 5.7 ps on ECO-1's paths. Both were
+fixed for `a25ea00` (run record "Power recovery").
 
 Release 1.0 is commit `e530004`, built on layout J with the SRAMs clocked in every cycle. Both of its
 revisions were signed off by `make signoff` on a clean clone of commit `626b12b` (base 28 passed, ECO
@@ -49,18 +53,18 @@ the locked limits hold it.
 |---|---|---|---|
 | 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | 3,072 cycles, LANES = 2 | testbench test=workload, Verilator, in each whole sign-off run |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | met, setup +4.0 ps at SS | missed, -5.7 ps at SS on 3 endpoints (-13.2 ps in the flow's extraction), listed in signoff/pending | whole sign-off run of `bee6afd` |
-| hold at SS and FF, both modes | met, +4.8 ps at worst | met, +5.5 ps at worst (FF) | whole sign-off run of `bee6afd` |
-| workload power at most 260 mW (locked goal, an estimate on abstract SRAM views) | 221.7 mW (341.5 in release 1.0) | 221.8 mW | whole sign-off run of `bee6afd` |
-| about 80,000 cells | 120,026 cells after synthesis, 143,934 after layout | 144,395 after layout | synthesis, layout M, ECO-2 stage |
-| SLVT at most 32% of cells | 18.15% of the routed cells | 18.30% | own checks `layout-check-route` on layout M, `eco2-layout-checks` |
-| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.6% after layout, 1.6008:1, fixed at RTL freeze | 59.70% after both ECOs, same outline | floorplan check, layout M and `eco2-layout-checks` |
+| core clock 1.5 GHz at SS with 5% OCV | met, setup +4.0 ps at SS | met, setup +3.6 ps at SS (+1.8 ps in the flow's extraction) | whole sign-off run of `a25ea00` |
+| hold at SS and FF, both modes | met, +4.8 ps at worst | met, +5.5 ps at worst | whole sign-off run of `a25ea00` |
+| workload power at most 260 mW (locked goal, an estimate on abstract SRAM views) | 221.7 mW (341.5 in release 1.0) | 221.8 mW | whole sign-off run of `a25ea00` |
+| about 80,000 cells | 120,026 cells after synthesis, 143,934 after layout | 144,352 after layout | synthesis, layout M, ECO-2 stage |
+| SLVT at most 32% of cells | 18.15% of the routed cells | 18.25% | own checks `layout-check-route` on layout M, `eco2-layout-checks` |
+| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.6% after layout, 1.6008:1, fixed at RTL freeze | 59.69% after both ECOs, same outline | floorplan check, layout M and `eco2-layout-checks` |
 | signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | 0 router violations after each ECO | layout M, ECO stages |
-| static IR drop 2% per rail | 1.22% on VDD, 1.05% on VSS | 1.22% on VDD, 1.05% on VSS | whole sign-off run of `bee6afd` |
+| static IR drop 2% per rail | 1.22% on VDD, 1.05% on VSS | 1.22% on VDD, 1.05% on VSS | whole sign-off run of `a25ea00` |
 | full scan, 16 chains | 16 chains, every chain shifts in both clocks | 16 chains, 20 new flops in chains 4, 5 and 7 | own check `scan-shift`, and `eco1-scan-shift`, `eco2-scan-shift` |
-| clock skew | 39.5 ps at SS (own bound 50 ps), SRAMs 7.7 ps ahead to 24.8 ps behind the flop mean | 39.6 ps at SS, SRAMs 7.8 ps ahead to 24.9 ps behind; tree frozen, each new flop on an existing leaf | own checks `layout-check-route`, `eco2-layout-checks`; sign-off's frozen check |
-| ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 37.5 ps | missed after ECO-2: cost stage 0.6 ps (-7.6 after ECO-1), select cycle 37.0 ps, listed in signoff/pending | own check `check_decision_margin` |
-| each ECO at most 300 cells and 2% of instances moved | n/a | ECO-1 226 cells, 5 moved (0.003%); ECO-2 293 cells, 18 moved (0.011%) | own count `eco1-count`, `eco2-count` |
+| clock skew | 39.5 ps at SS (own bound 50 ps), SRAMs 7.7 ps ahead to 24.8 ps behind the flop mean | 39.6 ps at SS, SRAMs 7.8 ps ahead to 24.8 ps behind; tree frozen, each new flop on an existing leaf | own checks `layout-check-route`, `eco2-layout-checks`; sign-off's frozen check |
+| ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 37.5 ps | cost stage 31.7 ps, select cycle 36.6 ps | own check `check_decision_margin` |
+| each ECO at most 300 cells and 2% of instances moved | n/a | ECO-1 181 cells, 8 moved (0.005%); ECO-2 295 cells, 20 moved (0.013%) | own count `eco1-count`, `eco2-count` |
 | each ECO's netlist proved equal to its patched RTL | n/a | ECO-1 and ECO-2, three links each, all exit 0 | `eco1-equiv`, `eco2-equiv` |
 
 Open items and weaknesses, each with its record:
@@ -79,16 +83,14 @@ Open items and weaknesses, each with its record:
 - **ECO function checks.** `make eco1-bench` and `make eco2-bench` run sign-off's function checks on
   the patched copies, whose lock check has no locked files beside it and reports N/A, which is not a
   pass. The ECO revision's whole run does check the lock.
-- **ECO revision timing.** On layout M, ECO-1's bias adder lengthens the multiplier's paths into
-  the YCgCo-R product register and loads the product bits that feed the cost adder. The ECO
-  revision misses setup at SS by 5.7 ps in sign-off (13.2 ps in the flow) and the cost stage keeps 0.6 ps of the 20 ps
-  margin. Three attempts are in the run record "Power recovery": the patched synthesis's cone
-  (-55.9 ps after ECO-1), the repair weighted towards speed (no change) and the cone built again by
-  synthesis for speed (-22.8 ps after ECO-1, kept). Sign-off's equiv also reads the two new
-  registers' next states as different from the ECO netlist, which the equivalence checker proves
-  equal to the routed netlist, and its rtl check reads 3,082 registers as different from the patched
-  RTL, while the equivalence checker's three links all exit 0; the cause of both was not found. All
-  four stand in signoff/pending.
+- **ECO revision timing.** On layout M, ECO-1's bias adder runs from the product register back
+  into it and loads the product bits of the cost stage. It met setup only once its cone was
+  synthesized against the start database's arrival and required times at SS
+  (`flow/eco_cone_timing.tcl`, 40 ps kept for the new wires); the patched synthesis's cone had
+  missed by 55.9 ps and a cone built against a flat 300 ps by 22.8 ps in the flow. The ECO
+  revision keeps +1.8 ps in the flow and +3.6 ps in sign-off at SS, so a later change on these
+  paths has little room. The ECO netlist carries the same cone built without that timing, which
+  the equivalence checker and sign-off's equiv check both compare with the layout.
 - **SRAM clock gates.** The gated macros' read data now holds between accesses, so the SRAM model's
   unknown output after an idle cycle no longer shows in the RTL runs; the capture flop still loads
   only after a read. Sign-off's rtl check left 2,852 of 71,730 compare points, among them the SRAMs'
@@ -105,7 +107,9 @@ Open items and weaknesses, each with its record:
   exactly +32,768 at shift 2 is tested only in the quantizer's unit testbench; the netlist
   difference's z3 and miter time-outs are wall-clock time, so its cone can move by a gate or two
   between runs on a loaded machine; the ECO-1 patched synthesis gave 122,511 and 122,471 cells in
-  two runs of the same patch. The gate-level runs from random starts are in the run record
+  two runs of the same patch; the netlist difference and the paired proof of the routed netlist held
+scan_mode at 0 where sign-off holds scan_en alone, which let a reset net through that differs in scan
+mode, and both now hold scan_en alone. The gate-level runs from random starts are in the run record
   "Gate-level runs from random start states".
 
 ## Building
@@ -132,7 +136,7 @@ base to GDS, its own checks and its whole sign-off run, then ECO-1 and ECO-2 on 
 their counts, proofs, scan shift and the netlist difference's bad cases, the routed-layout own checks
 on ECO-2's layout (`make eco2-layout-checks`), the ECO revision's whole sign-off run and the hand-off
 views of both revisions. It runs outside CI and takes about three hours. A rehearsal of `.ci/run` on
-a clean clone of commit `bc17275` with an empty HOME passed in 25 minutes (1,490 s), within the aim
+a clean clone of commit `63238ce` with an empty HOME passed in 23 minutes (1,405 s), within the aim
 of 30. `make help` lists the single stages.
 
 | Folder | Contents |
