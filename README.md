@@ -136,7 +136,7 @@ base to GDS, its own checks and its whole sign-off run, then ECO-1 and ECO-2 on 
 their counts, proofs, scan shift and the netlist difference's bad cases, the routed-layout own checks
 on ECO-2's layout (`make eco2-layout-checks`), the ECO revision's whole sign-off run and the hand-off
 views of both revisions. It runs outside CI and takes about three hours. A rehearsal of `.ci/run` on
-a clean clone of commit `63238ce` with an empty HOME passed in 23 minutes (1,405 s), within the aim
+a clean clone of commit `a25ea00` with an empty HOME passed in 21 minutes (1,249 s), within the aim
 of 30. `make help` lists the single stages.
 
 | Folder | Contents |
