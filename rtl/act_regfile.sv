@@ -209,9 +209,23 @@ module act_regfile (
   logic [1:0]      leave_bank;
   logic            inactive_free;
 
+  // The packer stores the bank of the first beat's cycle but raises unit_enter a
+  // cycle later, after a commit at the first beat's edge may have flipped
+  // active_bank. So the unit is counted in the bank of the cycle before, and that
+  // bank counts as used in the unit_enter cycle already.
+  logic entered_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entered_bank <= 1'b0;
+    end else begin
+      entered_bank <= active_bank;
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      enter_bank[b] = unit_enter && active_bank == 1'(b);
+      enter_bank[b] = unit_enter && entered_bank == 1'(b);
       leave_bank[b] = rate_done && rate_done_bank == 1'(b);
     end
   end
@@ -226,7 +240,7 @@ module act_regfile (
     end
   end
 
-  assign inactive_free = use_count[~active_bank] == 4'd0;
+  assign inactive_free = use_count[~active_bank] == 4'd0 && !enter_bank[~active_bank];
 
   // commit
   logic commit_request;
