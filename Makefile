@@ -73,7 +73,12 @@ include tools/simulation.mk
 # units that the output buffers' assertions must catch
 own-checks: layout-check layout-check-route scan-shift scan-shift-bad-case fourstate fourstate-netlist \
   fourstate-bad-case fourstate-netlist-bad-case gate-random gate-random-bad-case bench-fourstate bench-random \
-  unit-length-bad-case
+  unit-length-bad-case unit-commit
+
+# The unit bench of a settings commit that meets a unit's first beat, and its bad case, the
+# register file with the bank of the unit_enter cycle counted instead of the first beat's
+unit-commit:
+	$(MAKE) -C tb/unit commit_entry commit_entry_bad_case BUILD=$(abspath build/units)
 
 # Sign-off runs
 signoff-function:
@@ -134,7 +139,7 @@ ci:
 
 # The constraint, constrained and exceptions checks run on the placed DEF in the early run. On the routed
 # layout their audits took 50 minutes on top of the timing sessions, so CI leaves them to the whole run.
-ci-layout: synth equiv layout-final layout-gds equiv-final layout-check layout-check-route signoff-early \
+ci-layout: unit-commit synth equiv layout-final layout-gds equiv-final layout-check layout-check-route signoff-early \
   signoff-routed-timing signoff-routed-layout signoff-routed-wires scan-shift scan-shift-bad-case fourstate fourstate-netlist fourstate-bad-case \
   fourstate-netlist-bad-case gate-random gate-random-bad-case
 
@@ -159,6 +164,7 @@ help:
 	@echo "scan-shift           a pattern through every scan chain of the routed netlist"
 	@echo "fourstate            no control output unknown after reset, all flops unknown at start"
 	@echo "gate-random          the routed netlist from random starts, both resets and each alone"
+	@echo "unit-commit          the unit bench of a commit at a unit's first beat, with its bad case"
 	@echo "own-checks           every own check with its bad case"
 	@echo "signoff-function     sign-off checks $(SIGNOFF_FUNCTION_CHECKS)"
 	@echo "signoff-routed       sign-off's $(SIGNOFF_ROUTED_TIMING),$(SIGNOFF_ROUTED_CONSTRAINTS),$(SIGNOFF_ROUTED_LAYOUT),$(SIGNOFF_ROUTED_WIRES) on the routed layout"
@@ -178,6 +184,6 @@ help:
 	@echo "handoff-base         the same views of the base revision alone"
 	@echo "ci                   what .ci/run runs"
 
-.PHONY: FORCE help handoff ci ci-layout own-checks signoff signoff-function signoff-routed signoff-routed-timing signoff-routed-constraints signoff-routed-layout \
+.PHONY: FORCE help handoff ci ci-layout own-checks unit-commit signoff signoff-function signoff-routed signoff-routed-timing signoff-routed-constraints signoff-routed-layout \
   signoff-routed-wires signoff-early signoff-early-synth
 FORCE:

@@ -187,19 +187,22 @@ diff -ruN a/tb/unit/Makefile b/tb/unit/Makefile
  MODELS := $(wildcard $(ROOT)/tb/models/*.sv)
  
 -BENCHES := wrappers lift_forward lift_inverse quantizer dequantizer rate sse decision register_side \
--           quantizer_pairs dequantizer_pairs rate_pairs sse_pairs
+-           quantizer_pairs dequantizer_pairs rate_pairs sse_pairs commit_entry
 +BENCHES := wrappers lift_forward lift_inverse quantizer dequantizer rate sse decision sse_decision register_side \
-+           quantizer_pairs dequantizer_pairs rate_pairs sse_pairs sse_decision_pairs
++           quantizer_pairs dequantizer_pairs rate_pairs sse_pairs sse_decision_pairs commit_entry
  
  wrappers_FILES      := $(RTL)/act_sram_256x32.sv $(RTL)/act_sram_256x34.sv $(RTL)/act_sram_256x64.sv \
                         $(RTL)/act_clock_gate.sv $(RTL)/act_sync2.sv $(RTL)/act_reset_sync.sv $(MODELS)
-@@ -20,11 +20,12 @@
+@@ -20,6 +20,7 @@
  rate_FILES          := $(RTL)/act_rate.sv
  sse_FILES           := $(RTL)/act_sse.sv
  decision_FILES      := $(RTL)/act_decision.sv
 +sse_decision_FILES  := $(RTL)/act_sse.sv $(RTL)/act_decision.sv
  register_side_FILES := $(RTL)/act_apb_slave.sv $(RTL)/act_regfile.sv $(RTL)/act_sync2.sv \
                         $(RTL)/act_reset_sync.sv
+ commit_entry_PACKAGES := $(RTL)/act_core_pkg.sv
+@@ -30,7 +31,7 @@
+ commit_entry_ARGS   := +verilator+error+limit+10000
  
  # The same units at two lanes
 -$(foreach unit,quantizer dequantizer rate sse,\
