@@ -39,21 +39,25 @@ foreach inst [$block getInsts] {
 }
 
 # Feed points
-# Each net is fed from the chip grid at an array of square feeds over the core, through its own M9 straps
-# under each feed. The array is at least 5 x 3 and grows with the outline to keep the feeds 60 um apart
-# or closer. A feed stands for the chip grid's via array under a bump: it reaches each strap of its net
-# under it at the feed's middle and quarter heights, and these points are the sources of the analysis
-# and of sign-off.
+# The chip grid feeds the block at square sites over the core, each a bump with its via array down to
+# the M9 straps of one net. The sites stand on one grid of twice as many columns as each net needs,
+# and the nets alternate along every row and column, so no two feeds share a site. Each net gets at
+# least 5 x 3 feeds, more as the outline grows, to keep its feeds 60 um apart or closer. A feed reaches
+# each strap of its net under it at the site's middle and quarter heights, and these points are the
+# sources of the analysis and of sign-off.
 set core [$block getCoreArea]
 set pitch [expr {double($::env(PDN_FEED_PITCH)) * $dbu}]
 set columns [expr {max($::env(PDN_FEED_COLUMNS), int(ceil([$core dx] / $pitch)))}]
 set rows [expr {max($::env(PDN_FEED_ROWS), int(ceil([$core dy] / $pitch)))}]
+set sites_x [expr {2 * $columns}]
 set size $::env(PDN_FEED_SIZE)
 set half [expr {round($size * $dbu / 2.0)}]
 set points [open $::env(REPORTS_DIR)/grid_feed_points.txt w]
+set site_list [open $::env(REPORTS_DIR)/grid_feed_sites.txt w]
+puts $site_list "# net x_um y_um (site centre, die coordinates; each site a $size um square)"
 set toml [open $::env(REPORTS_DIR)/grid_sources.toml w]
 puts $toml "\[power.sources\]"
-foreach net {VDD VSS} volts [list $::env(PDN_SUPPLY_V) 0.0] {
+foreach net {VDD VSS} parity {0 1} volts [list $::env(PDN_SUPPLY_V) 0.0] {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -64,12 +68,16 @@ foreach net {VDD VSS} volts [list $::env(PDN_SUPPLY_V) 0.0] {
   }
   set sources [open $::env(REPORTS_DIR)/grid_sources_$net.txt w]
   set entries {}
-  for {set i 0} {$i < $columns} {incr i} {
-    set x [expr {[$core xMin] + round(($i + 0.5) * [$core dx] / $columns)}]
+  for {set i 0} {$i < $sites_x} {incr i} {
+    set x [expr {[$core xMin] + round(($i + 0.5) * [$core dx] / $sites_x)}]
     for {set j 0} {$j < $rows} {incr j} {
+      if {($i + $j) % 2 != $parity} continue
       set y [expr {[$core yMin] + round(($j + 0.5) * [$core dy] / $rows)}]
+      puts $site_list [format "%s %.3f %.3f" $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set taken 0
       foreach strap $straps {
         if {abs($strap - $x) > $half} continue
+        incr taken
         foreach dy [list [expr {-$half / 2}] 0 [expr {$half / 2}]] {
           set point [list $::env(PDN_TOP_LAYER) [expr {$strap / double($dbu)}] [expr {($y + $dy) / double($dbu)}]]
           puts $points [format "%s %s %.3f %.3f" $net {*}$point]
@@ -77,19 +85,24 @@ foreach net {VDD VSS} volts [list $::env(PDN_SUPPLY_V) 0.0] {
           puts $sources [format "%.3f, %.3f, %.3f, %.3f" {*}[lrange $point 1 2] $::env(PDN_STRAP_WIDTH) $volts]
         }
       }
+      if {$taken == 0} {
+        error "feed site of $net at x [expr {$x / double($dbu)}] um reaches no $::env(PDN_TOP_LAYER) strap of $net"
+      }
     }
   }
   close $sources
   puts $toml "$net = \[\n  [join $entries ",\n  "],\n\]"
 }
 close $points
+close $site_list
 close $toml
 
 # Analysis
 set report [open $::env(REPORTS_DIR)/grid_drop.txt w]
 puts $report [format "power_mw %.1f" $total_mw]
-puts $report [format "feeds %d x %d, pitch %.1f x %.1f um, %.0f um square" $columns $rows \
-  [expr {[$core dx] / double($columns * $dbu)}] [expr {[$core dy] / double($rows * $dbu)}] $size]
+puts $report [format "feed sites %d x %d, pitch %.1f x %.1f um, %.0f um square, nets alternating, %d feeds of each net" \
+  $sites_x $rows [expr {[$core dx] / double($sites_x * $dbu)}] [expr {[$core dy] / double($rows * $dbu)}] $size \
+  [expr {$sites_x * $rows / 2}]]
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $::env(PDN_SUPPLY_V) : 0.0}]
   with_output_to_variable text {
