@@ -117,7 +117,7 @@ signoff-base: $(FINAL_DEF) $(FINAL_GDS) equiv-final own-checks
 
 signoff-eco: | signoff-base
 	$(MAKE) eco-diff-bad-case eco-diff-reuse-case eco-diff-complement-case eco1-count eco1-equiv eco1-scan-shift \
-	  eco2-count eco2-equiv eco2-scan-shift eco2-detection eco2-layout-checks eco-signoff handoff
+	  eco1-frozen eco2-count eco2-equiv eco2-scan-shift eco2-frozen eco2-detection eco2-layout-checks eco-signoff handoff
 	mkdir -p build/power
 	python3 scripts/power_groups.py build/signoff/eco/power/instances.tsv > build/power/ibisbill_act_eco.txt
 
@@ -178,6 +178,7 @@ help:
 	@echo "ecoN-equiv           ECO-N's routed netlist proved equal to its patched RTL, in three links"
 	@echo "ecoN-scan-shift      the scan shift through every chain of ECO-N's routed netlist"
 	@echo "ecoN-layout-checks   the routed-layout own checks on ECO-N's layout"
+	@echo "ecoN-frozen          ECO-N's SRAM places and supply wiring against the base layout, with the bad case"
 	@echo "ecoN-bench           sign-off's function checks on the patched copy of ECO-N"
 	@echo "eco-signoff          the ECO revision's whole sign-off run, on ECO-2's layout"
 	@echo "handoff              GDS, LEF, netlists, SDC, Liberty and SPEF of each revision (build/handoff)"

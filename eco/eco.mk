@@ -51,3 +51,26 @@ eco2-detection: tests/cases/eco2_detection.smt2
 
 .PHONY: FORCE eco1-src eco2-src eco1-bench eco2-bench eco2-detection
 FORCE:
+
+# Macros and supply wiring of each ECO's layout against the base routed layout: every SRAM's master,
+# status, place and orientation, and every special wire and via of VDD and VSS with the via rules that
+# they use. The bad case is the base layout with one SRAM a site over and one VDD wire longer, which
+# must fail on both.
+$(foreach n,1 2,$(eval eco$(n)-frozen: build/eco$(n)/layout/reports/check_frozen.txt))
+
+build/eco%/layout/reports/check_frozen.txt: build/eco%/layout/10_final.def $(LAYOUT_DIR)/10_final.def scripts/check_frozen.py | eco-frozen-bad-case
+	mkdir -p $(@D)
+	python3 scripts/check_frozen.py $(LAYOUT_DIR)/10_final.def build/eco$*/layout/10_final.def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+eco-frozen-bad-case: $(LAYOUT_DIR)/10_final.def scripts/check_frozen.py tests/cases/frozen_bad.py
+	mkdir -p build/eco_frozen_bad
+	python3 tests/cases/frozen_bad.py $(LAYOUT_DIR)/10_final.def build/eco_frozen_bad/bad.def
+	python3 scripts/check_frozen.py $(LAYOUT_DIR)/10_final.def build/eco_frozen_bad/bad.def > build/eco_frozen_bad/check.log; \
+	  status=$$?; cat build/eco_frozen_bad/check.log; test $$status -ne 0 \
+	  && grep -q '^FAIL macro .*fakeram' build/eco_frozen_bad/check.log && grep -q '^FAIL supply net VDD wiring differs' build/eco_frozen_bad/check.log
+	rm -f build/eco_frozen_bad/bad.def
+	@echo "eco-frozen-bad-case: a moved SRAM and a changed VDD wire both fail, as they must"
+
+.PHONY: eco1-frozen eco2-frozen eco-frozen-bad-case
