@@ -6,6 +6,16 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Extracted wires
+# The port budgets count from the register nearest the mean clock arrival, and the extracted clock wires
+# move that mean by a few ps, so the constraints are read again on them. Without this the routed repair
+# took its port budgets 4.8 ps early and left input paths that sign-off found short.
+proc read_parasitics {spef} {
+  read_spef $spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # Sizing keeps each cell's threshold voltage and new cells are LVT, so that placement and repair keep
 # the SLVT share that synthesis set against the specification's 32% cap.
 set_dont_use $::env(REPAIR_DONT_USE)

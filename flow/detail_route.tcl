@@ -37,7 +37,7 @@ if {$violations == 0} {
   set extracted $::env(RESULTS_DIR)/9_detail_route_first.spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $extracted
-  read_spef $extracted
+  read_parasitics $extracted
   puts [format "detail_route: before repair, setup %.1f ps, hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   global_route -start_incremental
@@ -69,7 +69,7 @@ write_def $::env(RESULTS_DIR)/9_detail_route.def
 if {$violations == 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RESULTS_DIR)/9_detail_route.spef
-  read_spef $::env(RESULTS_DIR)/9_detail_route.spef
+  read_parasitics $::env(RESULTS_DIR)/9_detail_route.spef
   set stage detail_route
   source $::env(FLOW_DIR)/report_stage.tcl
 }

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 set timing_corners $::env(TIMING_CORNERS)
 source $::env(FLOW_DIR)/database.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
+read_parasitics $::env(PATHS_SPEF)
 set corner [lindex $timing_corners 0]
 
 # Values above this are unconstrained pins

@@ -564,7 +564,7 @@ report_moved placement
 # estimated from their global routes. Every start cell and net is held by dont_touch, so that repair
 # sizes and buffers only the new cells and the nets they drive or read, and no cell is moved.
 estimate_parasitics -global_routing
-read_spef $::env(ECO_START_SPEF)
+read_parasitics $::env(ECO_START_SPEF)
 puts [format "eco_edit: before repair, setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 set free_nets {}
@@ -749,7 +749,7 @@ if {$violations == 0} {
   set extracted $::env(RESULTS_DIR)/9_eco_first.spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $extracted
-  read_spef $extracted
+  read_parasitics $extracted
   puts [format "eco_edit: after the first route, setup %.1f ps, hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   repair_touched $::env(ROUTED_SETUP_MARGIN)

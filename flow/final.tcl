@@ -22,7 +22,7 @@ close $routed
 if {$violations == 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RESULTS_DIR)/10_final.spef
-  read_spef $::env(RESULTS_DIR)/10_final.spef
+  read_parasitics $::env(RESULTS_DIR)/10_final.spef
   set stage final
   source $::env(FLOW_DIR)/report_stage.tcl
 } else {
