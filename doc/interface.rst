@@ -241,7 +241,8 @@ res_header only in a cycle in which a beat transfers, so the sender may change
 them, or drop res_valid, in any other cycle. res_ready can be 0 in any cycle,
 and it is 0 in particular while the core is in reset (from the fourth rising
 edge of clk after rst_n falls, as Resets states), while eight units are in
-flight, and while the original-residual bank of the next unit still holds the
+flight (each from its first residual beat until its last beat on both output
+links), and while the original-residual bank of the next unit still holds the
 unit two places earlier.
 
 Rates
@@ -251,7 +252,11 @@ The block codes one 32x32 unit every 3,072 clk cycles in steady state, which is
 LANES/6 pixels a cycle with LANES = 2 (Ibisbill-ACT specification, Throughput
 and the decision loop). A link moves at most one beat a cycle. The table gives
 the cycles that a 32x32 unit takes on each link when the other side is always
-ready, counted at the pins in the workload run of the testbench.
+ready, counted at the pins in the workload run of the testbench. Each cycle
+figure here and in Ibisbill-ACT specification, Throughput and the decision
+loop, is the most that a unit takes. It is counted from the clk edge at which
+the unit's first residual beat transfers to the edge at which the named beat
+transfers, and a run of n beats on consecutive edges counts n cycles.
 
 ==============  =====  ===============  ===============
 Link            Beats  LANES = 2        LANES = 4
@@ -264,8 +269,22 @@ reconstruction  256    431              263 to 268
 On the reconstruction link rec_valid falls between beats of a unit even while
 rec_ready is 1. The output reads share the reconstruction macros with the next
 unit's writes, and with LANES = 2 only three beats can be read ahead into the
-buffer of three entries in front of the rec\_ flops. After a stall, the beats
-held in that buffer follow back to back. With LANES = 2 a 32x32 unit alone goes
+buffer of three entries in front of the rec\_ flops, so the link sends three
+beats in five cycles. lvl_valid never falls inside a unit.
+
+The table gives the beats that follow on consecutive edges once ready rises
+after a stall in the middle of a unit and stays 1, counting the beat in the
+output flops, and the stall that this needs.
+
+==============  ======  ============================  ==========================
+Link            LANES   Beats on consecutive edges    Stall of at least
+==============  ======  ============================  ==========================
+levels          2 or 4  the rest of the unit          1 cycle
+reconstruction  2       4, then rec_valid falls       3 cycles
+reconstruction  4       7 or more                     4 cycles
+==============  ======  ============================  ==========================
+
+A shorter stall of the reconstruction link can be followed by fewer beats. With LANES = 2 a 32x32 unit alone goes
 from its first residual beat to its first reconstructed beat in 4,440 cycles
 and to its last in 4,870 (2,884 to its last with LANES = 4).
 
@@ -310,8 +329,8 @@ component that the beat carries. A unit's samples are 11-bit two's complement
 On the levels link, the components are G, B and R in an RGB unit and Y, Cg and
 Co in a YCgCo-R unit. Level i of a beat is the level of coefficient C[u][v]
 with v = 4j + i, where u is the horizontal and v the vertical frequency. The
-levels are 16-bit two's complement. They wrap in the base and ECO-1 revisions
-and saturate at ±32,767 in the ECO-2 revision, as Ibisbill-ACT specification,
+levels are 16-bit two's complement. They wrap in the base revision
+and saturate at ±32,767 in the ECO revision, as Ibisbill-ACT specification,
 Quantizer and ECO revisions, states.
 
 On the reconstruction link every unit is sent as G, B and R, 11-bit two's
@@ -356,10 +375,13 @@ Access
 ------
 
 The slave follows APB4 with 32-bit data. Bits [1:0] of apb_paddr are ignored,
-so every register is reached at its word address. Every access has wait states,
-because it crosses to clk and back. apb_pready is 0 while it crosses, and it
-rises within 16 pclk cycles of the setup phase, back-to-back accesses and the
-first access after either reset included. apb_pslverr and apb_prdata are valid
+so every register is reached at its word address. An access that the core's
+reset refuses ends with apb_pslverr in its first access cycle, with no wait
+state. Every other access has wait states, because it crosses to clk and back.
+apb_pready is 0 while it crosses, and it rises at the latest at the 16th rising
+edge of pclk after the edge that samples the setup phase, back-to-back accesses
+and the first access after either reset included. The windows and bounds in
+pclk cycles hold at the func-mode frequencies of Clocks. apb_pslverr and apb_prdata are valid
 in the cycle in which apb_pready is 1. apb_prdata is 0 for a read that ends with
 an error, and it is not defined for a write.
 
@@ -438,32 +460,33 @@ RATEt_3   0x5C56504A  74, 80, 86, 92
 
 A write to ID ends normally and changes nothing. A write to STATUS also ends
 normally, even while COMMIT_PENDING is 1, and changes nothing except that in
-the ECO-2 revision a write with pstrb[0] and pwdata[1] at 1 clears SATURATED.
+the ECO revision a write with pstrb[0] and pwdata[1] at 1 clears SATURATED.
 A write to CTRL with pwdata[0] or pstrb[0] at 0 ends normally and changes
-nothing.
+nothing, except while COMMIT_PENDING is 1, when every write to CTRL ends with
+apb_pslverr.
 
 Revisions
 ---------
 
-The block ships in three revisions, which differ only as Ibisbill-ACT
+The block ships in two revisions, which differ only as Ibisbill-ACT
 specification, ECO revisions, describes. Firmware reads the revision from
 ID[7:0].
 
-==========  ==========  =================================================
+==========  ==========  ===========================================================
 Revision    ID          Change
-==========  ==========  =================================================
+==========  ==========  ===========================================================
 base        0x41435401
-ECO-1       0x41435401  YCgCo-R only when cheaper by more than λ >> 4
-ECO-2       0x41435402  ECO-1, and saturated levels with STATUS.SATURATED
-==========  ==========  =================================================
+ECO         0x41435402  ECO-1, YCgCo-R only when cheaper by more than λ >> 4, and
+                        ECO-2, saturated levels with STATUS.SATURATED
+==========  ==========  ===========================================================
 
-ECO-1 changes no APB register, so the base and ECO-1 revisions read the same ID.
-In both, STATUS[1] reads 0.
+In the base revision STATUS[1] reads 0. ECO-1 alone changes no APB register, so
+a build with ECO-1 only, which is not delivered, would read as the base.
 
 Saturation flag
 ---------------
 
-In the ECO-2 revision STATUS.SATURATED is set when either quantizer gives out
+In the ECO revision STATUS.SATURATED is set when either quantizer gives out
 a level beyond ±32,767 (Ibisbill-ACT specification, ECO revisions), and it
 holds until firmware clears it or the core is reset. It lives in the register
 file on clk.
@@ -571,7 +594,8 @@ clk       1.5 GHz (666.7 ps)             100 MHz
 pclk      100 MHz, asynchronous to clk   100 MHz
 ========  =============================  ==========================
 
-Both clocks must run whenever either reset is low.
+Both clocks must run whenever either reset is low, or while an APB access is in
+flight. Otherwise either may stop.
 
 Resets
 ------
@@ -594,7 +618,7 @@ drive the internal resets directly.
        after rst_n falls until rst_n rises, res_ready, lvl_valid and rec_valid
        are 0, so no link transfers a beat. λ, the offsets, the staged
        registers, both table banks, ACTIVE_BANK, COMMIT_PENDING and, in the
-       ECO-2 revision, SATURATED return to their reset values. The APB side keeps running, and its accesses end as
+       ECO revision, SATURATED return to their reset values. The APB side keeps running, and its accesses end as
        Where requests meet states.
        res_ready rises within 32 clk cycles after rst_n rises, and the first
        beat accepted then is a unit's first beat.
@@ -622,6 +646,12 @@ Where requests meet
 The table gives the outcome wherever two requests meet on one address, one
 resource or one moment. Where the order is free, either outcome is correct,
 but exactly one of them occurs.
+
+A window after an edge of rst_n is counted in rising edges of pclk after that
+edge, up to the edge that samples the setup phase. An access sampled at one of
+the first three edges falls in the window, where the order is free, and from
+the fourth edge on the row's rule applies. The block meets this count at both
+edges of rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -651,16 +681,16 @@ but exactly one of them occurs.
        write to the same register returns the written bytes. A read of STATUS
        after a commit that did not wait shows the new ACTIVE_BANK.
    * - An APB access while the core is in reset
-     - An access whose setup phase comes 3 or more pclk cycles after rst_n
-       falls, while rst_n is still low, ends with apb_pslverr and has no
-       effect.
-   * - An APB access in flight when rst_n falls, or starting within 3 pclk
-       cycles after it falls
+     - An access whose setup phase is sampled at the fourth or a later rising
+       edge of pclk after rst_n falls, while rst_n is still low, ends with
+       apb_pslverr and has no effect.
+   * - An APB access in flight when rst_n falls, or whose setup phase is
+       sampled in the window after it falls
      - It ends with apb_pslverr and no effect, or it ends normally when the
        core completed it before the reset, and the reset then clears its
        effect. Either way it leaves nothing behind, and the order is free.
    * - An APB access right after a core reset
-     - An access whose setup phase lies within 3 pclk cycles after rst_n rises
+     - An access whose setup phase is sampled in the window after rst_n rises
        ends either with apb_pslverr and no effect or normally, and the order is
        free. Every later access is served normally.
    * - presetn falling while an APB access is in flight

@@ -765,7 +765,8 @@ LANES = 2 (2,944 at LANES = 4).
 
 The schedule leaves about 1,200 cycles of margin, where LANES = 4 left about
 70. The table below gives what the top-level testbench measures on the RTL in
-Verilator at LANES = 2.
+Verilator at LANES = 2. Each cycle figure in this section is the most that a
+unit takes, counted as Ibisbill-ACT interface, Rates, states.
 
 .. list-table:: Rate and loop at LANES = 2, measured
    :header-rows: 1
@@ -818,8 +819,8 @@ engines, so they can't reach LANES/6 pixels a cycle (Ibisbill-ACT design
 review, R8). Their engine bound is 6 · W · H / LANES, which is 48 cycles for a
 4x4 unit and 3,072 for a 32x32 unit at LANES = 2. The table gives the cycles
 per unit in the two-row loop from the testbench's sizes run at LANES = 2
-(test=sizes, Verilator, seed 1). Units of 256 pixels or more come within 4%
-of the bound, because the longer passes hide more of the fixed latency, and
+(test=sizes, Verilator, seed 1). At LANES = 2, units of 256 pixels or more
+come within 4% of the bound, because the longer passes hide more of the fixed latency, and
 only the smallest units fall far below it. At LANES = 4 the same run gives
 118 cycles for a 4x4 unit and 1,536 for a 32x32 unit.
 
@@ -1248,7 +1249,9 @@ The frozen RTL, model and testbench describe the base revision. Each ECO's
 changes to them are kept as a patch in eco/ (eco1.patch, then eco2.patch on
 top of it), and ``eco/eco.mk`` applies them to copies of the sources in
 build/eco1/src and build/eco2/src. The ECO-1 revision is the base with
-eco1.patch, and the ECO-2 revision has both patches.
+eco1.patch, and the ECO-2 revision has both patches. The ECO-2 revision is the
+delivered ECO revision, and ECO-1 alone is an intermediate step that is not
+delivered.
 
 On layout J, ECO-1 added 237 cells and moved 8 instances, and ECO-2 then added
 273 cells and moved 19, each with setup met at SS and the decision's two stages

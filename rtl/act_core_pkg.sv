@@ -3,8 +3,8 @@ package act_core_pkg;
 
   localparam int LANES = 2;
 
-  // Places in the buffer in front of the rec_ flops. With two lanes the output may
-  // take four cycles for three beats, which the unit period leaves room for.
+  // Places in the buffer in front of the rec_ flops. With two lanes the output
+  // takes five cycles for three beats, which the unit period leaves room for.
   localparam int RECON_BUFFER = LANES == 4 ? 6 : 3;
 
   // Unit descriptor, captured with the first residual beat of a unit

@@ -59,7 +59,7 @@ reason = "the registers are 32-bit words, so the byte address bits [1:0] are ign
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the slave takes a transfer when apb_psel rises, since address, data and direction are valid from the setup phase, and ends it with apb_pready two or more cycles later, so the access phase needs no flag of its own"
+reason = "the slave starts a transfer in any pclk cycle in which it is idle and apb_psel is high, which is the setup phase, or a later cycle of the access phase when a back-to-back transfer follows with apb_psel held high; address, data and direction hold through both phases, and apb_pready rises only in the access phase, so the slave needs no flag of the access phase"
 
 # SRAM macros of the kit
 [[macro]]
