@@ -21,9 +21,13 @@ gds = "build/eco2/layout/10_final.gds"
 # Frozen against the base routed layout
 # The pins, the outline and the clock tree stay as they were. The ECOs add no clock buffer, but each
 # new flop joins an existing leaf net of its clock, so the tree's sinks grow by those flops.
+# Signals route on M2 to M7, so V7 to M9 hold the supply straps and vias alone and stay as they were.
+# The lower straps and rails share their layers with signals, and the own check make eco2-frozen (and
+# eco1-frozen) holds them, every other special wire and via of VDD and VSS, and the SRAMs' places.
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_core.u_decision.weigh_third*", "u_core.u_quantizer_*.surely_beyond*", "u_core.u_quantizer_*.carry_decides*", "u_core.u_quantizer_*.sign*", "u_core.u_quantizer_*.shift_small*", "u_regfile.saturation_seen*"]
 reason = "the new flops hang on existing clock leaves: ECO-1's weigh_third, which adds the bias to the YCgCo-R product a cycle after its load, and ECO-2's overflow flags of each quantizer lane (surely_beyond, carry_decides, sign), the registered small shift and the sticky saturation bit"
 

@@ -21,9 +21,13 @@ gds = "build/eco1/layout/10_final.gds"
 # Frozen against the base routed layout
 # ECO-1 adds one flop, which hangs on an existing clock leaf, so the pins, the outline and the rest of
 # the clock tree stay exactly as they were.
+# Signals route on M2 to M7, so V7 to M9 hold the supply straps and vias alone and stay as they were.
+# The lower straps and rails share their layers with signals, and the own check make eco2-frozen (and
+# eco1-frozen) holds them, every other special wire and via of VDD and VSS, and the SRAMs' places.
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_core.u_decision.weigh_third*"]
 reason = "ECO-1's new flop (weigh_third, which adds the bias to the YCgCo-R product a cycle after its load) hangs on an existing clock leaf"
 
