@@ -648,28 +648,37 @@ proc repair_touched {setup_margin} {
   with_decision_margin [list repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp \
     -skip_gate_cloning -skip_remap]
 
-  # Where the new cone lengthens an old path past the clock, the start gates on the worst path of each
+  # Where the new cone lengthens an old path past the clock, the start gates on the worst paths of each
   # missing endpoint may be sized too. They keep their places and nets, so only their wires' ends change.
+  # A multiplier's endpoint has many paths within a few ps of its worst, so up to 20 of them are freed, and
+  # the round is repeated while it gains, because each round's sizes bring up paths that were hidden.
   set path_cells {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} continue
-      set name [get_full_name $cell]
-      set odb_inst [$block findInst $name]
-      if {$odb_inst eq "NULL" || ![dict exists $start_instances $name]} continue
-      set master [$odb_inst getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
-      dict set path_cells $name 1
+  set worst [sta::worst_slack_cmd max]
+  for {set round 1} {$round <= 3 && $worst < $setup_margin * 1e-12} {incr round} {
+    set freed 0
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 400 -endpoint_path_count 20] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} continue
+        set name [get_full_name $cell]
+        set odb_inst [$block findInst $name]
+        if {$odb_inst eq "NULL" || ![dict exists $start_instances $name] || [dict exists $path_cells $name]} continue
+        set master [$odb_inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        dict set path_cells $name 1
+        unset_dont_touch [get_cells [string map {[ \[ ] \]} $name]]
+        incr freed
+      }
     }
-  }
-  foreach name [dict keys $path_cells] {
-    unset_dont_touch [get_cells [string map {[ \[ ] \]} $name]]
-  }
-  puts "eco_edit: [dict size $path_cells] start gates on missing paths may be sized"
-  if {[dict size $path_cells]} {
+    puts "eco_edit: round $round, $freed more start gates on missing paths may be sized"
+    if {$freed == 0} break
     with_decision_margin [list repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp \
       -skip_gate_cloning -skip_remap -skip_buffering -skip_buffer_removal -skip_pin_swap]
+    set before $worst
+    set worst [sta::worst_slack_cmd max]
+    puts [format "eco_edit: round %d, setup %.1f ps" $round [expr {$worst * 1e12}]]
+    if {$worst <= $before} break
   }
   set_dont_use $scan_flops
   set_dont_use $::env(REPAIR_DONT_USE)
