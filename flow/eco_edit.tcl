@@ -685,9 +685,17 @@ proc repair_touched {setup_margin} {
   set_opt_config -keep_sizing_vt 1
   report_moved "setup repair"
 
+  # The hold repair also pads ends that meet hold narrowly, for coupling, where none misses its margin.
+  # No limit asks for that padding and its cells count against the ECO's 300 (12 on ECO-2 of layout N),
+  # so the repair runs only when an end misses the margin.
   unset_case_analysis $scan_enable
   unset_dont_use $::env(HOLD_DELAY_CELLS)
-  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
+  set hold_worst [sta::worst_slack_cmd min]
+  if {$hold_worst < $::env(GRT_HOLD_MARGIN) * 1e-12} {
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -skip_vt_swap -skip_cell_moves
+  } else {
+    puts [format "eco_edit: hold %.1f ps, no end under the margin, so no hold repair" [expr {$hold_worst * 1e12}]]
+  }
   report_moved "hold repair"
 
   # The shift mode is not read here: a second constraint file in one session keeps parts of the first.
