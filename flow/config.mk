@@ -75,7 +75,9 @@ export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
 export TIMING_CORNERS = SS FF
 # The tree is built of SLVT buffers. With LVT ones it reached the registers after 410 to 440 ps at SS, and
 # the 5% derates on that latency took about 40 ps from every path between branches and from every port.
-export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# No BUFx4: on layout N one stood in the trunk at level 4 with a delay of 56 ps beside BUFx12s of 37 ps,
+# and the registers under it came last, 57.6 ps from the earliest.
+export CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
 # Clock wires are estimated and routed on M5 and M6, whose resistance is well under the platform's average.

@@ -108,11 +108,15 @@ proc driver_location {net} {
 }
 
 # SRAM clock gates back on the register tree
-# Each gate takes the SLVT master CTS_MACRO_GATE, is placed beside its SRAM's clock pin and is fed from the tree CTS_MACRO_LEVELS levels above the
-# register leaf whose driver is nearest. Each level up moves the SRAM's edge ahead of the registers around
-# it, which eases the 50 ps hold at its inputs, and the leaf nets keep the loads that the tree was balanced for.
+# Each gate takes the SLVT master CTS_MACRO_GATE, is placed beside its SRAM's clock pin and is fed from the
+# tree CTS_MACRO_LEVELS levels above its shallowest leaves, from the net at that level whose driver is
+# nearest. Each level up moves the SRAM's edge ahead of the registers around it, which eases the 50 ps hold
+# at its inputs. The wire to the gate loads the tap net and delays every register under it, so the tap is
+# the nearest driver at its level, not the ancestor of the nearest leaf: on layout N those ancestors stood
+# up to 88 um from their SRAMs, and the registers under the loaded nets came 53 ps after the earliest.
 set gate_master [$db findMaster $::env(CTS_MACRO_GATE)]
 set walked {}
+set tap_level {}
 set report [open $::env(REPORTS_DIR)/cts_macros.txt w]
 foreach entry $macro_clocks {
   lassign $entry iterm gate gate_clock root
@@ -120,35 +124,53 @@ foreach entry $macro_clocks {
     walk_tree $root
     lappend walked $root
   }
+  if {![dict exists $tap_level $root]} {
+    set levels {}
+    foreach leaf [array names tree_leaves] {
+      set top $leaf
+      while {[info exists tree_parent($top)]} {
+        set top $tree_parent($top)
+      }
+      if {$top eq $root} {
+        lappend levels $tree_level($leaf)
+      }
+    }
+    if {![llength $levels]} {
+      error "cts: no register leaf under [$root getName]"
+    }
+    dict set tap_level $root [expr {max(1, [tcl::mathfunc::min {*}$levels] - $::env(CTS_MACRO_LEVELS))}]
+  }
+  set level [dict get $tap_level $root]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest NULL
+  set tap NULL
   set best 0
-  foreach net [array names tree_leaves] {
-    if {![info exists tree_parent($net)]} continue
+  foreach net [array names tree_level] {
+    if {$tree_level($net) != $level} continue
+    set top $net
+    while {[info exists tree_parent($top)]} {
+      set top $tree_parent($top)
+    }
+    if {$top ne $root} continue
     set location [driver_location $net]
     if {$location eq {}} continue
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$nearest eq "NULL" || $distance < $best} {
-      set nearest $net
+    if {$tap eq "NULL" || $distance < $best} {
+      set tap $net
       set best $distance
     }
   }
-  if {$nearest eq "NULL"} {
-    error "cts: no leaf of the tree from [$root getName] for [[$iterm getInst] getName]"
-  }
-  set tap $nearest
-  for {set level 0} {$level < $::env(CTS_MACRO_LEVELS) && [info exists tree_parent($tap)]} {incr level} {
-    set tap $tree_parent($tap)
+  if {$tap eq "NULL"} {
+    error "cts: no net at level $level of the tree from [$root getName] for [[$iterm getInst] getName]"
   }
 
   $gate swapMaster $gate_master
   $gate_clock connect $tap
   $gate setLocation [expr {max([[$block getCoreArea] xMin], $x - [$gate_master getWidth])}] $y
   $gate setPlacementStatus PLACED
-  puts $report [format "%s level %d of leaf level %d, %.1f um from the leaf driver" [[$iterm getInst] getName] \
-    $tree_level($tap) $tree_level($nearest) [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  puts $report [format "%s level %d, %.1f um from the tap's driver" [[$iterm getInst] getName] \
+    $tree_level($tap) [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 close $report
 global_connect
