@@ -41,7 +41,10 @@ First review
        commit waits, with COMMIT_PENDING set, until no unit in flight uses the
        bank it would overwrite.
      - test=settings, with commits at many cycle offsets within units of the
-       workload stream, each unit checked with the settings it entered with
+       workload stream, each unit checked with the settings it entered with;
+       the unit testbench tb_act_commit_entry (``make unit-commit``), with
+       commits that execute from three edges before to three after a first
+       beat and a commit that must then execute at once
    * - R2
      - A 32x32 unit sends its reconstruction from 2,608 to about 2,870 and its
        levels until 3,368. An 8x8 unit of the other row decides at about
@@ -104,7 +107,8 @@ First review
        declared as the sources of the drop analysis and written into
        Ibisbill-ACT integration notes as a requirement on the chip grid. The
        array is at least 5 x 3 and grows with the outline, to 6 x 4 at the
-       refit core of 357.4 x 223.3 um.
+       refit core of 357.4 x 223.3 um. The sites of VDD and VSS alternate on
+       one grid, so no two feeds share a site.
      - the run record "Grid static drop on the floorplan", the grid on the floorplan with the macros'
        power (0.99% on VDD, 0.98% on VSS). The sign-off drop check on the first
        routed layout is the next step.

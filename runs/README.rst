@@ -39,6 +39,16 @@ ECO-1 on K, copied    fill and GDS             -55.9     -1.06     +6.2       n/
 ECO-1 on K, rebuilt   fill and GDS             -22.8     -0.16     +6.2       n/a         0    n/a                  "Power recovery"
 ECO-1 on M, timed     fill and GDS             +2.0      0         +6.2       n/a         0    144,079              "Power recovery"
 ECO-2 on timed ECO-1  fill and GDS             +1.8      0         +6.4       n/a         0    144,352              "Power recovery"
+commit fix, N1        fill and GDS             +1.3      0         +5.9       3,696**     0    143,485              "Commit count, feed sites and frozen ECO check"
+constraints on wires  fill and GDS             +1.3      0         +6.2       3,696**     0    143,474              "Commit count, feed sites and frozen ECO check"
+ECO-1, one path       fill and GDS             -3.0      -0.003    +6.2       n/a         0    143,617              "Commit count, feed sites and frozen ECO check"
+ECO-1, sizing rounds  fill and GDS             +1.8      0         +6.2       n/a         0    143,617              "Commit count, feed sites and frozen ECO check"
+ECO-2, hold padding   fill and GDS             +1.9      0         +6.2       n/a         0    143,895              "Commit count, feed sites and frozen ECO check"
+ECO-2, no padding     fill and GDS             +1.9      0         +6.2       n/a         0    143,883              "Commit count, feed sites and frozen ECO check"
+tap from shallowest   fill and GDS             +1.8      0         +7.3       n/a         0    144,054              "Commit count, feed sites and frozen ECO check"
+nearest tap N         fill and GDS             +1.9      0         +6.9       3,925**     0    142,776              "Commit count, feed sites and frozen ECO check"
+ECO-1 on N            fill and GDS             +1.9      0         +6.9       n/a         0    142,918              "Commit count, feed sites and frozen ECO check"
+ECO-2 on ECO-1 of N   fill and GDS             +1.5      0         +6.8       n/a         0    143,181              "Commit count, feed sites and frozen ECO check"
 ====================  =======================  ========  ========  =========  ==========  ===  ===================  ==============================================
 
 Hold is at FF from the clock tree on, and at SS before it. An edge (*) is a gcell edge over its
@@ -49,4 +59,6 @@ edges over the adjusted capacity, which the detailed route closed each time with
 D is the layout of the whole sign-off run, whose own figures are in its record, and J the base
 revision's layout after closure; the row "ECO-1 on run D" starts from run D's routed database, and the
 ECO-1 forms from layouts I and J. A placed run gives
-the area of its cells, taps and macros, and a routed run its number of cells.
+the area of its cells, taps and macros, and a routed run its number of cells. The rows from "ECO-1,
+one path" to "ECO-2, no padding" start from the run "constraints on wires", and layout N is the base
+of release 1.2.
