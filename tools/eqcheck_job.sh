@@ -25,12 +25,11 @@ for library in "$@"; do
 done
 
 # Both clocks are listed, so control_rule is off: glitches and the
-# clk-pclk crossings are left to sign-off's crossing check. The proofs from
-# the RTL run in functional mode, with scan_en and scan_mode held at 0. The
-# paired proof of a routed netlist holds scan_en alone, as sign-off's equiv
-# and rtl checks do, so that a net that equals the old one only with
-# scan_mode = 0 (the reset synchronizer's bypass) fails it.
-constants="{scan_en: 0, scan_mode: 0}"
+# clk-pclk crossings are left to sign-off's crossing check. Every proof holds
+# scan_en alone at 0, as sign-off's equiv and rtl checks do, so that a net
+# that equals the old one only with scan_mode = 0 (the reset synchronizer's
+# bypass) fails it.
+constants="{scan_en: 0}"
 
 # The proofs with free registers start from 16 cycles of both resets, the
 # specification's minimum, and the golden may power up in any state. Each
@@ -38,7 +37,6 @@ constants="{scan_en: 0, scan_mode: 0}"
 # chain from the RTL down.
 case "$style" in
   paired)
-    constants="{scan_en: 0}"
     cat <<JOB
 input_paths: ['$golden', '$candidate']
 registers: paired
