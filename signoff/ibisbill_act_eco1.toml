@@ -90,6 +90,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Registers that the rtl check can't pair by name
+# Synthesis names the registers of these multi-dimensional arrays by element and bit, where sign-off's
+# RTL reader flattens them, so none of them pairs by name. On layout N the rtl check's random runs then
+# left 3,077 registers that they feed unmatched. The equivalence checker proves the synthesized netlist
+# equal to the RTL from reset with scan_en alone at 0, and sign-off's equiv check proves the layout
+# equal to the synthesized netlist.
+[[retimed]]
+registers = ["u_core.u_forward_*.combined*", "u_core.u_forward_*.compute_even*", "u_core.u_forward_*.compute_odd*", "u_core.u_forward_*.result_data*", "u_core.u_inverse_*.compute_even*", "u_core.u_inverse_*.compute_odd*", "u_core.u_inverse_*.stage3_value*", "u_core.u_*.g_two_phase_lanes.u_lane_*.group_sum*", "u_core.u_recon_control.beat_*", "u_core.u_recon_control.carry_*", "u_core.u_recon_control.emit_*", "u_core.u_recon_control.leftover_*"]
+reason = "synthesis names the elements of these multi-dimensional arrays by index and bit where the RTL reader flattens them, so they pair by no name; make equiv proves the synthesized netlist equal to the RTL with scan_en alone at 0, and the equiv check proves the layout equal to the synthesized netlist"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
