@@ -847,7 +847,10 @@ The input packer stores them in the unit's descriptor, already turned into
 qp_c for three components of each color space, and every later stage reads the
 descriptor. The rate tables live in two banks, and a unit uses its bank from
 its first beat until its rate sums are complete. The register file counts the
-units in flight on each bank.
+units in flight on each bank. The packer signals a unit a cycle after its first
+beat, so the register file counts it in the active bank of the cycle before,
+which is the bank that the packer stored, and treats that bank as used in the
+cycle of the signal, before the count has risen.
 
 A commit copies the staged tables into the inactive bank, makes the staged λ
 and offsets the committed ones, and flips the active bank, all in one clk
@@ -1058,11 +1061,13 @@ per net gives a drop of 0.73% in the top mesh alone, 70 um gives 1.76% and
 pitch of 130 to 150 um would give 8 to 12%, far over the limit of 2% per rail.
 
 Each net is therefore fed on its own M9 straps from an array of square feeds
-over the core, at a pitch of 60 um or less. The array is at least 5 x 3 and
-grows with the outline. At the core of 323.3 x 202.0 um it is 6 x 4 for each
-net, at a pitch of 53.9 x 50.5 um, centred on the core. Each feed is a 16 um
-square, which stands for the chip grid's via array under a bump, and reaches
-every strap of its net under it. The same points are the sources of the drop
+over the core, at a pitch of 60 um or less. The array is at least 5 x 3 for
+each net and grows with the outline. The feeds of both nets stand on one grid
+of sites with twice as many columns, VDD and VSS alternating along every row
+and column, so every feed is a bump of its own. At the core of 323.3 x
+202.0 um the grid is 12 x 4 sites at a pitch of 26.9 x 50.5 um, 24 feeds of
+each net. Each feed is a 16 um square, which stands for the chip grid's via
+array under a bump, and reaches the two straps of its net under it. The same points are the sources of the drop
 analysis and of sign-off, and the integration notes carry them as a
 requirement on the chip grid. The static drop is judged from these feed points
 only, never from feeding every strap.
@@ -1070,9 +1075,10 @@ only, never from feeding every strap.
 The grid was analysed on the floorplan, before placement, with the macros'
 power and the plan's 85 mW of logic at 0.63 V. The first two rows are from the
 outline of the first full netlist (the run record "Grid static drop on the
-floorplan"), and the last from the fixed outline with the limited via stacks
-(``make layout-grid-drop``, the run record "Routed layout for the whole
-sign-off run").
+floorplan"), and the last two from the fixed outline with the limited via
+stacks (``make layout-grid-drop``, the run record "Routed layout for the whole
+sign-off run"), the last with the sites of both nets on one grid (the floorplan
+of layout N, run record "Commit count, feed sites and frozen ECO check").
 
 =======================  ===============  ===============  ========  ========
 Grid                     Feeds per net    Feed pitch (um)  VDD drop  VSS drop
@@ -1080,14 +1086,17 @@ Grid                     Feeds per net    Feed pitch (um)  VDD drop  VSS drop
 M5 at 5.4 um (platform)  5 x 3            71.5 x 74.4      2.21%     1.82%
 M5 at 2.7 um             6 x 4            59.6 x 55.8      0.99%     0.98%
 M5 at 2.7 um, fixed      6 x 4            53.9 x 50.5      1.04%     1.17%
+fixed, nets alternating  24 on 12 x 4     26.9 x 50.5      1.00%     1.16%
 =======================  ===============  ===============  ========  ========
 
 The logic figure is the plan's estimate for 80,000 cells, and the netlist at
 LANES = 2 has about 1.5 times as many, so the drop is judged again on the
 routed layout with the workload's power, in sign-off's ir check (341 mW in all
-on layout I, macros included). The worst points are the SRAMs of the west
-column, which lie 28 um from the first column of feeds and draw their current
-along M8. With 1.6 um top straps (layout I) VSS kept only 0.04 points under the
+on layout I, macros included). The worst points were the SRAMs of the west
+column, which lay 28 um from the first column of feeds and draw their current
+along M8. With the sites of both nets on one grid, the worst VSS point of layout
+N is still a west-column SRAM, and the worst VDD point a clock buffer in the
+north half. With 1.6 um top straps (layout I) VSS kept only 0.04 points under the
 limit, so the top straps were widened and the M6 pairs centred (layout J, run
 record "Closure of the base revision"). Gating the SRAM clocks took the
 workload's power from 341.5 mW to 221.7 mW (layout M, run record "Power
@@ -1100,6 +1109,7 @@ Routed layout            Top straps                  VDD drop  VSS drop
 layout I                 1.6 um, M6 pairs 0.8 um off  1.89%     1.96%
 layout J                 1.8 um, M6 pairs centred     1.72%     1.81%
 layout M, gated SRAMs    1.8 um, M6 pairs centred     1.22%     1.05%
+layout N, own sites      1.8 um, M6 pairs centred     1.20%     1.09%
 =======================  ==========================  ========  ========
 
 
@@ -1127,23 +1137,31 @@ and fed from the register tree. The gate driving the 25 fF clock pin takes
 about 45 ps more than the SLVT buffer that clocked the SRAMs of release 1.0
 from one level above the nearest register leaf. From that level the gated
 SRAMs came up to 59 ps behind the flops' mean, so the gates are fed from two
-levels above the nearest leaf. The table gives the built tree (layout K, run
-record "Power recovery") against layout J and the trial from one level up.
+levels higher. Each gate hangs on the net whose driver is nearest the macro
+among the nets two levels above the tree's shallowest register leaves. Layout
+K took the ancestor of the nearest leaf instead, which on the placement of
+layout N stood up to 88 um from its SRAM and loaded the registers under it
+(run record "Commit count, feed sites and frozen ECO check"). The tree is built
+of SLVT BUFx8 and BUFx12. The table gives the built trees of layouts K and N
+against layout J and the trial from one level up.
 
-==============================  ===================  ==================  ==================
-Item (SS)                       Layout J, buffer     Gate, one level up  Layout K, gate two
-                                one level up                             levels up
-==============================  ===================  ==================  ==================
-SRAMs against the flops' mean   8.5 ahead to 24.2    30.4 to 58.9        7.7 ahead to 24.8
-                                behind (ps)          behind (ps)         behind (ps)
-flop skew                       42.3 ps              36.6 ps             39.5 ps
-hold cells at SRAM inputs       386 at 368 of        596 at 550          339 at 338
-                                1,968 pins
-==============================  ===================  ==================  ==================
+=================  ==============  ==============  ==============  ==============
+Item (SS)          Layout J,       Gate, one       Layout K, two   Layout N, two
+                   buffer one      level up        levels up,      levels up,
+                   level up                        leaf ancestor   nearest net
+=================  ==============  ==============  ==============  ==============
+SRAMs against the  8.5 ahead to    30.4 to 58.9    7.7 ahead to    37.5 ahead to
+flops' mean        24.2 behind     behind (ps)     24.8 behind     13.0 behind
+                   (ps)                            (ps)            (ps)
+flop skew          42.3 ps         36.6 ps         39.5 ps         35.0 ps
+hold cells at      386 at 368 of   596 at 550      339 at 338      236 at 236
+SRAM inputs        1,968 pins
+=================  ==============  ==============  ==============  ==============
 
 Feeding the SRAMs' buffers from two levels up broke the flop skew bound on an
 earlier placement (58.5 ps, run record "Routed layout for the whole sign-off
-run"), but the gates of layout K left it at 39.5 ps.
+run"), and the leaf ancestors did so again on the first placement of layout N's
+netlist (57.6 ps, SRAMs up to 53.2 ps behind).
 
 .. list-table:: Port budgets in func mode
    :header-rows: 1
@@ -1253,14 +1271,11 @@ eco1.patch, and the ECO-2 revision has both patches. The ECO-2 revision is the
 delivered ECO revision, and ECO-1 alone is an intermediate step that is not
 delivered.
 
-On layout J, ECO-1 added 237 cells and moved 8 instances, and ECO-2 then added
-273 cells and moved 19, each with setup met at SS and the decision's two stages
-at 33.3 and 39.2 ps (run record "ECO-1 and ECO-2 on layout J"). On layout M,
-whose SRAM clocks are gated, ECO-1 added 181 cells and moved 8 instances, and
-ECO-2 added 295 and moved 20, with each cone built again by synthesis and
-ECO-1's against the start database's timing at SS. Setup at SS is met with
-1.8 ps in the flow's extraction after ECO-2, and the decision's two stages keep
-31.7 and 36.6 ps (run record "Power recovery").
+On layout N, ECO-1 adds 192 cells and moves 8 instances, and ECO-2 then adds
+289 cells and moves 8, each cone built again by synthesis and ECO-1's against
+the start database's timing at SS. Setup at SS is met with 1.5 ps in the flow's
+extraction after ECO-2, and the decision's two stages keep 34.3 and 26.4 ps
+(run record "Commit count, feed sites and frozen ECO check").
 
 
 ECO revisions
