@@ -58,18 +58,30 @@ Power
 =====
 
 The block's static drop is held to 2% per rail only when each supply net is fed
-on M9 at the stated points, so the chip grid must provide them:
+on M9 at the stated sites, so the chip grid must provide them:
 
-- an array of feeds for each net (VDD and VSS) on the block's M9 supply
-  straps, centred on the core at a pitch of 60 um or less, which is 6 x 4 for
-  each net at the core above (a pitch of 53.9 x 50.5 um),
-- each feed a bump of 16 x 16 um with its via array down to the block's M9
-  straps of its net,
-- a connection at every one of these points, with no point left open.
+- 48 feed sites on a grid of 12 columns and 4 rows over the core (a pitch of
+  26.9 x 50.5 um), VDD and VSS alternating along every row and column, so
+  each net has 24 feeds and no two feeds share a site,
+- each feed a bump of 16 x 16 um, centred on its site, with its via array down
+  to the block's M9 straps of its own net (two straps under each site),
+- a connection at every one of these sites, with none left open.
 
-The array is at least 5 x 3 and grows with the outline, which is now fixed. The
-feed points are written by the layout
-flow for the drop analysis, and the chip grid must match them.
+The site centres, in die coordinates:
+
+==========  ======================================================  ======================================================
+y (um)      VDD at x (um)                                           VSS at x (um)
+==========  ======================================================  ======================================================
+27.405      15.631, 69.514, 123.397, 177.280, 231.163, 285.046      42.572, 96.455, 150.338, 204.221, 258.104, 311.987
+77.895      42.572, 96.455, 150.338, 204.221, 258.104, 311.987      15.631, 69.514, 123.397, 177.280, 231.163, 285.046
+128.385     15.631, 69.514, 123.397, 177.280, 231.163, 285.046      42.572, 96.455, 150.338, 204.221, 258.104, 311.987
+178.875     42.572, 96.455, 150.338, 204.221, 258.104, 311.987      15.631, 69.514, 123.397, 177.280, 231.163, 285.046
+==========  ======================================================  ======================================================
+
+Each net's feeds are at most 60 um apart, and the array grows with the outline,
+which is now fixed. The layout flow writes the sites (reports/grid_feed_sites.txt
+of make layout-grid-drop) and the points on the straps under them, which are the
+sources of the drop analysis and of sign-off.
 
 The 2% is judged from these points. In a hierarchy the drops add, so the drop
 of the chip grid up to the feed points is the chip's own share and must be
@@ -78,13 +90,14 @@ review, R6.
 
 The plan's power estimate was about 175 mW for each instance: 88 mW of SRAMs
 (3 mW for each 256x64 and 2 mW for each other macro) and about 85 mW of logic.
-Sign-off's power check on the workload run reads 221.7 mW on layout M, of which
-88 mW are the stated macro powers and 49.9 mW the SRAMs' Liberty views. Release
-1.0, whose SRAMs were clocked in every cycle, read 341.5 mW. The SRAM views are
-abstract and typical-only, so these figures are estimates.
+Sign-off's power check on the workload run reads 221.7 mW on layout N, of which
+88 mW are the stated macro powers. Release 1.0, whose SRAMs were clocked in every
+cycle, read 341.5 mW. The SRAM views are abstract and typical-only, so these
+figures are estimates.
 
-With that power, sign-off's static drop of the routed layout M is 1.22% on VDD
-and 1.05% on VSS from the 6 x 4 feeds (run record "Power recovery").
+With that power, sign-off's static drop of the routed layout N is 1.20% on VDD
+and 1.09% on VSS from the feed sites above (run record "Commit count, feed sites
+and frozen ECO check").
 
 
 Clocks and resets
@@ -164,11 +177,10 @@ lengths follow the netlist. In the first placement (the run record "First
 placement of the full netlist"), 15 chains of 2,108 or 2,121 flops were on clk
 and one of 90 flops on pclk. The layout run of the netlist at two lanes an
 engine, with 22,964 scan flops against 32,744 at four lanes, stitched 14 chains
-of 1,525 flops and one of 1,524 on clk, and one of 90 flops on pclk. Layout M,
-the base revision of release 1.1, has 14 chains of 1,526 flops and one of
-1,514 on clk, and one of 90 on pclk. The ECOs put each new flop into an
-existing chain, so in the ECO revision chain 4 has 1,535 flops, chain 5 has
-1,536 and chain 7 has 1,527.
+of 1,525 flops and one of 1,524 on clk, and one of 90 flops on pclk. Layout N,
+the base revision of the release 1.2 candidate, has 15 chains of 1,525 flops on clk and one
+of 90 on pclk. The ECOs put each new flop into an existing chain, so in the ECO
+revision chain 4 has 1,543 flops, chain 5 has 1,526 and chain 9 has 1,526.
 
 
 Programming
@@ -218,29 +230,34 @@ Sign-off state
    * - Item
      - State
    * - base revision, layout
-     - layout M (run record "Power recovery"), setup +4.0 ps and hold
-       +4.8 ps at worst in sign-off's timing, 221.7 mW on the workload run
+     - layout N (run record "Commit count, feed sites and frozen ECO
+       check"), setup +6.1 ps and hold +6.7 ps at worst in sign-off's
+       timing, 221.7 mW on the workload run
    * - base revision, whole sign-off run
-     - SIGNOFF PASS on layout M (make signoff from a clean checkout of
-       commit a25ea00); release 1.0 passed on layout J (commit 626b12b)
+     - SIGNOFF PASS on layout N, 28 passed (make signoff-base in a clean
+       clone of commit 230e16d checked out at af0dc5f); release 1.1 passed on
+       layout M (commit a25ea00) and release 1.0 on layout J (commit 626b12b)
    * - ECO revision, layout
-     - ECO-1 and then ECO-2 on layout M (run record "Power recovery"):
-       181 and 295 cells added, 8 and 20 instances moved;
-       setup at SS +1.8 ps in the flow after ECO-2
+     - ECO-1 and then ECO-2 on layout N: 192 and 289 cells added, 8 and 8
+       instances moved; setup at SS +1.5 ps in the flow after ECO-2
    * - ECO revision, whole sign-off run
-     - SIGNOFF PASS (make signoff from a clean checkout of commit a25ea00):
-       setup +3.6 ps and hold +5.5 ps, static drop 1.22% on VDD and
-       1.05% on VSS, 221.8 mW. Release 1.0's ECO revision passed too
-       (commit 626b12b)
+     - not complete: sign-off's run on ECO-2's layout in the working build,
+       with the configuration of commit af0dc5f, had passed 18 checks,
+       among them slack (setup +4.3 ps, hold +6.7 ps), frozen, equiv, lvs
+       and power, when this work stopped; ir, rtl, gatesim, routing, drc,
+       mutants and the constraint audits did not finish. Release 1.1's ECO
+       revision passed (commit a25ea00)
    * - open items
-     - none in signoff/pending
+     - none in signoff/pending; the ECO revision's whole sign-off run on
+       layout N is not complete
 
-Two revisions are delivered. The base revision is the RTL of release 1.1, whose
-SRAM clocks are gated, and layout M.
+Two revisions are delivered. The base revision is the RTL of the release 1.2 candidate, whose
+SRAM clocks are gated, and layout N.
 The ECO revision is the base with ECO-1 (YCgCo-R only when cheaper by more
 than λ/16) and ECO-2 (levels saturated at ±32,767, STATUS bit 1 SATURATED)
 applied as scripted edits of the routed database, with the same outline, pins,
-power grid and clock tree. The hand-off views of each come from its own routed
+SRAM places, power grid and clock tree, which sign-off's frozen check and the
+own checks make eco1-frozen and eco2-frozen compare with the base. The hand-off views of each come from its own routed
 database into build/handoff/base and build/handoff/eco (make handoff, or make
 handoff-base and make handoff-eco). The pin map, port budgets and feed array
 are the same for both, and the scan chains differ only in length (see Scan).
@@ -260,7 +277,7 @@ decision margin, and the floorplan and scan targets.
 
 These are not signed off:
 
-- The block is 120,026 cells after synthesis at two lanes an engine, 1.5
+- The block is 120,611 cells after synthesis at two lanes an engine, 1.5
   times the planned 80,000, above the 110,000 cells at which the sign-off
   command is said to fit this machine in one level; its whole runs did
   complete (Ibisbill-ACT design review, T1).

@@ -61,4 +61,4 @@ revision's layout after closure; the row "ECO-1 on run D" starts from run D's ro
 ECO-1 forms from layouts I and J. A placed run gives
 the area of its cells, taps and macros, and a routed run its number of cells. The rows from "ECO-1,
 one path" to "ECO-2, no padding" start from the run "constraints on wires", and layout N is the base
-of release 1.2.
+of the release 1.2 candidate.

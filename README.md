@@ -9,43 +9,49 @@ the chosen reconstructed residual back to the intra predictor. It is one flat AS
 
 <img src="doc/images/overview.png" width="480" alt="Routed block without its wires: 40 SRAMs in pairs of columns, placed cells between them, pins on the edges">
 
-The picture is layout M of release 1.1 at LANES = 2 (run record "Power recovery"),
-drawn without its wires by `make layout-overview`. The 40 SRAMs (green) stand in pairs of columns
-along the data flow from west to east, with the YCgCo-R path in the north half and RGB in the south,
-and the placed cells (grey) fill the channels between them. The residual enters on the west edge,
-the levels leave on the east, the intra port is on the north edge and APB, clocks and scan are on
-the south.
+The picture is layout N of the release 1.2 candidate at LANES = 2 (run record "Commit count, feed
+sites and frozen ECO check"), drawn without its wires by `make layout-overview`. The 40 SRAMs (green)
+stand in pairs of columns along the data flow from west to east, with the YCgCo-R path in the north
+half and RGB in the south, and the placed cells (grey) fill the channels between them. The residual
+enters on the west edge, the levels leave on the east, the intra port is on the north edge and APB,
+clocks and scan are on the south.
 
 ## State
 
-Release 1.1 is commit `a25ea00`. It recovers power on the same outline: each SRAM is now clocked
-through its own clock gate, only in the cycles that access it, which took sign-off's workload power
-from 341.5 mW to 221.7 mW against the goal of 260 mW (run record "Power recovery"). It holds two
-revisions, and both are **signed off**.
+Commit `af0dc5f` is the candidate for release 1.2. It holds two revisions on layout N. The base
+revision is signed off and the ECO revision is not yet (run record "Commit count, feed sites and
+frozen ECO check"). Release 1.1 (commit `a25ea00`) is the last release with both revisions signed
+off.
 
-- The **base revision** is the RTL with gated SRAM clocks on layout M.
+- The **base revision** is the RTL with gated SRAM clocks and a register file that counts each unit
+  in the table bank that it took at its first beat, on layout N.
 - The **ECO revision** is the base with ECO-1 and then ECO-2, each a scripted edit of the routed
   database.
 
-`make signoff` on a clean clone of commit `a25ea00` (SIGNOFF_ARGS "-j 6 --record", make -j 4, empty
-HOME, signoff/pending empty) ended with exit 0 after 2 hours 39 minutes (9,526 s). It rebuilt layout
-M and gave SIGNOFF PASS at ibisbill_act (28 passed), ran ECO-1 and ECO-2 with every own count, proof,
-scan shift and bad case passing, gave SIGNOFF PASS at ibisbill_act_eco (29 passed) and built the
-hand-off views of both revisions. runs/signoff.csv holds the figures of both revisions from that
-run. The commits after `a25ea00` change documents and the tools notes only.
+The base revision is **signed off**. `make signoff` on a clean clone of commit `230e16d` (SIGNOFF_ARGS
+"-j 6 --record", make -j 4, empty HOME) rebuilt layout N and passed every base check but sign-off's
+rtl check, which could not pair the registers of multi-dimensional arrays by name. Commit `af0dc5f`
+lists them under [[retimed]] and holds every equivalence proof at scan_en alone. In the same clone,
+checked out at `af0dc5f`, `make signoff-base` (SIGNOFF_ARGS "-j 4 --record") ran the proofs again and
+the whole base sign-off run on the unchanged layout and ended with exit 0 after 4,089 s: SIGNOFF
+PASS at ibisbill_act, 28 passed. runs/signoff.csv holds its figures.
 
-An earlier candidate, commit `bee6afd`, signed off the base revision only. Its ECO revision failed
-sign-off's equiv and rtl checks, because the netlist difference had taken a start net that equals
-the reset only with scan_mode at 0, and missed setup at SS by 5.7 ps on ECO-1's paths. Both were
-fixed for `a25ea00` (run record "Power recovery").
+The ECO revision is **not signed off**. ECO-1 and ECO-2 were run on layout N in the working build with
+the flow of commit `230e16d`, and every own count, proof, frozen check, scan shift, layout check and
+bad case passed there. Sign-off's whole run of ibisbill_act_eco on that ECO-2 layout, with the
+configuration of `af0dc5f`, had passed 18 checks, slack and frozen among them, when this
+work stopped, and its remaining checks (ir, rtl, gatesim, routing, drc, mutants and the
+constraint audits) did not finish. No `make signoff` from a clean clone has built the ECO
+revision of layout N, and the ECO rows of runs/signoff.csv are still those of release 1.1.
 
-Release 1.0 is commit `e530004`, built on layout J with the SRAMs clocked in every cycle. Both of its
-revisions were signed off by `make signoff` on a clean clone of commit `626b12b` (base 28 passed, ECO
-29 passed, setup +2.3 ps and hold +6.2 ps at worst, 341.5 mW and 341.7 mW, drop 1.72% and 1.81%).
+Release 1.1 is commit `a25ea00` (layout M). A settings commit that executes in the cycle of a unit's
+first beat locks its register file for good, and its static drop was judged with each VDD feed on
+the square of a VSS feed. Release 1.0 is commit `e530004` (layout J).
 
 RTL freeze was declared at commit `ecce5e2`. The RTL changed after it where the sign-off timing
 report of run D called for it (registered ready behind the rec_ and lvl_ ports, the lane sums on one
-clock gate) and, for release 1.1, where the power report called for the SRAM clock gates. The
+clock gate), for release 1.1 where the power report called for the SRAM clock gates, and for release
+1.2 where the commit's bank count was wrong. The
 outline is fixed (core 323.3 x 202.0 um, die 327.6 x 206.3 um; the specification, Floorplan), and
 the locked limits hold it.
 
@@ -53,23 +59,24 @@ the locked limits hold it.
 |---|---|---|---|
 | 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | 3,072 cycles, LANES = 2 | testbench test=workload, Verilator, in each whole sign-off run |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | met, setup +4.0 ps at SS | met, setup +3.6 ps at SS (+1.8 ps in the flow's extraction) | whole sign-off run of `a25ea00` |
-| hold at SS and FF, both modes | met, +4.8 ps at worst | met, +5.5 ps at worst | whole sign-off run of `a25ea00` |
-| workload power at most 260 mW (locked goal, an estimate on abstract SRAM views) | 221.7 mW (341.5 in release 1.0) | 221.8 mW | whole sign-off run of `a25ea00` |
-| about 80,000 cells | 120,026 cells after synthesis, 143,934 after layout | 144,352 after layout | synthesis, layout M, ECO-2 stage |
-| SLVT at most 32% of cells | 18.15% of the routed cells | 18.25% | own checks `layout-check-route` on layout M, `eco2-layout-checks` |
-| utilization 56% on a 1.6:1 rectangle | 56.0% at sizing, 59.6% after layout, 1.6008:1, fixed at RTL freeze | 59.69% after both ECOs, same outline | floorplan check, layout M and `eco2-layout-checks` |
-| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | 0 router violations after each ECO | layout M, ECO stages |
-| static IR drop 2% per rail | 1.22% on VDD, 1.05% on VSS | 1.22% on VDD, 1.05% on VSS | whole sign-off run of `a25ea00` |
-| full scan, 16 chains | 16 chains, every chain shifts in both clocks | 16 chains, 20 new flops in chains 4, 5 and 7 | own check `scan-shift`, and `eco1-scan-shift`, `eco2-scan-shift` |
-| clock skew | 39.5 ps at SS (own bound 50 ps), SRAMs 7.7 ps ahead to 24.8 ps behind the flop mean | 39.6 ps at SS, SRAMs 7.8 ps ahead to 24.8 ps behind; tree frozen, each new flop on an existing leaf | own checks `layout-check-route`, `eco2-layout-checks`; sign-off's frozen check |
-| ECO-1 decision margin, 20 ps at SS | cost stage 32.9 ps, select cycle 37.5 ps | cost stage 31.7 ps, select cycle 36.6 ps | own check `check_decision_margin` |
-| each ECO at most 300 cells and 2% of instances moved | n/a | ECO-1 181 cells, 8 moved (0.005%); ECO-2 295 cells, 20 moved (0.013%) | own count `eco1-count`, `eco2-count` |
+| core clock 1.5 GHz at SS with 5% OCV | met, setup +6.1 ps at SS | met, setup +4.3 ps at SS (+1.5 ps in the flow's extraction) | whole sign-off runs of `af0dc5f` |
+| hold at SS and FF, both modes | met, +6.7 ps at worst | met, +6.7 ps at worst | whole sign-off runs of `af0dc5f` |
+| workload power at most 260 mW (locked goal, an estimate on abstract SRAM views) | 221.7 mW | 221.8 mW (Liberty sum of sign-off's power table plus the stated macro powers) | whole sign-off runs of `af0dc5f` |
+| about 80,000 cells | 120,611 cells after synthesis, 142,776 after layout | 143,181 after layout | synthesis, layout N, ECO-2 stage |
+| SLVT at most 32% of cells | 17.37% of the routed cells | 17.46% | own checks `layout-check-route` on layout N, `eco2-layout-checks` |
+| utilization 56% on a 1.6:1 rectangle | 55.8% at sizing, 59.44% after layout, 1.6008:1, fixed at RTL freeze | 59.51% after both ECOs, same outline | floorplan check, layout N and `eco2-layout-checks` |
+| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | 0 router violations after each ECO | layout N, ECO stages |
+| static IR drop 2% per rail | 1.20% on VDD, 1.09% on VSS, from 24 feed sites of each net | not run to its end | whole sign-off runs of `af0dc5f` |
+| full scan, 16 chains | 16 chains, every chain shifts in both clocks | 16 chains, 20 new flops in chains 4, 5 and 9 | own check `scan-shift`, and `eco1-scan-shift`, `eco2-scan-shift` |
+| clock skew | 35.0 ps at SS (own bound 50 ps), SRAMs 37.5 ps ahead to 13.0 ps behind the flop mean | 35.0 ps at SS, SRAMs 37.7 ps ahead to 12.8 ps behind; tree frozen, each new flop on an existing leaf | own checks `layout-check-route`, `eco2-layout-checks`; sign-off's frozen check |
+| ECO-1 decision margin, 20 ps at SS | cost stage 36.3 ps, select cycle 27.3 ps | cost stage 34.3 ps, select cycle 26.4 ps | own check `check_decision_margin` |
+| each ECO at most 300 cells and 2% of instances moved | n/a | ECO-1 192 cells, 8 moved (0.005%); ECO-2 289 cells, 8 moved (0.005%) | own count `eco1-count`, `eco2-count` |
+| macros, pins, power grid and clock tree frozen | n/a | pins, outline, clock tree and V7 to M9 unchanged; every SRAM and every VDD and VSS wire and via unchanged | sign-off's frozen check; own checks `eco1-frozen`, `eco2-frozen` |
 | each ECO's netlist proved equal to its patched RTL | n/a | ECO-1 and ECO-2, three links each, all exit 0 | `eco1-equiv`, `eco2-equiv` |
 
 Open items and weaknesses, each with its record:
 
-- **Size.** The block synthesizes to 120,026 cells, 1.5 times the planned 80,000, at LANES = 2, the
+- **Size.** The block synthesizes to 120,611 cells, 1.5 times the planned 80,000, at LANES = 2, the
   nearer of the two accepted lane counts (the specification, Size). At LANES = 2 a 32x32 unit takes
   3,072 cycles, which is half the rate of the planned four lanes.
 - **Rates of small units.** At LANES = 2 an engine loses up to 8 cycles at each switch from a short
@@ -83,19 +90,20 @@ Open items and weaknesses, each with its record:
 - **ECO function checks.** `make eco1-bench` and `make eco2-bench` run sign-off's function checks on
   the patched copies, whose lock check has no locked files beside it and reports N/A, which is not a
   pass. The ECO revision's whole run does check the lock.
-- **ECO revision timing.** On layout M, ECO-1's bias adder runs from the product register back
-  into it and loads the product bits of the cost stage. It met setup only once its cone was
+- **ECO revision timing.** ECO-1's bias adder runs from the product register back into it and
+  puts one gate after the YCgCo-R multiplier's late bits. It meets setup because its cone is
   synthesized against the start database's arrival and required times at SS
-  (`flow/eco_cone_timing.tcl`, 40 ps kept for the new wires); the patched synthesis's cone had
-  missed by 55.9 ps and a cone built against a flat 300 ps by 22.8 ps in the flow. The ECO
-  revision keeps +1.8 ps in the flow and +3.6 ps in sign-off at SS, so a later change on these
-  paths has little room. The ECO netlist carries the same cone built without that timing, which
-  the equivalence checker and sign-off's equiv check both compare with the layout.
+  (`flow/eco_cone_timing.tcl`, 40 ps kept for the new wires) and because the ECO's repair sizes the
+  start gates of up to 20 paths of each endpoint that it lengthens (run record "Commit count, feed
+  sites and frozen ECO check"). The ECO revision keeps +1.5 ps in the flow and +4.3 ps in
+  sign-off at SS, so a later change on these paths has little room. The ECO netlist carries the same
+  cone built without that timing, which the equivalence checker and sign-off's equiv check both
+  compare with the layout.
 - **SRAM clock gates.** The gated macros' read data now holds between accesses, so the SRAM model's
   unknown output after an idle cycle no longer shows in the RTL runs; the capture flop still loads
   only after a read. Sign-off's rtl check left 2,852 of 71,730 compare points, among them the SRAMs'
-  ce pins, to 20,000 random cycles; the equivalence checker's proof of the routed netlist is
-  complete. The flops were not gated further (8,090 flops on the free clock, 15.8 mW).
+  ce pins, to 20,000 random cycles on layout M, and 2,868 of 71,709 on layout N; the equivalence
+  checker's proof of the routed netlist is complete. The flops were not gated further (8,090 flops on the free clock, 15.8 mW).
 - **Weaknesses found.** The output buffers' unit_sent assertion (unit_length) holds the documented
   minimum of four reconstruction beats and twelve level words, stricter than the two beats that
   unit_sent needs, and its bad cases are mutated RTL copies, since no port stimulus can make a unit
@@ -109,8 +117,11 @@ Open items and weaknesses, each with its record:
   between runs on a loaded machine; the ECO-1 patched synthesis gave 122,511 and 122,471 cells in
   two runs of the same patch; the netlist difference and the paired proof of the routed netlist held
 scan_mode at 0 where sign-off holds scan_en alone, which let a reset net through that differs in scan
-mode, and both now hold scan_en alone. The gate-level runs from random starts are in the run record
-  "Gate-level runs from random start states".
+mode, and both now hold scan_en alone; the unit testbench of a commit at a unit's first beat drives
+  4x4 units and the request handshake directly, without the APB slave and the clock crossing; the
+  beats that follow a stall (the interface, Rates) rest on the output buffers' RTL and a probe
+  simulation that is not part of the project. The gate-level runs from random starts are in the run
+  record "Gate-level runs from random start states".
 
 ## Building
 
@@ -123,7 +134,8 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs `make ci`, which starts sign-off's lock, design, bench, mutants and coverage checks beside
-the flow, at eight make jobs. The flow is synthesis and its equivalence with the RTL, the layout to
+the flow, at eight make jobs, and the unit testbench of a commit at a unit's first beat with its bad
+case (`make unit-commit`). The flow is synthesis and its equivalence with the RTL, the layout to
 GDS (floorplan, grid, scan, placement, clock trees, global and detailed routing, fill), the routed
 netlist's equivalence with the synthesized one, the own checks with their bad cases (floorplan and
 scan targets, clock tree, SLVT share, decision margin, the scan shift through every chain, the
@@ -133,11 +145,11 @@ sign-off runs side by side on the routed layout: slack; macros and grid; and rou
 anything that signoff/pending doesn't list. The routed layout's constraint audits run in the whole
 sign-off. `make signoff` rebuilds both revisions from a clean checkout and runs every check: the
 base to GDS, its own checks and its whole sign-off run, then ECO-1 and ECO-2 on the routed database,
-their counts, proofs, scan shift and the netlist difference's bad cases, the routed-layout own checks
+their counts, proofs, frozen checks, scan shift and the netlist difference's bad cases, the routed-layout own checks
 on ECO-2's layout (`make eco2-layout-checks`), the ECO revision's whole sign-off run and the hand-off
 views of both revisions. It runs outside CI and takes about three hours. A rehearsal of `.ci/run` on
-a clean clone of commit `a25ea00` with an empty HOME passed in 21 minutes (1,249 s), within the aim
-of 30. `make help` lists the single stages.
+a clean clone of commit `230e16d` with an empty HOME passed in 26 minutes (1,555 s), within the aim
+of 30, while an ECO run shared the machine. `make help` lists the single stages.
 
 | Folder | Contents |
 |---|---|
@@ -155,5 +167,5 @@ of 30. `make help` lists the single stages.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
-[doc/images/routed.png](doc/images/routed.png) shows layout M with its wires up to M7, drawn from the
+[doc/images/routed.png](doc/images/routed.png) shows layout N with its wires up to M7, drawn from the
 same DEF by flow/image.tcl at 600 pixels.
