@@ -242,10 +242,10 @@ Sign-off state
        instances moved; setup at SS +1.5 ps in the flow after ECO-2
    * - ECO revision, whole sign-off run
      - not complete: sign-off's run on ECO-2's layout in the working build,
-       with the configuration of commit af0dc5f, had passed 18 checks,
+       with the configuration of commit af0dc5f, had passed 22 checks,
        among them slack (setup +4.3 ps, hold +6.7 ps), frozen, equiv, lvs
-       and power, when this work stopped; ir, rtl, gatesim, routing, drc,
-       mutants and the constraint audits did not finish. Release 1.1's ECO
+       power and the constraint audits, when this work stopped; ir, rtl,
+       gatesim, routing, drc and mutants did not finish. Release 1.1's ECO
        revision passed (commit a25ea00)
    * - open items
      - none in signoff/pending; the ECO revision's whole sign-off run on

@@ -186,17 +186,17 @@ SRAMs 37.7 ps ahead to 12.8 ps behind, SLVT 17.46%, utilization 59.51%, margins 
 passed.
 
 Sign-off's whole run of ibisbill_act_eco on that ECO-2 layout (``make eco-signoff``, SIGNOFF_ARGS "-j
-3", configuration of ``af0dc5f``) had passed 18 checks when this work stopped, among them::
+3", configuration of ``af0dc5f``) had passed 22 checks when this work stopped, among them::
 
   PASS  frozen       9 of 9 items passed, 441 s
   PASS  equiv        6 of 6 items passed, 969 s
   PASS  slack        36 of 36 items passed, 2860 s
   PASS  power        4 of 4 items passed, 3154 s
+  PASS  constrained  19 of 19 items passed, 4763 s
 
 Its worst setup slack at SS was +4.3 ps and its worst hold slack +6.7 ps at FF (timing/func reports),
 and its power table sums to 221.8 mW with the stated macro powers. Its ir, rtl, gatesim, routing, drc
-and mutants checks and the constraint audits did not finish, so the ECO revision of layout N is not
-signed off.
+and mutants checks did not finish, so the ECO revision of layout N is not signed off.
 
 Not run or open
 ---------------

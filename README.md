@@ -39,9 +39,9 @@ PASS at ibisbill_act, 28 passed. runs/signoff.csv holds its figures.
 The ECO revision is **not signed off**. ECO-1 and ECO-2 were run on layout N in the working build with
 the flow of commit `230e16d`, and every own count, proof, frozen check, scan shift, layout check and
 bad case passed there. Sign-off's whole run of ibisbill_act_eco on that ECO-2 layout, with the
-configuration of `af0dc5f`, had passed 18 checks, slack and frozen among them, when this
-work stopped, and its remaining checks (ir, rtl, gatesim, routing, drc, mutants and the
-constraint audits) did not finish. No `make signoff` from a clean clone has built the ECO
+configuration of `af0dc5f`, had passed 22 checks, slack and frozen among them, when this
+work stopped, and its remaining checks (ir, rtl, gatesim, routing, drc and mutants) did not
+finish. No `make signoff` from a clean clone has built the ECO
 revision of layout N, and the ECO rows of runs/signoff.csv are still those of release 1.1.
 
 Release 1.1 is commit `a25ea00` (layout M). A settings commit that executes in the cycle of a unit's
