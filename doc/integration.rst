@@ -234,22 +234,22 @@ Sign-off state
        check"), setup +6.1 ps and hold +6.7 ps at worst in sign-off's
        timing, 221.7 mW on the workload run
    * - base revision, whole sign-off run
-     - SIGNOFF PASS on layout N, 28 passed (make signoff-base in a clean
-       clone of commit 230e16d checked out at af0dc5f); release 1.1 passed on
-       layout M (commit a25ea00) and release 1.0 on layout J (commit 626b12b)
+     - SIGNOFF PASS on layout N, 28 passed (make signoff on a clean clone
+       of commit e098dad); release 1.1 passed on layout M (commit a25ea00)
+       and release 1.0 on layout J (commit 626b12b)
    * - ECO revision, layout
      - ECO-1 and then ECO-2 on layout N: 192 and 289 cells added, 8 and 8
        instances moved; setup at SS +1.5 ps in the flow after ECO-2
    * - ECO revision, whole sign-off run
-     - not complete: sign-off's run on ECO-2's layout in the working build,
-       with the configuration of commit af0dc5f, had passed 22 checks,
-       among them slack (setup +4.3 ps, hold +6.7 ps), frozen, equiv, lvs
-       power and the constraint audits, when this work stopped; ir, rtl,
-       gatesim, routing, drc and mutants did not finish. Release 1.1's ECO
-       revision passed (commit a25ea00)
+     - SIGNOFF FAIL on layout N, 28 passed, rtl failed (make signoff on a
+       clean clone of commit e098dad): the rtl check found registers and SRAM
+       inputs whose next states differ from the patched RTL, among them the
+       entries of both output buffers, and its cause is not found. Setup
+       +4.3 ps, hold +6.7 ps, 221.8 mW, static drop 1.20% on VDD and 1.09%
+       on VSS. Release 1.1's ECO revision passed (commit a25ea00)
    * - open items
-     - none in signoff/pending; the ECO revision's whole sign-off run on
-       layout N is not complete
+     - none in signoff/pending; the ECO revision of layout N is not signed
+       off, since its rtl check fails
 
 Two revisions are delivered. The base revision is the RTL of the release 1.2 candidate, whose
 SRAM clocks are gated, and layout N.

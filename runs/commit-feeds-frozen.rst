@@ -1,8 +1,8 @@
 Commit count, feed sites and frozen ECO check
 =============================================
 
-Three faults of release 1.1 needed changes to the RTL, the flow and the ECO sign-off, so we built one
-new layout of both revisions, layout N. A commit that executed at a unit's first beat locked the
+Three faults of release 1.1 needed changes to the RTL, the flow and the ECO sign-off, so one new
+layout of both revisions, layout N, was built. A commit that executed at a unit's first beat locked the
 settings for good; the VDD and VSS feeds of the static drop stood on the same squares; and nothing
 compared the ECO revision's macros and power grid with the base.
 
@@ -88,7 +88,7 @@ the same database showed -2.8 ps on res_ready and -2.2 ps on rec_ready. The flow
 constraints again whenever it loads extracted wires (commit ``64d1613``), and sign-off's slack on the
 next layout read +5.4 ps.
 
-The release run of ``e29c209`` then stopped at the own clock check, which we had not run on the working
+The release run of ``e29c209`` then stopped at the own clock check, which had not been run on the working
 build::
 
   FAIL clk_flop_skew: 57.6 ps (limit 50.0)
@@ -196,13 +196,69 @@ Sign-off's whole run of ibisbill_act_eco on that ECO-2 layout (``make eco-signof
 
 Its worst setup slack at SS was +4.3 ps and its worst hold slack +6.7 ps at FF (timing/func reports),
 and its power table sums to 221.8 mW with the stated macro powers. Its ir, rtl, gatesim, routing, drc
-and mutants checks did not finish, so the ECO revision of layout N is not signed off.
+and mutants checks did not finish.
+
+Release run of e098dad
+----------------------
+
+``make signoff`` on a clean clone of commit ``e098dad`` (SIGNOFF_ARGS "-j 6 --record", make -j 4,
+empty HOME) rebuilt layout N, ECO-1 and ECO-2 and ended with exit 2 after 9,946 s. The base run
+passed with the figures of the base run of ``af0dc5f`` above, and runs/signoff.csv's base rows did not
+change. Every ECO stage gave the figures of the working build (the table above), and every own count,
+proof, frozen check, scan shift, layout check and bad case passed. The ECO revision's whole run
+failed its rtl check::
+
+  PASS  frozen       9 of 9 items passed, 487 s
+  PASS  equiv        6 of 6 items passed, 475 s
+  PASS  slack        36 of 36 items passed, 1752 s
+  PASS  ir           2 of 2 items passed, 2338 s
+  drop/VDD 1.2003 % (at most 2), 8.4 mV at clkbuf_4_7__f_clk (95.796, 159.03)
+  drop/VSS 1.0911 % (at most 2), 7.64 mV at u_core.u_original_store.gen_bank[1].gen_macro[0].u_sram.macro (6.625, 22.944)
+  FAIL  rtl          4 of 6 items passed, 4673 s
+  fail registers: 3162 of 17835 registers' next states differ from the RTL: u_core.gen_inverse_pairs.inverse_upper, ...
+  fail macros: 502 of 2008 macro inputs differ from the RTL: u_core.u_recon_store_ycgco.gen_macro[3].u_sram.macro/wd_in[0], ...
+  note: no register of [[retimed]] reaches these, so they must be proved: u_core.u_output_levels.u_buffer.entry[0][0], ... and 212 more
+  note: 5313 registers of the RTL have no partner: u_core.u_inverse_ycgco.compute_even[1][127], ...
+  note: 5186 registers of the final netlist have no partner: u_core.u_forward_rgb.compute_even[0][0][0], ...
+  SIGNOFF FAIL ibisbill_act_eco (not signed off): 28 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +4.3 ps at SS, hold +6.7 ps at FF, 221.8 mW on the workload run, frozen and equiv
+as in the working build. runs/signoff.csv's ECO rows come from this failed run. The hand-off views of
+both revisions were built beside the ECO sign-off run, and a later ``make handoff`` in the clone found
+them up to date. make stopped at the failed check before the ECO revision's power by cell group;
+scripts/power_groups.py, run by hand on that run's power table, gives a Liberty total of 133.84 mW
+(flops 30.19, buffers and inverters 25.54, other logic 27.41, SRAMs 49.98, clock gates 0.72 mW).
+
+What the check's folder shows (points.txt and the reader folders), read after the run:
+
+- The 217 registers that must be proved are the entries of the two output buffers, 75 in
+  u_core.u_output_levels.u_buffer and 142 in u_core.u_output_recon.u_buffer.
+- Of the registers without a partner, all but two match [[retimed]]. The two are the write pointers of
+  the same two buffers, u_core.u_output_levels.u_buffer.write_pointer and
+  u_core.u_output_recon.u_buffer.write_pointer, which select the entry that a write loads. The layout
+  has them under the same names as the base layout, where the base run paired them.
+- Both ECOs leave act_fifo.sv, act_output_levels.sv and act_output_recon.sv unchanged: the report's
+  input hashes of those files are equal in the two runs.
+- The ECO run read the RTL a third time (a folder read_slang-optimised) and ran its last proof with a
+  lower conflict limit. The base run has neither. The check's report gives the last reading's result
+  only, so which points differed in the first reading is not known.
+
+The equivalence checker proves the ECO netlist equal to the patched synthesis and that to the patched
+RTL, both from reset with scan_en alone at 0, and the routed ECO netlist equal to the ECO netlist
+register by register. Sign-off's equiv check passed the layout against the ECO netlist. None of these
+compares the layout with the patched RTL register by register, which is what the rtl check does, so
+the miss is not explained by them. Its cause is not found, and the ECO revision of layout N is not
+signed off.
+
+``signoff run --only frozen`` with the ECO-1 configuration, on that clone's ECO-1 layout, passed 9 of
+9 (203 s): pins, pin order, outline, clock tree (one allowed change, weigh_third's leaf) and layers V7,
+M8, V8 and M9 unchanged, 192 cells added and 8 moved.
 
 Not run or open
 ---------------
 
-- The ECO revision of layout N is not signed off: its sign-off run did not finish, and no ``make
-  signoff`` from a clean clone has built its ECO stages. Its figures come from the working build.
+- The ECO revision of layout N is not signed off: sign-off's rtl check fails on it, and the cause is
+  not found.
 - The [[retimed]] list moves the registers of the multi-dimensional arrays, and what they feed, from
   the rtl check's proof to its random runs. The equivalence checker's proof covers them.
 - The unit testbench drives 4x4 units with the output side always free and the request handshake

@@ -2,8 +2,8 @@ Power recovery
 ==============
 
 Release 1.0 drew 341.5 mW on sign-off's workload run, and the locked limits now ask for 260 mW at
-most. We gated the SRAM clocks, which brought the base revision to 221.7 mW, and built layouts K
-to M to keep the clock tree and sign-off's timing where they were. ECO-1 and ECO-2 then ran again on
+most. The SRAM clocks were gated, which brought the base revision to 221.7 mW, and layouts K to M
+were built to keep the clock tree and sign-off's timing where they were. ECO-1 and ECO-2 then ran again on
 the new base, and both revisions were signed off in the release run of commit ``a25ea00``. The power figures rest on the kit's abstract SRAM views and on the stated macro powers
 (power.macro_mw), so they are estimates.
 
@@ -73,7 +73,7 @@ in the working build), against 341.5 mW::
 The flops
 ---------
 
-With the goal met by about 39 mW, we read the flops' share but did not gate more of them. Tracing
+With the goal met by about 39 mW, the flops' share was read but no more of them were gated. Tracing
 each flop's clock pin back through the tree of the working layout gave 14,878 flops behind a clock
 gate (14.2 mW) and 8,090 on the free clock (15.8 mW). The largest group on the free clock is the
 reconstruction control, 2,290 flops and 4.3 mW. Gating the registers that load every cycle there
@@ -203,7 +203,7 @@ mode and the reset pin in scan mode. The rebuilt cones picked a buffer of stage_
 (``rebuffer14545``) for it, which equals the reset only with scan_mode at 0. Sign-off's equiv and
 rtl checks hold scan_en alone, so they read the two registers' next states as different, and in
 the rtl check's random runs the difference spread far enough that 5,295 renamed registers found no
-partner. Our paired proof of the routed netlist held scan_mode at 0 as well and passed.
+partner. The project's paired proof of the routed netlist held scan_mode at 0 as well and passed.
 
 Both now hold scan_en alone (commits ``971502d`` and ``63238ce``). Run again with scan_mode free on
 the release run's ECO-2 layout and ECO netlist, the paired proof failed as sign-off had::

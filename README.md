@@ -18,31 +18,37 @@ clocks and scan are on the south.
 
 ## State
 
-Commit `af0dc5f` is the candidate for release 1.2. It holds two revisions on layout N. The base
-revision is signed off and the ECO revision is not yet (run record "Commit count, feed sites and
-frozen ECO check"). Release 1.1 (commit `a25ea00`) is the last release with both revisions signed
-off.
+Commit `e098dad` is the candidate for release 1.2. It holds two revisions on layout N. The base
+revision is signed off. The ECO revision is **not signed off**: its whole sign-off run failed the rtl
+check and passed its other 28 checks (run record "Commit count, feed sites and frozen ECO check",
+section Release run of e098dad). Release 1.1 (commit `a25ea00`) is the last release with both
+revisions signed off.
 
 - The **base revision** is the RTL with gated SRAM clocks and a register file that counts each unit
   in the table bank that it took at its first beat, on layout N.
 - The **ECO revision** is the base with ECO-1 and then ECO-2, each a scripted edit of the routed
   database.
 
-The base revision is **signed off**. `make signoff` on a clean clone of commit `230e16d` (SIGNOFF_ARGS
-"-j 6 --record", make -j 4, empty HOME) rebuilt layout N and passed every base check but sign-off's
-rtl check, which could not pair the registers of multi-dimensional arrays by name. Commit `af0dc5f`
-lists them under [[retimed]] and holds every equivalence proof at scan_en alone. In the same clone,
-checked out at `af0dc5f`, `make signoff-base` (SIGNOFF_ARGS "-j 4 --record") ran the proofs again and
-the whole base sign-off run on the unchanged layout and ended with exit 0 after 4,089 s: SIGNOFF
-PASS at ibisbill_act, 28 passed. runs/signoff.csv holds its figures.
+`make signoff` on a clean clone of commit `e098dad` (SIGNOFF_ARGS "-j 6 --record", make -j 4, empty
+HOME) rebuilt layout N, ECO-1 and ECO-2 and ended with exit 2 after 9,946 s:
 
-The ECO revision is **not signed off**. ECO-1 and ECO-2 were run on layout N in the working build with
-the flow of commit `230e16d`, and every own count, proof, frozen check, scan shift, layout check and
-bad case passed there. Sign-off's whole run of ibisbill_act_eco on that ECO-2 layout, with the
-configuration of `af0dc5f`, had passed 22 checks, slack and frozen among them, when this
-work stopped, and its remaining checks (ir, rtl, gatesim, routing, drc and mutants) did not
-finish. No `make signoff` from a clean clone has built the ECO
-revision of layout N, and the ECO rows of runs/signoff.csv are still those of release 1.1.
+- Base revision: SIGNOFF PASS at ibisbill_act, 28 passed, with the figures of the earlier base run of
+  `af0dc5f`. 2,868 of the rtl check's 71,709 compare points rest on its random runs.
+- ECO stages: every own count, proof, frozen check, scan shift, layout check and bad case passed, with
+  the figures of the table below.
+- ECO revision: SIGNOFF FAIL at ibisbill_act_eco, 28 passed, rtl failed. The check found 3,162 of
+  17,835 registers and 502 SRAM inputs whose next states differ from the patched RTL. It names 217
+  registers that no register of [[retimed]] reaches and that must be proved: the entries of the two
+  output buffers. The write pointers of those two buffers are the only registers of the layout
+  without a partner that [[retimed]] does not list. The base run paired them, and both ECOs leave
+  those buffers unchanged. The cause is not found.
+- The equivalence checker proves the ECO netlist equal to the patched synthesis and that to the
+  patched RTL, both from reset with scan_en alone at 0. Sign-off's equiv check proves the layout equal
+  to the ECO netlist register by register. The checker's two proofs start from reset, where the rtl
+  check compares with the RTL register by register from matching states.
+- The hand-off views of both revisions were built in that run.
+
+runs/signoff.csv holds the figures of that run. Its ECO rows come from the failed run.
 
 Release 1.1 is commit `a25ea00` (layout M). A settings commit that executes in the cycle of a unit's
 first beat locks its register file for good, and its static drop was judged with each VDD feed on
@@ -59,14 +65,14 @@ the locked limits hold it.
 |---|---|---|---|
 | 32x32 unit every 6144/LANES cycles (3,072 at LANES = 2) | 3,072 cycles (FIGURE unit_cycles), LANES = 2 | 3,072 cycles, LANES = 2 | testbench test=workload, Verilator, in each whole sign-off run |
 | first chosen word at most 8 cycles after the last reconstructed sample enters the sums | 7 cycles | 7 cycles | RTL assertion decision_loop, every testbench run |
-| core clock 1.5 GHz at SS with 5% OCV | met, setup +6.1 ps at SS | met, setup +4.3 ps at SS (+1.5 ps in the flow's extraction) | whole sign-off runs of `af0dc5f` |
-| hold at SS and FF, both modes | met, +6.7 ps at worst | met, +6.7 ps at worst | whole sign-off runs of `af0dc5f` |
-| workload power at most 260 mW (locked goal, an estimate on abstract SRAM views) | 221.7 mW | 221.8 mW (Liberty sum of sign-off's power table plus the stated macro powers) | whole sign-off runs of `af0dc5f` |
+| core clock 1.5 GHz at SS with 5% OCV | met, setup +6.1 ps at SS | met, setup +4.3 ps at SS (+1.5 ps in the flow's extraction) | whole sign-off runs of `e098dad` |
+| hold at SS and FF, both modes | met, +6.7 ps at worst | met, +6.7 ps at worst | whole sign-off runs of `e098dad` |
+| workload power at most 260 mW (locked goal, an estimate on abstract SRAM views) | 221.7 mW | 221.8 mW | whole sign-off runs of `e098dad` |
 | about 80,000 cells | 120,611 cells after synthesis, 142,776 after layout | 143,181 after layout | synthesis, layout N, ECO-2 stage |
 | SLVT at most 32% of cells | 17.37% of the routed cells | 17.46% | own checks `layout-check-route` on layout N, `eco2-layout-checks` |
 | utilization 56% on a 1.6:1 rectangle | 55.8% at sizing, 59.44% after layout, 1.6008:1, fixed at RTL freeze | 59.51% after both ECOs, same outline | floorplan check, layout N and `eco2-layout-checks` |
 | signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, 0 router violations | 0 router violations after each ECO | layout N, ECO stages |
-| static IR drop 2% per rail | 1.20% on VDD, 1.09% on VSS, from 24 feed sites of each net | not run to its end | whole sign-off runs of `af0dc5f` |
+| static IR drop 2% per rail | 1.20% on VDD, 1.09% on VSS, from 24 feed sites of each net | 1.20% on VDD, 1.09% on VSS, same feed sites | whole sign-off runs of `e098dad` |
 | full scan, 16 chains | 16 chains, every chain shifts in both clocks | 16 chains, 20 new flops in chains 4, 5 and 9 | own check `scan-shift`, and `eco1-scan-shift`, `eco2-scan-shift` |
 | clock skew | 35.0 ps at SS (own bound 50 ps), SRAMs 37.5 ps ahead to 13.0 ps behind the flop mean | 35.0 ps at SS, SRAMs 37.7 ps ahead to 12.8 ps behind; tree frozen, each new flop on an existing leaf | own checks `layout-check-route`, `eco2-layout-checks`; sign-off's frozen check |
 | ECO-1 decision margin, 20 ps at SS | cost stage 36.3 ps, select cycle 27.3 ps | cost stage 34.3 ps, select cycle 26.4 ps | own check `check_decision_margin` |
@@ -76,6 +82,9 @@ the locked limits hold it.
 
 Open items and weaknesses, each with its record:
 
+- **ECO revision's rtl check.** Sign-off's rtl check fails on the ECO revision of layout N (State
+  above; run record "Commit count, feed sites and frozen ECO check"). The cause is not found, so the
+  ECO revision is not signed off.
 - **Size.** The block synthesizes to 120,611 cells, 1.5 times the planned 80,000, at LANES = 2, the
   nearer of the two accepted lane counts (the specification, Size). At LANES = 2 a 32x32 unit takes
   3,072 cycles, which is half the rate of the planned four lanes.
@@ -147,9 +156,9 @@ sign-off. `make signoff` rebuilds both revisions from a clean checkout and runs 
 base to GDS, its own checks and its whole sign-off run, then ECO-1 and ECO-2 on the routed database,
 their counts, proofs, frozen checks, scan shift and the netlist difference's bad cases, the routed-layout own checks
 on ECO-2's layout (`make eco2-layout-checks`), the ECO revision's whole sign-off run and the hand-off
-views of both revisions. It runs outside CI and takes about three hours. A rehearsal of `.ci/run` on
-a clean clone of commit `230e16d` with an empty HOME passed in 26 minutes (1,555 s), within the aim
-of 30, while an ECO run shared the machine. `make help` lists the single stages.
+views of both revisions. It runs outside CI and took 9,946 s on commit `e098dad`. The project's CI
+run of commit `e098dad` passed in 1,207 s, within the aim of 30 minutes. `make help` lists the
+single stages.
 
 | Folder | Contents |
 |---|---|
