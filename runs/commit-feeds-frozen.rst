@@ -243,6 +243,13 @@ What the check's folder shows (points.txt and the reader folders), read after th
   lower conflict limit. The base run has neither. The check's report gives the last reading's result
   only, so which points differed in the first reading is not known.
 
+``signoff run --only rtl`` with the ECO-1 configuration on that clone's ECO-1 layout, with no other run
+on the machine, failed the same way after 3,215 s, with the same counts: 3,162 registers, 502 SRAM
+inputs, the same 217 registers to be proved and the same two write pointers without a partner. The
+miss is therefore already in ECO-1, and load on the machine did not cause it. In that run's folder
+the first proof on the first reading wrote no counterexample, and the second reading began 26
+minutes after that proof.
+
 The equivalence checker proves the ECO netlist equal to the patched synthesis and that to the patched
 RTL, both from reset with scan_en alone at 0, and the routed ECO netlist equal to the ECO netlist
 register by register. Sign-off's equiv check passed the layout against the ECO netlist. None of these
