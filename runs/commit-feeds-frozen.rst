@@ -250,6 +250,22 @@ miss is therefore already in ECO-1, and load on the machine did not cause it. In
 the first proof on the first reading wrote no counterexample, and the second reading began 26
 minutes after that proof.
 
+A one-off paired proof by the equivalence checker, register by register and with scan_en alone at 0,
+outside the project's make files, compared that clone's ECO-1 netlist with ECO-1's patched synthesis.
+It found no difference and was inconclusive only at 5 points that rest on the 4 registers that the
+netlist difference leaves out of ECO-1 (registers_left_out): phase_sum[0] to [2] of g_phase[1] in lane
+1 of the RGB forward transform, and carry_rgb[0][2][12] of the reconstruction control. ECO-1's cone
+is 214 cells in the decision and its new register weigh_third (the netlist difference's report), and
+the rest of the ECO-1 netlist, those 4 registers' places included, is the base netlist, which the base
+run's rtl check passed. The gap that the rtl check finds is therefore most likely between the
+decision of ECO-1's patched synthesis and the patched RTL, compared register by register, which the
+project proves only from reset. The decision's registers have the same names in the base synthesis,
+ECO-1's patched synthesis and the ECO-1 netlist (cost, product, select_valid and weigh_second in all
+three, weigh_third in the last two), so no renamed register explains it. This is a lead, not a
+finding. A one-off paired proof of ECO-1's patched synthesis against the patched RTL paired too few
+registers by name (46,721 without a partner, the RTL's arrays among them) and was inconclusive, so
+the next step is a register-by-register comparison of the decision alone.
+
 The equivalence checker proves the ECO netlist equal to the patched synthesis and that to the patched
 RTL, both from reset with scan_en alone at 0, and the routed ECO netlist equal to the ECO netlist
 register by register. Sign-off's equiv check passed the layout against the ECO netlist. None of these
