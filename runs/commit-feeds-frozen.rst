@@ -239,16 +239,16 @@ What the check's folder shows (points.txt and the reader folders), read after th
   has them under the same names as the base layout, where the base run paired them.
 - Both ECOs leave act_fifo.sv, act_output_levels.sv and act_output_recon.sv unchanged: the report's
   input hashes of those files are equal in the two runs.
-- The ECO run read the RTL a third time (a folder read_slang-optimised) and ran its last proof with a
+- The ECO run read the RTL a third time, with an optimising reader, and ran its last proof with a
   lower conflict limit. The base run has neither. The check's report gives the last reading's result
-  only, so which points differed in the first reading is not known.
+  only, so which points differed before it is not known.
 
-``signoff run --only rtl`` with the ECO-1 configuration on that clone's ECO-1 layout, with no other run
-on the machine, failed the same way after 3,215 s, with the same counts: 3,162 registers, 502 SRAM
+``signoff run --only rtl`` with the ECO-1 configuration on that clone's ECO-1 layout, at -j 8 beside a
+second run of the ECO revision, failed the same way after 3,215 s, with the same counts: 3,162 registers, 502 SRAM
 inputs, the same 217 registers to be proved and the same two write pointers without a partner. The
-miss is therefore already in ECO-1, and load on the machine did not cause it. In that run's folder
-the first proof on the first reading wrote no counterexample, and the second reading began 26
-minutes after that proof.
+miss is therefore already in ECO-1. In that run's folder
+the first proof wrote no counterexample, and the optimising reading began 26 minutes after that
+proof.
 
 A one-off paired proof by the equivalence checker, register by register and with scan_en alone at 0,
 outside the project's make files, compared that clone's ECO-1 netlist with ECO-1's patched synthesis.
