@@ -243,21 +243,27 @@ What the check's folder shows (points.txt and the reader folders), read after th
   lower conflict limit. The base run has neither. The check's report gives the last reading's result
   only, so which points differed before it is not known.
 
-``signoff run --only rtl`` with the ECO-1 configuration on that clone's ECO-1 layout, at -j 8 beside a
-second run of the ECO revision, failed the same way after 3,215 s, with the same counts: 3,162 registers, 502 SRAM
-inputs, the same 217 registers to be proved and the same two write pointers without a partner. The
-miss is therefore already in ECO-1. In that run's folder
-the first proof wrote no counterexample, and the optimising reading began 26 minutes after that
-proof.
+``signoff run --only rtl`` with the ECO-1 configuration on that clone's ECO-1 layout, at -j 8 beside
+a second run of the ECO revision, failed the same way after 3,215 s, with the same counts: 3,162
+registers, 502 SRAM inputs, the same 217 registers to be proved and the same two write pointers
+without a partner. The miss is therefore already in ECO-1. In that run's folder the first proof
+wrote no counterexample, and the optimising reading began 26 minutes after that proof.
+
+A second ``make eco-signoff`` in the same clone, with patience = 16 in place of 8 in the ECO
+configuration (a change in that clone's working tree only, not committed), failed the same way after
+6,674 s: 28 passed, rtl failed after 6,641 s with 3,161 registers and 502 SRAM inputs that differ. In
+its folder a proof round on the RTL's first reading, with a higher conflict limit, wrote
+counterexamples (a file of 917 kB, since overwritten) before the optimising reading began. So that
+reading shows differences too, and longer time-outs don't remove the miss.
 
 A one-off paired proof by the equivalence checker, register by register and with scan_en alone at 0,
 outside the project's make files, compared that clone's ECO-1 netlist with ECO-1's patched synthesis.
 It found no difference and was inconclusive only at 5 points that rest on the 4 registers that the
 netlist difference leaves out of ECO-1 (registers_left_out): phase_sum[0] to [2] of g_phase[1] in lane
 1 of the RGB forward transform, and carry_rgb[0][2][12] of the reconstruction control. ECO-1's cone
-is 214 cells in the decision and its new register weigh_third (the netlist difference's report), and
-the rest of the ECO-1 netlist, those 4 registers' places included, is the base netlist, which the base
-run's rtl check passed. The gap that the rtl check finds is therefore most likely between the
+is 214 cells in the decision and its new register weigh_third (the netlist difference's report).
+Elsewhere, the logic of those 4 registers included, the ECO-1 netlist is the base netlist, which the
+base run's rtl check passed, apart from the repair's sizing and buffers. The gap that the rtl check finds is therefore most likely between the
 decision of ECO-1's patched synthesis and the patched RTL, compared register by register, which the
 project proves only from reset. The decision's registers have the same names in the base synthesis,
 ECO-1's patched synthesis and the ECO-1 netlist (cost, product, select_valid and weigh_second in all

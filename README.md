@@ -84,7 +84,8 @@ Open items and weaknesses, each with its record:
 
 - **ECO revision's rtl check.** Sign-off's rtl check fails on the ECO revision of layout N (State
   above; run record "Commit count, feed sites and frozen ECO check"). The ECO-1 configuration's rtl
-  check fails the same way on ECO-1 alone. The cause is not found, so the ECO revision is not signed
+  check fails the same way on ECO-1 alone, and a second ECO run with doubled time-outs failed as the
+  first. The cause is not found, so the ECO revision is not signed
   off.
 - **Size.** The block synthesizes to 120,611 cells, 1.5 times the planned 80,000, at LANES = 2, the
   nearer of the two accepted lane counts (the specification, Size). At LANES = 2 a 32x32 unit takes
