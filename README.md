@@ -78,7 +78,7 @@ the locked limits hold it.
 | ECO-1 decision margin, 20 ps at SS | cost stage 36.3 ps, select cycle 27.3 ps | cost stage 34.3 ps, select cycle 26.4 ps | own check `check_decision_margin` |
 | each ECO at most 300 cells and 2% of instances moved | n/a | ECO-1 192 cells, 8 moved (0.005%); ECO-2 289 cells, 8 moved (0.005%) | own count `eco1-count`, `eco2-count` |
 | macros, pins, power grid and clock tree frozen | n/a | pins, outline, clock tree and V7 to M9 unchanged; every SRAM and every VDD and VSS wire and via unchanged | sign-off's frozen check; own checks `eco1-frozen`, `eco2-frozen` |
-| each ECO's netlist proved equal to its patched RTL | n/a | ECO-1 and ECO-2, three links each, all exit 0; the two links to the RTL start from reset | `eco1-equiv`, `eco2-equiv` |
+| each ECO's netlist proved equal to its patched RTL | n/a | ECO-1 and ECO-2, three links each, all exit 0; the first two links start from reset | `eco1-equiv`, `eco2-equiv` |
 
 Open items and weaknesses, each with its record:
 
