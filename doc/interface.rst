@@ -280,9 +280,11 @@ output flops, and the stall that this needs.
 Link            LANES   Beats on consecutive edges    Stall of at least
 ==============  ======  ============================  ==========================
 levels          2 or 4  the rest of the unit          1 cycle
-reconstruction  2       4, then rec_valid falls       3 cycles
+reconstruction  2       4, then rec_valid falls       4 cycles
 reconstruction  4       7 or more                     4 cycles
 ==============  ======  ============================  ==========================
+
+A stalled cycle is one in which valid is 1 and ready is 0.
 
 A shorter stall of the reconstruction link can be followed by fewer beats. With LANES = 2 a 32x32 unit alone goes
 from its first residual beat to its first reconstructed beat in 4,440 cycles
@@ -376,8 +378,9 @@ Access
 
 The slave follows APB4 with 32-bit data. Bits [1:0] of apb_paddr are ignored,
 so every register is reached at its word address. An access that the core's
-reset refuses ends with apb_pslverr in its first access cycle, with no wait
-state. Every other access has wait states, because it crosses to clk and back.
+reset refuses ends with apb_pslverr, and it can end in its first access cycle,
+with no wait state. Every other access has wait states, because it crosses to
+clk and back.
 apb_pready is 0 while it crosses, and it rises at the latest at the 16th rising
 edge of pclk after the edge that samples the setup phase, back-to-back accesses
 and the first access after either reset included. The windows and bounds in
