@@ -234,22 +234,24 @@ Sign-off state
        check"), setup +6.1 ps and hold +6.7 ps at worst in sign-off's
        timing, 221.7 mW on the workload run
    * - base revision, whole sign-off run
-     - SIGNOFF PASS on layout N, 28 passed (make signoff on a clean clone
-       of commit e098dad); release 1.1 passed on layout M (commit a25ea00)
-       and release 1.0 on layout J (commit 626b12b)
+     - SIGNOFF PASS on layout N, 28 passed (make signoff-base at commit
+       38d8cdf, and make signoff on clean clones of e098dad and af0dc5f);
+       its rtl check failed once on the same inputs (commit 3b6e7da) and
+       stands on the 'tool:' row with the ECO revision's; release 1.1
+       passed on layout M (commit a25ea00) and release 1.0 on layout J
+       (commit 626b12b)
    * - ECO revision, layout
      - ECO-1 and then ECO-2 on layout N: 192 and 289 cells added, 8 and 8
        instances moved; setup at SS +1.5 ps in the flow after ECO-2
    * - ECO revision, whole sign-off run
-     - SIGNOFF FAIL on layout N, 28 passed, rtl failed (make signoff on a
-       clean clone of commit e098dad): the rtl check found registers and SRAM
-       inputs whose next states differ from the patched RTL, among them the
-       entries of both output buffers, and its cause is not found. Setup
-       +4.3 ps, hold +6.7 ps, 221.8 mW, static drop 1.20% on VDD and 1.09%
-       on VSS. Release 1.1's ECO revision passed (commit a25ea00)
+     - SIGNOFF OPEN on layout N, 28 passed, rtl open (make eco-signoff at
+       commit 3b6e7da): sign-off's rtl check can't settle layout N in either
+       revision and stands on a 'tool:' row, with the equivalence checker's
+       proofs of each ECO in its place. Setup +4.3 ps, hold +6.7 ps, 221.8
+       mW, static drop 1.20% on VDD and 1.09% on VSS. Release 1.1's ECO
+       revision passed (commit a25ea00)
    * - open items
-     - none in signoff/pending; the ECO revision of layout N is not signed
-       off, since its rtl check fails
+     - signoff/pending: the rtl check of both revisions, on a 'tool:' row
 
 Two revisions are delivered. The base revision is the RTL of the release 1.2 candidate, whose
 SRAM clocks are gated, and layout N.
@@ -276,6 +278,11 @@ chain, four-state and random-start simulations of the routed netlist, the
 decision margin, and the floorplan and scan targets.
 
 These are not signed off:
+
+- Sign-off's rtl check gives different verdicts on the same layout N and
+  stands for both revisions on a 'tool:' row of signoff/pending. The
+  equivalence checker's proofs of the synthesized, ECO and routed netlists
+  stand in for it, so the ECO revision's whole run ends SIGNOFF OPEN.
 
 - The block is 120,611 cells after synthesis at two lanes an engine, 1.5
   times the planned 80,000, above the 110,000 cells at which the sign-off

@@ -252,9 +252,10 @@ wrote no counterexample, and the optimising reading began 26 minutes after that 
 A second ``make eco-signoff`` in the same clone, with patience = 16 in place of 8 in the ECO
 configuration (a change in that clone's working tree only, not committed), failed the same way after
 6,674 s: 28 passed, rtl failed after 6,641 s with 3,161 registers and 502 SRAM inputs that differ. In
-its folder a proof round on the RTL's first reading, with a higher conflict limit, wrote
-counterexamples (a file of 917 kB, since overwritten) before the optimising reading began. So that
-reading shows differences too, and longer time-outs don't remove the miss.
+its folder a SAT run on the RTL's first reading, at a higher conflict limit, wrote counterexamples (a
+file of 917 kB, since overwritten) before the optimising reading began. Those came from the check's
+search for partners, which refutes its own guesses so (section The rtl check's search), not from a
+difference. Longer time-outs don't remove the miss.
 
 A one-off paired proof by the equivalence checker, register by register and with scan_en alone at 0,
 outside the project's make files, compared that clone's ECO-1 netlist with ECO-1's patched synthesis.
@@ -263,31 +264,145 @@ netlist difference leaves out of ECO-1 (registers_left_out): phase_sum[0] to [2]
 1 of the RGB forward transform, and carry_rgb[0][2][12] of the reconstruction control. ECO-1's cone
 is 214 cells in the decision and its new register weigh_third (the netlist difference's report).
 Elsewhere, the logic of those 4 registers included, the ECO-1 netlist is the base netlist, which the
-base run's rtl check passed, apart from the repair's sizing and buffers. The gap that the rtl check finds is therefore most likely between the
-decision of ECO-1's patched synthesis and the patched RTL, compared register by register, which the
-project proves only from reset. The decision's registers have the same names in the base synthesis,
-ECO-1's patched synthesis and the ECO-1 netlist (cost, product, select_valid and weigh_second in all
-three, weigh_third in the last two), so no renamed register explains it. This is a lead, not a
-finding. A one-off paired proof of ECO-1's patched synthesis against the patched RTL paired too few
-registers by name (46,721 without a partner, the RTL's arrays among them) and was inconclusive, so
-the next step is a register-by-register comparison of the decision alone.
+base run's rtl check passed, apart from the repair's sizing and buffers. The decision's registers
+have the same names in the base synthesis, ECO-1's patched synthesis and the ECO-1 netlist (cost,
+product, select_valid and weigh_second in all three, weigh_third in the last two). A one-off paired
+proof of ECO-1's patched synthesis against the patched RTL paired too few registers by name (46,721
+without a partner, the RTL's arrays among them) and was inconclusive.
 
 The equivalence checker proves the ECO netlist equal to the patched synthesis and that to the patched
 RTL, both from reset with scan_en alone at 0, and the routed ECO netlist equal to the ECO netlist
 register by register. Sign-off's equiv check passed the layout against the ECO netlist. None of these
-compares the layout with the patched RTL register by register, which is what the rtl check does, so
-the miss is not explained by them. Its cause is not found, and the ECO revision of layout N is not
-signed off.
+compares the layout with the patched RTL register by register, which is what the rtl check does. The
+next section finds the rtl check's miss in its own search for partners.
 
 ``signoff run --only frozen`` with the ECO-1 configuration, on that clone's ECO-1 layout, passed 9 of
 9 (203 s): pins, pin order, outline, clock tree (one allowed change, weigh_third's leaf) and layers V7,
 M8, V8 and M9 unchanged, 192 cells added and 8 moved.
 
+The rtl check's search
+----------------------
+
+Three runs of ``signoff run --only rtl``, each with -j 4 and its own out folder, ran side by side
+on the otherwise idle machine (15 cores): the ECO-1 configuration on the e098dad clone's ECO-1 layout
+with the default draw and with ``--seed 2``, and the base configuration on that clone's layout N with
+``--seed 2``. The times below are those of the files in each check's folder, read every 20 s.
+
+============================  ======================  =================================================
+Run                           Result                  Check's folder
+============================  ======================  =================================================
+ECO-1, default draw           FAIL after 3,198 s      SAT at conflict limit 100 22:39 to 22:41, at 3000
+                                                      22:41 to 22:57, at 5000 22:57 to 23:22, optimising
+                                                      reading from 23:22
+ECO-1, ``--seed 2``           FAIL after 4,394 s      SAT at 100 to 22:41, 3000 22:41 to 22:57, 5000
+                                                      22:57 to 23:22, optimising reading from 23:22
+base, ``--seed 2``            PASS after 3,547 s      SAT at 100 to 22:40, 5000 22:41 to 23:06,
+                                                      optimising reading from 23:07
+============================  ======================  =================================================
+
+Both ECO-1 runs failed with the counts of the earlier runs: 3,162 of 17,816 registers and 502 of
+2,008 SRAM inputs, the same 217 buffer entries to be proved, 5,313 registers of the RTL and 5,186 of
+the layout without a partner; the run with ``--seed 2`` ended later because the release run below
+started beside it. The default-draw run's points.txt holds 3,162 registers and 502 SRAM inputs as
+unmatched (different only through registers without a partner), 534 registers and 16 SRAM inputs as
+undecided, and no point that differs; the other run's list has the same counts. The base run with
+``--seed 2`` passed on its third reading, with 2,905 of 70,939 compare points on random runs (the
+default draw: 2,868 of 71,709 on the first reading).
+
+The installed signoff 1.6d pairs registers by name, then guesses partners and constant registers for
+the rest by simulation, and refines the guesses by SAT runs. A guess that its proof refutes is searched
+again at conflict limit 5000, and when that fails too, every guess is dropped. The search stops after
+30 minutes, which patience does not scale, while each SAT run has 3 minutes times patience (24 at
+patience 8). In the ECO-1 runs the 5000 round's SAT run ran into that time-out with no answer, and
+the ECO run at patience 16 above, where a SAT run may take 48 minutes, failed the same way. With
+its guesses dropped, the check leaves every [[retimed]] register and the layout's two output-buffer
+write pointers without a partner. The output buffers' FIFO of one entry keeps its write pointer at 0,
+the check pairs the layout's write pointer with no register of the RTL, and the entries that it
+selects read no [[retimed]] register, so the check must prove them and can't. The base layout takes
+the same refined round with ``--seed 2``, and passes there only because the optimising reading then
+proves equal.
+
+A one-off SAT check outside the project's make files, on the ECO-1 netlist with its flops cut, found
+that with weigh_second at 1 no register's next state depends on weigh_third: the combination of
+ECO-1's two load registers that the RTL settles by giving weigh_second priority is settled the same
+way in the netlist.
+
+So the rtl check can't settle the ECO revision, and it proves no difference in it. signoff/pending
+lists the check with a reason that starts with 'tool:', and the equivalence checker's proofs of each
+ECO, with sign-off's equiv check of the layout against the ECO netlist, stand in for it.
+
+Release run of 3b6e7da
+----------------------
+
+Commit ``3b6e7da`` put the ECO revision's rtl check on a 'tool:' row of signoff/pending. ``make
+signoff`` on a clean clone of it (SIGNOFF_ARGS "-j 6 --record", make -j 4, empty HOME) rebuilt layout
+N, whose DEF and synthesized netlist are byte for byte those of the e098dad clone, passed the own
+checks and every base check but rtl, and stopped after 5,383 s::
+
+  PASS  equiv        6 of 6 items passed, 471 s
+  PASS  slack        36 of 36 items passed, 893 s
+  PASS  ir           2 of 2 items passed, 1841 s
+  drop/VDD 1.2001 % (at most 2), 8.4 mV at clkbuf_4_7__f_clk (95.796, 159.03)
+  drop/VSS 1.091 % (at most 2), 7.64 mV at u_core.u_original_store.gen_bank[1].gen_macro[0].u_sram.macro (6.625, 22.944)
+  FAIL  rtl          4 of 6 items passed, 5106 s
+  fail registers: 3161 of 17815 registers' next states differ from the RTL: u_core.gen_inverse_pairs.inverse_upper, ...
+  fail macros: 502 of 2008 macro inputs differ from the RTL: u_core.u_recon_store_ycgco.gen_macro[3].u_sram.macro/wd_in[0], ...
+  note: no register of [[retimed]] reaches these, so they must be proved: u_core.u_output_levels.u_buffer.entry[0][0], ... and 212 more
+  note: 5313 registers of the RTL have no partner: u_core.u_inverse_ycgco.compute_even[1][127], ...
+  note: 5186 registers of the final netlist have no partner: u_core.u_forward_rgb.compute_even[0][0][0], ...
+  figures: ... power_mw=221.68 period_ns=0.6667 setup_slack_ns=0.00613 hold_slack_ns=0.006741 ...
+  SIGNOFF FAIL ibisbill_act (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The base run's rtl check read the RTL at 23:43 and began the optimising reading at 00:37, where the
+e098dad run had passed on its first reading. Its points.txt has the counts of the failing ECO runs
+(3,161 registers and 502 SRAM inputs unmatched, 535 registers and 16 SRAM inputs undecided, no point
+that differs). The same check on the same layout, netlist, RTL and draw has so passed twice and failed
+once, and it fails the base revision as it fails the ECO revision. The 'tool:' row now names the rtl
+check of every configuration (ibisbill_act*:rtl), with the base's proofs as its stand-in too: the
+equivalence checker's proof of the synthesized netlist against the RTL from reset (make equiv) and
+of the routed netlist against the synthesized one register by register (make equiv-final), which
+both passed in this run, with sign-off's equiv check of the layout against the synthesized netlist.
+
+The ECO stages were not run in that clone, since make stopped at the base. The e098dad clone, checked
+out at ``3b6e7da``, found its ECO-1 and ECO-2 stages, proofs and layout checks up to date (their inputs
+did not change), and ``make eco-signoff`` there (SIGNOFF_ARGS "-j 6 --record", make -j 4, empty
+HOME) ended with exit 0 after 4,690 s::
+
+  PASS  frozen       9 of 9 items passed, 424 s
+  PASS  equiv        6 of 6 items passed, 606 s
+  PASS  ir           2 of 2 items passed, 2497 s
+  OPEN  rtl          4 of 6 items passed, 4648 s
+  fail registers: 3162 of 17835 registers' next states differ from the RTL: u_core.gen_inverse_pairs.inverse_upper, ...
+  fail macros: 502 of 2008 macro inputs differ from the RTL: u_core.u_recon_store_ycgco.gen_macro[3].u_sram.macro/wd_in[0], ...
+  figures: ... power_mw=221.84 period_ns=0.6667 setup_slack_ns=0.004326 hold_slack_ns=0.006731 ...
+  SIGNOFF OPEN ibisbill_act_eco (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are those of the ECO run of e098dad: setup +4.3 ps at SS, hold +6.7 ps at FF, 221.8 mW,
+static drop 1.2003% on VDD and 1.0911% on VSS. runs/signoff.csv did not change.
+
+
+Commit ``38d8cdf`` widened the row to ibisbill_act*:rtl. In the clone of 3b6e7da checked out at
+``38d8cdf``, whose stages were up to date, ``make signoff-base`` (SIGNOFF_ARGS "-j 4 --record", make
+-j 4, empty HOME) ended with exit 0 after 3,829 s::
+
+  PASS  rtl          7 of 7 items passed, 2914 s
+  note: not a full proof: 2868 of 71709 compare points rest on 20000 random cycles (...)
+  note: nothing fails under the pending row ibisbill_act*:rtl in signoff 1.6d: remove the row if its fault is mended
+  PASS  ir           2 of 2 items passed, 1769 s
+  figures: ... power_mw=221.68 period_ns=0.6667 setup_slack_ns=0.00613 hold_slack_ns=0.006741 ...
+  SIGNOFF PASS ibisbill_act: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its rtl check passed on its first reading, as in the runs of af0dc5f and e098dad, with the same
+figures.
+
 Not run or open
 ---------------
 
-- The ECO revision of layout N is not signed off: sign-off's rtl check fails on it, and the cause is
-  not found.
+- Sign-off's rtl check can't settle layout N (sections The rtl check's search and Release run of
+  3b6e7da): it failed the ECO revision in every run and the base revision in one of three runs on the
+  same inputs. It stands in signoff/pending on a 'tool:' row for both revisions, with the equivalence
+  checker's proofs and sign-off's equiv check in its place, so the ECO revision is not signed off by
+  a SIGNOFF PASS.
 - The [[retimed]] list moves the registers of the multi-dimensional arrays, and what they feed, from
   the rtl check's proof to its random runs. The equivalence checker's proof covers them.
 - The unit testbench drives 4x4 units with the output side always free and the request handshake

@@ -18,37 +18,44 @@ clocks and scan are on the south.
 
 ## State
 
-Commit `e098dad` is the candidate for release 1.2. It holds two revisions on layout N. The base
-revision is signed off. The ECO revision is **not signed off**: its whole sign-off run failed the rtl
-check and passed its other 28 checks (run record "Commit count, feed sites and frozen ECO check",
-section Release run of e098dad). Release 1.1 (commit `a25ea00`) is the last release with both
-revisions signed off.
+Commit `38d8cdf` is the candidate for release 1.2. It holds two revisions on layout N. The base
+revision is signed off: SIGNOFF PASS at that commit. The ECO revision ends **SIGNOFF OPEN**, not
+PASS: sign-off's rtl check gives different verdicts on the same inputs and can't settle layout N, so
+it stands for both revisions on a row of signoff/pending whose reason starts with 'tool:', and the
+equivalence checker's proofs stand in for it (Open items below; run record "Commit count, feed
+sites and frozen ECO check", sections The rtl check's search and Release run of 3b6e7da). Every other
+check passes in both revisions. Release 1.1 (commit `a25ea00`) is the last release with both
+revisions at SIGNOFF PASS.
 
 - The **base revision** is the RTL with gated SRAM clocks and a register file that counts each unit
   in the table bank that it took at its first beat, on layout N.
 - The **ECO revision** is the base with ECO-1 and then ECO-2, each a scripted edit of the routed
   database.
 
-`make signoff` on a clean clone of commit `e098dad` (SIGNOFF_ARGS "-j 6 --record", make -j 4, empty
-HOME) rebuilt layout N, ECO-1 and ECO-2 and ended with exit 2 after 9,946 s:
+The runs, newest last:
 
-- Base revision: SIGNOFF PASS at ibisbill_act, 28 passed, with the figures of the earlier base run of
-  `af0dc5f`. 2,868 of the rtl check's 71,709 compare points rest on its random runs.
-- ECO stages: every own count, proof, frozen check, scan shift, layout check and bad case passed, with
-  the figures of the table below.
-- ECO revision: SIGNOFF FAIL at ibisbill_act_eco, 28 passed, rtl failed. The check found 3,162 of
-  17,835 registers and 502 SRAM inputs whose next states differ from the patched RTL. It names 217
-  registers that no register of [[retimed]] reaches and that must be proved: the entries of the two
-  output buffers. The write pointers of those two buffers are the only registers of the layout
-  without a partner that [[retimed]] does not list. The base run paired them, and both ECOs leave
-  those buffers unchanged. The cause is not found.
-- The equivalence checker proves the ECO netlist equal to the patched synthesis and that to the
-  patched RTL, both from reset with scan_en alone at 0. Sign-off's equiv check proves the layout equal
-  to the ECO netlist register by register. The checker's two proofs start from reset, where the rtl
-  check compares with the RTL register by register from matching states.
-- The hand-off views of both revisions were built in that run.
+- `make signoff` on clean clones of `af0dc5f` and of `e098dad`: base SIGNOFF PASS at ibisbill_act,
+  28 passed, setup +6.1 ps, hold +6.7 ps, 221.7 mW, static drop 1.20% on VDD and 1.09% on VSS; 2,868
+  of the rtl check's 71,709 compare points rest on its random runs. The e098dad run's ECO revision
+  failed the rtl check and passed its other 28 checks.
+- `make signoff` on a clean clone of `3b6e7da` (SIGNOFF_ARGS "-j 6 --record", make -j 4, empty HOME)
+  rebuilt layout N byte for byte and stopped after 5,383 s: base SIGNOFF FAIL, 27 passed with the
+  same figures, rtl failed as the ECO revision's does, with 3,161 registers and 502 SRAM inputs
+  "different" and none proved different. make equiv and make equiv-final passed (EQUIVALENT, exit 0).
+- `make eco-signoff` in the e098dad clone checked out at `3b6e7da`, whose ECO stages were up to date:
+  SIGNOFF OPEN at ibisbill_act_eco after 4,690 s, 28 passed, rtl open on the 'tool:' row. Setup +4.3
+  ps at SS, hold +6.7 ps at FF, 221.8 mW, static drop 1.20% on VDD and 1.09% on VSS. The ECO stages'
+  own counts, proofs, frozen checks, scan shift and layout checks have the figures of the table below,
+  from the e098dad run.
+- `make signoff-base` in the clone of `3b6e7da` checked out at `38d8cdf`, whose stages were up to
+  date (SIGNOFF_ARGS "-j 4 --record", make -j 4, empty HOME): SIGNOFF PASS at ibisbill_act after
+  3,829 s, 28 passed, with the figures of the first bullet; the rtl check passed on its first
+  reading, 2,868 of 71,709 compare points on its random runs, with the note that nothing fails under
+  the 'tool:' row.
 
-runs/signoff.csv holds the figures of that run. Its ECO rows come from the failed run.
+The hand-off views of both revisions were built in the e098dad run, and their inputs have not
+changed since. runs/signoff.csv holds the figures of these runs: each revision's runs wrote the same
+figures, and its ECO rows come from runs whose rtl check failed or stood open.
 
 Release 1.1 is commit `a25ea00` (layout M). A settings commit that executes in the cycle of a unit's
 first beat locks its register file for good, and its static drop was judged with each VDD feed on
@@ -82,10 +89,20 @@ the locked limits hold it.
 
 Open items and weaknesses, each with its record:
 
-- **ECO revision's rtl check.** Sign-off's rtl check fails on the ECO revision of layout N (State
-  above; run record "Commit count, feed sites and frozen ECO check"). The ECO-1 configuration's rtl
-  check fails the same way on ECO-1 alone, and a second ECO run with doubled time-outs failed as the
-  first. The cause is not found, so the ECO revision is not signed off.
+- **rtl check on a 'tool:' row.** Sign-off's rtl check can't settle layout N. On the base revision,
+  with the same layout, netlist, RTL and draw, it passed in the runs of `af0dc5f`, `e098dad` and
+  `38d8cdf` and failed in the run of `3b6e7da`; it fails the ECO revision in every run. In each
+  failing run it proves no register different: every miss runs through registers that its search
+  for partners leaves unpaired once that search gives up (run record "Commit count, feed sites and
+  frozen ECO check", sections The rtl check's search and Release run of 3b6e7da). The check of both
+  revisions stands in signoff/pending on a row whose reason starts with 'tool:'. In its place stand
+  the equivalence checker's proofs: for the base, synthesized netlist against the RTL from reset
+  (`make equiv`) and routed against synthesized netlist register by register (`make equiv-final`);
+  for the ECO revision, three proofs of each ECO (`make eco1-equiv`, `make eco2-equiv`: patched RTL
+  to patched synthesis and that to the ECO netlist, both from reset, and ECO netlist to routed
+  netlist register by register); and sign-off's equiv check of each layout. The ECO revision's run
+  therefore ends SIGNOFF OPEN, not SIGNOFF PASS. Synthesis names that the check's RTL reader pairs
+  would take the [[retimed]] arrays out of that search; that needs a new synthesis and layout.
 - **Size.** The block synthesizes to 120,611 cells, 1.5 times the planned 80,000, at LANES = 2, the
   nearer of the two accepted lane counts (the specification, Size). At LANES = 2 a 32x32 unit takes
   3,072 cycles, which is half the rate of the planned four lanes.
@@ -158,7 +175,7 @@ base to GDS, its own checks and its whole sign-off run, then ECO-1 and ECO-2 on 
 their counts, proofs, frozen checks, scan shift and the netlist difference's bad cases, the routed-layout own checks
 on ECO-2's layout (`make eco2-layout-checks`), the ECO revision's whole sign-off run and the hand-off
 views of both revisions. It runs outside CI and took 9,946 s on commit `e098dad`. The project's CI
-run of commit `e098dad` passed in 1,207 s, within the aim of 30 minutes. `make help` lists the
+run of commit `c6bad07` passed in 1,089 s, within the aim of 30 minutes. `make help` lists the
 single stages.
 
 | Folder | Contents |
