@@ -53,6 +53,9 @@ The runs, newest last:
   reading, 2,868 of 71,709 compare points on its random runs, with the note that nothing fails under
   the 'tool:' row.
 
+No single `make signoff` on a clean clone of `38d8cdf` has run: the clean clone of `3b6e7da` stopped
+at the base's rtl check, and the last two runs reused clones whose stages were up to date.
+
 The hand-off views of both revisions were built in the e098dad run, and their inputs have not
 changed since. runs/signoff.csv holds the figures of these runs: each revision's runs wrote the same
 figures, and its ECO rows come from runs whose rtl check failed or stood open.
